@@ -1,0 +1,144 @@
+Integration
+===========
+
+``csc_die`` is handed to chip integration as a hard block: one column of
+eight slices with the top logic beside them, about 190 x 740 um, with every
+signal pin on its west and east edges. Hits, APB, clocks, resets and scan
+come in on the west edge, and the count stream leaves on the east edge. The
+ports and registers are specified in the `interface document
+<interface.rst>`__, and the design itself in the `specification
+<specification.rst>`__.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Pin
+     - What you connect
+   * - ``clk``
+     - Core clock, 900 MHz, at the middle of the west edge. The die's own
+       tree balances it to every slice and top flop.
+   * - ``pclk``
+     - APB clock, 100 MHz, with no phase relation to ``clk``
+   * - ``rst_n``
+     - Core reset, active low. It may be asserted and released at any time,
+       because it is taken through a reset synchronizer on ``clk``.
+   * - ``presetn``
+     - APB reset, active low, taken through a reset synchronizer on
+       ``pclk``
+   * - ``scan_en``, ``test_mode``
+     - Held at 0 in function, and at 1 for the whole of a scan shift
+
+Every flop resets synchronously, so both clocks must run while their reset
+is low. The minimum reset lengths are given in the specification, under
+Clocks, modes and reset. Each reset may also be applied alone at any time,
+and the interface document states what it does.
+
+Reset sequencing
+----------------
+
+1. Start ``clk`` and ``pclk``, and hold ``rst_n`` and ``presetn`` low for at
+   least their minimum length.
+2. Release both resets, in either order. The core clears both count banks of
+   every slice, and APB accesses complete with PSLVERR until the core side is
+   ready. Read ``ID`` until it answers without PSLVERR.
+3. Write the trim memory (``TRIM_FILL`` or the ``TRIM`` words), the
+   thresholds, ``WINDOW`` and ``VIEW_PERIOD``. Every slice needs the same
+   ``WINDOW``, as the specification explains under Border decisions.
+4. Write 1 to ``CTRL.run``. View 0 begins when the clear that the start
+   triggers has ended, and hits are taken from then on.
+
+Port budgets
+------------
+
+The budgets below are the delays outside the die, measured at its pins from
+the clock edge at the pin. The minimum delay of every port is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Ports
+     - Clock
+     - Budget outside the die
+   * - ``hit_valid``, ``hit_data``
+     - ``clk``
+     - Input delay at most 500 ps
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``,
+       ``m_axis_tuser``
+     - ``clk``
+     - Output delay at most 445 ps
+   * - ``apb_*`` inputs
+     - ``pclk``
+     - Input delay at most 5 ns
+   * - ``apb_*`` outputs
+     - ``pclk``
+     - Output delay at most 5 ns
+
+Every hit bit goes straight into a retiming flop at the west edge, and every
+stream bit leaves from a flop at the east edge.
+
+Views and the drain
+-------------------
+
+The count stream has no TREADY, and the die takes it as 1. Your receiver must
+therefore accept every beat. A view drains as 1,024 consecutive beats of 256
+bits (32 KiB), which begin ``DRAIN_LAG`` cycles after the first cycle of the
+next view at the hit pins, as the interface document states. A new drain
+starts every ``VIEW_PERIOD`` cycles while acquisition runs, so your receiver
+sees the stream busy for 1,024 of every ``VIEW_PERIOD`` cycles. ``TUSER``
+carries the view number, and ``TLAST`` marks the last beat.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout, for the base and for
+the respin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of ``csc_die``, with the slices and the SRAM macros merged in
+   * - LEF
+     - Outline, pins and obstructions for the die's placement and routing
+   * - Liberty
+     - Timing of the die's ports in mode func, one file per corner: slow
+       (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
+   * - Netlist
+     - Verilog of the routed die, with the eight slices as instances
+   * - SPEF
+     - Parasitics of the routed die and of each slice
+   * - SDC
+     - Constraints of the die in modes func and shift
+
+Timing figures at the macro pins rest on typical-only SRAM models and are
+estimates, as the specification explains under Memories.
+
+Layers and power
+----------------
+
+The die routes its signals on M1 to M7, and nothing of it lies on M8 or M9
+but its supply mesh. You connect the bump array to that M8 and M9 mesh, which
+feeds the slices' supply pins below it. The static IR-drop limit of 3% per
+rail is counted from the bumps, and the die uses all of it (2% in its own
+grid and 1% inside each slice), so any drop in the package and the bumps
+comes on top of it. The macro power assumed for it is given in the
+specification, under Power.
+
+Respin
+------
+
+The respin changes metal only. It adds and moves no cell, and leaves the
+clock tree, the scan chains, the pins and the outline as they were. Every
+layer below M1 matches the base GDS, which the layer XOR of the two shows.
+The LEF is unchanged, and you replace the GDS, netlist, SPEF and Liberty.
+The two changes that firmware sees, the alternating tie rule and the sticky
+saturation bit in each slice's ``STATUS``, are described in the
+specification under Respin readiness.

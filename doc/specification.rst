@@ -1,0 +1,915 @@
+Specification
+=============
+
+nyeri-csc is the charge-sharing corrector and energy binner of one
+photon-counting CT detector module. The die takes digitized hits (pixel, time
+stamp, peak amplitude) for the module's 2,048 pixels from the module's
+front-end readout chips. A photon absorbed near a pixel boundary spreads its
+charge over neighbouring pixels, each of which reports a hit with part of the
+energy, so that one photon would be counted several times and in too low an
+energy bin. The effect is described in "From inverse error function to
+resolution enhancement: hardware-efficient virtual subdivision in single
+photon counting detectors", section 2.
+
+The die groups the hits of one photon into a cluster, takes the photon's
+charge as the largest 2x2 sum of the cluster, and counts the photon once, in
+one of eight energy bins, in the pixel that took the most charge. This is the
+digital form of the 2x2 charge summing and the single-winner arbitration of
+"High-rate, high-resolution single photon X-ray imaging: Medipix4, a large
+4-side buttable pixel readout chip with high granularity and spectroscopic
+capabilities", section 3.1, applied here to the digitized amplitudes rather
+than in the analog front end. Counts of one view collect in one of two banks
+while the other bank is drained on a 256-bit AXI4-Stream.
+
+The design is built in ASAP7 for a 900 MHz core clock. What you see at the
+ports and registers, cycle by cycle, is specified in the `interface document
+<interface.rst>`__. This document specifies how the design produces it: the
+units and their rules, the pipeline, clocks, floorplan and respin readiness.
+Rules and numbers that you can check at the ports are given in the interface
+document, and this document refers to them.
+
+Organisation
+------------
+
+The module is 256 rows by 8 columns of pixels. Eight identical slices each
+serve a strip of 32 rows by 8 columns (256 pixels). Slice s holds module rows
+32s to 32s + 31, so slice 0 is the southmost and slice 7 the northmost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Level
+     - Top module
+     - Contents
+   * - Slice
+     - ``csc_slice``
+     - One slice, hardened once and placed eight times as ``u_slice0``
+       (south) to ``u_slice7`` (north)
+   * - Die
+     - ``csc_die``
+     - The eight slices, and the top logic in the west strip, the channels
+       between slices and the east strip
+
+Neighbouring slices trade the hits of their border rows. The halo runs from
+north to south only: a slice copies its calibrated row-0 hits to
+the slice below, which sees them as its row 32. The south slice of each
+border is the authority for every cluster that holds such a hit, and tells
+the north slice what to do with it. The top ties off the north inputs of
+slice 7 and the south inputs of slice 0.
+
+The parameter ``WINDOW_SLOTS`` sets the number of own slots in a slice's
+cluster window. It is 16 as planned, and 12 to 24 are accepted. All sizes in
+this document assume 16.
+
+Slice data path
+---------------
+
+Hits flow from west to east through the units below. Every unit accepts one
+hit or one closed cluster per cycle and never stalls, so a slice takes one
+hit per cycle sustained (900 Mhit/s, or 7.2 Ghit/s for the die).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Unit
+     - Function
+     - Memory
+   * - Input register
+     - Registers the hit stream from the top
+     -
+   * - Calibration
+     - Reads the pixel's trim word and applies gain and offset
+     - Trim, ``fakeram7_256x32``
+   * - Halo and alignment
+     - Copies row-0 hits south, delays own hits by 4 cycles
+     -
+   * - Cluster window
+     - ``WINDOW_SLOTS`` own slots and 4 border slots
+     -
+   * - Close stage
+     - Two lanes, each forming sums, pile-up, winner and bin
+     -
+   * - Border decisions and pending ring
+     - Sends decisions north, holds row-0 clusters until the south slice
+       has decided
+     - Ring, ``fakeregfile_128x64``
+   * - Count queue and bin counter
+     - Read-modify-write of one count per cycle with same-pixel forwarding
+     - Banks 0 and 1, four ``fakeregfile_128x64`` each
+   * - Drain and clear
+     - Reads and zeroes the bank that is not counting, clears both banks
+     - The banks
+   * - Registers and register ring
+     - Per-slice registers, ring word in and out
+     -
+
+Calibration
+~~~~~~~~~~~
+
+The trim memory holds one word per pixel, with the gain and offset laid out
+as the ``TRIM`` register shows in the interface document. The hit's pixel
+address is the read address, so every hit costs one read. The calibrated
+amplitude is 14 bits wide and is computed as the interface document states.
+Calibration takes 5 cycles from the input register to the calibrated
+register.
+
+The trim memory has a single port, which the hit path uses in every cycle
+that carries a hit. The register path therefore reaches it only while
+acquisition is stopped. You must write every trim word before the first
+start, because the memory is not initialised.
+
+Halo and alignment
+~~~~~~~~~~~~~~~~~~
+
+A calibrated row-0 hit is copied into the slice's ``south_halo_out``
+register. It passes two channel flops at the top and the south slice's
+``north_halo_in`` register, four registers in all, and enters the south
+slice's window as a row-32 hit. Every slice delays its own calibrated hits
+through four registers too. A halo copy therefore enters the south slice's
+window in the same cycle as the original enters the north slice's window.
+
+The arrival cycle of a hit is the cycle in which it enters the window. Every
+slice counts arrival cycles on its own, and all slices leave the core reset in
+the same cycle, so an arrival cycle means the same cycle in both slices of a
+border. ``view_cut`` travels with the hits in the same way, so every slice
+changes view in the same cycle and a halo copy carries the view bit of its
+original.
+
+Cluster window
+~~~~~~~~~~~~~~
+
+A slot holds one cluster. Its first hit is the seed, and the slot covers the
+3x3 neighbourhood centred on the seed. It keeps the nine calibrated
+amplitudes, an occupancy mask, the seed's pixel, time stamp and arrival
+cycle, the view bit, and a pile-up flag. The coincidence window W
+(``WINDOW``) is both the time-stamp tolerance and the life of a slot in
+arrival cycles.
+
+A hit that arrives in cycle t' with time stamp s' matches an open slot whose
+seed arrived in cycle t with time stamp s when all of the following hold:
+
+- The slot is still open, t' - t < W.
+- The hit's pixel lies in the seed's 3x3 neighbourhood, so that its row and
+  its column each differ from the seed's by at most 1.
+- The time stamps lie within the window. The smaller of (s' - s) mod 4,096
+  and (s - s') mod 4,096 is less than W.
+
+In each cycle up to two hits arrive, the own hit and one halo hit. Each is
+compared with every open slot, and the following rules decide where it goes:
+
+1. A hit that matches one or more slots joins the oldest of them. Slots are
+   ordered by the arrival cycle of their seed, and of an own slot and a
+   border slot opened in the same cycle the own slot is the older.
+2. A hit that joins a slot in which its pixel is already occupied sets the
+   slot's pile-up flag.
+3. An own hit that matches no slot opens a free own slot as its seed. A halo
+   hit that matches no slot opens a free border slot. A halo hit that finds
+   no free border slot is dropped and counted in ``HALO_DROPS``.
+4. The own slot opened in a cycle is also a candidate for the halo hit of the
+   same cycle, younger than every slot that was already open. An own hit and
+   a halo hit of one cycle that match no open slot, but match each other,
+   therefore form one cluster seeded on the own hit. The own hit is always
+   the lower module pixel address of the two.
+5. A cluster belongs to the view of its seed, also when later hits of the
+   cluster arrive after a view cut.
+
+A slot closes in cycle t + W. In that cycle it matches no hit, its contents go
+to the close stage, and it can take a new seed. Match, priority pick and
+claim finish in one cycle, because the next hit may join the slot that this
+hit has just opened.
+
+Own slots open at most one per cycle and live exactly W cycles, so no more
+than W own slots are open at once and a slice keeps full rate for any W up to
+``WINDOW_SLOTS``. This is why W may not exceed ``WINDOW_SLOTS``. Border slots
+also open at most one per cycle, but only 4 exist, so a burst of halo hits
+can exceed them. At uniform illumination row 0 holds 8 of a slice's 256
+pixels, which gives about one halo hit in 32 cycles at full rate and, with
+W = 16, half a border slot in use on average.
+
+Hits merge only when they arrive within W cycles of their seed. A photon that
+leaves charge in four pixels of one slice gives four hits on one stream, and
+these arrive over at least four cycles. You therefore need W of at least 4
+to keep a 2x2 photon in one cluster at one hit per cycle. With a smaller W
+the photon is split into several clusters and counted more than once, each
+time at a lower charge.
+
+Close stage
+~~~~~~~~~~~
+
+The close stage has two lanes, one for own slots and one for border slots.
+Each lane takes one closed slot per cycle, so a closed slot never waits.
+A lane takes 3 cycles, and one of them holds only the winner compare (see
+Respin readiness). For each closed cluster a lane finds the following:
+
+- The charge. Of the 3x3 neighbourhood, four 2x2 squares contain the seed.
+  The lane sums the amplitudes in each of them and takes the largest sum as
+  the photon's charge. It is at most 4 x 16,383 = 65,532 and fits 16 bits.
+- Pile-up. The cluster is rejected as piled up when its pile-up flag is set,
+  or when its occupied pixels do not all lie in one of those four squares.
+- The winner, the occupied pixel with the largest calibrated amplitude. A tie
+  goes to the lower module pixel address.
+- The bin, from the charge and the slice's thresholds, as the interface
+  document states.
+
+A cluster that is piled up, or whose charge is below ``T[0]``, is rejected
+and adds one to ``PILEUP`` or ``BELOW``. Any other cluster is counted, with
+one count request for its winner's pixel, in its bin, in the bank of its
+view. Which slice issues the request for a cluster at a border is set by the
+border rules below. A rejected cluster that both slices of a border close
+may add to the counter of either slice or of both.
+
+Border decisions and the pending ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south slice of each border is the authority, because it sees the north
+slice's row 0 beside its own rows 30 and 31. For every cluster that holds a
+halo hit, it sends one decision north on the lane on which the cluster
+closed. The decision's key is the arrival cycle (low 6 bits) and column of
+the cluster's first halo hit, and both slices saw that hit in the same
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Decision
+     - Sent for a cluster that
+     - South slice
+   * - free
+     - holds only halo hits
+     - counts nothing
+   * - yours
+     - holds an own hit, is counted, and has its winner in row 32
+     - counts nothing, and sends the winner's column, the bin and the view
+       bit
+   * - mine
+     - holds an own hit and is not yours (its winner is an own pixel, or it
+       is rejected)
+     - counts the cluster unless it is rejected
+
+The north slice decides alone every cluster that cannot reach the south
+slice. A cluster that fits in a 2x2 square and holds a row-1 hit cannot hold a
+hit south of row 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cluster closed by the north slice
+     - North slice
+   * - Holds no row-0 hit
+     - Counts it unless it is rejected
+   * - Holds hits in rows 0 and 1
+     - Counts it unless it is rejected
+   * - Holds only row-0 hits
+     - Holds it in the pending ring, keyed by its first row-0 hit
+
+A held entry keeps the north copy's own outcome (winner column and bin, or
+rejected) and its view bit. Every such cluster is held, whatever its
+outcome. Only own slots can hold a cluster of row-0 hits alone, and own slots
+close at most one per cycle, so the ring takes at most one entry per cycle.
+
+Decisions from the south slice wait in a short decision queue. A yours
+decision is turned into a count request as soon as it arrives, for row 0 and
+the decision's column, in the decision's bin and in the bank of the
+decision's view bit. It stays in the queue, like every other decision, until
+it is matched. Five cycles after a held entry leaves the close stage it is
+matched against the queue on its key:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Decision with the entry's key
+     - Result
+   * - mine
+     - The entry is dropped
+   * - yours
+     - The entry is dropped (the decision has already been counted)
+   * - free
+     - The entry's own outcome is counted
+   * - none
+     - The entry's own outcome is counted, and ``BORDER_ALONE`` is
+       incremented
+
+A decision is settled in the cycle in which an entry with its key would be
+matched, W + 8 cycles after the key's arrival cycle. A decision that matches
+no entry by then is discarded. If it is a yours decision, ``BORDER_UNMATCHED``
+is incremented (its count has already been requested).
+
+Neighbouring slices must use the same W, because the match cycle and the
+decision's arrival both depend on it. Set ``WINDOW`` to the same value in
+every slice.
+
+The match 5 cycles after the close is derived as follows. The north copy is
+seeded on its key hit, which arrives in cycle k, so it leaves the close stage
+in k + W + 3. The south copy holds the same hit, and its seed arrived in
+some cycle a no later than k. Its decision leaves the close stage in
+a + W + 3, passes the south slice's ``north_dec_out`` register, one channel
+flop and the north slice's ``south_dec_in`` register, and is written into the
+decision queue by a + W + 7. Since a <= k, every decision is in the queue by
+k + W + 7, one cycle before its entry is matched in k + W + 8. A decision
+waits in the queue at most W cycles, and since every key belongs to a
+different arrival cycle, at most W decisions wait at once.
+
+Border cases that differ from a single slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A photon whose hits fit in one 2x2 square, with no other hit in the
+surrounding pixels within the window, is counted exactly once, in the same
+pixel and bin as if both slices were one. Groups of hits that do not fit in
+one square can give a different result, because the north slice does not
+see the south slice's row 31 and the south slice does not see the north
+slice's row 1. In both cases below, three hits arrive within W cycles and
+within the time-stamp tolerance. When both clusters are counted, one row-0
+hit of the north slice adds its charge to two counted photons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Hits
+     - Result
+   * - Three rows. South row 31, north row 0 and north row 1, all in one
+       column, in any order.
+     - The north slice counts {row 0, row 1} at once. The south slice forms
+       {row 31, row 32} and decides it as mine or yours. Both are counted,
+       where a single slice would have counted the row-0 hit in one of the
+       two only.
+   * - Three columns. South row 31 at column c + 1 first, then north row 0
+       at column c - 1, then north row 0 at column c.
+     - The south slice forms {row 31 at c + 1, row 32 at c} and {row 32 at
+       c - 1}, which is free. The north slice forms and holds {row 0 at
+       c - 1, row 0 at c}, and counts it on the free decision. A single
+       slice would have counted the hit at column c in the first cluster
+       only.
+
+Count queue and bin counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Count requests come from the own lane, the border lane, the pending ring and
+yours decisions on the two decision lanes, so up to five can arrive in one
+cycle. Over time there are no more of them than the slice's own hits, because
+every counted photon holds at least one own hit of the slice that counts it.
+The requests wait in the count queue, which passes one per cycle to the
+read-modify-write, oldest first. The order among requests of one cycle is
+free. A request that has not been taken after 4 cycles is dropped and
+counted in ``COUNT_DROPS``, so that every write meets the latency bound (see
+Latency). The sustained workload drops none.
+
+Pixel p keeps its eight bins in one pair of macros of each bank, at address
+p mod 128:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pixels
+     - Bins 0 to 3
+     - Bins 4 to 7
+   * - 0 to 127
+     - Macro 0
+     - Macro 1
+   * - 128 to 255
+     - Macro 2
+     - Macro 3
+
+Bin b lies in bits 16(b mod 4) + 15 to 16(b mod 4) of its word. A count
+request reads the 128 bits of its pixel from the bank that its view bit
+selects, increments the bin's 16-bit count, stopping at 65,535, and writes
+the word back. Two cycles pass from the read to the write being issued. A
+request for a pixel whose write is still in the pipeline takes the
+incremented value from the pipeline instead of the stale word from the macro
+(same-pixel forwarding), so that requests for one pixel in consecutive cycles
+are all counted. ``PHOTONS`` counts every write, also one that finds its
+count already at 65,535.
+
+Views, drain and clear
+~~~~~~~~~~~~~~~~~~~~~~
+
+View k counts in bank k mod 2, and the view bit that travels with each hit is
+that bank number. When ``view_cut`` reaches the slice, the slice counts the
+new view in the other bank. When ``view_drain`` reaches it, the slice drains
+the bank that is not counting. For each pixel in order it reads both words of
+the pixel's pair, sends them as four 32-bit beats in the order that the
+interface document gives, and writes each word back as zero after it has
+been read. The drain uses the read and write ports of the draining bank only,
+and the count path those of the counting bank, so the two never contend.
+
+``view_clear`` writes zero to every address of all eight count macros at
+once, one address per cycle, through their write ports. The top sends it
+after every core reset and at every start, and acquisition starts only when
+the clear has ended. The status counters are cleared when the clear begins.
+
+A stop ends the taking of hits at once. Clusters already in the window still
+close and are counted in the bank of their view, so the view before the stop,
+whose cut has already passed, is complete and is drained at its scheduled
+time. The view that the stop cuts short is lost, and its bank is cleared
+before it counts again. A start whose clear would meet a drain that is in
+progress or still scheduled waits until that drain has ended. A core reset
+loses both views and any drain.
+
+Registers and the register ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice's registers sit in the core domain and are listed in the interface
+document. ``WINDOW``, the thresholds and the trim memory change only while
+acquisition is stopped. The top reaches them over the register ring, a word
+ring that enters slice 0, passes one top flop between slices and returns to
+the top from slice 7. The ring word is defined in the interface document, and
+only one word is on the ring at a time. A trim fill is served by every slice
+in turn, each writing its 256 words before it passes the word on, so a fill
+takes about 8 x 256 cycles plus the ring.
+
+Latency
+-------
+
+The time from a hit at the die pins to its count write must stay within 44
+cycles at W = 16, because the drain of a view starts at a fixed time after
+the view cut. The longest path is a cluster that the north slice holds in the
+pending ring and then counts itself. In the table the hit is at the die pins
+in cycle c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Step
+     - Cycles
+     - Done in cycle
+   * - Top input retiming and slice input register
+     - 3
+     - c + 3
+   * - Calibration (trim read, gain, offset, clamp)
+     - 5
+     - c + 8
+   * - Halo alignment
+     - 4
+     - c + 12 (arrival)
+   * - Window, a slot lives W cycles from its seed
+     - W <= 16
+     - c + 28
+   * - Close stage
+     - 3
+     - c + 31
+   * - Pending ring, waiting for the south slice's decision
+     - 5
+     - c + 36
+   * - Count queue, at most
+     - 4
+     - c + 40
+   * - Count read and increment, write issued
+     - 2
+     - c + 42
+   * - Total, against the bound of 44
+     - 42
+     -
+
+Every other path is shorter. A yours decision is counted on arrival, not at
+the match, so its write is issued by a + W + 13 for a south seed that
+arrived in cycle a, which is 41 cycles after that seed was at the pins. Had
+the count waited for the match, a halo hit that joined W - 1 cycles after
+the south seed would have pushed the write to 57 cycles after the seed,
+beyond the start of the drain.
+
+``DRAIN_LAG`` follows from the same figures. The cut reaches the slices 3
+cycles after the first hit of the new view was at the pins, ``view_drain``
+follows 48 cycles later, and the first beat needs another 5 cycles to reach
+the output pins, 56 in all. The last hit of the old view was at the pins one
+cycle before the cut, so by the bound its count write is issued at most 40
+cycles after the cut reached the slice, and it lands one cycle later. That
+leaves 7 cycles before the drain's first read.
+
+``VIEW_PERIOD`` is at least 1,100 because a bank must be drained and zeroed
+before it counts again. It counts again two cuts after it stopped, and its
+drain ends 48 + 1,024 = 1,072 cycles after the first of those cuts. The
+limit leaves 28 cycles to spare.
+
+Top
+---
+
+The top logic lies in the west strip, the seven channels between slices and
+the east strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Unit
+     - Place
+     - Function
+   * - Input retiming
+     - West strip
+     - Two flops per hit bit (33 per slice, 528 in all), placed at the
+       height of their slice
+   * - Time base and view sequencer
+     - West strip
+     - ``TIME``, the view cut every ``VIEW_PERIOD`` cycles while running,
+       the view number, and ``view_run``, ``view_cut``, ``view_drain`` and
+       ``view_clear``, sent to all slices through the same number of flops
+   * - Channel retime flops
+     - Channels
+     - Two flops per halo bit, one per decision bit and one per ring bit in
+       each channel
+   * - Output packer
+     - East strip
+     - Registers the eight ``drain_*`` words into ``m_axis_tdata`` and
+       drives ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser``
+   * - APB4 completer
+     - West strip
+     - Serves one access at a time on ``pclk`` and crosses it to the core
+       domain
+   * - Register ring ends and top registers
+     - West strip
+     - Core side of the crossing, top registers, ring launch and return
+   * - Reset synchronizers
+     - West strip
+     - One for ``rst_n`` on ``clk``, one for ``presetn`` on ``pclk``
+
+APB and the clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access crosses from ``pclk`` to ``clk`` with a four-phase handshake of two
+levels. The APB side captures the address, write data and direction, then
+raises the request. The core side sees the request through a two-flop
+synchronizer, serves the access (a top register itself, a slice register over
+the ring), holds the read data and error, and raises the acknowledge. The APB
+side sees the acknowledge through a two-flop synchronizer, completes the
+access, and lowers the request. The core side then lowers the acknowledge,
+and the APB side starts no new request until it has seen the acknowledge
+low.
+
+Each side clears only its own level in its own reset. The core side raises a
+third level, ready, once it has seen the request low after its reset ended,
+and accepts a request only while ready is high. While the APB side sees ready
+low, it completes every access with PSLVERR and no effect, and after
+``presetn`` it waits for the acknowledge to fall before it raises a request.
+These rules give the reset behaviour that the interface document states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signal
+     - Direction
+     - Crossing
+   * - Request
+     - pclk to clk
+     - Two-flop synchronizer
+   * - Address, write data, direction
+     - pclk to clk
+     - Held stable from before the request rises until the acknowledge is
+       seen, sampled only after the request is seen
+   * - Acknowledge
+     - clk to pclk
+     - Two-flop synchronizer
+   * - Ready
+     - clk to pclk
+     - Two-flop synchronizer
+   * - Read data and error
+     - clk to pclk
+     - Held stable while the acknowledge is high, sampled only after the
+       acknowledge is seen
+   * - ``rst_n``, ``presetn``
+     - pin to clock
+     - Reset synchronizer of two flops
+
+The held buses are constrained with a maximum delay, not cut, so that they
+always arrive before their qualifier is seen.
+
+Clocks, modes and reset
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode func
+     - Mode shift
+   * - Core
+     - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - APB
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+In mode func ``scan_en`` and ``test_mode`` are held at 0, and in mode shift
+both are held at 1. The layout flow's constraints leave both free, so that
+functional and shift paths through the clock gates are timed and repaired
+together. Only the sign-off mode constraints hold them by case analysis.
+
+``clk`` enters at the middle of the die's west edge. The die's clock tree
+drives each slice's clock pin on its west edge and the top flops, balanced
+against the slices' own insertion delay from their timing views. Inside the
+slice the SRAM clock pins are balanced with the flops on the same tree, not
+on a separate macro tree.
+
+Every flop resets synchronously. Only the two reset synchronizers
+(``csc_reset_sync``) see ``rst_n`` or ``presetn``, and in scan ``test_mode``
+bypasses them so that the reset is controlled from the pin. The core reset
+leaves the synchronizer two cycles after ``rst_n`` changes and reaches every
+slice through the same number of top flops, so all slices enter and leave
+reset in the same cycle. You must hold each reset low for at least 3 cycles
+of its own clock, with both clocks running, so that its synchronizer samples
+the low level cleanly at least twice.
+
+After the core reset ends, the top clears both banks of every slice. The
+registers are then at their reset values, and the trim memory holds whatever
+it held before. The core raises ready a few cycles after the
+reset ends, and accesses until then complete with PSLVERR.
+
+Scan and clock gating
+---------------------
+
+The design has full scan with mux-D flops (``SDFH``, whose output is
+inverted). Each slice has 8 chains of at most 1,000 flops, with their ports
+on the slice's west edge, brought out to die pins at the slice's height. A
+slice holds about 6,000 flops (an estimate), or about 750 per chain. The top
+has its own chains per clock domain, four on ``clk`` and one on ``pclk``, and
+the interface document numbers them. No chain ends on the first stage of a
+synchronizer, so that a possibly metastable capture never drives a scan
+output directly. A lockup latch is placed wherever a chain passes from one
+clock to another. A load of 1,000 flops takes 10 us at the shift clock.
+
+Clock gates are ICG cells with their SE pin on ``scan_en``, behind the
+wrapper ``csc_clock_gate``, so that every gated register shifts in scan. The
+gated groups are the window slots, each close lane, the count and drain
+units, the SRAM clocks of each bank, and the register file. SRAMs sit behind
+``csc_sram_1p`` and ``csc_sram_2p``, and synchronizers behind ``csc_sync``.
+
+Memories
+--------
+
+Each slice has ten SRAM macros, 80 in the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 14 18 22
+
+   * - Use
+     - Master
+     - Per slice
+     - Size (um)
+     - Area per slice (um2)
+   * - Count bank 0
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 1,123.6
+   * - Count bank 1
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 1,123.6
+   * - Pending ring
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - 280.9
+   * - Trim
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - 351.1
+   * - Total
+     -
+     - 10
+     -
+     - 2,879.2
+
+The register files have one read and one write port with a bit write mask,
+and the trim memory a single port. All signal pins of both masters lie on
+their west edge, on M4.
+
+The kit's models of these macros are abstract. Their Liberty has a typical
+corner only, so every slack on a path to or from a macro, at the slow and the
+fast corner alike, is an estimate. The constraints derate the macros by 10%
+in place of 5% for that reason.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline follows from the cells and the macros at 53% utilization.
+The trial estimate is 24,000 cells, about 6,000 of them scan flops of
+0.36 um2 and the rest gates of about 0.13 um2 on average, which gives about
+4,500 um2 of cells. With the macros' 2,879 um2 that is 7,380 um2, and at 53%
+a core of about 13,900 um2. The slice is laid out as a wide rectangle of
+about 170 x 82 um (13,940 um2), which is re-derived after the first
+synthesis.
+
+The height comes from the count banks. Bank 0 is a row of four macros along
+the north edge and bank 1 a row of four along the south edge, both in the east
+half, which leaves 82 - 2 x 33.6 = 14.8 um between them for the
+read-modify-write and drain logic. Each macro keeps its pins on its west side
+(orientation R0 or MX) with a channel of about 5 um west of it for pin access
+and hold buffers, so a row takes 4 x (8.36 + 5) = 53.4 um of the east half's
+85 um. The trim memory sits in the west third near the calibration logic, and
+the ring memory in the south half near the decision inputs. The window sits
+centre-west, so that the halo wires from the north and south edges stay
+short. Macros are placed by script, found by query, with halos, and the
+channels between macros carry soft blockages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 12 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length
+     - Density
+   * - West
+     - ``clk``, ``rst_n``, ``slice_id``, ``hit_*``, ``ring_*``,
+       ``view_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 160
+     - 82 um
+     - 1 pin in 10 M4 tracks
+   * - East
+     - ``drain_*``
+     - 33
+     - 82 um
+     - 1 pin in 52 M4 tracks
+   * - North
+     - ``north_halo_in_*``, ``north_dec_out_*``
+     - 69
+     - 170 um
+     - Within about 40 um above the window, 1 pin in 12 M5 tracks
+   * - South
+     - ``south_halo_out_*``, ``south_dec_in_*``
+     - 69
+     - 170 um
+     - Within about 40 um below the window, 1 pin in 12 M5 tracks
+
+M4 and M5 both have a 48 nm track pitch. Every slice port is registered
+inside the slice, and the slice's side of a port path gets 40% of the clock
+period, the top's side 60%.
+
+Die
+~~~
+
+The slices are stacked in one column, slice 0 at the bottom, with channels of
+at most 12 um between them. With 12 um channels the column is
+8 x 82 + 7 x 12 = 740 um tall. A west strip holds the input retiming, the
+APB completer and the crossing, the register ring ends, the time base and the
+sequencer. An east strip holds the output packer. Both strips are set at
+about 10 um wide for the first floorplan (an estimate), which gives a core of
+about 190 x 740 um. Their width is set by the pins and the routes into the
+slices rather than by cell area.
+
+Hits, APB, clocks, resets and scan come in on the west edge, 500 pins on
+740 um, and the stream leaves on the east edge, 274 pins. The hit and scan
+pins of each slice sit at that slice's height, and the clocks, resets and APB
+near the middle of the edge.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Slice signals and supply use M1 to M6, with the slice's supply pins on M6.
+The die routes signals on M1 to M7 and carries a supply mesh on M8 and M9,
+fed from a bump array, which connects to the slices' M6 supply pins. Static
+IR drop adds up across the levels, so the limit of 3% per rail is shared
+out: 1% (7 mV at 0.7 V) inside the slice and 2% (14 mV) in the die grid
+above it.
+
+Power
+-----
+
+Each macro is taken at 0.6 mW. The count and ring macros share one master,
+and the larger of the two figures allowed for them is the safe one to apply
+to all nine, so a slice's macros draw 6.0 mW and the die's 48 mW. These
+figures are estimates on the abstract macro models. The cells' power is taken
+from the sustained workload's activity at sign-off.
+
+Respin readiness
+----------------
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups are spread over each level so that a flop and a group of gates
+lie within 20 um of any point. Every spare flop is a scan flop on a clock
+leaf, stitched into a chain. A slice group is one flop with a NAND2, a NOR2,
+two inverters, an XOR2, an AO22 and a buffer, about 0.90 um2. A top group is
+one flop with a NAND2, a NOR2, an inverter and an XOR2, about 0.66 um2.
+
+In a slice the 2% share binds. It is about 90 um2 of the 4,500 um2 of cells,
+or about 100 groups, one per 140 um2 of core, for example 14 columns by 7
+rows at about 12 um. The 20 um rule alone needs a grid no coarser than
+20 x 1.41 = 28 um, or 21 groups. A group that would fall on a macro moves to
+the nearest channel.
+
+At the top the 20 um rule binds, because the top logic lies in two long
+strips and seven thin channels. In a strip about 10 um wide, groups along
+its centre line may be 2 x (20^2 - 5^2)^0.5 = 38.7 um apart, so each 740 um
+strip needs 20 groups. The strips' groups also cover the ends of each channel
+when a strip group is placed level with each channel. That leaves about
+140 um of each 170 um channel to 4 groups of its own, 38.2 um apart in a
+12 um channel. The top then needs about 68 groups, or about 45 um2. The top's
+13,000 cells at the slice's average of 0.19 um2 give about 2,500 um2, against
+which this is 1.8%. It rises towards 2.9% if the top synthesises near
+0.12 um2 per cell. The measured share is reported, and coverage, not the
+share, is the target at the top.
+
+Prepared changes
+~~~~~~~~~~~~~~~~
+
+Two changes wait for the respin. Both use spare cells only, connected by
+metal on the routed database. No cell is added or moved, the clock tree and
+the scan chains stay as they are, and every layer below M1 matches the base
+GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 34
+
+   * - Change
+     - Rule after the respin
+     - Prepared in the base
+   * - Tie toggle
+     - A per-slice toggle flop, 0 after reset, decides ties in the winner
+       compare. While it is 0 a tie goes to the lowest tied module pixel
+       address and while it is 1 to the highest. It flips in every cycle in
+       which either lane closes a cluster whose winner compare found a tie,
+       and both lanes use the same value in that cycle.
+     - The winner compare has a pipeline stage of its own, with a
+       tie-break net per compare node, tied to 0 and kept through synthesis.
+       The stage keeps at least 120 ps of setup slack at the slow corner,
+       room for one added gate of about 30 ps at each of up to four compare
+       levels.
+   * - Sticky saturation bit
+     - ``STATUS`` bit 8 of each slice is set when a count write finds its
+       count at 65,535, and cleared by the core reset and at every view cut.
+       A saturation in the cycle of a cut sets the bit.
+     - Bit 8 of ``STATUS`` reads a kept tie net. The count unit's saturation
+       event and the slice's view-boundary pulse exist as kept nets.
+
+Each change is written as a patch to the RTL under ``eco/``, which the
+build applies to a copy. The changed database is proved equivalent to the
+patched RTL and signed off to the same targets as the base.
+
+Targets
+-------
+
+The targets below are held in ``signoff/csc_slice.limits.toml`` and
+``signoff/csc_die.limits.toml``, which the sign-off run reads. The clocks and
+modes are given above, and the port delays of the die in the `integration
+notes <integration.rst#port-budgets>`__.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Value
+   * - Setup
+     - SS, 0.63 V, 100 C, with 5% OCV
+   * - Hold
+     - SS and FF (0.77 V, 0 C), with 5% OCV
+   * - Clock uncertainty
+     - Setup 35 ps, hold 8 ps
+   * - Modes
+     - func and shift, full scan, clock gating
+   * - Vt mix
+     - SLVT at most 35% of cells, LVT unrestricted
+   * - Outline
+     - Slices in one column, channels no wider than 12 um, slice at 53%
+       utilization
+   * - Layers
+     - Slice M1 to M6, die M1 to M7, M8 and M9 for power
+   * - Static IR drop
+     - 3% per rail, 1% in the slice and 2% in the die
+   * - Macro power
+     - 0.6 mW per macro
+   * - Spare cells
+     - About 2% of cell area per level, a flop and a gate group within
+       20 um of any point
+   * - Throughput
+     - One hit per cycle per slice, 7.2 Ghit/s per die, measured by the
+       sustained workload (``+test=workload``)
+   * - Latency
+     - 44 cycles from a hit pin to its count write, at W = 16
+
+Protocol models
+---------------
+
+Two Murphi models check the protocols before the RTL, and ``make model``
+runs them. ``model/border.m`` runs the border rules on two slices, with halo
+hits, decisions, the pending ring, the decision queue, the unmatched cases
+and a view cut, against a third window that sees both slices as one. It
+checks that every cluster is counted as in one slice, apart from the two
+cases listed above, that no entry is matched before its decision can have
+arrived, and that nothing overflows or is left unsettled. Its sizes are the
+smallest at which clusters on both sides collide: two columns, rows 31 to 33,
+W = 3 and at most four hits. It leaves out time stamps, which it takes as
+always within the tolerance, and the count pipeline.
+
+``model/count.m`` runs the count pipeline cycle by cycle, with the count
+queue, forwarding, bank select, drain and clear. It checks that no increment
+is lost and that none lands in a bank that has started to drain.
