@@ -143,9 +143,15 @@ Registers
 
 The registers are reached over APB4. Addresses are byte addresses of 32-bit
 words. ``apb_paddr[15:12]`` selects the block: 0 is the top, 1 to 8 are
-slices 0 to 7. Every access is a full word: a write whose ``apb_pstrb`` is
-not 4'b1111 completes with PSLVERR and has no effect. ``apb_pprot`` is not
-used.
+slices 0 to 7, and 9 to 15 are not used. Every access is a full, aligned
+word: a write whose ``apb_pstrb`` is not 4'b1111, or an access whose
+``apb_paddr[1:0]`` is not 0, completes with PSLVERR and has no effect.
+``apb_pprot`` is not used. A write to a read-only register completes with
+PSLVERR and has no effect.
+
+Acquisition is said to run from the write of 1 to ``CTRL.run`` until the
+write of 0, including the clear that begins it. The rules below that refuse
+an access while running use this meaning.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -177,7 +183,8 @@ Top registers
      - RO
      - 0
      - Bit 0 ``running`` (views are being counted), bit 1 ``clearing``,
-       bit 2 ``draining``, bits 31:16 number of the view being counted
+       bit 2 ``draining`` (from a cut until its drain has ended), bits 31:16
+       number of the view being counted, kept after a stop
    * - 0x00C
      - ``VIEW_PERIOD``
      - RW
@@ -337,7 +344,8 @@ Reset of one domain alone
      - Resets the APB side only. An access that the core side had taken is
        finished there, and its answer is dropped. After ``presetn`` ends the
        APB side waits for the acknowledge to fall before it starts the next
-       access. Acquisition and the drain go on.
+       access, and holds ``apb_pready`` low on an access that arrives
+       meanwhile. Acquisition and the drain go on.
 
 Where requests meet
 -------------------
