@@ -1,0 +1,50 @@
+# Tool commands
+
+TOOL_THREADS ?= 8
+
+SYNTH := gatesyn tools/synth.tcl
+PNR := laypnr -no_splash -threads $(TOOL_THREADS) -exit
+SIM := poppy sim
+EQUIV := eqcheck
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Stop on a kept wire that synthesis folded into a constant or a port,
+# because a metal-only change would then find no net to reconnect
+define synth_log_check
+	@if grep -E '\[OUT-0(14|27)\]' $(1); then echo "synthesis dropped the kept wires above" >&2; exit 1; fi
+endef
+
+# Prove a netlist equal to the RTL with the scan enable held low
+#   $(call equivalence,FOLDER,TOP,NETLIST,RTL,LIBS,CLOCKS,STAGES)
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the real folder with its inputs one level below. The netlist
+# comes without scan outputs, and the reference drops them too.
+define equivalence
+	@rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(2) $(foreach lib,$(5),--lib $(lib)) --remove-port scan_out \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(4) > $(1)/reference.log 2>&1
+	cp $(3) $(1)/in/net.v
+	cp -r $(7) $(1)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(5),'$(lib)')))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma)$(space),$(strip $(6)))]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(TOOL_THREADS)" \
+	  "report_json: equivalence.json" \
+	  "log_file: equivalence.log" > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E 'Verdict' $(1)/run.log; exit $$status
+endef
