@@ -1,0 +1,6 @@
+# csc_slice functional mode
+
+# Hold scan off. Both pins are tied low at the die's pins in this mode.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source [file join [file dirname [info script]] csc_slice.sdc]

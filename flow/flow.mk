@@ -1,0 +1,75 @@
+# Layout flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := $(CURDIR)/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+BUILD_DIR := $(CURDIR)/build
+
+# Kit views, slow corner, LVT first
+VT_FLAVOURS := LVT SLVT
+SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram7_256x32.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+PLACE_SITE := asap7sc7p5t
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE := 25
+
+# Cells kept out of the netlist: the kit's smallest sizes, which crowd the
+# pins, scan flops and clock gates (placed by the flow or the RTL only),
+# and the flops without a scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# Nets that the metal-only changes reconnect
+KEEP_NETS := *tie_break *status_reserved *count_saturate *view_boundary
+
+# Pass the views and paths to a stage script
+flow_env = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(TOOL_THREADS) \
+  DESIGN=$(1) RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1)/reports \
+  NETLIST=$(BUILD_DIR)/$(1)/1_synth.v SDC_FILE=$(CURDIR)/constraints/$(1).sdc \
+  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE)
+
+# Each stage saves its database under build/LEVEL/ and depends on a stamp
+# that holds a hash of its inputs. The stamp is rewritten only when the hash
+# moves, so a stage runs again when the content of its inputs changes, not
+# their dates.
+#   $(call stamp,FILES,WORDS)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# Run a stage with its log and wall time in build/LEVEL/logs
+#   $(call run_stage,LEVEL,STAGE,COMMAND)
+define run_stage
+	@mkdir -p $(BUILD_DIR)/$(1)/logs
+	@echo "== $(1) $(2)"
+	@start=$$(date +%s); \
+	  if ! $(3) > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1; then \
+	    tail -20 $(BUILD_DIR)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, see build/$(1)/logs/$(2).log" >&2; exit 1; \
+	  fi; \
+	  echo "$$(( $$(date +%s) - start ))" > $(BUILD_DIR)/$(1)/logs/$(2).seconds; \
+	  echo "   $(2) took $$(cat $(BUILD_DIR)/$(1)/logs/$(2).seconds) s"
+endef
+
+# Stop on a constraint that names nothing
+define sdc_names_check
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1); then \
+	  echo "the constraints name objects that match nothing" >&2; exit 1; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include $(FLOW_DIR)/csc_slice/stages.mk
+include $(FLOW_DIR)/csc_die/stages.mk
