@@ -11,6 +11,20 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 -include tb/sim.mk
 -include flow/flow.mk
 
+SIGNOFF_JOBS ?= 8
+
+# CI test command: lock, design description, bench and mutants at both levels
+.PHONY: test
+test:
+	signoff run signoff/csc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.test
+	signoff run signoff/csc_die.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.test
+
+# Constraints and taps of both levels on their placed databases
+.PHONY: ci-early
+ci-early:
+	signoff run signoff/csc_slice.toml --early build/csc_slice/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.early
+	signoff run signoff/csc_die.toml --early build/csc_die/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.early
+
 .PHONY: help
 help:
 	@echo "make test      lock, design and bench checks (the CI test command)"

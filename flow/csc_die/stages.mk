@@ -13,6 +13,14 @@ FAST_LIBS := $(foreach vt,$(VT_FLAVOURS),\
   $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 
+# Typical corner of the kit, for the slice's power view
+TYPICAL_LIBS := $(foreach vt,$(VT_FLAVOURS),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
 # The slice's views are written from its latest database: the placed one
 # until the slice is routed
 SLICE_VIEW_DATABASE ?= $(BUILD_DIR)/csc_slice/4_place.odb
@@ -25,17 +33,17 @@ die_env = $(call flow_env,csc_die) SLOW_LIBS="$(DIE_LIBS)" MACRO_LEFS="$(DIE_LEF
 
 .PHONY: slice-abstract die-synth die-floorplan die-scan die-place die-report
 
-slice-abstract: $(SLICE_VIEWS)/csc_slice_slow.lib $(SLICE_VIEWS)/csc_slice_fast.lib
+slice-abstract: $(SLICE_VIEWS)/csc_slice_slow.lib $(SLICE_VIEWS)/csc_slice_fast.lib $(SLICE_VIEWS)/csc_slice_typical.lib
 die-synth: $(DIE)/1_synth.v
 die-floorplan: $(DIE)/2_floorplan.odb
 die-scan: $(DIE)/3_scan.odb
-die-place: $(DIE)/reports/summary.rpt $(DIE)/csc_die_place.png $(SLICE_VIEWS)/csc_slice_fast.lib
+die-place: $(DIE)/reports/summary.rpt $(DIE)/csc_die_place.png slice-abstract
 die-report: $(DIE)/reports/summary.rpt
 
 # Slice views, one corner a session
 $(BUILD_DIR)/csc_slice/stamps/views: $(SLICE_VIEW_DATABASE) FORCE
 	$(call stamp,$(SLICE_VIEW_DATABASE) $(SLICE_VIEW_SPEF) $(SLICE_SDC) $(FLOW_DIR)/csc_slice/abstract.tcl \
-	  $(FLOW_DIR)/common/setup.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS))
+	  $(FLOW_DIR)/common/setup.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(MACRO_LIBS))
 
 $(SLICE_VIEWS)/csc_slice_slow.lib $(SLICE_VIEWS)/csc_slice.lef &: $(BUILD_DIR)/csc_slice/stamps/views
 	$(call run_stage,csc_slice,views_slow,env $(call flow_env,csc_slice) VIEW_CORNER=slow VIEW_DIR=$(SLICE_VIEWS) \
@@ -45,6 +53,11 @@ $(SLICE_VIEWS)/csc_slice_slow.lib $(SLICE_VIEWS)/csc_slice.lef &: $(BUILD_DIR)/c
 $(SLICE_VIEWS)/csc_slice_fast.lib: $(BUILD_DIR)/csc_slice/stamps/views
 	$(call run_stage,csc_slice,views_fast,env $(call flow_env,csc_slice) VIEW_CORNER=fast VIEW_DIR=$(SLICE_VIEWS) \
 	  VIEW_DATABASE=$(SLICE_VIEW_DATABASE) VIEW_SPEF="$(SLICE_VIEW_SPEF)" VIEW_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  $(PNR) $(FLOW_DIR)/csc_slice/abstract.tcl)
+
+$(SLICE_VIEWS)/csc_slice_typical.lib: $(BUILD_DIR)/csc_slice/stamps/views
+	$(call run_stage,csc_slice,views_typical,env $(call flow_env,csc_slice) VIEW_CORNER=typical VIEW_DIR=$(SLICE_VIEWS) \
+	  VIEW_DATABASE=$(SLICE_VIEW_DATABASE) VIEW_SPEF="$(SLICE_VIEW_SPEF)" VIEW_LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" \
 	  $(PNR) $(FLOW_DIR)/csc_slice/abstract.tcl)
 
 # Synthesis of the top logic, with the slices as black boxes. The slice's
