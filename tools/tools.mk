@@ -48,3 +48,9 @@ define equivalence
 	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -E 'Verdict' $(1)/run.log; exit $$status
 endef
+
+# Stop early where one of the tools is not installed
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing: $$tool" >&2; exit 1; }; done
