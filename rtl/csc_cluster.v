@@ -1,6 +1,6 @@
 // Cluster window and close stage
 module csc_cluster #(
-  parameter WINDOW_SLOTS = 16
+  parameter WINDOW_SLOTS = 18
 ) (
   input  wire          clk,
   input  wire          rst,

@@ -1,6 +1,6 @@
 // Detector slice
 module csc_slice #(
-  parameter WINDOW_SLOTS = 16
+  parameter WINDOW_SLOTS = 18
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,0 +1,68 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. Slack is at the slow
+corner (SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty) with ideal
+clocks and placement parasitics until the clock tree is built. Hold,
+overflow and DRC are filled in from the first routed run on. Cell counts
+exclude tap and end-cap cells. SRAM timing rests on typical-only views, so
+every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - 1
+     - csc_slice
+     - global placement
+     - 0.000 (worst +0.031)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 22,701
+     - 3,971
+     - `001-slice-first-placement.rst <001-slice-first-placement.rst>`_
+   * - 2
+     - csc_slice
+     - global placement, WINDOW_SLOTS 16 to 24
+     - 0.000 (worst +0.016 to +0.052)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 23,195 to 27,610
+     - see record
+     - `002-window-slots.rst <002-window-slots.rst>`_
+   * - 3
+     - csc_die
+     - global placement
+     - -0.295
+     - -48.8
+     - not run
+     - not run
+     - not run
+     - 8,449
+     - 1,530
+     - `003-die-first-placement.rst <003-die-first-placement.rst>`_
+   * - 4
+     - csc_die
+     - global placement
+     - 0.000 (worst +0.073)
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 8,822
+     - 1,454
+     - `003-die-first-placement.rst <003-die-first-placement.rst>`_
