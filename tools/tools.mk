@@ -4,6 +4,7 @@ TOOL_THREADS ?= 8
 
 SYNTH := gatesyn tools/synth.tcl
 PNR := laypnr -no_splash -threads $(TOOL_THREADS) -exit
+FLOW_HOOKS := $(CURDIR)/tools/hooks
 SIM := poppy sim
 EQUIV := eqcheck
 
@@ -54,3 +55,8 @@ endef
 tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "missing: $$tool" >&2; exit 1; }; done
+
+# Four-state simulation of a file list, one thread for the run and four for
+# the build
+#   $(call four_state_sim,FILELIST,TOP,SEED) PLUSARGS
+four_state_sim = $(SIM) --threads 1 --build-threads 4 -f $(1) --top $(2) --seed $(3)
