@@ -1,0 +1,9 @@
+// Tie-high cell for simulation
+
+module TIEHIx1_ASAP7_75t_L (
+  output wire H
+);
+
+  assign H = 1'b1;
+
+endmodule

@@ -1,0 +1,9 @@
+// Tie-low cell for simulation
+
+module TIELOx1_ASAP7_75t_L (
+  output wire L
+);
+
+  assign L = 1'b0;
+
+endmodule

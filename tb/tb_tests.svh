@@ -1,0 +1,776 @@
+// Bench runs
+
+// Unit trim everywhere, then the window and the view period
+task automatic configure(int window, int length);
+  progress("filling the trim memories");
+  trim_fill(32'h0000_1000);
+  if (window != 16)
+    set_window(window);
+  set_view_period(length);
+endtask
+
+task automatic wait_first_drain();
+  int guard;
+  guard = 0;
+  while (expecting == EXPECT_FIRST) begin
+    @(negedge clk);
+    guard += 1;
+    if (guard > 300000) begin
+      fail("watchdog: first drain never came");
+      return;
+    end
+  end
+  if (expecting != EXPECT_NEXT)
+    fail("acquisition stopped before its first drain");
+endtask
+
+// Stop early in the drain of the last view; that drain goes on while the counters are read
+task automatic finish_views(int last_view);
+  if (expecting == EXPECT_FIRST)
+    wait_first_drain();
+  wait_until(view_start(last_view + 1) + 90);
+  stop_run();
+endtask
+
+// Traffic from now until shortly before the view given begins
+task automatic sustained(int views, int border_percent, int window, output int first, output int last);
+  first = cycle + 4;
+  stim.workload(first, first + view_period + 300, border_percent, window);
+  wait_first_drain();
+  last = view_start(views) - 40;
+  stim.workload(first + view_period + 300, last, border_percent, window);
+endtask
+
+// Traffic that surely stays in view 0, whose first cycle is not yet known
+task automatic view_zero_traffic(int border_percent, int window);
+  stim.workload(cycle + 4, cycle + view_period - 250, border_percent, window);
+endtask
+
+// Sustained workload at one hit a cycle on every slice
+task automatic test_workload();
+  int first;
+  int last;
+  bit [31:0] counted[8];
+  real lowest;
+  real total;
+
+  configure(16, 1100);
+  start_run();
+  sustained(3, 12, 16, first, last);
+  progress($sformatf("sustained traffic from cycle %0d to %0d", first, last));
+  finish_views(2);
+
+  // Throughput from HITS over the cycles that offered a hit
+  lowest = 1.0e9;
+  total = 0.0;
+  for (int s = 0; s < 8; s++) begin
+    real rate;
+    int offered;
+    apb_read(slice_reg(s, SLICE_HITS), counted[s]);
+    if (counted[s] != model.hits[s])
+      fail($sformatf("slice %0d HITS reads %0d, model %0d", s, counted[s], model.hits[s]));
+    offered = last_hit[s] - first_hit[s] + 1;
+    if (hits_driven[s] != offered)
+      fail($sformatf("slice %0d was offered %0d hits in %0d cycles", s, hits_driven[s], offered));
+    rate = real'(counted[s]) / real'(offered);
+    if (rate < lowest)
+      lowest = rate;
+    total += rate;
+  end
+  $display("FIGURE hits_per_cycle %0.4f", lowest);
+  $display("FIGURE ghits_per_s %0.4f", total / period_ns);
+  $display("FIGURE sustained_from_ns %0.1f", real'(first) * period_ns);
+  $display("FIGURE sustained_to_ns %0.1f", real'(last) * period_ns);
+  check_counters(COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'hFF, 8'hFF);
+  wait_drained(2);
+endtask
+
+// Band rows at full rate, with border clusters closing around a cut
+task automatic test_band();
+  int cut;
+  int stamp;
+  int first;
+  int last;
+
+  configure(16, 1100);
+  start_run();
+  stim.fillers(cycle + 4, cycle + 500, 8'hFF);
+  wait_first_drain();
+  first = cycle + 4;
+  cut = view_start(2);
+  last = cut + 60;
+
+  // Seeded just before the cut: halo openers joined 14 and 15 cycles later, a split pair across it
+  stamp = stim.put_opener(2, cut - 2, 1, 1500);
+  stim.put_hit(2, cut + 13, 31, 1, stamp, 2000);
+  stamp = stim.put_opener(1, cut - 1, 4, 1300);
+  stim.put_hit(1, cut + 14, 31, 4, stamp, 1250);
+  stamp = stim.border_stamp(4);
+  stim.put_hit(4, cut - 1, 31, 6, stamp, 900);
+  stim.put_hit(5, cut, 0, 6, stamp, 1700);
+  void'(stim.put_opener(5, cut - 1, 3, 2500));
+
+  // Four border clusters on border 3 within 8 cycles, across the cut
+  void'(stim.put_opener(3, cut - 4, 0, 1200));
+  void'(stim.put_opener(3, cut - 2, 2, 2200));
+  void'(stim.put_opener(3, cut, 5, 3200));
+  void'(stim.put_opener(3, cut + 3, 7, 4000));
+
+  stim.band(first, last, 16);
+  progress($sformatf("band traffic from cycle %0d to %0d", first, last));
+  finish_views(1);
+  check_counters(COUNTER_HALO_DROPS | COUNTER_COUNT_DROPS | COUNTER_UNMATCHED | COUNTER_ALONE, 8'b0111_1110, 8'hFF);
+  wait_drained(1);
+endtask
+
+// Cases of the design review on one border
+task automatic test_border();
+  int at;
+  int cut;
+
+  configure(16, 1100);
+  start_run();
+  at = cycle + 20;
+
+  // Split 700/900 over rows 31 and 32 in one cycle, both winners
+  stim.put_hit(2, at, 31, 2, 100, 700);
+  stim.put_hit(3, at, 0, 2, 100, 900);
+  stim.expect_hand(0, 3, 0, 2, 0, 1);
+  stim.expect_hand(0, 2, 31, 2, 0, 0);
+  stim.put_hit(4, at, 31, 5, 100, 900);
+  stim.put_hit(5, at, 0, 5, 100, 700);
+  stim.expect_hand(0, 4, 31, 5, 0, 1);
+  stim.expect_hand(0, 5, 0, 5, 0, 0);
+
+  // Rows 30 and 31 with row 32 beside them, in three orders
+  at += 40;
+  stim.put_hit(1, at, 30, 4, 200, 1500);
+  stim.put_hit(1, at + 1, 31, 4, 200, 1200);
+  stim.put_hit(2, at + 1, 0, 4, 200, 1300);
+  stim.expect_hand(0, 1, 30, 4, 1, 1);
+  stim.expect_hand(0, 2, 0, 4, 0, 1);
+  stim.expect_hand(0, 1, 31, 4, 1, 0);
+  stim.put_hit(6, at, 0, 1, 200, 1300);
+  stim.put_hit(5, at + 1, 31, 1, 200, 1200);
+  stim.put_hit(5, at + 2, 30, 1, 200, 1500);
+  stim.expect_hand(0, 6, 0, 1, 1, 1);
+  stim.expect_hand(0, 5, 30, 1, 0, 1);
+  stim.put_hit(6, at + 5, 31, 6, 200, 1200);
+  stim.put_hit(6, at + 6, 30, 6, 200, 1500);
+  stim.put_hit(7, at + 6, 0, 6, 200, 1300);
+  stim.expect_hand(0, 6, 30, 6, 1, 0);
+  stim.expect_hand(0, 6, 31, 6, 1, 0);
+  stim.expect_hand(0, 7, 0, 6, 0, 0);
+
+  // A free decision that matches nothing, and a held entry that finds no decision
+  at += 40;
+  stim.put_hit(1, at, 1, 6, 300, 1500);
+  stim.put_hit(1, at + 1, 0, 6, 300, 1400);
+  stim.expect_hand(0, 1, 1, 6, 1, 1);
+  stim.put_hit(3, at, 31, 3, 300, 500);
+  stim.put_hit(4, at + 1, 0, 2, 300, 1500);
+  stim.put_hit(4, at + 2, 0, 4, 300, 1600);
+  stim.expect_hand(0, 4, 0, 4, 0, 1);
+  stim.expect_hand(0, 4, 0, 2, 0, 0);
+
+  // Five halo-only hits in five cycles: the fifth finds no border slot
+  at += 40;
+  for (int i = 0; i < 5; i++)
+    stim.put_hit(6, at + i, 0, (2 * i) % 8, 400 + 100 * i, 1500);
+  stim.expect_hand(0, 6, 0, 0, 0, 2);
+  stim.expect_hand(0, 6, 0, 2, 0, 1);
+
+  // An unmatched yours decision seeded just before cut 2 under full-rate traffic
+  wait_first_drain();
+  cut = view_start(2);
+  stim.put_hit(4, cut - 3, 1, 3, 500, 800);
+  stim.put_hit(3, cut - 2, 31, 3, 500, 600);
+  stim.put_hit(4, cut - 1, 0, 3, 500, 1600);
+  stim.expect_hand(1, 4, 0, 3, 1, 2);
+
+  // A yours decision whose south seed is in the last cycle of view 1 and
+  // whose row-32 winner joins 14 cycles later, so that it is counted in
+  // view 1 only if it is counted on arrival
+  stim.put_hit(1, cut - 1, 31, 6, 700, 600);
+  stim.put_hit(2, cut + 13, 0, 6, 700, 900);
+  stim.workload(cut - 160, cut + 10, 0, 16);
+
+  finish_views(1);
+  check_counters(COUNTER_PILEUP | COUNTER_HALO_DROPS | COUNTER_COUNT_DROPS | COUNTER_UNMATCHED | COUNTER_ALONE,
+                 8'b0111_1010, 8'hFF);
+  wait_drained(1);
+endtask
+
+// Multi-pixel photons with a short window
+task automatic test_window(int window);
+  configure(window, 1100);
+  start_run();
+  view_zero_traffic(15, window);
+  finish_views(0);
+  check_counters((window == 1) ? COUNTER_BELOW : COUNTER_PILEUP, 8'hFF, 8'hFF);
+  wait_drained(0);
+endtask
+
+// Ties, pile-up and threshold edges
+task automatic test_ties();
+  int at;
+  int custom[8];
+
+  configure(16, 1100);
+  custom[0] = 100;
+  custom[1] = 200;
+  custom[2] = 400;
+  custom[3] = 800;
+  custom[4] = 1600;
+  custom[5] = 3200;
+  custom[6] = 6400;
+  custom[7] = 12800;
+  for (int k = 0; k < 8; k++)
+    set_threshold(6, k, custom[k]);
+  for (int s = 0; s < 8; s++)
+    expect_reg(slice_reg(s, SLICE_WINDOW), 16, "WINDOW");
+  start_run();
+  at = cycle + 20;
+
+  // Equal amplitudes go to the lower module address, whichever came first
+  stim.put_hit(0, at, 10, 2, 10, 2000);
+  stim.put_hit(0, at + 1, 10, 3, 10, 2000);
+  stim.expect_hand(0, 0, 10, 2, 2, 1);
+  stim.put_hit(1, at, 10, 5, 10, 2000);
+  stim.put_hit(1, at + 1, 10, 4, 10, 2000);
+  stim.expect_hand(0, 1, 10, 4, 2, 1);
+  stim.put_hit(2, at, 20, 1, 10, 1500);
+  stim.put_hit(2, at + 1, 19, 1, 10, 1500);
+  stim.expect_hand(0, 2, 19, 1, 1, 1);
+  stim.put_hit(3, at, 15, 5, 10, 1100);
+  stim.put_hit(3, at + 1, 14, 6, 10, 1100);
+  stim.put_hit(3, at + 2, 15, 6, 10, 1100);
+  stim.put_hit(3, at + 3, 14, 5, 10, 1100);
+  stim.expect_hand(0, 3, 14, 5, 3, 1);
+  stim.put_hit(4, at, 31, 5, 10, 1000);
+  stim.put_hit(5, at, 0, 5, 10, 1000);
+  stim.expect_hand(0, 4, 31, 5, 0, 1);
+  stim.expect_hand(0, 5, 0, 5, 0, 0);
+
+  // Pile-up: one pixel twice, a row of three, a wide diagonal; a short diagonal fits
+  at += 40;
+  stim.put_hit(0, at, 12, 6, 20, 1500);
+  stim.put_hit(0, at + 3, 12, 6, 20, 1500);
+  stim.expect_hand(0, 0, 12, 6, 0, 0);
+  stim.expect_hand(0, 0, 12, 6, 1, 0);
+  stim.put_hit(1, at, 14, 1, 20, 1500);
+  stim.put_hit(1, at + 1, 14, 0, 20, 1500);
+  stim.put_hit(1, at + 2, 14, 2, 20, 1500);
+  stim.expect_hand(0, 1, 14, 0, 2, 0);
+  stim.put_hit(2, at, 16, 3, 20, 1500);
+  stim.put_hit(2, at + 1, 15, 2, 20, 1500);
+  stim.put_hit(2, at + 2, 17, 4, 20, 1500);
+  stim.expect_hand(0, 2, 15, 2, 2, 0);
+  stim.put_hit(3, at, 18, 5, 20, 1500);
+  stim.put_hit(3, at + 1, 19, 6, 20, 1600);
+  stim.expect_hand(0, 3, 19, 6, 2, 1);
+
+  // Threshold edges with the default thresholds, one pixel each in slice 7
+  at += 40;
+  stim.put_hit(7, at, 5, 0, 30, 1024);
+  stim.expect_hand(0, 7, 5, 0, 0, 1);
+  stim.put_hit(7, at + 1, 5, 3, 30, 1023);
+  stim.expect_hand(0, 7, 5, 3, 0, 0);
+  stim.put_hit(7, at + 2, 5, 6, 30, 2048);
+  stim.expect_hand(0, 7, 5, 6, 1, 1);
+  stim.put_hit(7, at + 3, 8, 0, 30, 2047);
+  stim.expect_hand(0, 7, 8, 0, 0, 1);
+  stim.put_hit(7, at + 4, 8, 3, 30, 3072);
+  stim.expect_hand(0, 7, 8, 3, 2, 1);
+  stim.put_hit(7, at + 5, 8, 6, 30, 3071);
+  stim.expect_hand(0, 7, 8, 6, 1, 1);
+  stim.put_hit(7, at + 6, 11, 0, 30, 0);
+  stim.put_hit(7, at + 7, 14, 0, 30, 2048);
+  stim.put_hit(7, at + 8, 14, 1, 30, 2048);
+  stim.expect_hand(0, 7, 14, 0, 3, 1);
+  stim.put_hit(7, at + 9, 17, 0, 30, 2048);
+  stim.put_hit(7, at + 10, 17, 1, 30, 2047);
+  stim.expect_hand(0, 7, 17, 0, 2, 1);
+  stim.put_hit(7, at + 11, 20, 0, 30, 2731);
+  stim.put_hit(7, at + 12, 20, 1, 30, 2731);
+  stim.put_hit(7, at + 13, 21, 0, 30, 2730);
+  stim.expect_hand(0, 7, 20, 0, 7, 1);
+  stim.put_hit(7, at + 14, 24, 0, 30, 2731);
+  stim.put_hit(7, at + 15, 24, 1, 30, 2731);
+  stim.put_hit(7, at + 16, 25, 0, 30, 2729);
+  stim.expect_hand(0, 7, 24, 0, 6, 1);
+  stim.put_hit(7, at + 17, 27, 4, 30, 4095);
+  stim.put_hit(7, at + 18, 27, 5, 30, 4095);
+  stim.put_hit(7, at + 19, 28, 4, 30, 4095);
+  stim.put_hit(7, at + 20, 28, 5, 30, 4095);
+  stim.expect_hand(0, 7, 27, 4, 7, 1);
+
+  // Edges of the thresholds written to slice 6
+  stim.put_hit(6, at, 5, 0, 30, 99);
+  stim.expect_hand(0, 6, 5, 0, 0, 0);
+  stim.put_hit(6, at + 1, 5, 3, 30, 100);
+  stim.expect_hand(0, 6, 5, 3, 0, 1);
+  stim.put_hit(6, at + 2, 5, 6, 30, 199);
+  stim.expect_hand(0, 6, 5, 6, 0, 1);
+  stim.put_hit(6, at + 3, 8, 0, 30, 200);
+  stim.expect_hand(0, 6, 8, 0, 1, 1);
+  stim.put_hit(6, at + 4, 8, 3, 30, 3200);
+  stim.expect_hand(0, 6, 8, 3, 5, 1);
+  stim.put_hit(6, at + 5, 11, 0, 30, 3200);
+  stim.put_hit(6, at + 6, 11, 1, 30, 3200);
+  stim.put_hit(6, at + 7, 12, 0, 30, 3200);
+  stim.put_hit(6, at + 8, 12, 1, 30, 3199);
+  stim.expect_hand(0, 6, 11, 0, 6, 1);
+  stim.put_hit(6, at + 9, 15, 0, 30, 3200);
+  stim.put_hit(6, at + 10, 15, 1, 30, 3200);
+  stim.put_hit(6, at + 11, 16, 0, 30, 3200);
+  stim.put_hit(6, at + 12, 16, 1, 30, 3200);
+  stim.expect_hand(0, 6, 15, 0, 7, 1);
+
+  // Amplitude bits through every position of both close lanes, border-lane ties, time stamp edges
+  stim.own_lane_positions(at + 130);
+  stim.lane_cases(at + 170, 16);
+
+  finish_views(0);
+  check_counters(COUNTER_PILEUP | COUNTER_BELOW, 8'b1100_1111, 8'hFF);
+  wait_drained(0);
+endtask
+
+// One pixel past 65,535 in one view, neighbours exact
+task automatic test_saturation();
+  int first;
+
+  // Trim only the pixels that take hits, to save the fill
+  write_trim(2, 83, 32'h0000_1000);
+  write_trim(2, 94, 32'h0000_1000);
+  write_trim(4, 165, 32'h0000_1000);
+  write_trim(4, 173, 32'h0000_1000);
+  write_trim(5, 57, 32'h0000_1000);
+  for (int p = 0; p < 4; p++)
+    write_trim(0, 9 * p, 32'h0000_1000);
+  set_window(1);
+  set_view_period(65900);
+  start_run();
+  first = cycle + 4;
+  for (int i = 0; i < 65700; i++) begin
+    if (i % 1000 == 500)
+      stim.put_hit(2, first + i, 11, 6, i & 4095, 2500);
+    else
+      stim.put_hit(2, first + i, 10, 3, i & 4095, 1500);
+    if (i < 65535)
+      stim.put_hit(4, first + i, 20, 5, i & 4095, 2500);
+    else
+      stim.put_hit(4, first + i, 21, 5, i & 4095, 3500);
+    if (i < 65534)
+      stim.put_hit(5, first + i, 7, 1, i & 4095, 1100);
+    if (i % 3 == 0)
+      stim.put_hit(0, first + i, 9 * ((i / 3) % 4) / 8, 9 * ((i / 3) % 4) % 8, i & 4095, 1100 + (i % 7) * 400);
+  end
+  stim.expect_hand(0, 2, 10, 3, 0, 65535);
+  stim.expect_hand(0, 2, 11, 6, 1, 66);
+  stim.expect_hand(0, 4, 20, 5, 1, 65535);
+  stim.expect_hand(0, 4, 21, 5, 2, 165);
+  stim.expect_hand(0, 5, 7, 1, 0, 65534);
+  finish_views(0);
+  check_counters(COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'b0011_0101, 8'b1111_1011);
+  wait_drained(0);
+endtask
+
+// Minimum view period, stop and restart, reset during a drain
+task automatic test_period();
+  int first;
+  int last;
+  int cut;
+
+  // Two views back to back, with their drains
+  configure(16, 1100);
+  start_run();
+  sustained(2, 12, 16, first, last);
+
+  // Counts in view 2, stopped while view 1 drains, and a start at once that must wait for the drain
+  cut = view_start(2);
+  stim.workload(cut + 4, cut + 40, 12, 16);
+  stop_run();
+  start_run();
+
+  // Counts of the new run start from zero; reset in the drain of its view 0
+  view_zero_traffic(12, 16);
+  wait_first_drain();
+  wait_until(view_start(1) + DRAIN_LAG + 550);
+  if (!drain_active)
+    fail("no drain in progress for the reset");
+  core_reset(40);
+  wait_ready();
+
+  // Both banks start from zero again after the reset
+  set_view_period(1100);
+  start_run();
+  sustained(2, 12, 16, first, last);
+  finish_views(1);
+  check_counters(COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'b1000_0001, 8'hFF);
+  wait_drained(1);
+endtask
+
+// Core reset alone, in traffic and in an access
+task automatic test_core_reset();
+  int released;
+  bit [31:0] data;
+  bit error;
+  bit aborted;
+  bit [31:0] clock_time;
+
+  configure(16, 1100);
+  start_run();
+  view_zero_traffic(12, 16);
+  wait_cycles(400);
+  wait_control_safe();
+
+  // A slice write in flight when the reset comes
+  fork
+    begin
+      apb_xfer(1, slice_reg(3, SLICE_CTRL), 0, 4'hF, data, error, aborted);
+      if (!error)
+        fail("write in flight during a core reset completed without PSLVERR");
+    end
+    begin
+      repeat (3) @(negedge pclk);
+      core_reset_assert(150);
+      wait_cycles(150);
+    end
+  join
+
+  // Release the reset inside a pclk cycle and start an access in that cycle
+  @(negedge pclk);
+  #(1ns);
+  rst_n = 1;
+  released = cycle;
+  stim.plan.delete();
+  apb_xfer_now(1, REG_VIEW_PERIOD, 2000, 4'hF, data, error, aborted);
+  if (!error)
+    fail("write in the first cycle after a core reset completed without PSLVERR");
+  wait_ready();
+  expect_reg(REG_VIEW_PERIOD, 4096, "VIEW_PERIOD after a core reset");
+  expect_reg(slice_reg(3, SLICE_CTRL), 1, "SLICE_CTRL of slice 3, not replayed");
+  expect_reg(REG_CTRL, 0, "CTRL after a core reset");
+  expect_reg(slice_reg(5, SLICE_HITS), 0, "HITS after a core reset");
+  apb_read(REG_TIME, clock_time);
+  if (int'(clock_time) > cycle - released + 4 || int'(clock_time) < cycle - released - 400)
+    fail($sformatf("TIME %0d, %0d cycles after the reset ended", clock_time, cycle - released));
+
+  // A full view after the reset
+  set_view_period(1100);
+  start_run();
+  view_zero_traffic(12, 16);
+  finish_views(0);
+  check_counters(COUNTER_HITS | COUNTER_PHOTONS, 8'b1010_1010, 8'hFF);
+  wait_drained(0);
+endtask
+
+// APB reset alone, in an access
+task automatic test_apb_reset();
+  bit [31:0] data;
+  bit error;
+  bit aborted;
+
+  configure(16, 1100);
+  start_run();
+  view_zero_traffic(12, 16);
+
+  // A slice read abandoned by presetn
+  fork
+    begin
+      apb_xfer(0, slice_reg(5, SLICE_THRESH + 12), 0, 4'h0, data, error, aborted);
+    end
+    begin
+      repeat (3) @(negedge pclk);
+      presetn = 0;
+      progress("APB reset");
+      repeat (4) @(negedge pclk);
+    end
+  join
+
+  // An access from the first pclk cycle after presetn must not return the old answer
+  #(1ns);
+  presetn = 1;
+  apb_xfer_now(0, REG_VIEW_PERIOD, 0, 4'h0, data, error, aborted);
+  progress($sformatf("access from the first cycle after presetn: %s", error ? "PSLVERR" : "answered"));
+  if (aborted)
+    fail("access after presetn abandoned");
+  else if (!error && data != 1100)
+    fail($sformatf("read after presetn returned %h, expected VIEW_PERIOD 1100", data));
+  wait_ready();
+  expect_reg(REG_VIEW_PERIOD, 1100, "VIEW_PERIOD after presetn");
+
+  // A write abandoned the same way; it writes the value the register already holds
+  fork
+    begin
+      apb_xfer(1, slice_reg(2, SLICE_CTRL), 1, 4'hF, data, error, aborted);
+    end
+    begin
+      repeat (2) @(negedge pclk);
+      presetn = 0;
+      repeat (3) @(negedge pclk);
+      #(1ns);
+      presetn = 1;
+    end
+  join
+  wait_ready();
+  expect_reg(slice_reg(2, SLICE_CTRL), 1, "SLICE_CTRL after presetn");
+  apb_read(REG_STATUS, data);
+  if (!data[0])
+    fail("acquisition stopped by presetn");
+
+  finish_views(0);
+  check_counters(COUNTER_HITS | COUNTER_PHOTONS, 8'b0101_0101, 8'hFF);
+  wait_drained(0);
+endtask
+
+// Register map, refused accesses and calibration
+task automatic test_registers();
+  bit [31:0] data;
+  bit [31:0] earlier;
+  int at;
+
+  // Reset values, in a few slices
+  expect_reg(REG_ID, ID_VALUE, "ID");
+  expect_reg(REG_CTRL, 0, "CTRL");
+  expect_reg(REG_STATUS, 0, "STATUS");
+  expect_reg(REG_VIEW_PERIOD, 4096, "VIEW_PERIOD");
+  expect_reg(REG_TRIM_FILL, 0, "TRIM_FILL");
+  apb_read(REG_TIME, earlier);
+  apb_read(REG_TIME, data);
+  if (data <= earlier || data - earlier > 2000)
+    fail($sformatf("TIME went from %0d to %0d over one read", earlier, data));
+  for (int s = 0; s < 8; s++)
+    expect_reg(slice_reg(s, SLICE_CTRL), 1, "SLICE_CTRL");
+  for (int s = 0; s < 8; s += 7) begin
+    expect_reg(slice_reg(s, SLICE_WINDOW), 16, "WINDOW");
+    expect_reg(slice_reg(s, SLICE_STATUS), 0, "slice STATUS");
+  end
+  for (int k = 0; k < 8; k += 3)
+    expect_reg(slice_reg(k, SLICE_THRESH + 12'(4 * k)), 1024 * (k + 1), "THRESH");
+  for (int i = 0; i < 9; i++)
+    expect_reg(slice_reg(i % 8, SLICE_HITS + 12'(4 * i)), 0, "status counter");
+
+  // Read-only registers and misaligned addresses refuse the access
+  apb_write_refused(REG_ID, 0, 4'hF);
+  apb_write_refused(REG_TIME, 5, 4'hF);
+  apb_write_refused(slice_reg(3, SLICE_STATUS), 8, 4'hF);
+  apb_write_refused(slice_reg(6, SLICE_PHOTONS), 9, 4'hF);
+  apb_read_refused(REG_ID + 16'd2);
+  apb_write_refused(REG_VIEW_PERIOD + 16'd1, 2000, 4'hF);
+  expect_reg(REG_ID, ID_VALUE, "ID after a refused write");
+
+  // Read-write registers, and writes refused for their value
+  set_view_period(32'hFFFF_FFFF);
+  expect_reg(REG_VIEW_PERIOD, 32'hFFFF_FFFF, "VIEW_PERIOD");
+  set_view_period(1100);
+  apb_write_refused(REG_VIEW_PERIOD, 1099, 4'hF);
+  expect_reg(REG_VIEW_PERIOD, 1100, "VIEW_PERIOD after a refused write");
+  apb_write(slice_reg(2, SLICE_WINDOW), 1);
+  expect_reg(slice_reg(2, SLICE_WINDOW), 1, "WINDOW");
+  apb_write(slice_reg(5, SLICE_WINDOW), 11);
+  expect_reg(slice_reg(5, SLICE_WINDOW), 11, "WINDOW");
+  apb_write_refused(slice_reg(2, SLICE_WINDOW), 0, 4'hF);
+  apb_write_refused(slice_reg(5, SLICE_WINDOW), 17, 4'hF);
+  expect_reg(slice_reg(2, SLICE_WINDOW), 1, "WINDOW after a refused write");
+  expect_reg(slice_reg(5, SLICE_WINDOW), 11, "WINDOW after a refused write");
+  apb_write(slice_reg(6, SLICE_THRESH + 12'd28), 16'hA5C3);
+  expect_reg(slice_reg(6, SLICE_THRESH + 12'd28), 16'hA5C3, "THRESH7");
+  apb_write(slice_reg(1, SLICE_THRESH), 16'h5A3C);
+  expect_reg(slice_reg(1, SLICE_THRESH), 16'h5A3C, "THRESH0");
+  apb_write(slice_reg(4, SLICE_CTRL), 0);
+  expect_reg(slice_reg(4, SLICE_CTRL), 0, "SLICE_CTRL");
+  apb_write(slice_reg(4, SLICE_CTRL), 1);
+  apb_write(slice_reg(2, SLICE_WINDOW), 16);
+  apb_write(slice_reg(5, SLICE_WINDOW), 16);
+  apb_write(slice_reg(6, SLICE_THRESH + 12'd28), 8192);
+  apb_write(slice_reg(1, SLICE_THRESH), 1024);
+
+  // Unmapped offsets and partial strobes
+  apb_read_refused(16'h0018);
+  apb_write_refused(16'h0FFC, 1, 4'hF);
+  apb_read_refused(slice_reg(6, 12'h0A4));
+  apb_write_refused(slice_reg(0, 12'h044), 1, 4'hF);
+  apb_read_refused(slice_reg(7, 12'h800));
+  apb_write_refused(16'hF004, 3, 4'hF);
+  apb_write_refused(REG_VIEW_PERIOD, 2000, 4'b0111);
+  apb_write_refused(REG_CTRL, 1, 4'b0001);
+  apb_write_refused(slice_reg(2, SLICE_WINDOW), 3, 4'b1110);
+  expect_reg(REG_VIEW_PERIOD, 1100, "VIEW_PERIOD after a partial strobe");
+  expect_reg(REG_CTRL, 0, "CTRL after a partial strobe");
+  expect_reg(slice_reg(2, SLICE_WINDOW), 16, "WINDOW after a partial strobe");
+
+  // Trim: a fill, pixels 0 and 255 of every slice, single words, read back
+  configure(16, 1100);
+  for (int s = 0; s < 8; s++) begin
+    write_trim(s, 0, 32'h0000_0800);
+    write_trim(s, 255, 32'h0064_2000);
+  end
+  write_trim(2, 83, 32'hFF38_1800);
+  write_trim(2, 101, 32'h012C_0800);
+  write_trim(6, 65, 32'h0000_FFFF);
+  write_trim(6, 78, 32'hF830_1000);
+  write_trim(5, 162, 32'h7FFF_1000);
+  write_trim(6, 63, 32'h0000_2000);
+  write_trim(3, 123, 32'h0000_0800);
+  write_trim(3, 5, 32'h0000_2000);
+  expect_reg(slice_reg(2, SLICE_TRIM + 12'(4 * 83)), 32'hFF38_1800, "TRIM");
+  expect_reg(slice_reg(6, SLICE_TRIM + 12'(4 * 78)), 32'hF830_1000, "TRIM");
+  expect_reg(slice_reg(1, SLICE_TRIM + 12'(4 * 254)), 32'h0000_1000, "TRIM after a fill");
+
+  // Gain and offset, both clamps, a winner decided by calibration, a halo calibrated north
+  start_run();
+  at = cycle + 20;
+  stim.put_hit(2, at, 10, 3, 10, 2000);
+  stim.expect_hand(0, 2, 10, 3, 1, 1);
+  stim.put_hit(2, at + 1, 12, 5, 10, 3000);
+  stim.expect_hand(0, 2, 12, 5, 0, 1);
+  stim.put_hit(6, at, 8, 1, 10, 2000);
+  stim.expect_hand(0, 6, 8, 1, 7, 1);
+  stim.put_hit(6, at + 1, 9, 6, 10, 1500);
+  stim.expect_hand(0, 6, 9, 6, 0, 0);
+  stim.put_hit(5, at, 20, 2, 10, 10);
+  stim.expect_hand(0, 5, 20, 2, 7, 1);
+  stim.put_hit(6, at + 2, 7, 7, 10, 4095);
+  stim.expect_hand(0, 6, 7, 7, 6, 1);
+  stim.put_hit(3, at, 15, 3, 10, 2000);
+  stim.put_hit(3, at + 1, 15, 4, 10, 1500);
+  stim.expect_hand(0, 3, 15, 4, 1, 1);
+  stim.put_hit(2, at + 2, 31, 5, 10, 1000);
+  stim.put_hit(3, at + 2, 0, 5, 10, 800);
+  stim.expect_hand(0, 3, 0, 5, 1, 1);
+
+  // A trim address bit stuck either way sends the word of pixel 0 or 255 to a pixel one bit away
+  for (int s = 0; s < 8; s++) begin
+    stim.put_hit(s, at + 5, 0, 0, 10, 3000);
+    stim.expect_hand(0, s, 0, 0, 0, 1);
+    stim.put_hit(s, at + 6, 31, 7, 10, 1800);
+    stim.expect_hand(0, s, 31, 7, 2, 1);
+    for (int b = 0; b < 8; b++) begin
+      stim.put_hit(s, at + 8 + 2 * b, (1 << b) / 8, (1 << b) % 8, 100 * (b + 1), 3000);
+      stim.put_hit(s, at + 9 + 2 * b, (255 - (1 << b)) / 8, (255 - (1 << b)) % 8, 2000 + 100 * b, 3000);
+    end
+  end
+
+  // Slice 4 stops taking hits while the others go on
+  wait_until(at + 60);
+  apb_write(slice_reg(4, SLICE_CTRL), 0);
+  model.enable[4] = 0;
+  at = cycle + 20;
+  stim.put_hit(4, at, 12, 4, 10, 2500);
+  stim.expect_hand(0, 4, 12, 4, 1, 0);
+  stim.put_hit(3, at, 12, 4, 10, 2500);
+  stim.expect_hand(0, 3, 12, 4, 1, 1);
+
+  // Refused while running, with no effect
+  apb_write_refused(slice_reg(1, SLICE_WINDOW), 8, 4'hF);
+  apb_write_refused(slice_reg(2, SLICE_THRESH), 500, 4'hF);
+  apb_write_refused(REG_VIEW_PERIOD, 5000, 4'hF);
+  apb_write_refused(slice_reg(6, SLICE_TRIM + 12'd260), 32'h0000_4000, 4'hF);
+  apb_read_refused(slice_reg(6, SLICE_TRIM + 12'd260));
+  apb_write_refused(REG_TRIM_FILL, 32'h0000_3000, 4'hF);
+  apb_read(REG_STATUS, data);
+  if (data[2:0] != 3'b001 || data[31:16] != 0)
+    fail($sformatf("STATUS %h early in view 0", data));
+  apb_read(slice_reg(7, SLICE_STATUS), data);
+  if (data[0] != 1 || data[8] != 0 || data[31:9] != 0 || data[7:4] != 0)
+    fail($sformatf("slice 7 STATUS %h while running", data));
+
+  finish_views(0);
+  expect_reg(slice_reg(1, SLICE_WINDOW), 16, "WINDOW after a refused write");
+  expect_reg(slice_reg(2, SLICE_THRESH), 1024, "THRESH0 after a refused write");
+  expect_reg(slice_reg(6, SLICE_TRIM + 12'd260), 32'h0000_FFFF, "TRIM after a refused write");
+  expect_reg(slice_reg(6, SLICE_TRIM + 12'd100), 32'h0000_1000, "TRIM after a refused fill");
+  check_counters(COUNTER_HITS | COUNTER_BELOW, 8'b0111_1100, 8'hFF);
+  wait_drained(0);
+endtask
+
+// Each run in a process of its own, started once both resets have acted
+initial begin
+  wait (bench_ready);
+  if (test_name == "workload") begin
+    test_workload();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "band") begin
+    test_band();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "border") begin
+    test_border();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "window1") begin
+    test_window(1);
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "window4") begin
+    test_window(4);
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "ties") begin
+    test_ties();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "saturation") begin
+    test_saturation();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "period") begin
+    test_period();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "core_reset") begin
+    test_core_reset();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "apb_reset") begin
+    test_apb_reset();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "registers") begin
+    test_registers();
+    finish_run();
+  end
+end
