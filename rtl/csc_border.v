@@ -10,8 +10,8 @@ module csc_border (
   input  wire [35:0] south_dec_data,
   output reg  [1:0]  north_dec_valid,
   output reg  [35:0] north_dec_data,
-  output wire [2:0]  count_valid,
-  output wire [53:0] count_request,
+  output wire [4:0]  count_valid,
+  output wire [89:0] count_request,
   output wire [1:0]  pileup_count,
   output wire [1:0]  below_count,
   output reg         border_unmatched,
@@ -149,9 +149,6 @@ module csc_border (
   // Look up the decision for the key that resolves in this cycle
   wire       decision_valid;
   wire [1:0] decision_kind;
-  wire [2:0] decision_col;
-  wire [2:0] decision_bin;
-  wire       decision_view;
 
   csc_border_table u_table (
     .clk          (clk),
@@ -160,18 +157,41 @@ module csc_border (
     .write_data   (south_dec_data),
     .lookup_index (resolve_key[4:0]),
     .lookup_valid (decision_valid),
-    .lookup_kind  (decision_kind),
-    .lookup_col   (decision_col),
-    .lookup_bin   (decision_bin),
-    .lookup_view  (decision_view)
+    .lookup_kind  (decision_kind)
   );
 
-  // Resolve the held entry. Mine drops it, yours counts the decision, free
-  // counts the held copy, and a held copy without a decision counts itself.
+  // Count each yours decision as it arrives. Its south seed entered the
+  // window W + 7 cycles before the decision reaches this input, and waiting
+  // for the key to resolve would take up to W - 1 cycles more, past the
+  // drain of the seed's bank.
+  reg [1:0]  arrival_valid;
+  reg [35:0] arrival_request;
+
+  genvar m;
+  generate
+    for (m = 0; m < 2; m = m + 1) begin : gen_arrival
+      wire [17:0] word = south_dec_data[18*m +: 18];
+      wire        arrival_yours = south_dec_valid[m] & (word[1:0] == 2'd1);
+
+      always @(posedge clk) begin
+        if (flush)
+          arrival_valid[m] <= 1'b0;
+        else
+          arrival_valid[m] <= arrival_yours;
+      end
+
+      // Time the bound from the south seed, W + 7 cycles before the arrival
+      always @(posedge clk) begin
+        arrival_request[18*m +: 18] <= {cycle - {1'b0, cfg_window} - 6'd7 + LAST_POP, word[17], word[16:14], 5'd0, word[13:11]};
+      end
+    end
+  endgenerate
+
+  // Resolve the held entry. Mine and yours drop it, free counts the held
+  // copy, and a held copy without a decision counts itself.
   wire yours = decision_valid & (decision_kind == 2'd1);
   wire free = decision_valid & (decision_kind == 2'd2);
   wire count_held = held_valid & held_counted & (free | ~decision_valid);
-  wire count_decision = yours;
 
   reg        resolve_valid;
   reg [17:0] resolve_request;
@@ -182,22 +202,19 @@ module csc_border (
       border_unmatched <= 1'b0;
       border_alone <= 1'b0;
     end else begin
-      resolve_valid <= count_held | count_decision;
+      resolve_valid <= count_held;
       border_unmatched <= yours & ~held_valid;
       border_alone <= held_valid & ~decision_valid;
     end
   end
 
   always @(posedge clk) begin
-    if (count_decision)
-      resolve_request <= {resolve_key + LAST_POP, decision_view, decision_bin, 5'd0, decision_col};
-    else
-      resolve_request <= {resolve_key + LAST_POP, held_view, held_bin, 5'd0, held_col};
+    resolve_request <= {resolve_key + LAST_POP, held_view, held_bin, 5'd0, held_col};
   end
 
-  // Put the resolved request first, as it has the least time left
-  assign count_valid = {lane_local[1], lane_local[0], resolve_valid};
-  assign count_request = {lane_request[1], lane_request[0], resolve_request};
+  // Put the requests with the least time left first
+  assign count_valid = {lane_local[1], lane_local[0], arrival_valid, resolve_valid};
+  assign count_request = {lane_request[1], lane_request[0], arrival_request, resolve_request};
 
   assign pileup_count = {lane_pileup[1] & lane_pileup[0], lane_pileup[1] ^ lane_pileup[0]};
   assign below_count = {lane_below[1] & lane_below[0], lane_below[1] ^ lane_below[0]};

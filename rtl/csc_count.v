@@ -8,8 +8,8 @@ module csc_count (
   input  wire        view_cut,
   input  wire        view_drain,
   input  wire        view_clear,
-  input  wire [2:0]  request_valid,
-  input  wire [53:0] request_data,
+  input  wire [4:0]  request_valid,
+  input  wire [89:0] request_data,
   output wire        clearing,
   output wire        draining,
   output wire        drain_valid,
@@ -41,7 +41,7 @@ module csc_count (
 
   wire       queue_valid;
   wire [17:0] queue_head;
-  wire [1:0] queue_overflow;
+  wire [2:0] queue_overflow;
 
   // Clock the unit only while requests, the pipeline or a clear are busy
   wire count_clk;
@@ -55,8 +55,9 @@ module csc_count (
   );
 
   csc_count_queue #(
-    .DEPTH (8),
-    .WIDTH (18)
+    .DEPTH  (8),
+    .WIDTH  (18),
+    .PUSHES (5)
   ) u_queue (
     .clk        (count_clk),
     .flush      (flush),
@@ -153,7 +154,7 @@ module csc_count (
   end
 
   assign photon = write_issue;
-  assign drop_count = {1'b0, queue_overflow} + {2'd0, queue_valid & head_late} + {2'd0, write_valid & ~write_issue};
+  assign drop_count = queue_overflow + {2'd0, queue_valid & head_late} + {2'd0, write_valid & ~write_issue};
 
   // Clear both banks, one address of all eight macros a cycle
   always @(posedge count_clk) begin

@@ -1,15 +1,16 @@
 // Count request queue
 module csc_count_queue #(
   parameter DEPTH = 8,
-  parameter WIDTH = 18
+  parameter WIDTH = 18,
+  parameter PUSHES = 5
 ) (
-  input  wire               clk,
-  input  wire               flush,
-  input  wire [2:0]         push_valid,
-  input  wire [3*WIDTH-1:0] push_data,
-  output wire               head_valid,
-  output wire [WIDTH-1:0]   head_data,
-  output wire [1:0]         overflow
+  input  wire                    clk,
+  input  wire                    flush,
+  input  wire [PUSHES-1:0]       push_valid,
+  input  wire [PUSHES*WIDTH-1:0] push_data,
+  output wire                    head_valid,
+  output wire [WIDTH-1:0]        head_data,
+  output reg  [2:0]              overflow
 );
 
   // Entries stay packed from entry 0, and entry 0 leaves every cycle
@@ -19,61 +20,40 @@ module csc_count_queue #(
   assign head_valid = valid[0];
   assign head_data = slots[WIDTH-1:0];
 
-  // Pack the pushes in source order
-  wire [WIDTH-1:0] push0 = push_data[WIDTH-1:0];
-  wire [WIDTH-1:0] push1 = push_data[2*WIDTH-1:WIDTH];
-  wire [WIDTH-1:0] push2 = push_data[3*WIDTH-1:2*WIDTH];
-  wire [1:0]       push_count = {1'b0, push_valid[0]} + {1'b0, push_valid[1]} + {1'b0, push_valid[2]};
-  wire [WIDTH-1:0] packed0 = push_valid[0] ? push0 : (push_valid[1] ? push1 : push2);
-  wire [WIDTH-1:0] packed1 = (push_valid[0] & push_valid[1]) ? push1 : push2;
-  wire [WIDTH-1:0] packed2 = push2;
-
-  // Count the entries that stay
-  integer i;
-  integer kept;
-
-  always @* begin
-    kept = 0;
-    for (i = 1; i < DEPTH; i = i + 1)
-      kept = kept + valid[i];
-  end
-
-  // Shift the stayers down and append the pushes behind them
+  // Shift the stayers down and append the pushes behind them in source
+  // order. A push that finds the queue full is dropped.
   reg [DEPTH-1:0]       next_valid;
   reg [DEPTH*WIDTH-1:0] next_slots;
-  integer               free_slots;
-  reg [1:0]             accepted;
+  integer               i;
+  integer               p;
+  integer               tail;
 
   always @* begin
     next_valid = {DEPTH{1'b0}};
     next_slots = slots;
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      if (i + 1 < DEPTH && valid[(i + 1) % DEPTH]) begin
+    tail = 0;
+    overflow = 3'd0;
+
+    for (i = 0; i + 1 < DEPTH; i = i + 1) begin
+      if (valid[i + 1]) begin
         next_valid[i] = 1'b1;
-        next_slots[i*WIDTH +: WIDTH] = slots[((i + 1) % DEPTH)*WIDTH +: WIDTH];
-      end else if (i == kept && push_count >= 2'd1) begin
-        next_valid[i] = 1'b1;
-        next_slots[i*WIDTH +: WIDTH] = packed0;
-      end else if (i == kept + 1 && push_count >= 2'd2) begin
-        next_valid[i] = 1'b1;
-        next_slots[i*WIDTH +: WIDTH] = packed1;
-      end else if (i == kept + 2 && push_count == 2'd3) begin
-        next_valid[i] = 1'b1;
-        next_slots[i*WIDTH +: WIDTH] = packed2;
+        next_slots[i*WIDTH +: WIDTH] = slots[(i + 1)*WIDTH +: WIDTH];
+        tail = i + 1;
+      end
+    end
+
+    for (p = 0; p < PUSHES; p = p + 1) begin
+      if (push_valid[p]) begin
+        if (tail < DEPTH) begin
+          next_valid[tail] = 1'b1;
+          next_slots[tail*WIDTH +: WIDTH] = push_data[p*WIDTH +: WIDTH];
+          tail = tail + 1;
+        end else begin
+          overflow = overflow + 3'd1;
+        end
       end
     end
   end
-
-  // Drop the pushes that find the queue full
-  always @* begin
-    free_slots = DEPTH - kept;
-    if ({30'd0, push_count} > free_slots)
-      accepted = free_slots[1:0];
-    else
-      accepted = push_count;
-  end
-
-  assign overflow = push_count - accepted;
 
   always @(posedge clk) begin
     if (flush)

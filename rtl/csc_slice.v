@@ -194,8 +194,8 @@ module csc_slice #(
   );
 
   // Border decisions and the pending ring
-  wire [2:0]  count_valid;
-  wire [53:0] count_request;
+  wire [4:0]  count_valid;
+  wire [89:0] count_request;
   wire [1:0]  pileup_count;
   wire [1:0]  below_count;
   wire        border_unmatched;
