@@ -4,19 +4,22 @@ Design review
 The architecture was reviewed before any design work, against the
 requirements alone. Each fault below was shown with a concrete case worked
 through the plan, and the plan was fixed before the specification was
-written. A change to the architecture later gets the same review and is added
-here.
+written. Findings 11 and 12 came later from the protocol models, and finding
+13 from working the slice's timing as built. A change to the architecture
+gets the same review and is added here.
 
 Severity is high where a photon is miscounted or an access goes wrong in
 normal operation, and medium where that happens only after a reset, across a
-view cut, in test, or in the layout. The bench runs are runs of
-``tb/csc_die_tb.sv`` selected with ``+test=NAME`` (``make sim`` runs them
-all), and the protocol models are in ``model/`` (``make model``). Both exist.
-The runs marked as planned come with the netlist and the layout.
+view cut, in test, in the layout, or only where hits of two photons meet.
+The bench runs are runs of ``tb/csc_die_tb.sv`` selected with
+``+test=NAME`` (``make sim`` runs them all). The protocol models and their
+variants with a known bug are in ``model/`` (``make model``). Where no
+variant is named, the model's own check covers the finding. Runs of the
+layout flow are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 8 28 22
+   :widths: 4 36 8 26 26
 
    * - #
      - Failing case
@@ -33,16 +36,17 @@ The runs marked as planned come with the netlist and the layout.
      - High
      - The close stage has an own lane and a border lane, so a closed slot
        never waits.
-     - ``+test=workload``, ``+test=band`` (band-row photons at full rate,
-       single counts and the 44-cycle bound), ``model/border.m``
+     - Bench: ``+test=band`` (band-row photons at full rate, single counts
+       and the 44-cycle bound), ``+test=workload``. Model:
+       ``model/border.m``, no variant.
    * - 2
      - Three border clusters that closed against own slots in three
        consecutive cycles overflowed a two-entry close queue. The dropped
        south copy left the photon uncounted in both slices.
      - High
      - No close queue, by the fix of finding 1.
-     - ``+test=band`` (four border clusters on one edge within 8 cycles),
-       ``+test=workload``
+     - Bench: ``+test=band`` (four border clusters on one edge within 8
+       cycles). Model: ``model/border.m`` (overflow check), no variant.
    * - 3
      - A photon split 700 and 900 over rows 31 and 32, arriving in one cycle,
        was seeded on a different hit in each slice. The decision's key then
@@ -51,8 +55,8 @@ The runs marked as planned come with the netlist and the layout.
      - The south slice is the only authority for a border. A key is the
        cluster's first halo hit, which both slices see in the same cycle,
        and a same-cycle own and halo pair is seeded on the own hit.
-     - ``+test=border`` (same-cycle split pair, with each of the two
-       winners), ``model/border.m``
+     - Bench: ``+test=border`` (same-cycle split pair, with each of the two
+       winners). Model: ``model/border.m``, no variant.
    * - 4
      - With halo copies in both directions, three hits at rows 30, 31
        (amplitude 500) and 32 (amplitude 600) formed {30, 31} and {32} in
@@ -62,18 +66,22 @@ The runs marked as planned come with the netlist and the layout.
      - High
      - The halo runs north to south only. The north slice holds only
        clusters whose hits all lie in its row 0 and takes the south slice's
-       decision for them, so the result equals that of one slice.
-     - ``+test=border`` (the three hits, against the reference model)
+       decision for them. The result then equals that of one slice, apart
+       from the two cases in the specification (see finding 11).
+     - Bench: ``+test=border`` (rows 30 and 31 with row 32 beside them, in
+       three orders, against the reference model). Model:
+       ``model/border.m``, no variant.
    * - 5
      - An unmatched decision waited for a free count cycle, which never
        comes at full rate. Its increment landed in a bank that the drain had
        already zeroed and was reported two views late.
      - Medium
-     - Count requests wait in a count queue for at most 4 cycles. A request
-       that would break the 44-cycle bound is dropped and counted in
-       ``COUNT_DROPS``.
-     - ``+test=border`` (unmatched decision under full-rate traffic across a
-       view cut), ``model/count.m``
+     - Count requests wait in a count queue, and each carries the last
+       cycle in which it may leave it. A request that would break the
+       44-cycle bound is dropped and counted in ``COUNT_DROPS``.
+     - Bench: ``+test=border`` (unmatched yours decision under full-rate
+       traffic across a view cut). Model: ``model/count.m``, variants
+       ``count_early_drain`` and ``count_short_bound``.
    * - 6
      - With W of 1 or 2, the later hits of a four-pixel photon arrive after
        its slot has closed, and the photon is counted twice in wrong bins.
@@ -82,8 +90,8 @@ The runs marked as planned come with the netlist and the layout.
        requires the window to be the slot's life in arrival cycles. The
        specification states that hits merge only within W cycles of their
        seed and that a 2x2 photon needs W of at least 4.
-     - ``+test=window1``, ``+test=window4`` (multi-pixel photons, against
-       the reference model)
+     - Bench: ``+test=window1``, ``+test=window4`` (multi-pixel photons,
+       against the reference model). Model: none.
    * - 7
      - With a toggle handshake, a core reset alone replayed the last APB
        access when it ended, and an access in the first cycle after either
@@ -93,9 +101,9 @@ The runs marked as planned come with the netlist and the layout.
        and a ready level. Accesses complete with PSLVERR while the core is in
        reset or has not yet seen the request low, and after ``presetn`` the
        APB side waits for the acknowledge to fall.
-     - ``+test=core_reset``, ``+test=apb_reset`` (each reset alone in
+     - Bench: ``+test=core_reset``, ``+test=apb_reset`` (each reset alone in
        mid-traffic and mid-access, then an access in the first cycle after
-       it ends)
+       it ends), ``+test=registers``. Model: none.
    * - 8
      - After a core reset 600 cycles after a cut, the next view counted on
        top of the undrained counts of pixels 138 to 255. At power-up the
@@ -103,9 +111,10 @@ The runs marked as planned come with the netlist and the layout.
      - Medium
      - Both banks are cleared after every core reset and at every start,
        and acquisition starts when the clear has ended.
-     - ``+test=period`` (reset during a drain, then a full view against the
-       model), ``model/count.m``. A gate-level run from a random start
-       state is planned with the first netlist.
+     - Bench: ``+test=period`` (reset during a drain, then a full view
+       against the model), ``+test=core_reset``. Model: ``model/count.m``
+       (banks start undefined), no variant. A gate-level run from a random
+       start state is planned with the first netlist.
    * - 9
      - The flow's constraints held ``test_mode`` at 1, so the flow never
        timed, and never repaired, shift hold between flops behind different
@@ -113,9 +122,10 @@ The runs marked as planned come with the netlist and the layout.
      - Medium
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
        the sign-off mode constraints hold them by case analysis.
-     - Planned for the layout milestone: sign-off timing in mode shift at
-       the fast corner on every level, and a scan shift simulation through
-       every chain
+     - Run 3 (``runs/003-die-first-placement.rst``) timed both pins in the
+       flow. Planned for the layout milestone: sign-off timing in mode
+       shift at the fast corner on every level, and a scan shift simulation
+       through every chain. Bench and model: none.
    * - 10
      - At the top, 2% of cell area buys fewer groups of the slice's size
        than the 20 um rule needs over two 740 um strips and seven 12 um
@@ -124,5 +134,53 @@ The runs marked as planned come with the netlist and the layout.
      - Coverage binds at the top. Its groups are smaller (a flop and four
        gates), and the measured share, expected between 1.8% and 2.9%, is
        reported.
-     - Planned: the spare-coverage script on the placed database of both
-       levels
+     - Run 1 (``runs/001-slice-first-placement.rst``) for the slice. The
+       spare-coverage report of the die's placed database is still to be
+       recorded. Bench and model: none.
+   * - 11
+     - Two slices group row-32 hits differently. A row-31 hit arrives in
+       cycle 1, then two hits on one row-32 pixel in cycles 3 and 4
+       (W = 3). The south slice puts the first row-32 hit with row 31 and
+       counts that cluster. The north slice puts both row-32 hits into one
+       piled-up cluster, which the mine decision for the first drops. The
+       second row-32 hit is then counted by neither slice, where one slice
+       would count it alone. In other orders a count lands in another bin.
+     - Medium
+     - No design change. Neither slice sees the other's far row, and the
+       halo in both directions was rejected by finding 4. The specification
+       lists the exact condition next to the three-row case and limits the
+       claim of equal results to inputs that meet neither.
+     - Model: ``model/border.m`` (compares with one slice except where the
+       condition holds), no variant. Bench: no directed case yet. The
+       model's counterexamples in ``model/README.rst`` are written for
+       ``+test=border``.
+   * - 12
+     - The plan bounded the wait in the count queue but gave no load, so
+       neither its depth nor the claim that the workload drops nothing could
+       be checked. A queue of 3 entries overflows on four requests in one
+       cycle after four idle cycles, and a bound of 2 cycles of queue wait
+       drops a request at that load.
+     - Medium
+     - The load is one request per cycle on average with bursts of up to
+       four. The model's queue of 4 entries then never overflows, and no
+       request waits more than 3 cycles. The RTL queue holds 8 entries and
+       takes up to 5 requests a cycle.
+     - Model: ``model/count.m``, variants ``count_short_queue`` and
+       ``count_short_bound``. Bench: ``+test=workload`` and ``+test=band``
+       (``COUNT_DROPS`` against the reference model).
+   * - 13
+     - A south cluster is seeded in row 31 in the last cycle of a view, and
+       a larger row-32 hit joins it 12 to 15 cycles later (W = 16), so the
+       decision is yours, in the old view. The north slice counts it when
+       its key resolves, timed from the key and not from the south seed,
+       and the write comes no earlier than the cycle in which the drain of
+       the old bank begins. The write is refused and the photon is lost
+       (``COUNT_DROPS``).
+     - Medium
+     - Fixed: a yours decision is counted when it reaches the north
+       slice, with its last queue cycle taken from the south seed. The
+       count queue takes up to five requests a cycle.
+     - Bench: ``+test=border`` (a south seed in the last cycle of view 1
+       and a row-32 winner 14 cycles later), which fails on the RTL before
+       the fix. Neither model sees it, because the count model takes a ring
+       request as a fixed 2 cycles older than a close-lane request.

@@ -2,8 +2,10 @@ Integration
 ===========
 
 ``csc_die`` is handed to chip integration as a hard block: one column of
-eight slices with the top logic beside them, about 190 x 740 um, with every
-signal pin on its west and east edges. Hits, APB, clocks, resets and scan
+eight slices with the top logic beside them, with every signal pin on its
+west and east edges. The first placement of the die measured 170.208 x
+736.560 um with 16 window slots (``runs/003-die-first-placement.rst``), and
+the design is built with 18, which makes the die about 5 um wider. Hits, APB, clocks, resets and scan
 come in on the west edge, and the count stream leaves on the east edge. The
 ports and registers are specified in the `interface document
 <interface.rst>`__, and the design itself in the `specification

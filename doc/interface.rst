@@ -134,9 +134,9 @@ drained bank reads 0 in the next view that uses that bank.
 
 A view that is cut short by a stop or a core reset is lost and is never
 drained. A view that has been cut before the stop is still drained on
-schedule, and a drain that has begun always finishes. Because
-the drain needs 1,024 cycles and the count writes 48, ``VIEW_PERIOD`` is at
-least 1,100.
+schedule, and a drain that has begun always finishes. Because the drain
+needs 1,024 cycles and the count writes 48, ``VIEW_PERIOD`` is at least
+1,100.
 
 Registers
 ---------
@@ -144,10 +144,8 @@ Registers
 The registers are reached over APB4. Addresses are byte addresses of 32-bit
 words. ``apb_paddr[15:12]`` selects the block: 0 is the top, 1 to 8 are
 slices 0 to 7, and 9 to 15 are not used. Every access is a full, aligned
-word: a write whose ``apb_pstrb`` is not 4'b1111, or an access whose
-``apb_paddr[1:0]`` is not 0, completes with PSLVERR and has no effect.
-``apb_pprot`` is not used. A write to a read-only register completes with
-PSLVERR and has no effect.
+word. ``apb_pprot`` is not used. The accesses that complete with PSLVERR are
+listed under Refused accesses, and none of them has an effect.
 
 Acquisition is said to run from the write of 1 to ``CTRL.run`` until the
 write of 0, including the clear that begins it. The rules below that refuse
@@ -174,10 +172,11 @@ Top registers
      - ``CTRL``
      - RW
      - 0
-     - Bit 0 ``run``. Writing 1 while stopped starts acquisition: both
-       banks of every slice are cleared (128 cycles), then view 0 begins.
-       If a drain is in progress the clear waits for it to end. Writing 0
-       stops acquisition at once and loses the current view.
+     - Bit 0 ``run``. Writing 1 while stopped starts acquisition. The
+       start waits while ``STATUS.draining`` is 1, then the top runs a
+       clear of 160 cycles, in which both banks of every slice are
+       cleared, and view 0 begins when it ends. Writing 0 stops
+       acquisition at once and loses the current view.
    * - 0x008
      - ``STATUS``
      - RO
@@ -189,9 +188,7 @@ Top registers
      - ``VIEW_PERIOD``
      - RW
      - 4,096
-     - Length of a view in cycles, 1,100 to 2^32 - 1. A write below
-       1,100, or while ``CTRL.run`` is 1, completes with PSLVERR and has no
-       effect.
+     - Length of a view in cycles, 1,100 to 2^32 - 1
    * - 0x010
      - ``TIME``
      - RO
@@ -202,8 +199,7 @@ Top registers
      - ``TRIM_FILL``
      - WO
      - none
-     - Writes the value to all 256 trim words of every slice. Accepted only
-       while ``CTRL.run`` is 0, else PSLVERR with no effect. The access
+     - Writes the value to all 256 trim words of every slice. The access
        completes when every slice has written its last word (about 2,100
        cycles). Reads return 0.
 
@@ -230,16 +226,14 @@ Slice s is at 0x1000 x (s + 1).
      - ``WINDOW``
      - RW
      - 16
-     - Bits 4:0, the coincidence window W in cycles, 1 to 16 (and at most
-       ``WINDOW_SLOTS``). Another value, or a write while running, completes
-       with PSLVERR. Every slice must hold the same W, because the border
-       decisions of two neighbors are timed by it.
+     - Bits 4:0, the coincidence window W in cycles, 1 to 16 and at most
+       ``WINDOW_SLOTS``. Every slice must hold the same W, because the
+       border decisions of two neighbors are timed by it.
    * - 0x020 + 4k
      - ``THRESH0`` to ``THRESH7``
      - RW
      - 1,024 x (k + 1)
-     - Bits 15:0, energy threshold T[k] of bin k. A write while running
-       completes with PSLVERR.
+     - Bits 15:0, energy threshold T[k] of bin k
    * - 0x040
      - ``STATUS``
      - RO
@@ -256,22 +250,25 @@ Slice s is at 0x1000 x (s + 1).
      - ``HALO_HITS``
      - RO
      - 0
-     - Hits taken from the north neighbor's row 0
+     - Halo hits received from the north neighbor's row 0, also those
+       dropped
    * - 0x088
      - ``PHOTONS``
      - RO
      - 0
-     - Count increments written
+     - Count writes issued, also those that find the count at 65,535
    * - 0x08C
      - ``PILEUP``
      - RO
      - 0
-     - Clusters rejected as piled up
+     - Close records of either lane rejected as piled up. A cluster at a
+       border can add to this counter in both slices.
    * - 0x090
      - ``BELOW``
      - RO
      - 0
-     - Clusters with a charge below T[0]
+     - Close records of either lane with a charge below T[0]. A cluster
+       at a border can add to this counter in both slices.
    * - 0x094
      - ``HALO_DROPS``
      - RO
@@ -281,7 +278,9 @@ Slice s is at 0x1000 x (s + 1).
      - ``COUNT_DROPS``
      - RO
      - 0
-     - Count requests dropped at the latency bound
+     - Count requests dropped at the latency bound or because the count
+       queue was full, and count writes refused because the drain of their
+       bank had begun or a clear was running
    * - 0x09C
      - ``BORDER_UNMATCHED``
      - RO
@@ -291,17 +290,18 @@ Slice s is at 0x1000 x (s + 1).
      - ``BORDER_ALONE``
      - RO
      - 0
-     - Held entries that found no decision (their own copy is counted)
+     - Held entries that found no decision (their own copy is counted).
+       Slice 0 has no south neighbor, so there it counts every cluster
+       that lies wholly in row 0.
    * - 0x400 + 4p
      - ``TRIM[p]``
      - RW
      - none
      - Trim word of pixel p: bits 15:0 gain (unsigned, 4.12), bits 31:16
-       offset (signed). Accepted only while stopped, else PSLVERR.
+       offset (signed)
 
 The counters are 32 bits wide and wrap. They are cleared by a core reset and
-when a start of acquisition begins its clear. Offsets not listed complete
-with PSLVERR, and so does any access while the core is not ready (below).
+when a start of acquisition begins its clear.
 
 The calibrated amplitude of a hit is ((amplitude x gain) >> 12) + offset,
 clamped to 0 to 16,383. The trim memory is not initialised: write it, for
@@ -309,6 +309,42 @@ example through ``TRIM_FILL``, before acquisition.
 
 The bin of a photon is the highest k for which its charge is at least T[k].
 A photon whose charge is below T[0] is not counted.
+
+Refused accesses
+~~~~~~~~~~~~~~~~
+
+The accesses below complete with PSLVERR and have no effect. A slice
+refuses its settings and trim accesses while ``view_run`` is 1 as well,
+which matters only for a word that is already on the ring when a start is
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Access
+     - Refused when
+   * - Any access
+     - The core side is not ready (below), or a core reset meets the access
+   * - Any access
+     - ``apb_paddr[1:0]`` is not 0, or ``apb_paddr[15:12]`` is 9 to 15
+   * - Any access
+     - Its offset is not listed in its block's table
+   * - Any write
+     - ``apb_pstrb`` is not 4'b1111
+   * - Write of ``ID``, ``STATUS``, ``TIME``, a slice's ``STATUS`` or a
+       slice counter
+     - Always
+   * - Write of ``VIEW_PERIOD``
+     - The value is below 1,100, or ``CTRL.run`` is 1
+   * - Write of ``TRIM_FILL``
+     - ``CTRL.run`` is 1
+   * - Write of ``WINDOW``
+     - The value is outside its range, or ``CTRL.run`` is 1
+   * - Write of ``THRESH0`` to ``THRESH7``
+     - ``CTRL.run`` is 1
+   * - Read or write of ``TRIM[p]``
+     - ``CTRL.run`` is 1
 
 APB and the clock-domain crossing
 ---------------------------------
@@ -336,10 +372,11 @@ Reset of one domain alone
    * - ``rst_n`` alone
      - Stops acquisition and loses the current view and any drain in
        progress. Registers of the core domain, the counters and the register
-       ring return to their reset values, and both banks of every slice are
-       cleared (128 cycles, ``STATUS.clearing`` set). An APB access that was
-       waiting for the core completes with PSLVERR and no effect, and
-       accesses complete with PSLVERR until the core is ready again.
+       ring return to their reset values, and the top runs the clear of a
+       start (``STATUS.clearing`` set), with ``CTRL.run`` at 0. An APB
+       access that was waiting for the core completes with PSLVERR and no
+       effect, and accesses complete with PSLVERR until the core is ready
+       again.
    * - ``presetn`` alone
      - Resets the APB side only. An access that the core side had taken is
        finished there, and its answer is dropped. After ``presetn`` ends the
@@ -361,23 +398,29 @@ Where requests meet
      - The access is abandoned on the APB side. A write may or may not have
        taken effect, and no later access is affected.
    * - Trim access, WINDOW or THRESH write, or TRIM_FILL while running
-     - PSLVERR, no effect. The hit pipeline keeps the trim memory.
+     - Refused (see Refused accesses). The hit pipeline keeps the trim
+       memory.
    * - Two count increments of one pixel in consecutive cycles
      - Both are counted (same-pixel forwarding).
    * - A count and the drain
      - They use different banks. The 44-cycle bound from a hit pin to its
        count write is shorter than ``DRAIN_LAG``, so every count of a view
        is written before its drain reads the bank. A count request that
-       would break the bound is dropped and counted in ``COUNT_DROPS``.
+       would break the bound is dropped, and a count write into a bank whose
+       drain has begun is refused. Both are counted in ``COUNT_DROPS``.
    * - A start and a drain
-     - The clear of the start waits for the drain to end.
+     - The start waits until ``STATUS.draining`` is 0, which covers the
+       drain of a view cut before the stop.
+   * - A stop and the view cut
+     - A stop that takes effect in the last cycle of a view wins. No cut
+       is made, and that view is lost and not drained.
    * - A border decision and a held entry
-     - The decision for a held cluster arrives within 5 cycles of the held
-       copy's close. Mine drops the entry, yours counts the decision's
-       pixel and bin, free counts the held copy. A yours decision that
-       matches no entry is counted, a free decision that matches no entry
-       is discarded, and an entry that finds no decision counts its own
-       copy.
+     - Every decision for a key is in the north slice when the key
+       resolves, W + 8 cycles after its arrival in the window. Mine drops
+       the entry, yours counts the decision's pixel and bin, free counts
+       the held copy. A yours decision that matches no entry is counted, a
+       mine or free decision that matches no entry is discarded, and an
+       entry that finds no decision counts its own copy.
    * - The view cut and open clusters
      - An open cluster is counted in the view of its seed, also when hits
        of the next view join it.
@@ -422,7 +465,8 @@ as ``u_slice0`` (south) to ``u_slice7`` (north).
    * - ``view_run``
      - in
      - west
-     - Level: views are being counted
+     - Level: views are being counted. Its rise begins view 0, which no
+       ``view_cut`` marks.
    * - ``view_cut``
      - in
      - west
@@ -435,7 +479,9 @@ as ``u_slice0`` (south) to ``u_slice7`` (north).
    * - ``view_clear``
      - in
      - west
-     - Pulse: clear both banks (128 cycles) and the counters
+     - Pulse: empty the hit pipeline, the window, the border state and
+       the count queue, abort a drain in progress, clear the counters, set
+       the bank bit to 0 (view 0), and clear both banks (128 cycles)
    * - ``drain_valid``, ``drain_data[31:0]``
      - out
      - east
@@ -467,8 +513,10 @@ Slice port timing
 A hit at the die pins in cycle c reaches the slice's ``hit_*`` ports in cycle
 c + 2 and its input register in c + 3. The top drives ``view_cut`` so that it
 reaches the slice's input register in the same cycle as the first hit of the
-new view, and ``view_drain`` 48 cycles after ``view_cut``. All slices see
-``view_*`` in the same cycle.
+new view, and ``view_drain`` 48 cycles after ``view_cut``. ``view_clear``
+reaches the slice ports 11 cycles after the first cycle of the top's clear,
+and ``view_run`` rises there 151 cycles after ``view_clear``. All slices see ``view_*`` in the same
+cycle.
 
 A halo hit leaves the north slice's ``south_halo_out`` register, passes two
 top flops in the channel and enters the south slice's ``north_halo_in``
@@ -483,6 +531,8 @@ calibrated amplitude, 29 view bit.
 Decision word, one per lane (lane n in bits 18n+17:18n): bits 1:0 kind (0
 mine, 1 yours, 2 free), 7:2 key arrival cycle (low 6 bits), 10:8 key column,
 13:11 column of the winner (yours only), 16:14 bin (yours only), 17 view bit.
+The view bit is that of the south cluster's seed. The key column is carried
+but not compared, because a slice takes at most one halo hit per cycle.
 
 Ring word (``ring_*_data[48:0]``): bits 31:0 data, 41:32 word address within
 the slice (``apb_paddr[11:2]``), 44:42 slice, 46:45 command (0 read, 1

@@ -59,8 +59,10 @@ the north slice what to do with it. The top ties off the north inputs of
 slice 7 and the south inputs of slice 0.
 
 The parameter ``WINDOW_SLOTS`` sets the number of own slots in a slice's
-cluster window. It is 16 as planned, and 12 to 24 are accepted. All sizes in
-this document assume 16.
+cluster window, and 12 to 24 are accepted. The design is built with 18, the
+count whose placed slice comes nearest the trial estimate (see Sizes). The
+window W is at most 16 cycles, so the slots above the sixteenth are spare
+capacity that full rate never needs.
 
 Slice data path
 ---------------
@@ -89,11 +91,12 @@ hit per cycle sustained (900 Mhit/s, or 7.2 Ghit/s for the die).
      - ``WINDOW_SLOTS`` own slots and 4 border slots
      -
    * - Close stage
-     - Two lanes, each forming sums, pile-up, winner and bin
+     - Two lanes, each forming the charge, pile-up, winner and bin
      -
    * - Border decisions and pending ring
-     - Sends decisions north, holds row-0 clusters until the south slice
-       has decided
+     - Sends decisions north, keeps the decisions from the south in a
+       decision table, holds row-0 clusters until the south slice has
+       decided
      - Ring, ``fakeregfile_128x64``
    * - Count queue and bin counter
      - Read-modify-write of one count per cycle with same-pixel forwarding
@@ -130,20 +133,21 @@ slice's window as a row-32 hit. Every slice delays its own calibrated hits
 through four registers too. A halo copy therefore enters the south slice's
 window in the same cycle as the original enters the north slice's window.
 
-The arrival cycle of a hit is the cycle in which it enters the window. Every
-slice counts arrival cycles on its own, and all slices leave the core reset in
-the same cycle, so an arrival cycle means the same cycle in both slices of a
-border. ``view_cut`` travels with the hits in the same way, so every slice
-changes view in the same cycle and a halo copy carries the view bit of its
-original.
+The arrival cycle of a hit is the cycle in which it enters the window, 9
+cycles after the hit was in the slice's input register. Every slice counts
+arrival cycles on its own, and all slices leave the core reset in the same
+cycle, so an arrival cycle means the same cycle in both slices of a border.
+``view_cut`` travels with the hits in the same way, so every slice changes
+view in the same cycle and a halo copy carries the view bit of its original.
 
 Cluster window
 ~~~~~~~~~~~~~~
 
 A slot holds one cluster. Its first hit is the seed, and the slot covers the
 3x3 neighbourhood centred on the seed. It keeps the nine calibrated
-amplitudes, an occupancy mask, the seed's pixel, time stamp and arrival
-cycle, the view bit, and a pile-up flag. The coincidence window W
+amplitudes, an occupancy mask, the seed's pixel and arrival cycle, the view
+bit, and a pile-up flag. The seed's time stamp is stored as the low and the
+high bound of the time-stamp tolerance around it. The coincidence window W
 (``WINDOW``) is both the time-stamp tolerance and the life of a slot in
 arrival cycles.
 
@@ -166,19 +170,23 @@ compared with every open slot, and the following rules decide where it goes:
    slot's pile-up flag.
 3. An own hit that matches no slot opens a free own slot as its seed. A halo
    hit that matches no slot opens a free border slot. A halo hit that finds
-   no free border slot is dropped and counted in ``HALO_DROPS``.
+   no free border slot is dropped, flagged in the next cycle and counted in
+   ``HALO_DROPS``.
 4. The own slot opened in a cycle is also a candidate for the halo hit of the
    same cycle, younger than every slot that was already open. An own hit and
    a halo hit of one cycle that match no open slot, but match each other,
    therefore form one cluster seeded on the own hit. The own hit is always
-   the lower module pixel address of the two.
+   the lower module pixel address of the two. When one of the two joins an
+   open slot, the other joins or opens a slot on its own.
 5. A cluster belongs to the view of its seed, also when later hits of the
    cluster arrive after a view cut.
 
 A slot closes in cycle t + W. In that cycle it matches no hit, its contents go
 to the close stage, and it can take a new seed. Match, priority pick and
 claim finish in one cycle, because the next hit may join the slot that this
-hit has just opened.
+hit has just opened. The close cycle is found with W as it stands in that
+cycle, so W must change only while acquisition is stopped. The registers
+refuse a ``WINDOW`` write while running for that reason.
 
 Own slots open at most one per cycle and live exactly W cycles, so no more
 than W own slots are open at once and a slice keeps full rate for any W up to
@@ -201,24 +209,33 @@ Close stage
 The close stage has two lanes, one for own slots and one for border slots.
 Each lane takes one closed slot per cycle, so a closed slot never waits.
 A lane takes 3 cycles, and one of them holds only the winner compare (see
-Respin readiness). For each closed cluster a lane finds the following:
+Respin readiness). The border unit registers the lane's result, the close
+record, in the cycle after. For each closed cluster a lane finds the
+following:
 
-- The charge. Of the 3x3 neighbourhood, four 2x2 squares contain the seed.
-  The lane sums the amplitudes in each of them and takes the largest sum as
-  the photon's charge. It is at most 4 x 16,383 = 65,532 and fits 16 bits.
+- The charge, the sum of the amplitudes of all hits of the cluster.
 - Pile-up. The cluster is rejected as piled up when its pile-up flag is set,
-  or when its occupied pixels do not all lie in one of those four squares.
+  or when its occupied pixels do not all lie in one of the four 2x2 squares
+  of the 3x3 neighbourhood that contain the seed.
 - The winner, the occupied pixel with the largest calibrated amplitude. A tie
   goes to the lower module pixel address.
 - The bin, from the charge and the slice's thresholds, as the interface
   document states.
 
+The photon's charge is the largest of the four 2x2 sums that contain the
+seed. The sum of all hits equals it whenever the cluster is counted or found
+below ``T[0]``, because such a cluster fits one of those squares and that
+square holds every hit. A cluster that does not fit is piled up and gets no
+bin. The charge of a cluster that fits is at most 4 x 16,383 = 65,532 and
+fits 16 bits.
+
 A cluster that is piled up, or whose charge is below ``T[0]``, is rejected
 and adds one to ``PILEUP`` or ``BELOW``. Any other cluster is counted, with
 one count request for its winner's pixel, in its bin, in the bank of its
 view. Which slice issues the request for a cluster at a border is set by the
-border rules below. A rejected cluster that both slices of a border close
-may add to the counter of either slice or of both.
+border rules below. ``PILEUP`` and ``BELOW`` count the records of both lanes,
+so a rejected cluster at a border adds to the counter of every slice that
+closes a copy of it.
 
 Border decisions and the pending ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,16 +255,19 @@ cycle.
      - Sent for a cluster that
      - South slice
    * - free
-     - holds only halo hits
+     - holds only halo hits, whatever its result
      - counts nothing
    * - yours
      - holds an own hit, is counted, and has its winner in row 32
      - counts nothing, and sends the winner's column, the bin and the view
-       bit
+       bit of its own seed
    * - mine
      - holds an own hit and is not yours (its winner is an own pixel, or it
-       is rejected)
+       is piled up or below ``T[0]``)
      - counts the cluster unless it is rejected
+
+A yours decision carries the view of the south copy's seed, which can be
+older than the view of the north copy.
 
 The north slice decides alone every cluster that cannot reach the south
 slice. A cluster that fits in a 2x2 square and holds a row-1 hit cannot hold a
@@ -269,14 +289,18 @@ hit south of row 0.
 A held entry keeps the north copy's own outcome (winner column and bin, or
 rejected) and its view bit. Every such cluster is held, whatever its
 outcome. Only own slots can hold a cluster of row-0 hits alone, and own slots
-close at most one per cycle, so the ring takes at most one entry per cycle.
+close at most one per cycle. The pending ring is written in every cycle, with
+an empty word where nothing is held, and read back 4 cycles later, so every
+entry returns in the cycle in which its key resolves and no stale word is
+read.
 
-Decisions from the south slice wait in a short decision queue. A yours
-decision is turned into a count request as soon as it arrives, for row 0 and
-the decision's column, in the decision's bin and in the bank of the
-decision's view bit. It stays in the queue, like every other decision, until
-it is matched. Five cycles after a held entry leaves the close stage it is
-matched against the queue on its key:
+Decisions from the south slice are written into a decision table of 32
+entries, indexed by the low 5 bits of the key's arrival cycle. The key's
+column is carried but not compared. A slice takes at most one halo hit per
+cycle, so one arrival cycle names at most one first halo hit, and the cycle
+alone identifies the key. A key resolves W + 8 cycles after its arrival
+cycle. In that cycle the held entry with the key, if there is one, meets the
+table entry with the key, and the table entry is freed:
 
 .. list-table::
    :header-rows: 1
@@ -287,77 +311,122 @@ matched against the queue on its key:
    * - mine
      - The entry is dropped
    * - yours
-     - The entry is dropped (the decision has already been counted)
+     - The entry is dropped (the decision was counted when it arrived)
    * - free
      - The entry's own outcome is counted
    * - none
      - The entry's own outcome is counted, and ``BORDER_ALONE`` is
        incremented
 
-A decision is settled in the cycle in which an entry with its key would be
-matched, W + 8 cycles after the key's arrival cycle. A decision that matches
-no entry by then is discarded. If it is a yours decision, ``BORDER_UNMATCHED``
-is incremented (its count has already been requested).
+A yours decision is counted when it reaches the north slice's input
+register, W + 7 cycles after its south seed entered the window: the
+decision's pixel (row 0 and the decision's column) is counted in the
+decision's bin and view, timed from that south seed. When its key resolves
+it only drops the held entry, and one that finds no entry increments
+``BORDER_UNMATCHED``. A free or mine decision that finds no entry is
+discarded. Slice 0 has no south neighbour, so none of its held entries ever
+finds a decision, and each is resolved alone.
 
-Neighbouring slices must use the same W, because the match cycle and the
-decision's arrival both depend on it. Set ``WINDOW`` to the same value in
-every slice.
+The table below follows one key, which enters both slices' windows in cycle
+k. The south copy of its cluster was seeded in some cycle a, no later than k
+and no earlier than k - W + 1.
 
-The match 5 cycles after the close is derived as follows. The north copy is
-seeded on its key hit, which arrives in cycle k, so it leaves the close stage
-in k + W + 3. The south copy holds the same hit, and its seed arrived in
-some cycle a no later than k. Its decision leaves the close stage in
-a + W + 3, passes the south slice's ``north_dec_out`` register, one channel
-flop and the north slice's ``south_dec_in`` register, and is written into the
-decision queue by a + W + 7. Since a <= k, every decision is in the queue by
-k + W + 7, one cycle before its entry is matched in k + W + 8. A decision
-waits in the queue at most W cycles, and since every key belongs to a
-different arrival cycle, at most W decisions wait at once.
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Step
+     - Cycle
+   * - South copy in the south slice's record register
+     - a + W + 4
+   * - Decision in the south slice's ``north_dec_out`` register
+     - a + W + 5
+   * - Decision in the north slice's ``south_dec_in`` register, after one
+       channel flop
+     - a + W + 7
+   * - Decision in the table
+     - a + W + 8
+   * - North copy, seeded on the key, in the north slice's record register
+     - k + W + 4
+   * - Key resolves: ring entry read back, table entry looked up and freed
+     - k + W + 8
+   * - Resolved count request in the count queue
+     - k + W + 10
+
+Since a <= k, every decision is in the table by the cycle in which its key
+resolves, and the latest one, from a = k, reaches the north slice's input
+register one cycle before. A table entry holds its decision from k + 9 at
+the earliest until it is freed at k + W + 8, no later than k + 24. The next
+key with the same index arrives 32 cycles later, so it never finds the entry
+in use.
+
+Neighbouring slices must use the same W, because the resolution cycle and
+the decision's arrival both depend on it. Set ``WINDOW`` to the same value
+in every slice.
 
 Border cases that differ from a single slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A photon whose hits fit in one 2x2 square, with no other hit in the
-surrounding pixels within the window, is counted exactly once, in the same
-pixel and bin as if both slices were one. Groups of hits that do not fit in
-one square can give a different result, because the north slice does not
-see the south slice's row 31 and the south slice does not see the north
-slice's row 1. In both cases below, three hits arrive within W cycles and
-within the time-stamp tolerance. When both clusters are counted, one row-0
-hit of the north slice adds its charge to two counted photons.
+The border rules give the counts that one slice covering both sides would
+give, except in the two cases below. The north slice does not see the south
+slice's row 31, and the south slice does not see the north slice's row 1.
+Rows here are module rows around one border: row 31 is the south slice's top
+row, and rows 32 and 33 are the north slice's rows 0 and 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 50 32
 
-   * - Hits
+   * - Case
+     - Condition
      - Result
-   * - Three rows. South row 31, north row 0 and north row 1, all in one
-       column, in any order.
-     - The north slice counts {row 0, row 1} at once. The south slice forms
-       {row 31, row 32} and decides it as mine or yours. Both are counted,
-       where a single slice would have counted the row-0 hit in one of the
-       two only.
-   * - Three columns. South row 31 at column c + 1 first, then north row 0
-       at column c - 1, then north row 0 at column c.
-     - The south slice forms {row 31 at c + 1, row 32 at c} and {row 32 at
-       c - 1}, which is free. The north slice forms and holds {row 0 at
-       c - 1, row 0 at c}, and counts it on the free decision. A single
-       slice would have counted the hit at column c in the first cluster
-       only.
+   * - Shared row-32 hit
+     - A row-32 hit lies in a south cluster that holds a row-31 hit and in a
+       north cluster that holds a row-33 hit.
+     - Both clusters include the row-32 charge and both can be counted. A
+       photon can be counted twice, or a count can land in another bin.
+   * - Row 32 grouped differently
+     - For some row-32 hit, the first row-32 hit of the cluster it joined
+       arrived in a different cycle in the south slice than in the north
+       slice. This needs a cluster seeded outside row 32 (row 31 in the
+       south, row 33 in the north) before the first row-32 hit, which then
+       closes while the other slice's cluster of the same row-32 hits is
+       still open, and a further row-32 hit within W cycles of the earlier
+       one.
+     - A count can be lost, or land in another bin.
+
+The result therefore equals that of one slice only where neither case
+occurs. A photon whose hits fit in one
+2x2 square and arrive within W cycles of its first hit, with no other hit
+near it within W cycles, falls in neither case. It is counted exactly once,
+in the view of its seed, at its winner pixel and bin. The shortest input
+sequences of both cases are listed in the protocol models' description
+(``model/README.rst``).
 
 Count queue and bin counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Count requests come from the own lane, the border lane, the pending ring and
-yours decisions on the two decision lanes, so up to five can arrive in one
-cycle. Over time there are no more of them than the slice's own hits, because
-every counted photon holds at least one own hit of the slice that counts it.
-The requests wait in the count queue, which passes one per cycle to the
-read-modify-write, oldest first. The order among requests of one cycle is
-free. A request that has not been taken after 4 cycles is dropped and
-counted in ``COUNT_DROPS``, so that every write meets the latency bound (see
-Latency). The sustained workload drops none.
+Count requests come from three sources: the own lane, the border lane, and
+the resolution of held entries and yours decisions. Up to three can arrive in
+one cycle. Over time there are no more of them than the slice's own hits,
+because every counted photon holds at least one own hit of the slice that
+counts it. The count queue holds 8 requests. It places the requests of one
+cycle behind those already waiting (resolution first, then yours decisions,
+then the own and border lanes), up to five in a cycle, and passes the oldest
+to the read-modify-write in every cycle. The order among requests of one
+cycle changes no count.
+
+Each request carries the last cycle in which it may leave the queue, 30
+cycles after the arrival cycle of its seed (own and border lanes, and the
+south seed of a yours decision) or of its key (resolutions). A request that reaches the head of the queue after that
+cycle is dropped, and so is a request that finds the queue full. Both are
+counted in ``COUNT_DROPS``. Because of that last cycle, every write meets
+the latency bound (see Latency).
+
+The queue is sized for a load of one request per cycle on average with
+bursts of up to four, the load that the count model checks. At that load no
+request is dropped and none waits longer than 3 cycles. The sustained
+workload drops none.
 
 Pixel p keeps its eight bins in one pair of macros of each bank, at address
 p mod 128:
@@ -378,49 +447,70 @@ p mod 128:
 Bin b lies in bits 16(b mod 4) + 15 to 16(b mod 4) of its word. A count
 request reads the 128 bits of its pixel from the bank that its view bit
 selects, increments the bin's 16-bit count, stopping at 65,535, and writes
-the word back. Two cycles pass from the read to the write being issued. A
-request for a pixel whose write is still in the pipeline takes the
-incremented value from the pipeline instead of the stale word from the macro
-(same-pixel forwarding), so that requests for one pixel in consecutive cycles
-are all counted. ``PHOTONS`` counts every write, also one that finds its
-count already at 65,535.
+the word back. The read is issued when the request leaves the queue, and the
+write two cycles later. A read that meets a write to the same word in the
+same cycle returns the old word. A request for the same pixel, bin and bank
+as a write in flight therefore takes its value from the write issued in the
+cycle its read data returns, or else from the write of the cycle before,
+instead of from the macro (same-pixel forwarding). Requests for one bin in
+consecutive cycles are then all counted. ``PHOTONS`` counts every write
+issued, also one that finds its count already at 65,535.
+
+A write is refused, and counted in ``COUNT_DROPS``, when the drain of its bank
+has begun or while a clear runs. The drain counts as begun from the cycle in
+which ``view_drain`` is in the slice's input register.
 
 Views, drain and clear
 ~~~~~~~~~~~~~~~~~~~~~~
 
 View k counts in bank k mod 2, and the view bit that travels with each hit is
-that bank number. When ``view_cut`` reaches the slice, the slice counts the
-new view in the other bank. When ``view_drain`` reaches it, the slice drains
-the bank that is not counting. For each pixel in order it reads both words of
-the pixel's pair, sends them as four 32-bit beats in the order that the
-interface document gives, and writes each word back as zero after it has
-been read. The drain uses the read and write ports of the draining bank only,
-and the count path those of the counting bank, so the two never contend.
+that bank number. No ``view_cut`` marks view 0. It begins with the rise of
+``view_run``, and the clear before it has set the slice's bank bit to 0. When
+``view_cut`` reaches the slice, the slice counts the new view in the other
+bank. When ``view_drain`` reaches it, the slice drains the bank that is not
+counting. For each pixel in order it reads both words of the pixel's pair,
+sends them as four 32-bit beats in the order that the interface document
+gives, and writes each word back as zero after it has been read. The drain
+uses the read and write ports of the draining bank only, and the count path
+those of the counting bank, so the two never contend.
 
-``view_clear`` writes zero to every address of all eight count macros at
-once, one address per cycle, through their write ports. The top sends it
-after every core reset and at every start, and acquisition starts only when
-the clear has ended. The status counters are cleared when the clear begins.
+``view_clear`` empties the slice. It flushes the calibration pipeline, the
+halo path, the window, the border state (decision table, pending ring and
+decision registers) and the count queue and pipeline, aborts a drain in
+progress, clears the status counters, and then writes zero to every address
+of all eight count macros at once, one address per cycle, through their
+write ports. The top sends it after every core reset and at every start, and
+raises ``view_run`` only after the clear has ended, with the timing at the
+slice ports that the interface document gives.
 
 A stop ends the taking of hits at once. Clusters already in the window still
 close and are counted in the bank of their view, so the view before the stop,
 whose cut has already passed, is complete and is drained at its scheduled
 time. The view that the stop cuts short is lost, and its bank is cleared
-before it counts again. A start whose clear would meet a drain that is in
-progress or still scheduled waits until that drain has ended. A core reset
-loses both views and any drain.
+before it counts again. A stop that takes effect in the last cycle of a view
+comes before the cut, so that view is lost too and is not drained.
+``STATUS.draining`` at the top is 1 from every cut until its drain has ended,
+and a start waits while it is 1, so a start never clears a bank that still
+waits for its drain. A core reset loses both views and any drain.
 
 Registers and the register ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slice's registers sit in the core domain and are listed in the interface
 document. ``WINDOW``, the thresholds and the trim memory change only while
-acquisition is stopped. The top reaches them over the register ring, a word
-ring that enters slice 0, passes one top flop between slices and returns to
-the top from slice 7. The ring word is defined in the interface document, and
-only one word is on the ring at a time. A trim fill is served by every slice
-in turn, each writing its 256 words before it passes the word on, so a fill
-takes about 8 x 256 cycles plus the ring.
+acquisition is stopped. The top refuses writes of ``WINDOW`` and the
+thresholds, every trim access and ``TRIM_FILL`` while ``CTRL.run`` is 1. The
+slice refuses the same accesses while ``view_run`` is 1, which also covers a
+word that is already on the ring when acquisition starts.
+
+The top reaches the slice registers over the register ring, a word ring that
+enters slice 0, passes one top flop between slices and returns to the top
+from slice 7. The ring word is defined in the interface document, and only
+one word is on the ring at a time. A read or write word that comes back to
+the top without its done bit has found no slice, and the access completes
+with PSLVERR. A trim fill is served by every slice in turn, each writing its
+256 words before it passes the word on, so a fill takes about 8 x 256 cycles
+plus the ring.
 
 Latency
 -------
@@ -428,8 +518,8 @@ Latency
 The time from a hit at the die pins to its count write must stay within 44
 cycles at W = 16, because the drain of a view starts at a fixed time after
 the view cut. The longest path is a cluster that the north slice holds in the
-pending ring and then counts itself. In the table the hit is at the die pins
-in cycle c.
+pending ring and then counts itself, or counts on a yours decision. In the
+table the key hit is at the die pins in cycle c.
 
 .. list-table::
    :header-rows: 1
@@ -450,41 +540,48 @@ in cycle c.
    * - Window, a slot lives W cycles from its seed
      - W <= 16
      - c + 28
-   * - Close stage
-     - 3
-     - c + 31
-   * - Pending ring, waiting for the south slice's decision
-     - 5
-     - c + 36
-   * - Count queue, at most
+   * - Close stage and record register
      - 4
-     - c + 40
+     - c + 32
+   * - Pending ring, until the key resolves
+     - 4
+     - c + 36
+   * - Resolution registered, request in the count queue
+     - 2
+     - c + 38
+   * - Count queue, until the request's last cycle
+     - 4
+     - c + 42
    * - Count read and increment, write issued
      - 2
-     - c + 42
+     - c + 44
    * - Total, against the bound of 44
-     - 42
+     - 44
      -
 
-Every other path is shorter. A yours decision is counted on arrival, not at
-the match, so its write is issued by a + W + 13 for a south seed that
-arrived in cycle a, which is 41 cycles after that seed was at the pins. Had
-the count waited for the match, a halo hit that joined W - 1 cycles after
-the south seed would have pushed the write to 57 cycles after the seed,
-beyond the start of the drain.
+Every request leaves the queue by its last cycle, 30 cycles after the
+arrival of the hit it is timed from, so its write is issued by c + 44 for
+every W. A request of the own or border lane is timed from its seed and
+enters the queue 5 cycles earlier than a resolution, with more time to wait.
 
-``DRAIN_LAG`` follows from the same figures. The cut reaches the slices 3
-cycles after the first hit of the new view was at the pins, ``view_drain``
-follows 48 cycles later, and the first beat needs another 5 cycles to reach
-the output pins, 56 in all. The last hit of the old view was at the pins one
-cycle before the cut, so by the bound its count write is issued at most 40
-cycles after the cut reached the slice, and it lands one cycle later. That
-leaves 7 cycles before the drain's first read.
+A yours decision is timed from its south seed, which can have arrived up
+to W - 1 cycles before the key, so it too meets the bound. Timed from its
+key, it could be written after the drain of the seed's bank had begun when
+the seed arrived in the last cycle of a view (`design review
+<design_review.rst>`__, finding 13).
+
+``DRAIN_LAG`` follows from the same figures. The cut reaches the slices'
+input registers 3 cycles after the first hit of the new view was at the
+pins, ``view_drain`` follows 48 cycles later, and the first beat needs
+another 5 cycles to reach the output pins, 56 in all. The last hit of the old
+view was at the pins one cycle before the cut, so by the bound its count
+write is issued at most 40 cycles after the cut reached the slice. A write of
+the old view is refused from cycle 48 on, which leaves 7 cycles spare.
 
 ``VIEW_PERIOD`` is at least 1,100 because a bank must be drained and zeroed
 before it counts again. It counts again two cuts after it stopped, and its
-drain ends 48 + 1,024 = 1,072 cycles after the first of those cuts. The
-limit leaves 28 cycles to spare.
+drain writes its last word 48 + 1,024 = 1,072 cycles after the first of those
+cuts reached the slice. The limit leaves 27 cycles before the next cut.
 
 Top
 ---
@@ -505,9 +602,10 @@ the east strip.
        height of their slice
    * - Time base and view sequencer
      - West strip
-     - ``TIME``, the view cut every ``VIEW_PERIOD`` cycles while running,
-       the view number, and ``view_run``, ``view_cut``, ``view_drain`` and
-       ``view_clear``, sent to all slices through the same number of flops
+     - ``TIME``, the clear, the view cut every ``VIEW_PERIOD`` cycles while
+       running, the drain schedule, the view number, and ``view_run``,
+       ``view_cut``, ``view_drain`` and ``view_clear``, sent to all slices
+       through the same number of flops
    * - Channel retime flops
      - Channels
      - Two flops per halo bit, one per decision bit and one per ring bit in
@@ -527,6 +625,14 @@ the east strip.
      - West strip
      - One for ``rst_n`` on ``clk``, one for ``presetn`` on ``pclk``
 
+The sequencer runs a clear of fixed length after every core reset and at
+every start. It sends ``view_clear`` a few cycles into that clear, so that
+after a core reset the slices are already out of reset when it arrives, and
+raises ``view_run`` only once the bank clear and the slice pipeline have
+passed. The interface document gives these cycles at the slice ports.
+``STATUS.draining`` is timed from the cut and falls 8 cycles after the last
+beat has left the output ports.
+
 APB and the clock-domain crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -544,8 +650,15 @@ Each side clears only its own level in its own reset. The core side raises a
 third level, ready, once it has seen the request low after its reset ended,
 and accepts a request only while ready is high. While the APB side sees ready
 low, it completes every access with PSLVERR and no effect, and after
-``presetn`` it waits for the acknowledge to fall before it raises a request.
-These rules give the reset behaviour that the interface document states.
+``presetn`` it holds the first access (``apb_pready`` low) until it has seen
+the acknowledge fall. The acknowledge synchronizer on the APB side and the
+request synchronizer on the core side reset to 1, so a low level counts only
+once it has passed both stages. These rules give the reset behaviour that the interface document
+states.
+
+The APB side's hold registers (address, write data and direction) have no
+reset, on purpose. A ``presetn`` in mid-access then never changes an access
+that the core side may be taking.
 
 .. list-table::
    :header-rows: 1
@@ -608,7 +721,7 @@ against the slices' own insertion delay from their timing views. Inside the
 slice the SRAM clock pins are balanced with the flops on the same tree, not
 on a separate macro tree.
 
-Every flop resets synchronously. Only the two reset synchronizers
+Every reset is synchronous. Only the two reset synchronizers
 (``csc_reset_sync``) see ``rst_n`` or ``presetn``, and in scan ``test_mode``
 bypasses them so that the reset is controlled from the pin. The core reset
 leaves the synchronizer two cycles after ``rst_n`` changes and reaches every
@@ -616,6 +729,10 @@ slice through the same number of top flops, so all slices enter and leave
 reset in the same cycle. You must hold each reset low for at least 3 cycles
 of its own clock, with both clocks running, so that its synchronizer samples
 the low level cleanly at least twice.
+
+Control flops, valid bits and counters are reset. Data-path flops whose
+contents a reset valid bit qualifies have no reset, in the slices and in the
+top, and neither have the APB hold registers.
 
 After the core reset ends, the top clears both banks of every slice. The
 registers are then at their reset values, and the trim memory holds whatever
@@ -627,8 +744,10 @@ Scan and clock gating
 
 The design has full scan with mux-D flops (``SDFH``, whose output is
 inverted). Each slice has 8 chains of at most 1,000 flops, with their ports
-on the slice's west edge, brought out to die pins at the slice's height. A
-slice holds about 6,000 flops (an estimate), or about 750 per chain. The top
+on the slice's west edge, brought out to die pins at the slice's height. The
+first placed slice, with 16 window slots, had 6,139 registers after synthesis
+and 8 chains of 778 flops with its spare flops (`run 1
+<../runs/001-slice-first-placement.rst>`__). The top
 has its own chains per clock domain, four on ``clk`` and one on ``pclk``, and
 the interface document numbers them. No chain ends on the first stage of a
 synchronizer, so that a possibly metastable capture never drives a scan
@@ -696,25 +815,25 @@ Floorplan
 Slice
 ~~~~~
 
-The slice outline follows from the cells and the macros at 53% utilization.
-The trial estimate is 24,000 cells, about 6,000 of them scan flops of
-0.36 um2 and the rest gates of about 0.13 um2 on average, which gives about
-4,500 um2 of cells. With the macros' 2,879 um2 that is 7,380 um2, and at 53%
-a core of about 13,900 um2. The slice is laid out as a wide rectangle of
-about 170 x 82 um (13,940 um2), which is re-derived after the first
-synthesis.
+The slice's height is set by its count banks. Bank 0 is a row of four macros
+along the north edge and bank 1 a row of four along the south edge, both in
+the east half, with a band of 14.8 um between them for the read-modify-write
+and drain logic. That gives 2 x 33.6 + 14.8 = 82.0 um, which the row grid
+makes a core 82.08 um tall in an outline 84.24 um tall (`run 1
+<../runs/001-slice-first-placement.rst>`__). The width then follows
+from the area of cells and macros together at 53% utilization. With 18
+window slots the placed slice is about 160 x 84 um (`run 2
+<../runs/002-window-slots.rst>`__), against the plan's first estimate of
+170 x 82 um. Each slot adds about 2.5 um of width.
 
-The height comes from the count banks. Bank 0 is a row of four macros along
-the north edge and bank 1 a row of four along the south edge, both in the east
-half, which leaves 82 - 2 x 33.6 = 14.8 um between them for the
-read-modify-write and drain logic. Each macro keeps its pins on its west side
-(orientation R0 or MX) with a channel of about 5 um west of it for pin access
-and hold buffers, so a row takes 4 x (8.36 + 5) = 53.4 um of the east half's
-85 um. The trim memory sits in the west third near the calibration logic, and
-the ring memory in the south half near the decision inputs. The window sits
-centre-west, so that the halo wires from the north and south edges stay
-short. Macros are placed by script, found by query, with halos, and the
-channels between macros carry soft blockages.
+Each macro keeps its pins on its west side (orientation R0 or MX) with a
+channel of about 5 um west of it for pin access and hold buffers, so a row
+takes 4 x (8.36 + 5) = 53.4 um of the east half's 80 um. The trim memory sits
+in the west third near the calibration logic, and the ring memory in the
+south half near the decision inputs. The window sits centre-west, so that the
+halo wires from the north and south edges stay short. Macros are placed by
+script, found by query, with halos, and the channels between macros carry
+soft blockages.
 
 .. list-table::
    :header-rows: 1
@@ -729,22 +848,22 @@ channels between macros carry soft blockages.
      - ``clk``, ``rst_n``, ``slice_id``, ``hit_*``, ``ring_*``,
        ``view_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 160
-     - 82 um
+     - 84 um
      - 1 pin in 10 M4 tracks
    * - East
      - ``drain_*``
      - 33
-     - 82 um
-     - 1 pin in 52 M4 tracks
+     - 84 um
+     - 1 pin in 53 M4 tracks
    * - North
      - ``north_halo_in_*``, ``north_dec_out_*``
      - 69
-     - 170 um
+     - 160 um
      - Within about 40 um above the window, 1 pin in 12 M5 tracks
    * - South
      - ``south_halo_out_*``, ``south_dec_in_*``
      - 69
-     - 170 um
+     - 160 um
      - Within about 40 um below the window, 1 pin in 12 M5 tracks
 
 M4 and M5 both have a 48 nm track pitch. Every slice port is registered
@@ -754,19 +873,50 @@ period, the top's side 60%.
 Die
 ~~~
 
-The slices are stacked in one column, slice 0 at the bottom, with channels of
-at most 12 um between them. With 12 um channels the column is
-8 x 82 + 7 x 12 = 740 um tall. A west strip holds the input retiming, the
-APB completer and the crossing, the register ring ends, the time base and the
-sequencer. An east strip holds the output packer. Both strips are set at
-about 10 um wide for the first floorplan (an estimate), which gives a core of
-about 190 x 740 um. Their width is set by the pins and the routes into the
-slices rather than by cell area.
+The slices are stacked in one column, slice 0 at the bottom. A west strip
+holds the input retiming, the APB completer and the crossing, the register
+ring ends, the time base and the sequencer. An east strip holds the output
+packer. The flow sizes the channels between slices and the two strips from
+the top's cell area at the utilization set for them, and from the supply
+straps that each must hold. The first placement of the die gave channels of
+4.32 um, well inside the 12 um limit, and strips of 6.48 um, with an outline
+of 170.208 x 736.560 um around the 16-slot slice (`run 3
+<../runs/003-die-first-placement.rst>`__). The outline widens with the
+slice.
 
-Hits, APB, clocks, resets and scan come in on the west edge, 500 pins on
-740 um, and the stream leaves on the east edge, 274 pins. The hit and scan
-pins of each slice sit at that slice's height, and the clocks, resets and APB
-near the middle of the edge.
+Hits, APB, clocks, resets and scan come in on the west edge, about 500 pins,
+and the stream leaves on the east edge, 274 pins. The hit and scan pins of
+each slice sit at that slice's height, and the clocks, resets and APB near
+the middle of the edge.
+
+Sizes
+~~~~~
+
+The trial estimates of the plan are counts of placed cells, since the
+module's 205,000 placed cells are eight slices of 24,000 and a top of
+13,000. The slice was placed with four window sizes (`run 2
+<../runs/002-window-slots.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_SLOTS``
+     - Cells placed
+   * - 16
+     - 23,195
+   * - 18
+     - 24,164
+   * - 20
+     - 25,370
+   * - 24
+     - 27,610
+
+Eighteen slots come nearest the estimate. The cluster window with its two
+close lanes is larger than planned, about 12,900 cells at 16 slots in a
+trial synthesis of that unit alone, against the plan's 10,000 for the
+window. The top is smaller, about 5,800 cells after synthesis and 8,822
+placed (`run 3 <../runs/003-die-first-placement.rst>`__), against the plan's
+13,000.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -803,10 +953,14 @@ In a slice the 2% share binds. It is about 90 um2 of the 4,500 um2 of cells,
 or about 100 groups, one per 140 um2 of core, for example 14 columns by 7
 rows at about 12 um. The 20 um rule alone needs a grid no coarser than
 20 x 1.41 = 28 um, or 21 groups. A group that would fall on a macro moves to
-the nearest channel.
+the nearest channel. The first placed slice carried 84 groups, 2.23% of its
+cell area, and no point lay farther than 8.7 um from a group (`run 1
+<../runs/001-slice-first-placement.rst>`__).
 
 At the top the 20 um rule binds, because the top logic lies in two long
-strips and seven thin channels. In a strip about 10 um wide, groups along
+strips and seven thin channels. The figures below were derived for the
+plan's floorplan, with strips about 10 um wide and channels of 12 um. In a
+strip about 10 um wide, groups along
 its centre line may be 2 x (20^2 - 5^2)^0.5 = 38.7 um apart, so each 740 um
 strip needs 20 groups. The strips' groups also cover the ends of each channel
 when a strip group is placed level with each channel. That leaves about
@@ -849,6 +1003,12 @@ GDS.
        A saturation in the cycle of a cut sets the bit.
      - Bit 8 of ``STATUS`` reads a kept tie net. The count unit's saturation
        event and the slice's view-boundary pulse exist as kept nets.
+
+At the first placement the own lane's winner compare had +0.040 ns of setup
+slack (`run 1 <../runs/001-slice-first-placement.rst>`__, an estimate with
+placement parasitics and typical-only SRAM views). That is less than the
+120 ps that the tie toggle needs, so the reservation is still open and must
+be met at the layout milestone.
 
 Each change is written as a patch to the RTL under ``eco/``, which the
 build applies to a copy. The changed database is proved equivalent to the
@@ -899,17 +1059,55 @@ notes <integration.rst#port-budgets>`__.
 Protocol models
 ---------------
 
-Two Murphi models check the protocols before the RTL, and ``make model``
-runs them. ``model/border.m`` runs the border rules on two slices, with halo
-hits, decisions, the pending ring, the decision queue, the unmatched cases
-and a view cut, against a third window that sees both slices as one. It
-checks that every cluster is counted as in one slice, apart from the two
-cases listed above, that no entry is matched before its decision can have
-arrived, and that nothing overflows or is left unsettled. Its sizes are the
-smallest at which clusters on both sides collide: two columns, rows 31 to 33,
-W = 3 and at most four hits. It leaves out time stamps, which it takes as
-always within the tolerance, and the count pipeline.
+Two Murphi models check the protocols, and ``make model`` runs them. Their
+sizes, checks, counterexamples and last results are described in
+``model/README.rst``. Each model has variants with a known bug, and ``make
+model`` passes only when every variant fails with its expected error.
+
+``model/border.m`` runs the border rules on two slices, with halo hits,
+decisions, the pending ring, the decision queue, the unmatched cases and a
+view cut, against a third window that sees both slices as one. It checks
+that every cluster is counted as in one slice, apart from the two cases
+listed above. The plan knew the first, and the model found the second. It
+also checks that no entry resolves before
+its decision can have arrived, and that nothing overflows or is left
+unsettled. Its variant ``border_short_hold`` resolves a held entry before its
+decision and must fail.
+
+The border model fixes these points, and the RTL follows them:
+
+- The matching slot with the oldest seed wins, then the one with the lower
+  seed address.
+- A mixed south cluster that is piled up or below ``T[0]`` sends mine, and a
+  halo-only cluster sends free.
+- A yours decision carries the view of the south seed.
+- A key is matched on its arrival cycle alone.
+- The model counts time from the cycle in which a cluster closes. A decision
+  reaches the north decision table 4 cycles after its south cluster closes,
+  and a held entry resolves 5 cycles after its north cluster closes. In one
+  cycle, arriving decisions are taken first, held entries resolve next and
+  unmatched decisions retire last. A decision that no entry takes retires
+  at the end of its lifetime, when no north copy with its key can still
+  resolve. The RTL adds the same close-stage latency in both slices and
+  keeps the one-cycle margin between the latest decision and the
+  resolution.
 
 ``model/count.m`` runs the count pipeline cycle by cycle, with the count
 queue, forwarding, bank select, drain and clear. It checks that no increment
-is lost and that none lands in a bank that has started to drain.
+is lost or doubled and that none lands in a bank that has started to drain.
+It fixes that a read meeting a write to the same word returns the old word,
+that a request's bank is the view bit at the hit, and the load rule under
+which the queue is sized. Its variants ``count_no_forward``,
+``count_short_queue``, ``count_early_drain`` and ``count_short_bound`` must
+fail. The model has four request lanes and a queue of 4 entries. The RTL
+counts yours decisions on the resolution lane, so it has three, and its
+queue holds 8.
+
+The models leave out rows 30 and 34 and the other border of each slice, the
+halo drop, time stamps other than the arrival cycle, the wrap of the key
+cycle, calibration, the drain's four beats per pixel and the output packer.
+The border model has one view cut and no count pipeline, and the count model
+takes a request of the ring lanes as a fixed 2 cycles older than one of the
+close lanes. Neither therefore sees a yours decision whose south seed is
+older than its key by more than that, which is the case of finding 13 of the
+design review.
