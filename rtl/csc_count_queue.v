@@ -20,38 +20,53 @@ module csc_count_queue #(
   assign head_valid = valid[0];
   assign head_data = slots[WIDTH-1:0];
 
-  // Shift the stayers down and append the pushes behind them in source
-  // order. A push that finds the queue full is dropped.
+  // Count the entries that stay
+  integer i;
+  integer p;
+  integer kept;
+  integer ahead;
+
+  always @* begin
+    kept = 0;
+    for (i = 1; i < DEPTH; i = i + 1)
+      kept = kept + valid[i];
+  end
+
+  // Shift the stayers down and append the pushes behind them. Every entry
+  // picks its source, so that no write goes to a computed index.
   reg [DEPTH-1:0]       next_valid;
   reg [DEPTH*WIDTH-1:0] next_slots;
-  integer               i;
-  integer               p;
-  integer               tail;
 
   always @* begin
     next_valid = {DEPTH{1'b0}};
     next_slots = slots;
-    tail = 0;
-    overflow = 3'd0;
-
-    for (i = 0; i + 1 < DEPTH; i = i + 1) begin
-      if (valid[i + 1]) begin
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (i + 1 < DEPTH && valid[(i + 1) % DEPTH]) begin
         next_valid[i] = 1'b1;
-        next_slots[i*WIDTH +: WIDTH] = slots[(i + 1)*WIDTH +: WIDTH];
-        tail = i + 1;
-      end
-    end
-
-    for (p = 0; p < PUSHES; p = p + 1) begin
-      if (push_valid[p]) begin
-        if (tail < DEPTH) begin
-          next_valid[tail] = 1'b1;
-          next_slots[tail*WIDTH +: WIDTH] = push_data[p*WIDTH +: WIDTH];
-          tail = tail + 1;
-        end else begin
-          overflow = overflow + 3'd1;
+        next_slots[i*WIDTH +: WIDTH] = slots[((i + 1) % DEPTH)*WIDTH +: WIDTH];
+      end else begin
+        ahead = 0;
+        for (p = 0; p < PUSHES; p = p + 1) begin
+          if (push_valid[p] && kept + ahead == i) begin
+            next_valid[i] = 1'b1;
+            next_slots[i*WIDTH +: WIDTH] = push_data[p*WIDTH +: WIDTH];
+          end
+          ahead = ahead + push_valid[p];
         end
       end
+    end
+  end
+
+  // Drop the pushes that find the queue full
+  integer behind;
+
+  always @* begin
+    overflow = 3'd0;
+    behind = 0;
+    for (p = 0; p < PUSHES; p = p + 1) begin
+      if (push_valid[p] && kept + behind >= DEPTH)
+        overflow = overflow + 3'd1;
+      behind = behind + push_valid[p];
     end
   end
 
