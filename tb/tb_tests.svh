@@ -58,7 +58,9 @@ task automatic test_workload();
   start_run();
   sustained(3, 12, 16, first, last);
   progress($sformatf("sustained traffic from cycle %0d to %0d", first, last));
-  finish_views(2);
+
+  // View 3 takes no hits, so every count it drains from bank 1 must have been zeroed by the drain of view 1
+  finish_views(3);
 
   // Throughput from HITS over the cycles that offered a hit
   lowest = 1.0e9;
@@ -82,7 +84,7 @@ task automatic test_workload();
   $display("FIGURE sustained_from_ns %0.1f", real'(first) * period_ns);
   $display("FIGURE sustained_to_ns %0.1f", real'(last) * period_ns);
   check_counters(COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'hFF, 8'hFF);
-  wait_drained(2);
+  wait_drained(3);
 endtask
 
 // Band rows at full rate, with border clusters closing around a cut
@@ -336,9 +338,19 @@ task automatic test_ties();
   wait_drained(0);
 endtask
 
-// One pixel past 65,535 in one view, neighbours exact
+// One pixel past 65,535 in one view, neighbours exact, and high counts in every macro of slice 0
 task automatic test_saturation();
   int first;
+  int row[16];
+  int col[16];
+  int amplitude[16];
+
+  // Slice 0 fields, one per (macro, bin). Entries 0 and 1, bins 0 and 1 of bank 0 macro 0, take
+  // three cycles in twenty each, so that their counts pass 8,192. Rows 6 and 9 sit in macros 0
+  // and 1, rows 20 and 25 in macros 2 and 3, and rows 9 and 25 have a gain of 3 for bins 3 to 7.
+  row = '{6, 6, 6, 9, 9, 9, 9, 9, 20, 20, 20, 25, 25, 25, 25, 25};
+  col = '{2, 2, 2, 5, 5, 5, 5, 5, 3, 3, 3, 6, 6, 6, 6, 6};
+  amplitude = '{1500, 2500, 3500, 1500, 1800, 2100, 2500, 3000, 1500, 2500, 3500, 1500, 1800, 2100, 2500, 3000};
 
   // Trim only the pixels that take hits, to save the fill
   write_trim(2, 83, 32'h0000_1000);
@@ -346,13 +358,16 @@ task automatic test_saturation();
   write_trim(4, 165, 32'h0000_1000);
   write_trim(4, 173, 32'h0000_1000);
   write_trim(5, 57, 32'h0000_1000);
-  for (int p = 0; p < 4; p++)
-    write_trim(0, 9 * p, 32'h0000_1000);
+  write_trim(0, 50, 32'h0000_1000);
+  write_trim(0, 77, 32'h0000_3000);
+  write_trim(0, 163, 32'h0000_1000);
+  write_trim(0, 206, 32'h0000_3000);
   set_window(1);
   set_view_period(65900);
   start_run();
   first = cycle + 4;
   for (int i = 0; i < 65700; i++) begin
+    int field;
     if (i % 1000 == 500)
       stim.put_hit(2, first + i, 11, 6, i & 4095, 2500);
     else
@@ -363,14 +378,19 @@ task automatic test_saturation();
       stim.put_hit(4, first + i, 21, 5, i & 4095, 3500);
     if (i < 65534)
       stim.put_hit(5, first + i, 7, 1, i & 4095, 1100);
-    if (i % 3 == 0)
-      stim.put_hit(0, first + i, 9 * ((i / 3) % 4) / 8, 9 * ((i / 3) % 4) % 8, i & 4095, 1100 + (i % 7) * 400);
+    field = (i % 20 < 3) ? 0 : (i % 20 < 6) ? 1 : i % 20 - 4;
+    stim.put_hit(0, first + i, row[field], col[field], i & 4095, amplitude[field]);
   end
   stim.expect_hand(0, 2, 10, 3, 0, 65535);
   stim.expect_hand(0, 2, 11, 6, 1, 66);
   stim.expect_hand(0, 4, 20, 5, 1, 65535);
   stim.expect_hand(0, 4, 21, 5, 2, 165);
   stim.expect_hand(0, 5, 7, 1, 0, 65534);
+  stim.expect_hand(0, 0, 6, 2, 0, 9855);
+  stim.expect_hand(0, 0, 6, 2, 1, 9855);
+  stim.expect_hand(0, 0, 9, 5, 7, 3285);
+  stim.expect_hand(0, 0, 20, 3, 0, 3285);
+  stim.expect_hand(0, 0, 25, 6, 4, 3285);
   finish_views(0);
   check_counters(COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'b0011_0101, 8'b1111_1011);
   wait_drained(0);
@@ -587,6 +607,16 @@ task automatic test_registers();
   apb_write(slice_reg(6, SLICE_THRESH + 12'd28), 8192);
   apb_write(slice_reg(1, SLICE_THRESH), 1024);
 
+  // Every threshold of slice 0 at reset, inverted, and restored
+  for (int k = 0; k < 8; k++) begin
+    expect_reg(slice_reg(0, SLICE_THRESH + 12'(4 * k)), 1024 * (k + 1), "THRESH of slice 0");
+    apb_write(slice_reg(0, SLICE_THRESH + 12'(4 * k)), 16'hFFFF ^ 16'(1024 * (k + 1)));
+  end
+  for (int k = 0; k < 8; k++) begin
+    expect_reg(slice_reg(0, SLICE_THRESH + 12'(4 * k)), 16'hFFFF ^ 16'(1024 * (k + 1)), "THRESH of slice 0");
+    apb_write(slice_reg(0, SLICE_THRESH + 12'(4 * k)), 1024 * (k + 1));
+  end
+
   // Unmapped offsets and partial strobes
   apb_read_refused(16'h0018);
   apb_write_refused(16'h0FFC, 1, 4'hF);
@@ -615,6 +645,14 @@ task automatic test_registers();
   write_trim(6, 63, 32'h0000_2000);
   write_trim(3, 123, 32'h0000_0800);
   write_trim(3, 5, 32'h0000_2000);
+
+  // Gain of 3 on both sides of border 0, columns 2 to 4
+  for (int c = 2; c <= 4; c++) begin
+    write_trim(0, 248 + c, 32'h0000_3000);
+    write_trim(1, c, 32'h0000_3000);
+  end
+
+  // Read a few back
   expect_reg(slice_reg(2, SLICE_TRIM + 12'(4 * 83)), 32'hFF38_1800, "TRIM");
   expect_reg(slice_reg(6, SLICE_TRIM + 12'(4 * 78)), 32'hF830_1000, "TRIM");
   expect_reg(slice_reg(1, SLICE_TRIM + 12'(4 * 254)), 32'h0000_1000, "TRIM after a fill");
@@ -652,6 +690,29 @@ task automatic test_registers();
       stim.put_hit(s, at + 9 + 2 * b, (255 - (1 << b)) / 8, (255 - (1 << b)) % 8, 2000 + 100 * b, 3000);
     end
   end
+
+  // Border 0 clusters that take all four border slots of slice 0 at once. Each round puts the
+  // second hit in another position around the seed (row 32, column 3), and one hit of every
+  // cluster is calibrated above 8,191, so that a lost high amplitude bit moves the bin.
+  for (int round = 0; round < 6; round++) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      int start;
+      int stamp;
+      int high;
+      start = at + 40 + 24 * round;
+      stamp = 3000 + 100 * (4 * round + slot);
+      high = 2800 + 300 * slot + ((slot == 3) ? 395 : 0);
+      stim.put_hit(1, start + slot, 0, 3, stamp, (round == 5) ? high : 300);
+      if (round < 3)
+        stim.put_hit(0, start + 4 + slot, 31, 2 + round, stamp, high);
+      else if (round < 5)
+        stim.put_hit(1, start + 4 + slot, 0, 2 * round - 4, stamp, high);
+      else
+        stim.put_hit(0, start + 4 + slot, 31, 3, stamp, 300);
+    end
+  end
+  stim.expect_hand(0, 0, 31, 2, 7, 4);
+  stim.expect_hand(0, 1, 0, 3, 7, 4);
 
   // Slice 4 stops taking hits while the others go on
   wait_until(at + 60);
