@@ -118,3 +118,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# The scan pins reach the pclk registers too, through their scan enables
+# and the reset bypass. Where they are left free, those paths would take the
+# crossing's bound of one core period, so they get the same nine periods of
+# a shift cycle as above.
+if {![info exists scan_pins_held]} {
+  set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks pclk] [expr {9 * $clk_period}]
+}

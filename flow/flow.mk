@@ -5,6 +5,8 @@ FLOW_DIR := $(CURDIR)/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 BUILD_DIR := $(CURDIR)/build
+PYTHON_EXE ?= python3
+LAYOUT_HOOKS = $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # Kit views, slow corner, LVT first
 VT_FLAVOURS := LVT SLVT
@@ -15,9 +17,28 @@ SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),\
   $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIBS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram7_256x32.lib
+
+# Fast corner, for hold repair and the hold view
+FAST_LIBS := $(foreach vt,$(VT_FLAVOURS),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+
+# Typical corner, for the power view
+TYPICAL_LIBS := $(foreach vt,$(VT_FLAVOURS),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 PLACE_SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
@@ -35,7 +56,8 @@ flow_env = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(TOOL
   DESIGN=$(1) RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1)/reports \
   NETLIST=$(BUILD_DIR)/$(1)/1_synth.v SDC_FILE=$(CURDIR)/constraints/$(1).sdc \
   TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
-  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" EXTRACTION_RULES=$(EXTRACTION_RULES) FLOW_HOOKS=$(FLOW_HOOKS) \
   PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE)
 
 # Each stage saves its database under build/LEVEL/ and depends on a stamp

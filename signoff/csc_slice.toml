@@ -4,7 +4,8 @@ design = "designs/csc_slice.json"
 
 [files]
 synth = "build/csc_slice/synth/csc_slice.v"
-def = "build/csc_slice/4_place.def"
+def = "build/csc_slice/8_final.def"
+gds = "build/csc_slice/8_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

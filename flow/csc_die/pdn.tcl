@@ -23,6 +23,12 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $slice_pitch -offset $m6_offset
+
+# Short M6 pairs across the strips join their M5 straps to the M7 mesh
+# between the gaps, which would else feed the strips' rails only at each
+# gap. Over the slices they meet the abstracts' M6 blockage and are cut.
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strip_m6_pitch \
+  -offset [expr {$m6_offset + $strip_m6_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset

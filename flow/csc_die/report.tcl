@@ -73,10 +73,11 @@ foreach inst [$block getInsts] {
     set y0 [expr {[$slice yMin] / double($dbu) - $gap}]
     set y1 [expr {[$slice yMax] / double($dbu) + $gap}]
   }
+  # A flop counts as placed while it still touches its area, because
+  # legalization can leave one astride the corner of a strip and a gap
   set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+  if {[$box xMax] / double($dbu) < $x0 || [$box xMin] / double($dbu) > $x1 ||
+      [$box yMax] / double($dbu) < $y0 || [$box yMin] / double($dbu) > $y1} {
     dict incr misplaced [lindex [split $name .] 0]
   }
 }

@@ -57,6 +57,7 @@ set m5_pitch 5.4
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
+set strip_m6_pitch 10.8
 set m7_width 0.544
 set m7_spacing 0.256
 set m7_pitch 10.8
@@ -73,9 +74,30 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 
-# Routing
+# Routing. The slices' abstracts block M1 to M6 over their whole outline,
+# so the top crosses them on M7 alone. M8 and M9 carry only the supply
+# mesh, and the kit's estimates give them no resistance.
 set routing_layer_bottom M2
 set routing_layer_top M7
+set routing_adjustments {M2-M7 0.25}
+set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Clock tree. The slices' clock pins are sinks whose insertion delay comes
+# from their timing models, so the top's registers are balanced against
+# the slices' own registers.
+set clock_layer M5
+set clock_routing_layer_bottom M4
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 50
+set leaf_clock_masters {}
+
+# Timing repair, in ps
+set setup_margin 10
+set hold_margin 3
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Placement
 set place_density 0.5

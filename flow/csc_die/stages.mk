@@ -5,33 +5,20 @@ DIE_SETTINGS := $(FLOW_DIR)/csc_die/settings.tcl $(FLOW_DIR)/common/setup.tcl $(
 DIE_SDC := constraints/csc_die.sdc
 SLICE_VIEWS := $(BUILD_DIR)/csc_slice/views
 
-# Fast corner of the kit, for the slice's hold view
-FAST_LIBS := $(foreach vt,$(VT_FLAVOURS),\
-  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
-
-# Typical corner of the kit, for the slice's power view
-TYPICAL_LIBS := $(foreach vt,$(VT_FLAVOURS),\
-  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
-
-# The slice's views are written from its latest database: the placed one
-# until the slice is routed
-SLICE_VIEW_DATABASE ?= $(BUILD_DIR)/csc_slice/4_place.odb
-SLICE_VIEW_SPEF ?=
+# The slice's views are written from its routed database and extracted
+# wires. SLICE_VIEW_DATABASE=$(BUILD_DIR)/csc_slice/4_place.odb with an
+# empty SLICE_VIEW_SPEF gives the placed views, which need no routing.
+SLICE_VIEW_DATABASE ?= $(BUILD_DIR)/csc_slice/8_final.odb
+SLICE_VIEW_SPEF ?= $(BUILD_DIR)/csc_slice/8_final.spef
 
 # The die sees each slice through its abstract and its slow timing model
 DIE_LIBS := $(SLOW_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/csc_slice_slow.lib
 DIE_LEFS := $(MACRO_LEFS) $(SLICE_VIEWS)/csc_slice.lef
-die_env = $(call flow_env,csc_die) SLOW_LIBS="$(DIE_LIBS)" MACRO_LEFS="$(DIE_LEFS)"
+DIE_FAST_LIBS := $(FAST_LIBS) $(MACRO_LIBS) $(SLICE_VIEWS)/csc_slice_fast.lib
+die_env = $(call flow_env,csc_die) SLOW_LIBS="$(DIE_LIBS)" FAST_LIBS="$(DIE_FAST_LIBS)" MACRO_LEFS="$(DIE_LEFS)"
 
 .PHONY: slice-abstract die-synth die-floorplan die-scan die-place die-report
+.PHONY: die-cts die-grt die-route die-final
 
 slice-abstract: $(SLICE_VIEWS)/csc_slice_slow.lib $(SLICE_VIEWS)/csc_slice_fast.lib $(SLICE_VIEWS)/csc_slice_typical.lib
 die-synth: $(DIE)/1_synth.v
@@ -39,6 +26,10 @@ die-floorplan: $(DIE)/2_floorplan.odb
 die-scan: $(DIE)/3_scan.odb
 die-place: $(DIE)/reports/summary.rpt $(DIE)/csc_die_place.png slice-abstract
 die-report: $(DIE)/reports/summary.rpt
+die-cts: $(DIE)/5_cts.odb
+die-grt: $(DIE)/6_grt.odb
+die-route: $(DIE)/7_route.odb
+die-final: $(DIE)/8_final.gds
 
 # Slice views, one corner a session
 $(BUILD_DIR)/csc_slice/stamps/views: $(SLICE_VIEW_DATABASE) FORCE
@@ -119,3 +110,40 @@ $(DIE)/csc_die_place.png: $(DIE)/4_place.odb $(FLOW_DIR)/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DIE)/4_place.def PICTURE_PNG=$@ \
 	  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(DIE_LEFS)" \
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(DIE)/logs/picture.log 2>&1
+
+# Clock tree, balanced against the slices' insertion delay, with setup and
+# hold repaired at both corners
+$(DIE)/stamps/cts: $(DIE)/4_place.odb $(SLICE_VIEWS)/csc_slice_fast.lib FORCE
+	$(call stamp,$(DIE)/4_place.odb $(DIE_SETTINGS) $(DIE_SDC) $(FLOW_DIR)/common/cts.tcl \
+	  $(FLOW_DIR)/common/clock.tcl $(SLICE_VIEWS)/csc_slice_fast.lib $(LAYOUT_HOOKS),$(FAST_LIBS))
+
+$(DIE)/5_cts.odb: $(DIE)/stamps/cts
+	$(call run_stage,csc_die,cts,env $(die_env) $(PNR) $(FLOW_DIR)/common/cts.tcl)
+
+# Global route, with timing repaired on its wires
+$(DIE)/stamps/grt: $(DIE)/5_cts.odb FORCE
+	$(call stamp,$(DIE)/5_cts.odb $(DIE_SETTINGS) $(DIE_SDC) $(FLOW_DIR)/common/grt.tcl \
+	  $(LAYOUT_HOOKS),$(FAST_LIBS))
+
+$(DIE)/6_grt.odb: $(DIE)/stamps/grt
+	$(call run_stage,csc_die,grt,env $(die_env) $(PNR) $(FLOW_DIR)/common/grt.tcl)
+
+# Fill and detailed route
+$(DIE)/stamps/route: $(DIE)/6_grt.odb FORCE
+	$(call stamp,$(DIE)/6_grt.odb $(DIE_SETTINGS) $(FLOW_DIR)/common/route.tcl $(LAYOUT_HOOKS),)
+
+$(DIE)/7_route.odb: $(DIE)/stamps/route
+	$(call run_stage,csc_die,route,env $(die_env) $(PNR) $(FLOW_DIR)/common/route.tcl)
+
+# Final database, netlist, parasitics and timing
+$(DIE)/stamps/final: $(DIE)/7_route.odb FORCE
+	$(call stamp,$(DIE)/7_route.odb $(DIE_SETTINGS) $(DIE_SDC) $(FLOW_DIR)/common/final.tcl $(LAYOUT_HOOKS),$(FAST_LIBS))
+
+$(DIE)/8_final.odb $(DIE)/8_final.def $(DIE)/8_final.v $(DIE)/8_final.spef &: $(DIE)/stamps/final
+	$(call run_stage,csc_die,final,env $(die_env) $(PNR) $(FLOW_DIR)/common/final.tcl)
+
+# GDS, with the eight slices' own GDS merged
+$(DIE)/8_final.gds: $(DIE)/8_final.def $(SLICE)/8_final.gds $(FLOW_DIR)/common/gds.py
+	$(call run_stage,csc_die,gds,$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $(DIE)/8_final.def --top csc_die \
+	  --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(DIE_LEFS) --gds $(CELL_GDS) $(SLICE)/8_final.gds \
+	  --allow-empty 'fake.*' --out $@)

@@ -85,7 +85,7 @@ proc find_macro {pattern} {
 # grid in x, and moves down in y until its pins lie on the tracks of their
 # layer, or up where down would leave the core.
 proc place_on_grid {inst x y orient} {
-  upvar core_x0 core_x0 core_y0 core_y0 site_width site_width dbu dbu
+  upvar core_x0 core_x0 core_y0 core_y0 site_width site_width dbu dbu pin_track_offset pin_track_offset
   set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -106,6 +106,27 @@ proc place_on_grid {inst x y orient} {
     set shift [expr {$shift - $pitch}]
   }
   $inst setLocation [$box xMin] [expr {[$box yMin] - $shift}]
+
+  # Step west by whole sites until the pins' west edge lies the set offset
+  # east of a track of the layer above. Where such a track runs over the
+  # pins the router drops vias straight onto them, and the vias of
+  # neighbouring pins collide. At this offset both neighbouring tracks stay
+  # clear of the pins.
+  set above [[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+  set columns [lsort -integer [[[ord::get_db_block] findTrackGrid $above] getGridX]]
+  set column_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set site [expr {round($site_width * $dbu)}]
+  set target [expr {round($pin_track_offset * $dbu)}]
+  set box [$inst getBBox]
+  for {set step 0} {$step < 8} {incr step} {
+    $inst setLocation [expr {[$box xMin] - $step * $site}] [$box yMin]
+    if {([[$iterm getBBox] xMin] - [lindex $columns 0]) % $column_pitch == $target} {
+      break
+    }
+  }
+  if {$step == 8} {
+    error "floorplan: no site puts the pins of [$inst getName] $pin_track_offset um east of a track"
+  }
   $inst setPlacementStatus FIRM
 }
 

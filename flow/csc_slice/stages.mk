@@ -5,12 +5,17 @@ SLICE_SETTINGS := $(FLOW_DIR)/csc_slice/settings.tcl $(FLOW_DIR)/common/setup.tc
 SLICE_SDC := constraints/csc_slice.sdc
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-place slice-report slice-equiv ci-place
+.PHONY: slice-cts slice-grt slice-route slice-final
 
 slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-scan: $(SLICE)/3_scan.odb
 slice-place: $(SLICE)/reports/summary.rpt $(SLICE)/csc_slice_place.png
 slice-report: $(SLICE)/reports/summary.rpt
+slice-cts: $(SLICE)/5_cts.odb
+slice-grt: $(SLICE)/6_grt.odb
+slice-route: $(SLICE)/7_route.odb
+slice-final: $(SLICE)/8_final.gds
 
 # Synthesis
 $(SLICE)/stamps/synth: FORCE
@@ -74,3 +79,40 @@ slice-equiv: $(SLICE)/reports/summary.rpt
 ci-place: slice-place
 	python3 scripts/check_floorplan.py --def $(SLICE)/4_place.def --settings $(FLOW_DIR)/csc_slice/settings.tcl \
 	  --limits signoff/csc_slice.limits.toml --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# Clock tree, with setup and hold repaired at both corners
+$(SLICE)/stamps/cts: $(SLICE)/4_place.odb FORCE
+	$(call stamp,$(SLICE)/4_place.odb $(SLICE_SETTINGS) $(SLICE_SDC) $(FLOW_DIR)/common/cts.tcl \
+	  $(FLOW_DIR)/common/clock.tcl $(LAYOUT_HOOKS),$(FAST_LIBS))
+
+$(SLICE)/5_cts.odb: $(SLICE)/stamps/cts
+	$(call run_stage,csc_slice,cts,env $(call flow_env,csc_slice) $(PNR) $(FLOW_DIR)/common/cts.tcl)
+
+# Global route, with timing repaired on its wires
+$(SLICE)/stamps/grt: $(SLICE)/5_cts.odb FORCE
+	$(call stamp,$(SLICE)/5_cts.odb $(SLICE_SETTINGS) $(SLICE_SDC) $(FLOW_DIR)/common/grt.tcl \
+	  $(LAYOUT_HOOKS),$(FAST_LIBS))
+
+$(SLICE)/6_grt.odb: $(SLICE)/stamps/grt
+	$(call run_stage,csc_slice,grt,env $(call flow_env,csc_slice) $(PNR) $(FLOW_DIR)/common/grt.tcl)
+
+# Fill and detailed route
+$(SLICE)/stamps/route: $(SLICE)/6_grt.odb FORCE
+	$(call stamp,$(SLICE)/6_grt.odb $(SLICE)/6_grt.guide $(SLICE_SETTINGS) $(FLOW_DIR)/common/route.tcl \
+	  $(LAYOUT_HOOKS),)
+
+$(SLICE)/7_route.odb: $(SLICE)/stamps/route
+	$(call run_stage,csc_slice,route,env $(call flow_env,csc_slice) $(PNR) $(FLOW_DIR)/common/route.tcl)
+
+# Final database, netlist, parasitics and timing
+$(SLICE)/stamps/final: $(SLICE)/7_route.odb FORCE
+	$(call stamp,$(SLICE)/7_route.odb $(SLICE_SETTINGS) $(SLICE_SDC) $(FLOW_DIR)/common/final.tcl $(LAYOUT_HOOKS),$(FAST_LIBS))
+
+$(SLICE)/8_final.odb $(SLICE)/8_final.def $(SLICE)/8_final.v $(SLICE)/8_final.spef &: $(SLICE)/stamps/final
+	$(call run_stage,csc_slice,final,env $(call flow_env,csc_slice) $(PNR) $(FLOW_DIR)/common/final.tcl)
+
+# GDS, merged from the DEF and the cells' layouts. The SRAMs have no layout.
+$(SLICE)/8_final.gds: $(SLICE)/8_final.def $(FLOW_DIR)/common/gds.py
+	$(call run_stage,csc_slice,gds,$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $(SLICE)/8_final.def --top csc_slice \
+	  --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --allow-empty 'fake.*' --out $@)
