@@ -222,7 +222,7 @@ def main():
             nearest = min(neighbours, key=lambda other_box: other_box[0])
             gap = nearest[0] - box[2]
             if gap < 2 * settings["macro_channel"]:
-                if gap < settings["macro_channel"] - 1e-3:
+                if gap < settings.get("macro_channel_min", settings["macro_channel"]) - 1e-3:
                     fail(f"macro {name} leaves a channel of {gap:.2f} um to its east neighbour")
                 channel = (box[2], max(box[1], nearest[1]), nearest[0], min(box[3], nearest[3]))
                 covered = any(soft[0] <= channel[0] + 1e-3 and soft[2] >= channel[2] - 1e-3 and

@@ -38,3 +38,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# A decision word carries its whole key, but the decision table is indexed
+# by the low five bits of the key's arrival cycle and never compares the
+# column: a slice takes at most one halo hit a cycle, so five bits of the
+# cycle name the key for the whole life of a decision.
+[[allow]]
+what = "unread_input"
+names = ["south_dec_in_data[7]", "south_dec_in_data[8]", "south_dec_in_data[9]", "south_dec_in_data[10]", "south_dec_in_data[25]", "south_dec_in_data[26]", "south_dec_in_data[27]", "south_dec_in_data[28]"]
+reason = "the decision table is indexed by the low five bits of the key cycle and does not compare the key column"
+
+# The slice resets from a top flop and has no reset synchronizer for the
+# test mode to bypass
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchronizer or test logic inside the slice; the port keeps every slice's scan interface alike"

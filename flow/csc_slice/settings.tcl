@@ -9,6 +9,9 @@ set die_margin_y 1.08
 
 # Macros
 set macro_channel 5.4
+# The floorplan steps a macro west by up to eight sites (0.432 um) to put
+# its pins beside a track, so a channel can end up that much narrower.
+set macro_channel_min 4.96
 set macro_halo_x 0.54
 set macro_halo_y 1.08
 set trim_offset 0.12
