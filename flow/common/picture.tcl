@@ -10,4 +10,4 @@ read_def $::env(PICTURE_DEF)
 
 
 
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/names false} $::env(PICTURE_PNG)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/names false} $::env(PICTURE_PNG)
