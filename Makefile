@@ -19,6 +19,16 @@ test:
 	signoff run signoff/csc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.test
 	signoff run signoff/csc_die.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.test
 
+# Every level from RTL to GDS, then the whole sign-off of the slice and of
+# the die (outside CI). The die's run judges the slice's through its levels
+# check, so the slice goes first.
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-final
+	$(MAKE) die-final
+	signoff run signoff/csc_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice
+	signoff run signoff/csc_die.toml -j $(SIGNOFF_JOBS) --out build/signoff/csc_die
+
 # Constraints and taps of both levels on their placed databases
 .PHONY: ci-early
 ci-early:

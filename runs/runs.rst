@@ -66,3 +66,25 @@ every slack here is an estimate.
      - 8,822
      - 1,454
      - `003-die-first-placement.rst <003-die-first-placement.rst>`_
+   * - 5
+     - csc_slice
+     - routed, sign-off
+     - 0 (worst +0.064 SS, +0.217 FF)
+     - 0
+     - +0.021 SS, +0.006 FF
+     - not in the log
+     - 0
+     - 26,098
+     - 4,370
+     - `004-slice-routed.rst <004-slice-routed.rst>`_
+   * - 6
+     - csc_die
+     - routed, sign-off
+     - 0 (worst +0.205 SS, +0.341 FF)
+     - 0
+     - +0.022 SS, +0.006 FF
+     - not in the log
+     - 0
+     - 14,009
+     - 1,794
+     - `005-die-routed.rst <005-die-routed.rst>`_
