@@ -72,7 +72,7 @@ every slack here is an estimate.
      - 0 (worst +0.064 SS, +0.217 FF)
      - 0
      - +0.021 SS, +0.006 FF
-     - not in the log
+     - 0 (global routing stops on any overflow)
      - 0
      - 26,098
      - 4,370
@@ -83,7 +83,7 @@ every slack here is an estimate.
      - 0 (worst +0.205 SS, +0.341 FF)
      - 0
      - +0.022 SS, +0.006 FF
-     - not in the log
+     - 0 (global routing stops on any overflow)
      - 0
      - 14,009
      - 1,794
