@@ -60,3 +60,14 @@ The third run's figures, from the sign-off command::
 The SRAM timing and power rest on typical-only views, so these are
 estimates. The DRC note says the deck ran on 36 of 144 windows and that
 16,620 markers lie in rules that stock blocks break too.
+
+With the unread inputs listed, a whole run with ``--record`` (run 7)
+passed every check and wrote ``runs/signoff.csv``::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS csc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -88,3 +88,14 @@ every slack here is an estimate.
      - 14,009
      - 1,794
      - `005-die-routed.rst <005-die-routed.rst>`_
+   * - 7
+     - csc_slice
+     - whole sign-off with ``--record``: SIGNOFF PASS
+     - +0.081 (sign-off, worst mode and corner)
+     - 0
+     - +0.006 (sign-off)
+     - 0
+     - 0 (deck)
+     - 26,098
+     - 4,370
+     - `004-slice-routed.rst <004-slice-routed.rst>`_

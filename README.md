@@ -20,9 +20,12 @@ on the west edge and the drain leaving on the east edge.
 
 ## Status
 
-The design is **not signed off**. Both levels have been synthesized at full
-size, placed on their floorplans, routed and streamed to GDS, and each has
-had whole sign-off runs. What is still open is listed in `signoff/pending`
+The design is **not signed off**: the slice passes, the die does not yet.
+Both levels have been synthesized at full size, placed on their floorplans,
+routed and streamed to GDS, and each has had whole sign-off runs. The
+slice's last whole run (run 7, with `--record`) ended in SIGNOFF PASS with
+28 checks passed. The die's ended with its drop, levels and record checks
+open. What is still open is listed in `signoff/pending`
 and below. The figures come from the runs named in each row, which used the
 RTL and testbench of commit `a948a43` and the flow of commit `7870f44`.
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
@@ -44,7 +47,7 @@ are estimates.
 | Spare cells about 2%, a flop and a gate group within 20 um | slice 84 groups, 2.2% of cell area, farthest point 9.3 um; top 76 groups, 4.3%, 19.6 um | runs 1 and 3 |
 | Power on the sustained workload | slice 34.7 mW, die 277.9 mW | sign-off, runs 5 and 6 |
 | Layers: slice M1-M6, top M1-M7, M8-M9 power | slice M1-M6, die M1-M7 with an M8/M9 mesh | flow settings, floorplan check |
-| Sign-off | not signed off | `signoff/pending` |
+| Sign-off | csc_slice SIGNOFF PASS; csc_die open (drop, levels, record) | run 7, `signoff/pending` |
 
 Closed so far: the specification and interface, the design review table,
 the protocol models, the full RTL, the self-checking testbench with its
