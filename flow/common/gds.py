@@ -65,7 +65,10 @@ def main():
     if missing:
         sys.exit(f"GDS: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
 
-    merged.write(args.out)
+    # Write without a time stamp, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"GDS: wrote {args.out}, {merged.cells()} cells")
 
 

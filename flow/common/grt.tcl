@@ -11,8 +11,9 @@ foreach {layers share} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
 
-# Route. The router stops with an error where overflow remains.
-global_route -congestion_report_file $reports/congestion.rpt
+# Route, printing the congestion of each layer. The router stops with an
+# error where overflow remains.
+global_route -verbose -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_corners routed
 

@@ -49,7 +49,10 @@ set pin_layer_vertical M5
 # Power grid: rails on M1 and M2, straps on M5 in the strips and channels,
 # one M6 pair along each gap between slices, a mesh on M7 over everything
 # that reaches the slices' M6 pins, and M8 and M9 on top. The M6 pairs take
-# their pitch and offset from the slices' places.
+# their pitch and offset from the slices' places. The M7 mesh matches the
+# slices' own strap pitch of 5.4 um, and M8 and M9 repeat every 10.8 um,
+# because each slice draws about 50 mA through its M6 pins and the drop
+# analysis takes that current in at the middle of each pin.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
@@ -60,15 +63,15 @@ set m6_spacing 0.096
 set strip_m6_pitch 10.8
 set m7_width 0.544
 set m7_spacing 0.256
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m7_offset 2.0
 set m8_width 1.6
 set m8_spacing 1.6
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m8_offset 4.0
 set m9_width 1.6
 set m9_spacing 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m9_offset 4.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
