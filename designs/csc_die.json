@@ -52,7 +52,8 @@
       "+test=period",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

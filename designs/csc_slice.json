@@ -73,7 +73,8 @@
       "+test=period",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=review"
     ],
     "instance": "dut.u_slice0"
   },

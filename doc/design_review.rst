@@ -4,8 +4,9 @@ Design review
 The architecture was reviewed before any design work, against the
 requirements alone. Each fault below was shown with a concrete case worked
 through the plan, and the plan was fixed before the specification was
-written. Findings 11 and 12 came later from the protocol models, and finding
-13 from working the slice's timing as built. A change to the architecture
+written. Findings 11 and 12 came later from the protocol models, finding
+13 from working the slice's timing as built, and findings 14 to 18 from a
+second review of the plan against the requirements. A change to the architecture
 gets the same review and is added here.
 
 Severity is high where a photon is miscounted or an access goes wrong in
@@ -184,3 +185,64 @@ layout flow are recorded in ``runs/``.
        and a row-32 winner 14 cycles later), which fails on the RTL before
        the fix. Neither model sees it, because the count model takes a ring
        request as a fixed 2 cycles older than a close-lane request.
+   * - 14
+     - W = 16. A photon's first hit, south pixel (31, 3), enters the window
+       in cycle 0 and its larger hit, north row 0 column 3, in cycle 15. The
+       north copy closes in cycle 31 and takes the decision only then, so the
+       photon is written 52 to 56 cycles after its first hit, against the
+       bound of 44.
+     - Medium
+     - Already handled by the fix of finding 13. A yours decision is counted
+       when it arrives, timed from the south seed, and the north copy's key
+       only drops the held entry.
+     - Bench: ``+test=border`` (the case of finding 13).
+   * - 15
+     - A view ends in cycle 0 and drains from cycle 48. Acquisition is
+       stopped in cycle 100 and started again in cycle 400. If the start
+       clears both banks at once, pixels 128 to 255 of the finished view
+       leave as zeros in a packet of normal length.
+     - Medium
+     - Already handled. A start waits for a running drain to end before it
+       clears the banks.
+     - Bench: ``+test=review`` (stop about 150 cycles after view 0 ends,
+       start 400 cycles after it, the packet against the reference model)
+       and ``+test=period``. Both pass on the RTL before and after the fix
+       of finding 17.
+   * - 16
+     - W = 16, equal time stamps. North photon A hits (1, 2) and then
+       (0, 3), photon B hits (0, 4) and then (0, 5). The south slice sees
+       columns 3 to 5 of row 32 as one cluster, too wide to fit, and would
+       answer mine under B's key, so B is lost.
+     - High as reported
+     - Already handled. A cluster of halo hits alone is answered free
+       whatever its result.
+     - Bench: ``+test=review`` (photons A and B in slice 6, counted by hand).
+   * - 17
+     - W = 16, one own hit a cycle in one slice: four held row-0 photons,
+       twelve isolated photons, and four border clusters that own row-31
+       hits join and win. Own-lane, border-lane and resolution requests
+       arrive together, a single queue served in order of arrival makes the
+       resolutions wait past their last cycle, and three counts are lost.
+     - High
+     - Fixed. Resolutions and yours decisions wait in a queue of their own,
+       the head with the earlier last cycle is served first, and the lane
+       queue holds 12. Still open: traffic in which border clusters, whose
+       own hits arrive up to W - 1 cycles after their halo seeds, complete
+       together with own clusters for more than about 10 cycles needs more
+       than one write a cycle and drops counts. No bench run produces it.
+     - Bench: ``+test=review``, which fails on the RTL before the fix
+       (``COUNT_DROPS`` of 3 in slice 3 and two pixels short). The count
+       model keeps one queue and was not changed.
+   * - 18
+     - A slice register read is on the ring when ``presetn`` is asserted
+       for one ``pclk`` cycle. An access in the first cycle after it raises a
+       new request before the old read has ended, and takes the old read's
+       acknowledge as its answer.
+     - Medium
+     - Already handled. The core side marks an access abandoned when it sees
+       the request fall and answers only a request that was never dropped.
+       After ``presetn`` the APB side starts no access until the
+       synchronized acknowledge is low.
+     - Bench: ``+test=apb_reset`` (``presetn`` for 4 cycles) and
+       ``+test=review`` (``presetn`` for one cycle in a ring read, then a
+       read of another slice register in the first cycle after it).

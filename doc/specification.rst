@@ -406,27 +406,46 @@ sequences of both cases are listed in the protocol models' description
 Count queue and bin counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Count requests come from three sources: the own lane, the border lane, and
-the resolution of held entries and yours decisions. Up to three can arrive in
-one cycle. Over time there are no more of them than the slice's own hits,
-because every counted photon holds at least one own hit of the slice that
-counts it. The count queue holds 8 requests. It places the requests of one
-cycle behind those already waiting (resolution first, then yours decisions,
-then the own and border lanes), up to five in a cycle, and passes the oldest
-to the read-modify-write in every cycle. The order among requests of one
-cycle changes no count.
+Count requests come from the own lane, the border lane, the resolution of
+held entries, and the yours decisions as they arrive on the two decision
+lanes. Up to five can arrive in one cycle. Over time there are no more of
+them than the slice's own hits, because every counted photon holds at least
+one own hit of the slice that counts it.
 
-Each request carries the last cycle in which it may leave the queue, 30
-cycles after the arrival cycle of its seed (own and border lanes, and the
-south seed of a yours decision) or of its key (resolutions). A request that reaches the head of the queue after that
-cycle is dropped, and so is a request that finds the queue full. Both are
-counted in ``COUNT_DROPS``. Because of that last cycle, every write meets
-the latency bound (see Latency).
+The requests wait in two queues. Resolutions and yours decisions go into the
+urgent queue (8 entries, up to three a cycle), and the own and border lanes
+into the lane queue (12 entries, up to two a cycle). Each queue keeps its
+requests in order of arrival, which within one queue is also the order of
+their last cycles. In every cycle the head with the earlier last cycle, the
+urgent one on a tie, moves into the head register, and the head register
+passes its request to the read-modify-write. The order among requests of
+one cycle changes no count.
 
-The queue is sized for a load of one request per cycle on average with
-bursts of up to four, the load that the count model checks. At that load no
-request is dropped and none waits longer than 3 cycles. The sustained
-workload drops none.
+Each request carries the last cycle in which it may leave the head
+register, 30 cycles after the arrival cycle of its seed (own and border
+lanes, and the south seed of a yours decision) or of its key (resolutions).
+A request that reaches the head register after that cycle is dropped, and so
+is a request that finds its queue full. Both are counted in
+``COUNT_DROPS``. Because of that last cycle, every write meets the latency
+bound (see Latency).
+
+At W = 16 a resolution is queued 5 cycles before its last cycle and a lane
+request 10 cycles before it, so a resolution cannot wait behind lane
+requests. A single queue served in order of arrival dropped three
+resolutions in the bench run ``review``: with one own hit a cycle, four
+held row-0 photons, twelve isolated photons and four border clusters won by
+row-31 hits, requests of all three kinds arrive in the same five cycles. With
+the two queues that run drops none, and the lane queue holds at most 9
+requests. The sustained workload drops none.
+
+Full rate is not lossless for every arrival pattern. A request is timed from
+its seed, but the own hit that makes a border cluster count here can arrive
+up to W - 1 cycles after the halo hit that seeded it, and a yours decision
+is timed from a south seed up to W - 1 cycles older than its key. Traffic
+in which such clusters complete together with own clusters at one a cycle for
+longer than the lane requests' 10 cycles asks for more than one write a cycle,
+and the late requests are dropped and counted in ``COUNT_DROPS``. No bench
+run produces this pattern (`design review <design_review.rst>`__).
 
 Pixel p keeps its eight bins in one pair of macros of each bank, at address
 p mod 128:
@@ -549,7 +568,7 @@ table the key hit is at the die pins in cycle c.
    * - Resolution registered, request in the count queue
      - 2
      - c + 38
-   * - Count queue, until the request's last cycle
+   * - Count queues and head register, until the request's last cycle
      - 4
      - c + 42
    * - Count read and increment, write issued
@@ -1099,9 +1118,9 @@ It fixes that a read meeting a write to the same word returns the old word,
 that a request's bank is the view bit at the hit, and the load rule under
 which the queue is sized. Its variants ``count_no_forward``,
 ``count_short_queue``, ``count_early_drain`` and ``count_short_bound`` must
-fail. The model has four request lanes and a queue of 4 entries. The RTL
-counts yours decisions on the resolution lane, so it has three, and its
-queue holds 8.
+fail. The model has four request lanes and one queue of 4 entries served in
+order of arrival. The RTL has five lanes and the two queues above, served by
+the earlier last cycle. The model was not changed for the two queues.
 
 The models leave out rows 30 and 34 and the other border of each slice, the
 halo drop, time stamps other than the arrival cycle, the wrap of the key

@@ -39,13 +39,18 @@ module csc_count (
   reg        clear_active;
   reg [6:0]  clear_addr;
 
-  wire       queue_valid;
-  wire [17:0] queue_head;
-  wire [2:0] queue_overflow;
+  wire       urgent_valid;
+  wire [17:0] urgent_head;
+  wire [2:0] urgent_overflow;
+  wire       normal_valid;
+  wire [17:0] normal_head;
+  wire [2:0] normal_overflow;
+  reg        head_valid;
+  reg [17:0] head_data;
 
   // Clock the unit only while requests, the pipeline or a clear are busy
   wire count_clk;
-  wire count_enable = flush | view_cut | view_drain | clear_active | (|request_valid) | queue_valid | read_valid | write_valid | last_valid;
+  wire count_enable = flush | view_cut | view_drain | clear_active | (|request_valid) | urgent_valid | normal_valid | head_valid | read_valid | write_valid | last_valid;
 
   csc_clock_gate u_count_gate (
     .clk       (clk),
@@ -54,27 +59,63 @@ module csc_count (
     .gated_clk (count_clk)
   );
 
+  // Queue the requests in two classes. Resolutions and yours decisions
+  // arrive with less time left than the own and border lanes, so a plain
+  // queue let them wait behind lane requests past their last cycle.
+  wire pick_urgent;
+
   csc_count_queue #(
     .DEPTH  (8),
     .WIDTH  (18),
-    .PUSHES (5)
-  ) u_queue (
+    .PUSHES (3)
+  ) u_urgent_queue (
     .clk        (count_clk),
     .flush      (flush),
-    .push_valid (request_valid),
-    .push_data  (request_data),
-    .head_valid (queue_valid),
-    .head_data  (queue_head),
-    .overflow   (queue_overflow)
+    .pop        (pick_urgent),
+    .push_valid (request_valid[2:0]),
+    .push_data  (request_data[53:0]),
+    .head_valid (urgent_valid),
+    .head_data  (urgent_head),
+    .overflow   (urgent_overflow)
   );
 
+  csc_count_queue #(
+    .DEPTH  (12),
+    .WIDTH  (18),
+    .PUSHES (2)
+  ) u_normal_queue (
+    .clk        (count_clk),
+    .flush      (flush),
+    .pop        (~pick_urgent),
+    .push_valid (request_valid[4:3]),
+    .push_data  (request_data[89:54]),
+    .head_valid (normal_valid),
+    .head_data  (normal_head),
+    .overflow   (normal_overflow)
+  );
+
+  // Take the head whose last cycle comes first into the head register
+  wire [5:0] urgent_lead = urgent_head[17:12] - normal_head[17:12];
+  assign pick_urgent = urgent_valid & (~normal_valid | urgent_lead[5] | (urgent_lead == 6'd0));
+
+  always @(posedge count_clk) begin
+    if (flush)
+      head_valid <= 1'b0;
+    else
+      head_valid <= urgent_valid | normal_valid;
+  end
+
+  always @(posedge count_clk) begin
+    head_data <= pick_urgent ? urgent_head : normal_head;
+  end
+
   // Issue the read, unless the request is already too late for its bound
-  wire [7:0] head_pixel = queue_head[7:0];
-  wire [2:0] head_bin = queue_head[10:8];
-  wire       head_view = queue_head[11];
-  wire [5:0] head_margin = queue_head[17:12] - cycle;
+  wire [7:0] head_pixel = head_data[7:0];
+  wire [2:0] head_bin = head_data[10:8];
+  wire       head_view = head_data[11];
+  wire [5:0] head_margin = head_data[17:12] - cycle;
   wire       head_late = head_margin[5];
-  wire       head_go = queue_valid & ~head_late;
+  wire       head_go = head_valid & ~head_late;
   wire [1:0] head_macro = {head_pixel[7], head_bin[2]};
 
   always @(posedge count_clk) begin
@@ -154,7 +195,7 @@ module csc_count (
   end
 
   assign photon = write_issue;
-  assign drop_count = queue_overflow + {2'd0, queue_valid & head_late} + {2'd0, write_valid & ~write_issue};
+  assign drop_count = urgent_overflow + normal_overflow + {2'd0, head_valid & head_late} + {2'd0, write_valid & ~write_issue};
 
   // Clear both banks, one address of all eight macros a cycle
   always @(posedge count_clk) begin
@@ -219,7 +260,7 @@ module csc_count (
   generate
     for (b = 0; b < 2; b = b + 1) begin : gen_bank
       assign bank_drained[b] = drain_busy & (drain_bank == b);
-      assign bank_enable[b] = clear_active | bank_drained[b] | (queue_valid & (head_view == b)) | (write_valid & (write_view == b));
+      assign bank_enable[b] = clear_active | bank_drained[b] | (head_valid & (head_view == b)) | (write_valid & (write_view == b));
 
       csc_clock_gate u_bank_gate (
         .clk       (clk),

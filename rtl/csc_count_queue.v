@@ -6,6 +6,7 @@ module csc_count_queue #(
 ) (
   input  wire                    clk,
   input  wire                    flush,
+  input  wire                    pop,
   input  wire [PUSHES-1:0]       push_valid,
   input  wire [PUSHES*WIDTH-1:0] push_data,
   output wire                    head_valid,
@@ -13,7 +14,7 @@ module csc_count_queue #(
   output reg  [2:0]              overflow
 );
 
-  // Entries stay packed from entry 0, and entry 0 leaves every cycle
+  // Entries stay packed from entry 0, and entry 0 leaves when popped
   reg [DEPTH-1:0]       valid;
   reg [DEPTH*WIDTH-1:0] slots;
 
@@ -28,12 +29,13 @@ module csc_count_queue #(
 
   always @* begin
     kept = 0;
-    for (i = 1; i < DEPTH; i = i + 1)
+    for (i = 0; i < DEPTH; i = i + 1)
       kept = kept + valid[i];
+    kept = kept - (pop & valid[0]);
   end
 
-  // Shift the stayers down and append the pushes behind them. Every entry
-  // picks its source, so that no write goes to a computed index.
+  // Shift the stayers down on a pop and append the pushes behind them.
+  // Every entry picks its source, so that no write goes to a computed index.
   reg [DEPTH-1:0]       next_valid;
   reg [DEPTH*WIDTH-1:0] next_slots;
 
@@ -41,9 +43,11 @@ module csc_count_queue #(
     next_valid = {DEPTH{1'b0}};
     next_slots = slots;
     for (i = 0; i < DEPTH; i = i + 1) begin
-      if (i + 1 < DEPTH && valid[(i + 1) % DEPTH]) begin
+      if (pop && i + 1 < DEPTH && valid[(i + 1) % DEPTH]) begin
         next_valid[i] = 1'b1;
         next_slots[i*WIDTH +: WIDTH] = slots[((i + 1) % DEPTH)*WIDTH +: WIDTH];
+      end else if (!pop && valid[i]) begin
+        next_valid[i] = 1'b1;
       end else begin
         ahead = 0;
         for (p = 0; p < PUSHES; p = p + 1) begin

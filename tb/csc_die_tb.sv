@@ -328,7 +328,7 @@ module csc_die_tb;
     power_up();
     if (test_name != "workload" && test_name != "band" && test_name != "border" && test_name != "window1" &&
         test_name != "window4" && test_name != "ties" && test_name != "saturation" && test_name != "period" &&
-        test_name != "core_reset" && test_name != "apb_reset" && test_name != "registers") begin
+        test_name != "core_reset" && test_name != "apb_reset" && test_name != "registers" && test_name != "review") begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end

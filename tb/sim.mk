@@ -1,7 +1,7 @@
 # Bench runs in the simulators
 
 SIM_DIR := build/tb
-SIM_RUNS := workload band border window1 window4 ties saturation period core_reset apb_reset registers
+SIM_RUNS := workload band border window1 window4 ties saturation period core_reset apb_reset registers review
 SIM_PERIOD_NS := 1.111
 SIM_SEED := 1
 SIM_MODEL := model/csc_model.sv

@@ -747,6 +747,105 @@ task automatic test_registers();
   wait_drained(0);
 endtask
 
+// Cases of the second plan review: halo-only piled-up cluster, count-queue
+// backlog, stop and late start in a drain, a one-cycle presetn in a ring access
+task automatic test_review();
+  int at;
+  int restart;
+  bit [31:0] data;
+  bit error;
+  bit aborted;
+
+  configure(16, 1100);
+  set_threshold(5, 3, 16'h1234);
+  start_run();
+  at = cycle + 20;
+
+  // Two north photons whose row-0 hits the south slice groups into one
+  // piled-up halo-only cluster; the held photon must still be counted
+  stim.put_hit(6, at, 1, 2, 600, 1500);
+  stim.put_hit(6, at + 1, 0, 4, 600, 1500);
+  stim.put_hit(6, at + 2, 0, 3, 600, 800);
+  stim.put_hit(6, at + 3, 0, 5, 600, 900);
+  stim.expect_hand(0, 6, 1, 2, 1, 1);
+  stim.expect_hand(0, 6, 0, 4, 1, 1);
+
+  // Slice 3 at one own hit a cycle: four held row-0 photons, twelve
+  // isolated ones, and four row-31 hits that win border clusters opened by
+  // slice 4, so that the own lane, the border lane and the resolutions all
+  // request in cycles 23 to 27 after the first hit
+  at += 40;
+  for (int i = 0; i < 4; i++) begin
+    stim.put_hit(3, at + i, 0, 2 * i, 700 + i, 1500);
+    stim.expect_hand(0, 3, 0, 2 * i, 0, 1);
+  end
+  for (int i = 0; i < 12; i++)
+    stim.put_hit(3, at + 4 + i, 3 + 2 * i, (3 * i) % 8, 710 + i, 1500);
+  for (int i = 0; i < 4; i++) begin
+    stim.put_hit(4, at + 4 + i, 0, 2 * i, 730 + i, 800);
+    stim.put_hit(3, at + 16 + i, 31, 2 * i, 730 + i, 1500);
+    stim.expect_hand(0, 3, 31, 2 * i, 1, 1);
+  end
+
+  // Keep slice 3 at full rate for another 40 cycles
+  for (int i = 0; i < 40; i++)
+    stim.put_hit(3, at + 20 + i, 2 + (5 * i) % 27, (3 * i + 1) % 8, 750 + i, 1500);
+  wait_until(at + 200);
+  check_counters(COUNTER_PILEUP | COUNTER_COUNT_DROPS | COUNTER_UNMATCHED | COUNTER_ALONE, 8'b0111_1100, 8'hFF);
+  finish_views(0);
+  wait_drained(0);
+
+  // Forget the hand counts, because the next run numbers its views from 0
+  stim.hand_view.delete();
+  stim.hand_slice.delete();
+  stim.hand_pixel.delete();
+  stim.hand_bin.delete();
+  stim.hand_value.delete();
+
+  // Stop 100 cycles after view 0 ends and start again 300 cycles later,
+  // while view 0 still drains; its packet must come out whole
+  start_run();
+  view_zero_traffic(12, 16);
+  wait_first_drain();
+  restart = view_start(1) + 400;
+  wait_until(view_start(1) + 100);
+  stop_run();
+  if (cycle > restart - 150)
+    fail($sformatf("the stop came in cycle %0d, too late for the case", cycle));
+  wait_until(restart);
+  if (!drain_active)
+    fail("the drain of view 0 ended before the second start");
+  start_run();
+
+  // A slice read sent round the ring, abandoned by a presetn of one pclk
+  // cycle, and a read of another slice register in the first cycle after it
+  fork
+    begin
+      apb_xfer(0, slice_reg(5, SLICE_THRESH + 12), 0, 4'h0, data, error, aborted);
+    end
+    begin
+      repeat (2) @(negedge pclk);
+      presetn = 0;
+      progress("APB reset for one pclk cycle");
+      @(negedge pclk);
+    end
+  join
+  #(1ns);
+  presetn = 1;
+  apb_xfer_now(0, slice_reg(2, SLICE_THRESH + 4), 0, 4'h0, data, error, aborted);
+  if (aborted)
+    fail("access after presetn abandoned");
+  else if (!error && data != 2048)
+    fail($sformatf("read after presetn returned %h, expected THRESH1 of slice 2, 0800", data));
+  wait_ready();
+  expect_reg(slice_reg(5, SLICE_THRESH + 12), 16'h1234, "THRESH3 of slice 5 after presetn");
+
+  view_zero_traffic(12, 16);
+  finish_views(0);
+  check_counters(COUNTER_HITS | COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'hFF, 8'hFF);
+  wait_drained(0);
+endtask
+
 // Each run in a process of its own, started once both resets have acted
 initial begin
   wait (bench_ready);
@@ -832,6 +931,14 @@ initial begin
   wait (bench_ready);
   if (test_name == "registers") begin
     test_registers();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "review") begin
+    test_review();
     finish_run();
   end
 end
