@@ -78,7 +78,9 @@ Die ports
      - west
      - Scan chains. Chain 8s+c (c = 0 to 7) is chain c of slice s,
        chains 64 to 67 are the top's ``clk`` chains and chain 68 the top's
-       ``pclk`` chain
+       ``pclk`` chain. ``scan_out`` shows the last flop of each chain and is
+       defined only while ``scan_en`` is 1; in functional mode it can be
+       unknown until that flop is first written
 
 Hit word
 --------
@@ -429,7 +431,10 @@ Slice ports
 -----------
 
 Every slice port is registered inside the slice, and every top path to a
-slice port starts or ends at a top flop. Slices are identical and are placed
+functional slice port starts or ends at a top flop. The scan chains are the
+exception: a die ``scan_in`` reaches the slice's ``scan_in`` through hold
+buffers only, and the slice's ``scan_out`` drives the die's ``scan_out``
+directly. Slices are identical and are placed
 as ``u_slice0`` (south) to ``u_slice7`` (north).
 
 .. list-table::
