@@ -107,8 +107,9 @@ set place_density 0.5
 set spare_reach 20.0
 
 # Groups are spaced for a reach shorter by this margin, which legalization
-# may take when it spreads a group's cells
-set spare_margin 0.5
+# and repair may take when they move a group's cells. At 0.5 um the routed
+# top had a point 21.2 um from the nearest spare flop.
+set spare_margin 2.0
 set spare_group_gates {nand2 NAND2x1 nor2 NOR2x1 inv INVx1 xor2 XOR2x1}
 
 # Scan: the top's own chains, four on clk and one on pclk, after the
