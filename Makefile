@@ -10,6 +10,10 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 -include model/model.mk
 -include tb/sim.mk
 -include flow/flow.mk
+-include flow/handoff.mk
+-include flow/timing.mk
+-include scripts/checks.mk
+-include tb/scan.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -20,14 +24,32 @@ test:
 	signoff run signoff/csc_die.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.test
 
 # Every level from RTL to GDS, then the whole sign-off of the slice and of
-# the die (outside CI). The die's run judges the slice's through its levels
-# check, so the slice goes first.
-.PHONY: signoff
+# the die, the project's own checks and the hand-off views (outside CI).
+# The die's run judges the slice's through its levels check, so the slice
+# goes first. Every step runs even after a miss, and the target fails at
+# the end if any step failed.
+OWN_CHECKS := layout-checks flat-timing clock-report scan-shift four-state-check handoff
+
+.PHONY: signoff own-checks
 signoff:
 	$(MAKE) slice-final
-	$(MAKE) die-final
-	signoff run signoff/csc_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice
-	signoff run signoff/csc_die.toml -j $(SIGNOFF_JOBS) --out build/signoff/csc_die
+	$(MAKE) slice-abstract die-final
+	@failed=""; \
+	signoff run signoff/csc_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice || failed="$$failed csc_slice"; \
+	signoff run signoff/csc_die.toml -j $(SIGNOFF_JOBS) --out build/signoff/csc_die || failed="$$failed csc_die"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "signoff: both levels and every own check passed"
+
+# The project's own checks on the built levels and sign-off reports
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed" >&2; exit 1; fi
+
+# Each own check against bad inputs, where it must fail
+.PHONY: selftest
+selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest
 
 # Constraints and taps of both levels on their placed databases
 .PHONY: ci-early
@@ -40,4 +62,7 @@ help:
 	@echo "make test      lock, design and bench checks (the CI test command)"
 	@echo "make sim       every bench run in the simulator"
 	@echo "make model     protocol models (outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the own checks"
+	@echo "make own-checks  layout, flat timing, clock, scan shift, four-state and hand-off checks"
+	@echo "make selftest  every own check on bad inputs, where each must fail"
+	@echo "make handoff   GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels"

@@ -1,0 +1,420 @@
+#!/usr/bin/env python3
+# Hand-off view check
+
+import argparse
+import hashlib
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
+SESSION_SECONDS = 900
+
+
+class Check:
+    def __init__(self):
+        self.faults = []
+
+    def fault(self, text):
+        self.faults.append(text)
+        print(f"  FAULT {text}", flush=True)
+
+    def step(self, text):
+        print(f"checking {text}", flush=True)
+
+
+def read_text(check, path):
+    try:
+        with open(path, encoding="utf-8", errors="strict") as handle:
+            return handle.read()
+    except (OSError, UnicodeDecodeError) as error:
+        check.fault(f"{os.path.basename(path)} is unreadable: {error}")
+        return None
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def bits(ports):
+    names = {}
+    for name, (direction, msb, lsb) in ports.items():
+        if msb is None:
+            names[name] = direction
+            continue
+        step = 1 if lsb >= msb else -1
+        for index in range(msb, lsb + step, step):
+            names[f"{name}[{index}]"] = direction
+    return names
+
+
+# Manifest and file list
+
+def check_manifest(check, folder, level):
+    check.step("manifest")
+    text = read_text(check, os.path.join(folder, "manifest.sha256"))
+    if text is None:
+        return {}
+    listed = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        match = re.fullmatch(r"([0-9a-f]{64}) [ *]([^/]+)", line)
+        if not match:
+            check.fault(f"manifest line {number} is not a hash and a file name: {line!r}")
+            continue
+        listed[match.group(2)] = match.group(1)
+
+    # Require every view, with one SPEF or one a corner
+    wanted = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
+    wanted += [f"{level}_{corner}.lib" for corner in CORNERS]
+    wanted += [f"{level}_{mode}.sdc" for mode in MODES]
+    corner_spefs = [f"{level}_{corner}.spef" for corner in CORNERS]
+    if f"{level}.spef" in listed:
+        wanted.append(f"{level}.spef")
+    else:
+        wanted += corner_spefs
+    for name in wanted:
+        if name not in listed:
+            check.fault(f"manifest does not list {name}")
+
+    for name, digest in listed.items():
+        path = os.path.join(folder, name)
+        if not os.path.isfile(path):
+            check.fault(f"{name} is listed but missing")
+        elif sha256(path) != digest:
+            check.fault(f"{name} does not match its hash in the manifest")
+    print(f"  {len(listed)} files listed", flush=True)
+    return listed
+
+
+# Netlist
+
+def read_netlist_ports(check, path, level):
+    check.step(f"netlist {os.path.basename(path)}")
+    text = read_text(check, path)
+    if text is None:
+        return None
+    module = re.search(r"^\s*module\s+" + re.escape(level) + r"\s*\((.*?)\)\s*;(.*?)^\s*endmodule",
+                       text, re.S | re.M)
+    if not module:
+        check.fault(f"{os.path.basename(path)} has no module {level}")
+        return None
+    header = [name.strip() for name in module.group(1).split(",") if name.strip()]
+    ports = {}
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);",
+                             module.group(2), re.M):
+        msb = int(match.group(2)) if match.group(2) else None
+        lsb = int(match.group(3)) if match.group(3) else None
+        for name in match.group(4).split(","):
+            ports[name.strip()] = (match.group(1), msb, lsb)
+    missing = [name for name in header if name not in ports]
+    if missing or not ports:
+        check.fault(f"{level}'s ports without a declaration: {' '.join(missing[:5]) or 'all'}")
+        return None
+    print(f"  {len(ports)} ports, {len(bits(ports))} bits", flush=True)
+    return ports
+
+
+# Abstract against the DEF's outline
+
+def read_die_area(check, path):
+    units = None
+    points = []
+    try:
+        with open(path, encoding="utf-8") as handle:
+            for line in handle:
+                match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                if line.lstrip().startswith("DIEAREA"):
+                    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+                    break
+    except OSError as error:
+        check.fault(f"DEF {path} is unreadable: {error}")
+        return None
+    if units is None or len(points) < 2:
+        check.fault(f"DEF {path} has no units or no DIEAREA")
+        return None
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return ((max(xs) - min(xs)) / units, (max(ys) - min(ys)) / units)
+
+
+def check_lef(check, path, level, ports, die_size):
+    check.step(f"abstract {os.path.basename(path)}")
+    text = read_text(check, path)
+    if text is None:
+        return
+    macro = re.search(r"^MACRO\s+" + re.escape(level) + r"\s*$(.*?)^END\s+" + re.escape(level) + r"\s*$",
+                      text, re.S | re.M)
+    if not macro:
+        check.fault(f"{os.path.basename(path)} has no MACRO {level}")
+        return
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", macro.group(1), re.M)
+    if not size:
+        check.fault(f"MACRO {level} has no SIZE")
+    elif die_size:
+        width, height = float(size.group(1)), float(size.group(2))
+        if abs(width - die_size[0]) > 0.0005 or abs(height - die_size[1]) > 0.0005:
+            check.fault(f"MACRO {level} is {width} by {height} um, the DEF's DIEAREA {die_size[0]} by {die_size[1]} um")
+        else:
+            print(f"  SIZE {width} BY {height} equals the DIEAREA", flush=True)
+
+    # Compare the signal pins with the netlist's ports
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(1), re.S | re.M):
+        use = re.search(r"USE\s+(\w+)", match.group(2))
+        pins[match.group(1)] = use.group(1) if use else "SIGNAL"
+    if ports is not None:
+        expected = bits(ports)
+        signal = {name for name, use in pins.items() if use not in ("POWER", "GROUND")}
+        for name in sorted(set(expected) - signal)[:5]:
+            check.fault(f"{os.path.basename(path)} has no pin {name}")
+        for name in sorted(signal - set(expected))[:5]:
+            check.fault(f"{os.path.basename(path)} has pin {name}, which the netlist lacks")
+
+
+# Timing models
+
+def check_liberty(check, path, level, corner, ports):
+    check.step(f"timing model {os.path.basename(path)}")
+    text = read_text(check, path)
+    if text is None:
+        return
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    if text.count("{") != text.count("}") or not re.search(r"^\s*library\s*\(", text, re.M):
+        check.fault(f"{os.path.basename(path)} is not a whole Liberty library")
+        return
+    library = re.search(r"^\s*library\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M).group(1)
+    if library != f"{level}_{corner}":
+        check.fault(f"{os.path.basename(path)} holds library {library}, not {level}_{corner}")
+    cell = re.search(r"^\s*cell\s*\(\s*\"?" + re.escape(level) + r"\"?\s*\)\s*\{", text, re.M)
+    if not cell:
+        check.fault(f"{os.path.basename(path)} has no cell {level}")
+        return
+
+    # Take the cell's group by its braces
+    depth = 0
+    end = cell.end() - 1
+    for end in range(cell.end() - 1, len(text)):
+        if text[end] == "{":
+            depth += 1
+        elif text[end] == "}":
+            depth -= 1
+            if depth == 0:
+                break
+    body = text[cell.end():end]
+    pins = {}
+    for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{\s*direction\s*:\s*(\w+)", body):
+        pins[match.group(1)] = match.group(2)
+
+    # A bus that lists no bit pins has all the bits of its type
+    types = {}
+    for match in re.finditer(r"\btype\s*\(\s*\"?(\w+)\"?\s*\)\s*\{([^}]*)\}", text):
+        bit_from = re.search(r"bit_from\s*:\s*(\d+)", match.group(2))
+        bit_to = re.search(r"bit_to\s*:\s*(\d+)", match.group(2))
+        if bit_from and bit_to:
+            types[match.group(1)] = (int(bit_from.group(1)), int(bit_to.group(1)))
+    for match in re.finditer(r"\bbus\s*\(\s*\"?(\w+)\"?\s*\)\s*\{\s*bus_type\s*:\s*\"?(\w+)\"?\s*;\s*"
+                             r"direction\s*:\s*(\w+)", body):
+        name, kind, direction = match.groups()
+        if not any(pin.startswith(name + "[") for pin in pins) and kind in types:
+            msb, lsb = types[kind]
+            pins.update(bits({name: (direction, msb, lsb)}))
+
+    if ports is None:
+        return
+    expected = bits(ports)
+    for name in sorted(set(expected) - set(pins))[:5]:
+        check.fault(f"{os.path.basename(path)}: cell {level} has no pin {name}")
+    for name in sorted(set(pins) - set(expected))[:5]:
+        check.fault(f"{os.path.basename(path)}: cell {level} has pin {name}, which the netlist lacks")
+    for name in sorted(set(pins) & set(expected)):
+        if pins[name] != expected[name]:
+            check.fault(f"{os.path.basename(path)}: pin {name} is {pins[name]}, the netlist's port {expected[name]}")
+            break
+    print(f"  cell {level} with {len(pins)} pins", flush=True)
+
+
+# Parasitics
+
+def check_spef(check, path, level):
+    check.step(f"parasitics {os.path.basename(path)}")
+    try:
+        with open(path, encoding="utf-8") as handle:
+            head = "".join(handle.readline() for _ in range(20))
+            handle.seek(max(0, os.path.getsize(path) - 4096))
+            tail = handle.read()
+    except (OSError, UnicodeDecodeError) as error:
+        check.fault(f"{os.path.basename(path)} is unreadable: {error}")
+        return
+    if not head.startswith("*SPEF"):
+        check.fault(f"{os.path.basename(path)} has no SPEF header")
+    design = re.search(r"^\*DESIGN\s+\"([^\"]+)\"", head, re.M)
+    if not design or design.group(1) != level:
+        check.fault(f"{os.path.basename(path)} is not for design {level}")
+    lines = [line.strip() for line in tail.splitlines() if line.strip()]
+    if not lines or lines[-1] != "*END":
+        check.fault(f"{os.path.basename(path)} does not end with a whole net")
+    elif design and design.group(1) == level:
+        print(f"  design {level}, last net whole", flush=True)
+
+
+# Layout
+
+def check_gds(check, path, level, die_size):
+    check.step(f"layout {os.path.basename(path)}")
+    try:
+        import klayout.db
+    except ImportError as error:
+        check.fault(f"cannot read {os.path.basename(path)}: {error}")
+        return
+    layout = klayout.db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        check.fault(f"{os.path.basename(path)} is unreadable: {error}")
+        return
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [level]:
+        check.fault(f"{os.path.basename(path)} has top cells {tops}, not {level} alone")
+        return
+    box = layout.cell(level).dbbox()
+    print(f"  top cell {level}, {box.width():.3f} by {box.height():.3f} um", flush=True)
+    if die_size and (abs(box.width() - die_size[0]) > 0.0005 or abs(box.height() - die_size[1]) > 0.0005):
+        check.fault(f"{os.path.basename(path)} spans {box.width()} by {box.height()} um, "
+                     f"the DEF's DIEAREA {die_size[0]} by {die_size[1]} um")
+
+
+# Constraints
+
+def glob_pattern(pattern):
+    return re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char)
+                              for char in pattern.replace("\\", "")) + r"\Z")
+
+
+def check_sdc_ports(check, path, ports):
+    text = read_text(check, path)
+    if text is None or ports is None:
+        return
+    names = set(bits(ports)) | set(ports)
+    patterns = set()
+    for match in re.finditer(r"\[get_ports\s+(\{[^}]*\}|[^\s\[\]{}]+)", text):
+        patterns.update(pattern for pattern in match.group(1).strip("{}").split() if "$" not in pattern)
+    unmatched = [pattern for pattern in sorted(patterns)
+                 if not any(glob_pattern(pattern).match(name) for name in names)]
+    for pattern in unmatched:
+        check.fault(f"{os.path.basename(path)} names port {pattern}, which matches nothing")
+    print(f"  {len(patterns) - len(unmatched)} of {len(patterns)} port patterns match", flush=True)
+
+
+def read_back_sdc(check, arguments, path, level):
+    folder = os.path.abspath(arguments.dir)
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+    name = os.path.basename(path)
+    script = os.path.join(work, f"read_{name}.tcl")
+    log = os.path.join(work, f"read_{name}.log")
+    begin = f"handoff check: reading {name}"
+    end = f"handoff check: read {name}"
+    resolved = f"handoff check: references of {name} resolved"
+    spef = os.path.join(folder, level + ".spef")
+    if not os.path.isfile(spef):
+        spef = os.path.join(folder, f"{level}_slow.spef")
+
+    # Read the constraints with ideal clocks, which must give no warning.
+    # Then have the port budgets find their reference register on the
+    # extracted tree, as sign-off does. The timer's own warnings of that
+    # step are left in the log.
+    lines = [f"read_liberty {{{os.path.abspath(lib)}}}" for lib in arguments.libs]
+    lines += [
+        f"read_verilog {{{os.path.join(folder, level + '.v')}}}",
+        f"link_design {level}",
+        f"read_spef {{{spef}}}",
+        "set ::clock_tree_built 0",
+        f"puts {{{begin}}}",
+        f"read_sdc {{{os.path.abspath(path)}}}",
+        f"puts {{{end}}}",
+        "set ::clock_tree_built 1",
+        "foreach clock [all_clocks] {",
+        "  set words [at_mean_arrival [get_name $clock]]",
+        "  set reference [lsearch -exact $words -reference_pin]",
+        "  if {$reference >= 0} {",
+        "    lset words [expr {$reference + 1}] [get_full_name [lindex $words [expr {$reference + 1}]]]",
+        "  }",
+        "  puts \"handoff check: $words\"",
+        "}",
+        f"puts {{{resolved}}}",
+    ]
+    with open(script, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines) + "\n")
+    command = shlex.split(arguments.session) + [script]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=SESSION_SECONDS)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        check.fault(f"the session that reads {name} back did not run: {error}")
+        return
+    output = result.stdout + result.stderr
+    with open(log, "w", encoding="utf-8") as handle:
+        handle.write(output)
+    printed = output.splitlines()
+    if any(marker not in printed for marker in (begin, end, resolved)) or result.returncode != 0:
+        check.fault(f"{name} did not read back (exit {result.returncode}), see {log}")
+        return
+    inside = printed[printed.index(begin) + 1:printed.index(end)]
+    warnings = [line for line in inside if re.search(r"\[(WARNING|ERROR)\b|^(Warning|Error)\b", line)]
+    for line in warnings[:5]:
+        check.fault(f"{name} read back with: {line.strip()}")
+    if not warnings:
+        print(f"  {name} read back without warnings", flush=True)
+    for line in printed[printed.index(end) + 1:printed.index(resolved)]:
+        if line.startswith("handoff check: "):
+            print(f"  port budgets {line[len('handoff check: '):]}", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the hand-off views of one level.")
+    parser.add_argument("--level", required=True, help="top module and cell name")
+    parser.add_argument("--dir", required=True, help="folder of the views and manifest.sha256")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
+    parser.add_argument("--libs", nargs="+", required=True, help="slow Liberty to read the constraints back with")
+    parser.add_argument("--session", required=True, help="layout tool command that runs a Tcl script")
+    parser.add_argument("--work", required=True, help="folder for the read-back scripts and logs")
+    arguments = parser.parse_args()
+    level = arguments.level
+    folder = arguments.dir
+    check = Check()
+
+    listed = check_manifest(check, folder, level)
+    ports = read_netlist_ports(check, os.path.join(folder, f"{level}.v"), level)
+    die_size = read_die_area(check, arguments.def_file)
+    check_lef(check, os.path.join(folder, f"{level}.lef"), level, ports, die_size)
+    for corner in CORNERS:
+        check_liberty(check, os.path.join(folder, f"{level}_{corner}.lib"), level, corner, ports)
+    for name in sorted(listed):
+        if name.endswith(".spef"):
+            check_spef(check, os.path.join(folder, name), level)
+    check_gds(check, os.path.join(folder, f"{level}.gds"), level, die_size)
+    for mode in MODES:
+        path = os.path.join(folder, f"{level}_{mode}.sdc")
+        check.step(f"constraints {os.path.basename(path)}")
+        check_sdc_ports(check, path, ports)
+        if os.path.isfile(path):
+            read_back_sdc(check, arguments, path, level)
+
+    if check.faults:
+        count = len(check.faults)
+        print(f"HANDOFF FAIL {level} with {count} {'fault' if count == 1 else 'faults'}", flush=True)
+        return 1
+    print(f"HANDOFF PASS {level}", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
