@@ -39,6 +39,15 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Lock the spares where they were legalized. The later stages' legalization
+# moved a spare flop 13 um along its strip, which left a point of the west
+# strip 23.7 um from the nearest one.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 # Join the supply pins of the cells added since the floorplan
 global_connect
 
