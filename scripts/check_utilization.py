@@ -2,8 +2,32 @@
 """Utilization of the slice outline, cells and macros together"""
 
 import argparse
+import re
 
-from placed_design import CannotRun, area, core_box, is_logic, is_macro, is_tap, read_placed, read_settings, run
+from placed_design import CannotRun, area, core_box, is_logic, is_macro, is_tap, read_lef, read_settings, run
+
+
+def read_components(def_path, lef_paths):
+    """Die box and component masters of a DEF, placed or not"""
+    masters = read_lef(lef_paths)
+    if not masters:
+        raise CannotRun(f"no master in {' '.join(lef_paths)}")
+    with open(def_path) as text:
+        content = text.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", content, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", content, re.M)
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", content, re.S | re.M)
+    if not (units and die and section):
+        raise CannotRun(f"{def_path} has no units, die area or components section")
+    design = {"die": tuple(int(value) / float(units.group(1)) for value in die.groups()), "components": {}}
+    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M):
+        design["components"][name] = {"master": master}
+    if len(design["components"]) != int(section.group(1)):
+        raise CannotRun(f"{def_path} declares {section.group(1)} components, of which {len(design['components'])} were read")
+    unknown = sorted({entry["master"] for entry in design["components"].values() if entry["master"] not in masters})
+    if unknown:
+        raise CannotRun(f"masters without a LEF: {', '.join(unknown[:5])}")
+    return design, masters
 
 
 def main():
@@ -17,7 +41,7 @@ def main():
 
     settings = read_settings(options.settings)
     print(f"utilization check: reading {options.def_file}")
-    design, masters = read_placed(options.def_file, options.lef)
+    design, masters = read_components(options.def_file, options.lef)
     core = core_box(design, settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if core_area <= 0:
