@@ -17,11 +17,12 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 
 SIGNOFF_JOBS ?= 8
 
-# CI test command: lock, design description, bench and mutants at both levels
+# CI test command: lock, design description, bench, mutants and coverage at
+# both levels
 .PHONY: test
 test:
-	signoff run signoff/csc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.test
-	signoff run signoff/csc_die.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.test
+	signoff run signoff/csc_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.test
+	signoff run signoff/csc_die.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.test
 
 # Every level from RTL to GDS, then the whole sign-off of the slice and of
 # the die, the project's own checks and the hand-off views (outside CI).
@@ -59,7 +60,7 @@ ci-early:
 
 .PHONY: help
 help:
-	@echo "make test      lock, design and bench checks (the CI test command)"
+	@echo "make test      lock, design, bench, mutant and coverage checks (the CI test command)"
 	@echo "make sim       every bench run in the simulator"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the own checks"
