@@ -52,6 +52,18 @@ own-checks:
 .PHONY: selftest
 selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest
 
+# Pictures of both routed levels for the documents, drawn from the final
+# DEFs. The die's slices are drawn as their abstracts.
+.PHONY: pictures
+pictures: build/csc_slice/8_final.def build/csc_die/8_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/csc_slice/8_final.def PICTURE_PNG=doc/images/csc_slice_routed.png \
+	  PICTURE_WIDTH=720 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > build/csc_slice/logs/picture_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/csc_die/8_final.def PICTURE_PNG=doc/images/csc_die_routed.png \
+	  PICTURE_WIDTH=240 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+	  MACRO_LEFS="$(MACRO_LEFS) $(SLICE_VIEWS)/csc_slice.lef" \
+	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > build/csc_die/logs/picture_routed.log 2>&1
+
 # Constraints and taps of both levels on their placed databases
 .PHONY: ci-early
 ci-early:

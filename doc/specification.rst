@@ -1025,9 +1025,11 @@ GDS.
 
 At the first placement the own lane's winner compare had +0.040 ns of setup
 slack (`run 1 <../runs/001-slice-first-placement.rst>`__, an estimate with
-placement parasitics and typical-only SRAM views). That is less than the
-120 ps that the tie toggle needs, so the reservation is still open and must
-be met at the layout milestone.
+placement parasitics and typical-only SRAM views). In the routed slice of
+`run 8 <../runs/006-rtl-freeze.rst>`__ the gates that take the 13 tie-break
+nets have 98 to 156 ps at the slow corner in the flow's own timing, the
+worst at the own lane's first compare level. That is up to 22 ps short of
+the 120 ps reserved, so the reservation is still open for the respin.
 
 Each change is written as a patch to the RTL under ``eco/``, which the
 build applies to a copy. The changed database is proved equivalent to the
@@ -1074,6 +1076,41 @@ notes <integration.rst#port-budgets>`__.
        sustained workload (``+test=workload``)
    * - Latency
      - 44 cycles from a hit pin to its count write, at W = 16
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen at commit ``01c4fcb``, whose change (the reset
+synchronizer's bypass built from kit cells) was the last one that the
+sign-off runs and the bench called for. From then on the frozen RTL and
+scripts rebuild the base database as they are, and a change to the logic is
+an ECO: a patch under ``eco/`` that the build applies to a copy, proved
+equivalent to the patched RTL and signed off in a configuration of its own.
+
+At the freeze all bench runs together cover 98.3% of the die's RTL lines
+(817 of 831) and 97.8% of its branches (350 of 358), against 90%
+(``signoff run signoff/csc_die.toml --only coverage``). The lines left
+uncovered are listed by that run.
+
+The outlines at the freeze, from the floorplans of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Core (um)
+     - How it is set
+   * - ``csc_slice``
+     - 161.136 x 84.240
+     - 159.408 x 82.080
+     - Cells after the scan swap (4,045.9 um2) and macros (2,879.2 um2) at
+       52.9% of the core, the nearest width step to 53%
+   * - ``csc_die``
+     - 175.824 x 717.120
+     - 174.096 x 712.800
+     - Eight slices in one column with 4.32 um channels, and west and east
+       strips of 6.48 um for the top logic and the supply straps
 
 Protocol models
 ---------------
