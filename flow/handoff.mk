@@ -157,7 +157,7 @@ handoff-selftest: $(HANDOFF_DIR)/stamps/csc_slice/checked
 	$(call handoff_case,hash,rm csc_slice.v && { cat $(HANDOFF_SLICE)/csc_slice.v; echo; } > csc_slice.v,csc_slice.v does not match its hash)
 	$(call handoff_case,missing,rm csc_slice.spef,csc_slice.spef is listed but missing)
 	$(call handoff_case,unlisted,grep -v csc_slice_fast.lib $(HANDOFF_SLICE)/manifest.sha256 > manifest.new && mv manifest.new manifest.sha256,manifest does not list csc_slice_fast.lib)
-	$(call handoff_case,lef_size,$(call handoff_break,csc_slice.lef,sed 's/^  SIZE .*/  SIZE 150 BY 84.24 ;/' $(HANDOFF_SLICE)/csc_slice.lef),DIEAREA 157.68 by 84.24 um)
+	$(call handoff_case,lef_size,$(call handoff_break,csc_slice.lef,sed 's/^  SIZE .*/  SIZE 150 BY 84.24 ;/' $(HANDOFF_SLICE)/csc_slice.lef),MACRO csc_slice is 150)
 	$(call handoff_case,lib_port,$(call handoff_break,csc_slice_slow.lib,sed 's/pin("hit_valid")/pin("hit_valix")/' $(HANDOFF_SLICE)/csc_slice_slow.lib),has no pin hit_valid)
 	$(call handoff_case,lib_cut,$(call handoff_break,csc_slice_typical.lib,head -c 200000 $(HANDOFF_SLICE)/csc_slice_typical.lib),is not a whole Liberty library)
 	$(call handoff_case,gds_cut,$(call handoff_break,csc_slice.gds,head -c 1000000 $(HANDOFF_SLICE)/csc_slice.gds),csc_slice.gds is unreadable)
