@@ -99,3 +99,39 @@ every slack here is an estimate.
      - 26,098
      - 4,370
      - `004-slice-routed.rst <004-slice-routed.rst>`_
+   * - 8
+     - csc_slice
+     - RTL freeze, routed, whole sign-off: FAIL (record only), then with
+       ``--record``: SIGNOFF PASS
+     - +0.085 (sign-off, worst mode and corner)
+     - 0
+     - +0.007 (sign-off)
+     - 0
+     - 0 (deck)
+     - 26,722
+     - 4,502
+     - `006-rtl-freeze.rst <006-rtl-freeze.rst>`_
+   * - 9
+     - csc_die
+     - RTL freeze, routed, whole sign-off with ``--record``: FAIL (levels and
+       record, each only for a pending row with nothing left under it)
+     - +0.171 (sign-off, worst mode and corner)
+     - 0
+     - +0.006 (sign-off)
+     - 0
+     - 0 (deck, 260 of 1,296 windows)
+     - 15,084
+     - 1,865
+     - `006-rtl-freeze.rst <006-rtl-freeze.rst>`_
+   * - 10
+     - csc_die
+     - the same database, whole sign-off with the pending list empty:
+       SIGNOFF PASS, 30 checks
+     - +0.171 (sign-off, worst mode and corner)
+     - 0
+     - +0.006 (sign-off)
+     - 0
+     - 0 (deck, 260 of 1,296 windows)
+     - 15,084
+     - 1,865
+     - `006-rtl-freeze.rst <006-rtl-freeze.rst>`_
