@@ -485,7 +485,7 @@ as ``u_slice0`` (south) to ``u_slice7`` (north).
      - in
      - west
      - Pulse: empty the hit pipeline, the window, the border state and
-       the count queue, abort a drain in progress, clear the counters, set
+       the count queues, abort a drain in progress, clear the counters, set
        the bank bit to 0 (view 0), and clear both banks (128 cycles)
    * - ``drain_valid``, ``drain_data[31:0]``
      - out

@@ -350,7 +350,7 @@ and no earlier than k - W + 1.
      - k + W + 4
    * - Key resolves: ring entry read back, table entry looked up and freed
      - k + W + 8
-   * - Resolved count request in the count queue
+   * - Resolved count request in the urgent count queue
      - k + W + 10
 
 Since a <= k, every decision is in the table by the cycle in which its key
@@ -495,7 +495,7 @@ those of the counting bank, so the two never contend.
 
 ``view_clear`` empties the slice. It flushes the calibration pipeline, the
 halo path, the window, the border state (decision table, pending ring and
-decision registers) and the count queue and pipeline, aborts a drain in
+decision registers) and the count queues and pipeline, aborts a drain in
 progress, clears the status counters, and then writes zero to every address
 of all eight count macros at once, one address per cycle, through their
 write ports. The top sends it after every core reset and at every start, and
@@ -565,7 +565,7 @@ table the key hit is at the die pins in cycle c.
    * - Pending ring, until the key resolves
      - 4
      - c + 36
-   * - Resolution registered, request in the count queue
+   * - Resolution registered, request in the urgent queue
      - 2
      - c + 38
    * - Count queues and head register, until the request's last cycle

@@ -12,59 +12,67 @@ view sequencer, the output packer and the APB4 registers around them.
 
 ![Routed csc_slice](doc/images/csc_slice_routed.png)
 
-The routed slice (run 5 of [runs/](runs/runs.rst), drawn by
-`flow/common/picture.tcl` from its final DEF with `PICTURE_WIDTH=720`): the
-count banks along the north and south edges of the east half, the trim
-memory in the west third, the pending ring in the south half, hits entering
-on the west edge and the drain leaving on the east edge.
+The routed slice (run 8 of [runs/](runs/runs.rst), drawn by `make pictures`
+from its final DEF): the count banks along the north and south edges of the
+east half, the trim memory in the west third, the pending ring in the south
+half, hits entering on the west edge and the drain leaving on the east edge.
+The routed die is in [doc/images/csc_die_routed.png](doc/images/csc_die_routed.png).
 
 ## Status
 
-The design is **not signed off**: the slice passes, the die does not yet.
-Both levels have been synthesized at full size, placed on their floorplans,
-routed and streamed to GDS, and each has had whole sign-off runs. The
-slice's last whole run (run 7, with `--record`) ended in SIGNOFF PASS with
-28 checks passed. The die's last run left its reset crossing, levels and
-record checks open. What is still open is listed in `signoff/pending`
-and below. The figures come from the runs named in each row, which used the
-RTL and testbench of commit `a948a43` and the flow of commit `7870f44`.
-SRAM timing, power and drop rest on the kit's typical-only SRAM views and
-are estimates.
+The RTL is frozen at commit `01c4fcb` (see the specification, RTL freeze).
+Both levels were rebuilt from it to GDS and signed off in whole runs:
+csc_slice ended in SIGNOFF PASS with 28 checks passed (run 8, with
+`--record`), and csc_die ended in SIGNOFF PASS with 30 checks passed (run 10). `signoff/pending` is empty. The
+figures below come from runs 8 to 10, built from commit `741f6dc` (RTL of
+`01c4fcb`), and from the project's own checks on the same databases. SRAM
+timing, power and drop rest on the kit's typical-only SRAM views and are
+estimates.
 
 | Target (from the requirements) | Measured | Run |
 | --- | --- | --- |
-| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | met in both modes at both corners: slice +0.081 ns, die top +0.135 ns | sign-off, runs 5 and 6 |
-| Hold at SS and FF, 8 ps uncertainty | met: slice +0.006 ns, die top +0.007 ns | sign-off, runs 5 and 6 |
+| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | met in both modes at all corners: slice +0.085 ns, die top +0.171 ns; flat across the hierarchy +0.077 ns | sign-off, runs 8 and 10; `make flat-timing` |
+| Hold at SS and FF, 8 ps uncertainty | met: slice +0.007 ns, die top +0.006 ns; flat +0.003 ns at FF | sign-off, runs 8 and 10; `make flat-timing` |
 | One hit per cycle per slice sustained | 1.0 hit per cycle (`FIGURE hits_per_cycle`) | bench `+test=workload` |
 | 7.2 Ghit/s per die | 7.20 Ghit/s (`FIGURE ghits_per_s`) | bench `+test=workload` |
-| Hit to count write at most 44 cycles | 44 cycles by construction (specification, Latency) | bench `+test=band`, `+test=border` |
-| About 24,000 cells per slice | 24,164 placed with 18 window slots (21,166 after synthesis, 26,098 routed) | runs 2 and 5 |
-| About 13,000 cells at the top | 5,824 after synthesis, 14,009 routed with buffers and spares | runs 3 and 6 |
-| Slice utilization 53% | 0.553 placed, 0.566 routed (cells and macros) | runs 2 and 5 |
-| Channels at most 12 um | 4.32 um | run 3 |
-| SLVT at most 35% of cells | slice 1.0%, die top 4.6% | runs 5 and 6 |
-| Static IR drop 3% per rail (1% slice, 2% die) | slice 0.47%; die 1.10% on VDD and 1.28% on VSS after the denser mesh (5.3% before) | sign-off, runs 5 and 6 |
-| Spare cells about 2%, a flop and a gate group within 20 um | slice 84 groups, 2.2% of cell area, farthest point 9.3 um; top 76 groups, 4.3%, 19.6 um | runs 1 and 3 |
-| Power on the sustained workload | slice 34.7 mW, die 277.9 mW | sign-off, runs 5 and 6 |
-| Layers: slice M1-M6, top M1-M7, M8-M9 power | slice M1-M6, die M1-M7 with an M8/M9 mesh | flow settings, floorplan check |
-| Sign-off | csc_slice SIGNOFF PASS; csc_die open (reset crossing, levels, record) | run 7, `signoff/pending` |
+| Hit to count write at most 44 cycles | 44 cycles by construction (specification, Latency); full rate drops no count in any bench run, with one pattern listed as open below | bench `+test=band`, `+test=border`, `+test=review` |
+| About 24,000 cells per slice | 22,005 after synthesis, 26,722 routed with scan, spares, tree and repair buffers | run 8 |
+| About 13,000 cells at the top | 5,812 after synthesis, 15,084 routed | run 10 |
+| Slice utilization 53% | 52.93% (cells after the scan swap and macros, over the core); 57.1% routed | `make layout-checks`, run 8 |
+| Channels at most 12 um | 4.32 um | `make layout-checks` |
+| SLVT at most 35% of cells | slice 6.4%, die top 4.3% | `make layout-checks` |
+| Static IR drop 3% per rail (1% slice, 2% die) | slice 0.77% VDD, 0.56% VSS; die 1.23% VDD, 1.14% VSS; sum 2.00% VDD, 1.70% VSS | sign-off, runs 8 and 10; `make layout-checks` |
+| Spare cells about 2%, a flop and a gate group within 20 um | slice 84 groups, 2.0%, farthest point 11.9 um; top 87 groups, 3.7%, 17.6 um (reach binds at the top) | `make layout-checks` |
+| Power on the sustained workload | slice 34.7 mW, die 283.0 mW | sign-off, runs 8 and 9 |
+| Layers: slice M1-M6, top M1-M7, M8-M9 power | slice M1-M6, die M1-M7 with an M8/M9 mesh | sign-off routing check |
+| Scan: every chain shifts | 8 slice chains, 69 die chains, lengths as stitched | `make scan-shift` |
+| No control output unknown after reset | none, on the RTL and the gate netlist | `make four-state-check` |
+| Coverage at least 90% of lines and branches | die 98.3% lines, 97.8% branches; slice 98.6%, 97.9% | sign-off, runs 8 and 10 |
+| Sign-off | csc_slice SIGNOFF PASS; csc_die SIGNOFF PASS | runs 8 and 10 |
 
-Closed so far: the specification and interface, the design review table,
-the protocol models, the full RTL, the self-checking testbench with its
-reference model, constraints by mode, the flow of both levels to GDS, and
+Closed: the specification and interface, the design review table (18
+findings), the protocol models, the full RTL (frozen), the self-checking
+testbench with its reference model, constraints by mode, the flow of both
+levels to GDS, the hand-off views (`make handoff`), the project's own checks
+(`make own-checks`, each seen to fail on a bad input by `make selftest`), and
 the CI checks below.
 
 Open:
 
-- The die's reset crossing: synthesis builds the reset bypass mux with a
-  redundant term, so `rst_n` is traced to 177 core flops.
-- The sign-off record (`runs/signoff.csv`) and the die's levels check, which
-  waits for a passing slice run on the same GDS and RTL.
-- The project's own scripts for flat timing across the hierarchy, the scan
-  shift simulation through every chain, the four-state check of control
-  outputs after reset, and the IR-drop split; the RTL freeze.
-- The slack reserved for the respin's tie toggle on the winner compare, and
-  the two metal-only changes themselves.
+- Traffic in which border clusters, whose own hits arrive up to W - 1
+  cycles after their halo seeds, complete together with own clusters for
+  more than about 10 cycles needs more than one count write a cycle and
+  drops counts (`COUNT_DROPS`). No bench run produces it (design review,
+  finding 17).
+- Mutants that survive (slice 3 of 30, die 3 of 20 control mutants): five are
+  masked by the design (for example the winner compare's equality behind
+  the tie net held at 1), and one, a bit of a lane request's last cycle,
+  shows only under the pattern above. See runs/006-rtl-freeze.rst.
+- The slack reserved for the respin's tie toggle: the winner compare's
+  tie-break gates have 98 to 156 ps against 120 ps. The two metal-only
+  changes themselves are not begun.
+- `scan_out` is defined only in shift, and the four-state check does not
+  judge it in functional mode.
 
 ## Using it
 
@@ -72,8 +80,8 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks on
-both levels. Other targets:
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks on both levels. Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -84,7 +92,11 @@ both levels. Other targets:
 | `make slice-equiv` | the placed slice netlist proved equal to the RTL |
 | `make die-place` | the die through global placement on the slice's views |
 | `make ci-early` | early sign-off (constraints, exceptions, taps) of both placed levels |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command (outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (outside CI) |
+| `make own-checks` | the project's own checks on the built levels: layout, flat timing, clock report, scan shift, four-state, hand-off |
+| `make selftest` | each own check on bad inputs, where it must fail |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, under `build/handoff/` |
+| `make pictures` | the pictures of both routed levels in `doc/images/` |
 
 ## Tools
 
