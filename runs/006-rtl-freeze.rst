@@ -150,6 +150,22 @@ run 10 (all passed):
    * - Hand-off views
      - both levels written and read back
 
+Rebuild from a clean checkout
+-----------------------------
+
+Run 11 was ``make signoff`` on a clean checkout of commit ``986576b`` with
+an empty home folder. It rebuilt both levels, ran both sign-offs and every
+own check, and ended::
+
+   SIGNOFF PASS csc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS csc_die: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff: both levels and every own check passed
+
+Its slack, cell counts, areas, drop and power equal those of runs 8 and 10
+to the last digit. The lock check was not applicable there, because that
+checkout had no locked limits beside it to compare with; it passed in runs 8
+and 10.
+
 Open and unchecked
 ------------------
 

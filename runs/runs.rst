@@ -135,3 +135,15 @@ every slack here is an estimate.
      - 15,084
      - 1,865
      - `006-rtl-freeze.rst <006-rtl-freeze.rst>`_
+   * - 11
+     - both
+     - ``make signoff`` on a clean checkout of ``986576b``: SIGNOFF PASS at
+       both levels and every own check passed, in 84 minutes
+     - slice +0.085, die +0.171 (equal to runs 8 and 10)
+     - 0
+     - slice +0.007, die +0.006
+     - 0
+     - 0 (deck)
+     - 26,722 and 15,084
+     - 4,502 and 1,865
+     - `006-rtl-freeze.rst <006-rtl-freeze.rst>`_

@@ -23,8 +23,11 @@ The routed die is in [doc/images/csc_die_routed.png](doc/images/csc_die_routed.p
 The RTL is frozen at commit `01c4fcb` (see the specification, RTL freeze).
 Both levels were rebuilt from it to GDS and signed off in whole runs:
 csc_slice ended in SIGNOFF PASS with 28 checks passed (run 8, with
-`--record`), and csc_die ended in SIGNOFF PASS with 30 checks passed (run 10). `signoff/pending` is empty. The
-figures below come from runs 8 to 10, built from commit `741f6dc` (RTL of
+`--record`), and csc_die in SIGNOFF PASS with 30 checks passed (run 10).
+`signoff/pending` is empty. `make signoff` on a clean checkout of commit
+`986576b` (run 11) rebuilt both levels with the same figures and ended in
+SIGNOFF PASS at both levels, with every own check passed. The figures below
+come from runs 8 to 10, built from the content of commit `741f6dc` (RTL of
 `01c4fcb`), and from the project's own checks on the same databases. SRAM
 timing, power and drop rest on the kit's typical-only SRAM views and are
 estimates.
