@@ -45,13 +45,11 @@
       "+test=workload",
       "+test=band",
       "+test=border",
-      "+test=window1",
-      "+test=window4",
+      "+test=window",
       "+test=ties",
       "+test=saturation",
       "+test=period",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=resets",
       "+test=registers",
       "+test=review"
     ]

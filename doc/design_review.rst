@@ -91,7 +91,7 @@ layout flow are recorded in ``runs/``.
        requires the window to be the slot's life in arrival cycles. The
        specification states that hits merge only within W cycles of their
        seed and that a 2x2 photon needs W of at least 4.
-     - Bench: ``+test=window1``, ``+test=window4`` (multi-pixel photons,
+     - Bench: ``+test=window`` (W = 1, then W = 4, multi-pixel photons,
        against the reference model). Model: none.
    * - 7
      - With a toggle handshake, a core reset alone replayed the last APB
@@ -102,7 +102,7 @@ layout flow are recorded in ``runs/``.
        and a ready level. Accesses complete with PSLVERR while the core is in
        reset or has not yet seen the request low, and after ``presetn`` the
        APB side waits for the acknowledge to fall.
-     - Bench: ``+test=core_reset``, ``+test=apb_reset`` (each reset alone in
+     - Bench: ``+test=resets`` (the core reset, then the APB reset, each alone in
        mid-traffic and mid-access, then an access in the first cycle after
        it ends), ``+test=registers``. Model: none.
    * - 8
@@ -113,7 +113,7 @@ layout flow are recorded in ``runs/``.
      - Both banks are cleared after every core reset and at every start,
        and acquisition starts when the clear has ended.
      - Bench: ``+test=period`` (reset during a drain, then a full view
-       against the model), ``+test=core_reset``. Model: ``model/count.m``
+       against the model), ``+test=resets``. Model: ``model/count.m``
        (banks start undefined), no variant. A gate-level run from a random
        start state is planned with the first netlist.
    * - 9
@@ -243,6 +243,6 @@ layout flow are recorded in ``runs/``.
        the request fall and answers only a request that was never dropped.
        After ``presetn`` the APB side starts no access until the
        synchronized acknowledge is low.
-     - Bench: ``+test=apb_reset`` (``presetn`` for 4 cycles) and
+     - Bench: ``+test=resets`` (``presetn`` for 4 cycles) and
        ``+test=review`` (``presetn`` for one cycle in a ring read, then a
        read of another slice register in the first cycle after it).

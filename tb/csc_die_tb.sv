@@ -119,6 +119,13 @@ module csc_die_tb;
   // Output checks are off until reset has acted, and around core resets
   int judge_from = 1 << 30;
 
+  // Runs that judge lost counts as a whole tally the differences from the model instead of
+  // failing at the first one
+  bit tally_counts;
+  longint counts_short[8];
+  longint counts_over[8];
+  int tally_notes;
+
   `include "tb_apb.svh"
   `include "tb_util.svh"
   `include "tb_tests.svh"
@@ -203,7 +210,10 @@ module csc_die_tb;
       expected[15:0] = model.view_counts[s][pixel][2 * pair][15:0];
       expected[31:16] = model.view_counts[s][pixel][2 * pair + 1][15:0];
       seen = m_axis_tdata[32 * s +: 32];
-      if (seen !== expected)
+      if (tally_counts && !$isunknown(seen)) begin
+        tally_count(drain_view, s, pixel, 2 * pair, int'(seen[15:0]), int'(expected[15:0]));
+        tally_count(drain_view, s, pixel, 2 * pair + 1, int'(seen[31:16]), int'(expected[31:16]));
+      end else if (seen !== expected)
         fail($sformatf("view %0d slice %0d pixel %0d (row %0d col %0d) bins %0d,%0d: got %0d,%0d expected %0d,%0d (beat %0d, cycle %0d)",
                        drain_view, s, pixel, pixel / 8, pixel % 8, 2 * pair, 2 * pair + 1,
                        seen[15:0], seen[31:16], expected[15:0], expected[31:16], drain_beat, cycle));
@@ -215,6 +225,20 @@ module csc_die_tb;
         views_drained = drain_view + 1;
     end
   endtask
+
+  // Add one bin's difference from the model to its slice's tally, and show the first few
+  function automatic void tally_count(int view, int slice, int pixel, int bin, int seen, int expected);
+    if (seen == expected)
+      return;
+    if (seen < expected)
+      counts_short[slice] += expected - seen;
+    else
+      counts_over[slice] += seen - expected;
+    tally_notes += 1;
+    if (tally_notes <= 6)
+      progress($sformatf("view %0d slice %0d row %0d col %0d bin %0d: got %0d expected %0d",
+                         view, slice, pixel / 8, pixel % 8, bin, seen, expected));
+  endfunction
 
   // Drive the planned hits of this cycle, and feed the model those taken
   task automatic drive_hits();
@@ -299,7 +323,11 @@ module csc_die_tb;
     drain_view = 0;
     drain_first = 0;
     judge_from = 1 << 30;
+    tally_counts = 0;
+    tally_notes = 0;
     for (int s = 0; s < 8; s++) begin
+      counts_short[s] = 0;
+      counts_over[s] = 0;
       hits_driven[s] = 0;
       first_hit[s] = -1;
       last_hit[s] = -1;
@@ -326,9 +354,9 @@ module csc_die_tb;
 
     progress($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
     power_up();
-    if (test_name != "workload" && test_name != "band" && test_name != "border" && test_name != "window1" &&
-        test_name != "window4" && test_name != "ties" && test_name != "saturation" && test_name != "period" &&
-        test_name != "core_reset" && test_name != "apb_reset" && test_name != "registers" && test_name != "review") begin
+    if (test_name != "workload" && test_name != "band" && test_name != "border" && test_name != "window" &&
+        test_name != "ties" && test_name != "saturation" && test_name != "period" && test_name != "resets" &&
+        test_name != "registers" && test_name != "review" && test_name != "burst" && test_name != "soak") begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end

@@ -1,9 +1,10 @@
 # Bench runs in the simulators
 
 SIM_DIR := build/tb
-SIM_RUNS := workload band border window1 window4 ties saturation period core_reset apb_reset registers review
+SIM_RUNS := workload band border window ties saturation period resets registers review burst
 SIM_PERIOD_NS := 1.111
 SIM_SEED := 1
+SIM_JOBS ?= 4
 SIM_MODEL := model/csc_model.sv
 SIM_BENCH := tb/csc_die_tb.sv
 SIM_CELLS := $(sort $(wildcard tb/models/*.v))
@@ -14,32 +15,49 @@ SIM_DEPENDS = $(SIM_SOURCES) $(wildcard tb/*.svh)
 SIM_VERDICT = grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1
 SIM_TROUBLE = grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log
 
-.PHONY: sim sim-build sim-four-state
+# Known misses stand in the pending list as the project's own rows, keyed sim-NAME. A listed run
+# that fails is reported as a miss and leaves the target passing, as an open item does in
+# sign-off. A listed run that passes fails the target, until its row is removed.
+SIM_PENDING := signoff/pending
+SIM_LISTED = awk -v key="sim-$$run" '$$1 == key { sub(/^[^ \t]+[ \t]+/, ""); print }' $(SIM_PENDING) 2> /dev/null
+
+# Tell pass, miss and failure apart, and count them
+SIM_JUDGE = listed="$$($(SIM_LISTED))"; \
+	  first_fail="$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	  if [ "$$verdict" = "BENCH PASS" ] && [ -z "$$listed" ]; then \
+	    passed=$$((passed + 1)); printf "%-12s pass  %6.1f s\n" $$run $$seconds; \
+	  elif [ "$$verdict" = "BENCH PASS" ]; then \
+	    failed=$$((failed + 1)); printf "%-12s FAIL  %6.1f s  passes, but $(SIM_PENDING) still lists it\n" $$run $$seconds; \
+	  elif [ -n "$$listed" ]; then \
+	    missed=$$((missed + 1)); printf "%-12s miss  %6.1f s  %s\n%-12s              listed: %s\n" $$run $$seconds "$$first_fail" "" "$$listed"; \
+	  else \
+	    failed=$$((failed + 1)); printf "%-12s FAIL  %6.1f s  %s\n" $$run $$seconds "$$first_fail"; \
+	  fi
+
+.PHONY: sim sim-build sim-four-state soak
 
 $(SIM_DIR)/verilator/Vtb: $(SIM_DEPENDS)
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module csc_die_tb \
-	  --build-jobs 4 --Mdir $(SIM_DIR)/verilator -o Vtb +incdir+tb $(SIM_SOURCES) \
+	  --build-jobs $(SIM_JOBS) --Mdir $(SIM_DIR)/verilator -o Vtb +incdir+tb $(SIM_SOURCES) \
 	  > $(SIM_DIR)/verilator-build.log 2>&1 || { tail -40 $(SIM_DIR)/verilator-build.log; exit 1; }
 
 sim-build: $(SIM_DIR)/verilator/Vtb
 
 # Every run from the project's root, judged on its last line
 sim: $(SIM_DIR)/verilator/Vtb
-	@passed=0; failed=0; total_start=$$(date +%s.%N); \
+	@passed=0; missed=0; failed=0; total_start=$$(date +%s.%N); \
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/$$run.log; \
 	  start=$$(date +%s.%N); \
 	  $(SIM_DIR)/verilator/Vtb +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) "BEGIN { print b - a }"); \
-	  if [ "$$($(SIM_VERDICT))" = "BENCH PASS" ] && ! $(SIM_TROUBLE); then \
-	    passed=$$((passed + 1)); printf "%-12s pass  %6.1f s\n" $$run $$seconds; \
-	  else \
-	    failed=$$((failed + 1)); printf "%-12s FAIL  %6.1f s  %s\n" $$run $$seconds "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
-	  fi; \
+	  verdict="$$($(SIM_VERDICT))"; \
+	  if $(SIM_TROUBLE); then verdict=; fi; \
+	  $(SIM_JUDGE); \
 	done; \
 	printf "all runs %6.1f s\n" $$(awk -v a=$$total_start -v b=$$(date +%s.%N) "BEGIN { print b - a }"); \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$missed listed as missed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # The same runs in the four-state simulator, whose command and options come from the tools include
@@ -48,7 +66,7 @@ $(SIM_DIR)/sources.f: $(SIM_DEPENDS)
 	@printf "%s\n" +incdir+tb $(SIM_SOURCES) > $@
 
 sim-four-state: $(SIM_DIR)/sources.f
-	@passed=0; failed=0; \
+	@passed=0; missed=0; failed=0; \
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/$$run.four-state.log; \
 	  start=$$(date +%s.%N); \
@@ -56,11 +74,43 @@ sim-four-state: $(SIM_DIR)/sources.f
 	    +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) "BEGIN { print b - a }"); \
-	  if [ $$status -eq 0 ] && [ "$$($(SIM_VERDICT))" = "BENCH PASS" ] && ! $(SIM_TROUBLE); then \
-	    passed=$$((passed + 1)); printf "%-12s pass  %6.1f s\n" $$run $$seconds; \
+	  verdict="$$($(SIM_VERDICT))"; \
+	  if [ $$status -ne 0 ] || $(SIM_TROUBLE); then verdict=; fi; \
+	  $(SIM_JUDGE); \
+	done; \
+	echo "$$passed passed, $$missed listed as missed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Random full-rate soak at both windows, outside the sign-off runs, one process a window. It
+# fails on a count that differs from the model beyond the drops, and on any drop. The logs are
+# line-buffered, so that the progress shown every 20 seconds is current.
+SOAK_WINDOWS := 16 8
+SOAK_VIEWS ?= 32
+SOAK_SEED ?= $(SIM_SEED)
+
+soak: $(SIM_DIR)/verilator/Vtb
+	@start=$$(date +%s.%N); \
+	for window in $(SOAK_WINDOWS); do \
+	  echo "soak at W = $$window: $(SOAK_VIEWS) views of 4096 cycles, seed $(SOAK_SEED), log $(SIM_DIR)/soak_w$$window.log"; \
+	  stdbuf -oL $(SIM_DIR)/verilator/Vtb +test=soak +window=$$window +views=$(SOAK_VIEWS) +seed=$(SOAK_SEED) \
+	    +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/soak_w$$window.log 2>&1 & \
+	done; \
+	while [ -n "$$(jobs -r)" ]; do \
+	  sleep 20; \
+	  for window in $(SOAK_WINDOWS); do \
+	    printf "  W = %-2s %s\n" $$window "$$(grep '^\[' $(SIM_DIR)/soak_w$$window.log | tail -n 1)"; \
+	  done; \
+	done; \
+	wait; \
+	failed=0; \
+	for window in $(SOAK_WINDOWS); do \
+	  log=$(SIM_DIR)/soak_w$$window.log; \
+	  grep -e '^FIGURE soak_' $$log; \
+	  if [ "$$($(SIM_VERDICT))" = "BENCH PASS" ] && ! $(SIM_TROUBLE); then \
+	    echo "soak at W = $$window: pass"; \
 	  else \
-	    failed=$$((failed + 1)); printf "%-12s FAIL  %6.1f s  %s\n" $$run $$seconds "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	    failed=$$((failed + 1)); echo "soak at W = $$window: FAIL"; grep -e 'BENCH FAIL' -e '%Error' $$log | head -n 5; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	printf "soak %6.1f s\n" $$(awk -v a=$$start -v b=$$(date +%s.%N) "BEGIN { print b - a }"); \
 	[ $$failed -eq 0 ]

@@ -33,6 +33,15 @@ class csc_stimulus;
   string errors[$];
   int now;
 
+  // Photons of the soak, their hits, those that cross a border, and their number by pixels hit
+  longint clouds;
+  longint cloud_hits;
+  longint border_clouds;
+  longint cloud_sizes[10];
+
+  // Clusters of the burst so far, which set their stamps
+  int burst_serial;
+
   function new(int unsigned seed);
     state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (state == 0)
@@ -44,6 +53,12 @@ class csc_stimulus;
     for (int s = 0; s < 8; s++)
       filler_serial[s] = 0;
     now = 0;
+    clouds = 0;
+    cloud_hits = 0;
+    border_clouds = 0;
+    for (int i = 0; i < 10; i++)
+      cloud_sizes[i] = 0;
+    burst_serial = 0;
   endfunction
 
   function int unsigned rand32();
@@ -395,6 +410,168 @@ class csc_stimulus;
         // Slice 7 with no border slot to spare
         filler_serial[s] += 1;
         put_hit(s, at, rand_range(4, 27), col, (filler_serial[s] * 21 + 2048) & 4095, rand_range(1100, 4000));
+      end
+    end
+  endfunction
+
+  // Stamps of the burst lie 1,200 to 3,300 after its first cycle, away from those of the traffic
+  // around it, and 17 apart, so that no two of its clusters can merge
+  function int burst_stamp(int at);
+    burst_serial += 1;
+    return (at + 1200 + 17 * burst_serial) & 4095;
+  endfunction
+
+  // Burst on every border at once, judged in slices 1, 3, 5 and 7. Each of them takes 15 isolated
+  // hits, then 15 hits whose counts are timed 15 cycles before them: row-31 hits that win border
+  // clusters seeded by row-0 hits of the slice above, and row-0 hits that win clusters seeded by
+  // row-31 hits of the slice below, which answers yours. Their requests meet those of the isolated
+  // hits, two a cycle for 15 cycles. Slice 7 has no slice above and takes four more isolated hits
+  // in place of the border clusters.
+  function void burst(int at);
+    int expected[8][256];
+
+    for (int s = 0; s < 8; s++)
+      for (int p = 0; p < 256; p++)
+        expected[s][p] = 0;
+
+    // Isolated hits
+    for (int s = 1; s < 8; s += 2)
+      for (int i = 0; i < 15; i++)
+        put_hit(s, at + i, rand_range(3, 28), rand_range(0, 7), burst_stamp(at), rand_range(1500, 3000));
+
+    // Seeds in the neighbours, each won 15 cycles later with a charge of 2,400 in bin 1
+    for (int i = 0; i < 15; i++) begin
+      for (int s = 1; s < 8; s += 2) begin
+        int col;
+        int stamp;
+        col = rand_range(0, 7);
+        stamp = burst_stamp(at);
+        if (i < 4 && s < 7) begin
+          put_hit(s + 1, at + i, 0, col, stamp, 600);
+          put_hit(s, at + i + 15, 31, col, stamp, 1800);
+          expected[s][31 * 8 + col] += 1;
+        end else if (i < 4) begin
+          put_hit(s, at + i + 15, rand_range(3, 28), col, stamp, rand_range(1500, 3000));
+        end else begin
+          put_hit(s - 1, at + i, 31, col, stamp, 600);
+          put_hit(s, at + i + 15, 0, col, stamp, 1800);
+          expected[s][col] += 1;
+        end
+      end
+    end
+
+    for (int s = 0; s < 8; s++)
+      for (int p = 0; p < 256; p++)
+        if (expected[s][p] > 0)
+          expect_hand(0, s, p / 8, p % 8, 1, expected[s][p]);
+  endfunction
+
+  // Charge sharing after "From inverse error function to resolution enhancement: hardware-efficient
+  // virtual subdivision in single photon counting detectors", sections 3 and 5 and Table 1: a
+  // Gaussian cloud whose radius r = sigma * sqrt(2) is half the pixel pitch, 3,000 e- a photon, and
+  // a hit from every pixel that collects at least 400 e-. The ADC range of 3,200 e- there is taken
+  // as the full scale of the 12-bit amplitude here.
+  localparam real CLOUD_RADIUS = 0.5;
+  localparam real CLOUD_CHARGE = 3000.0;
+  localparam real CLOUD_ACTIVATION = 400.0;
+  localparam real CLOUD_FULL_SCALE = 3200.0;
+
+  function real uniform();
+    return real'(rand32()) / 4294967296.0;
+  endfunction
+
+  // Abramowitz and Stegun 7.1.26, within 1.5e-7
+  function real error_function(real x);
+    real t;
+    real y;
+    t = 1.0 / (1.0 + 0.3275911 * ((x < 0.0) ? -x : x));
+    y = 1.0 - ((((1.061405429 * t - 1.453152027) * t + 1.421413741) * t - 0.284496736) * t + 0.254829592) * t * $exp(-x * x);
+    return (x < 0.0) ? -y : y;
+  endfunction
+
+  // Shares of the pixel before, the pixel itself and the pixel after, for a cloud at the offset
+  // given across its pixel (0 to 1)
+  function void axis_shares(real offset, output real share[3]);
+    for (int i = 0; i < 3; i++)
+      share[i] = 0.5 * (error_function((real'(i) - offset) / CLOUD_RADIUS) - error_function((real'(i) - 1.0 - offset) / CLOUD_RADIUS));
+  endfunction
+
+  // One photon at a uniform position in the slice given, its hits in random order
+  function void place_cloud(int at, int slice);
+    real across[3];
+    real down[3];
+    int row[9];
+    int col[9];
+    int amplitude[9];
+    int parts;
+    int centre_row;
+    int centre_col;
+    bit [7:0] slices_hit;
+
+    centre_row = 32 * slice + rand_range(0, 31);
+    centre_col = rand_range(0, 7);
+    axis_shares(uniform(), across);
+    axis_shares(uniform(), down);
+
+    // Pixels that collect the activation charge, inside the module
+    parts = 0;
+    for (int i = 0; i < 9; i++) begin
+      int r;
+      int c;
+      real charge;
+      r = centre_row + i / 3 - 1;
+      c = centre_col + i % 3 - 1;
+      charge = CLOUD_CHARGE * down[i / 3] * across[i % 3];
+      if (r >= 0 && r < 256 && c >= 0 && c < 8 && charge >= CLOUD_ACTIVATION) begin
+        row[parts] = r;
+        col[parts] = c;
+        amplitude[parts] = int'(charge * 4096.0 / CLOUD_FULL_SCALE);
+        if (amplitude[parts] > 4095)
+          amplitude[parts] = 4095;
+        parts += 1;
+      end
+    end
+
+    // Shuffle, then take the next free cycle of each pixel's slice
+    for (int i = parts - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = rand_range(0, i);
+      swap = row[i];
+      row[i] = row[j];
+      row[j] = swap;
+      swap = col[i];
+      col[i] = col[j];
+      col[j] = swap;
+      swap = amplitude[i];
+      amplitude[i] = amplitude[j];
+      amplitude[j] = swap;
+    end
+    slices_hit = 0;
+    for (int i = 0; i < parts; i++) begin
+      int s;
+      s = row[i] / 32;
+      slices_hit[s] = 1;
+      put_hit(s, next_free(s, at), row[i] % 32, col[i], at & 4095, amplitude[i]);
+    end
+
+    clouds += 1;
+    cloud_hits += parts;
+    cloud_sizes[parts] += 1;
+    if ($countones(slices_hit) > 1)
+      border_clouds += 1;
+  endfunction
+
+  // Every slice one hit a cycle in [first, last), from photons at uniform positions
+  function void cloud_traffic(int first, int last);
+    for (int at = first; at < last; at++) begin
+      for (int s = 0; s < 8; s++) begin
+        int guard;
+        guard = 0;
+        while (!busy(s, at) && guard < 8) begin
+          guard += 1;
+          place_cloud(at, s);
+        end
       end
     end
   endfunction

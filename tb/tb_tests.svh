@@ -203,9 +203,17 @@ task automatic test_border();
   wait_drained(1);
 endtask
 
-// Multi-pixel photons with a short window
-task automatic test_window(int window);
-  configure(window, 1100);
+// Multi-pixel photons with a window of one cycle, then of four
+task automatic test_window();
+  configure(1, 1100);
+  window_view(1);
+  set_window(4);
+  window_view(4);
+endtask
+
+// One view of multi-pixel photons at the window set
+task automatic window_view(int window);
+  progress($sformatf("one view at W = %0d", window));
   start_run();
   view_zero_traffic(15, window);
   finish_views(0);
@@ -431,6 +439,12 @@ task automatic test_period();
   wait_drained(1);
 endtask
 
+// Each reset alone: the core reset, then the APB reset
+task automatic test_resets();
+  test_core_reset();
+  test_apb_reset();
+endtask
+
 // Core reset alone, in traffic and in an access
 task automatic test_core_reset();
   int released;
@@ -486,13 +500,14 @@ task automatic test_core_reset();
   wait_drained(0);
 endtask
 
-// APB reset alone, in an access
+// APB reset alone, in an access. It follows the core reset part, which leaves the trim memories
+// filled, W at 16 and VIEW_PERIOD at 1,100.
 task automatic test_apb_reset();
   bit [31:0] data;
   bit error;
   bit aborted;
 
-  configure(16, 1100);
+  progress("APB reset alone");
   start_run();
   view_zero_traffic(12, 16);
 
@@ -846,6 +861,177 @@ task automatic test_review();
   wait_drained(0);
 endtask
 
+// Set COUNT_DROPS of every slice, and PHOTONS where asked, against the counts that the drains
+// found short of the model or over it. A dropped request loses exactly one count and is never
+// written, so whatever else differs is unexplained. A slice register read takes about 90 cycles,
+// so the reads overlap the drain of the last view.
+task automatic judge_losses(input int last_view, input bit read_photons, output longint drops, output longint written,
+                            output longint unexplained, output string by_slice, output string mismatched);
+  bit [31:0] value;
+  longint dropped_in[8];
+  longint photons_in[8];
+  for (int s = 0; s < 8; s++) begin
+    apb_read(slice_reg(s, SLICE_COUNT_DROPS), value);
+    dropped_in[s] = value;
+    photons_in[s] = longint'(model.photons[s]) - dropped_in[s];
+    if (read_photons) begin
+      apb_read(slice_reg(s, SLICE_PHOTONS), value);
+      photons_in[s] = value;
+    end
+  end
+  wait_drained(last_view);
+
+  drops = 0;
+  written = 0;
+  unexplained = 0;
+  by_slice = "";
+  mismatched = "";
+  for (int s = 0; s < 8; s++) begin
+    longint dropped;
+    longint photons;
+    longint short_of_drops;
+    dropped = dropped_in[s];
+    photons = photons_in[s];
+    progress($sformatf("slice %0d: COUNT_DROPS %0d, %0d requests in the model, drains %0d counts short and %0d over",
+                       s, dropped, model.photons[s], counts_short[s], counts_over[s]));
+    short_of_drops = counts_short[s] - dropped;
+    unexplained += counts_over[s] + ((short_of_drops < 0) ? -short_of_drops : short_of_drops);
+    if (photons + dropped != longint'(model.photons[s])) begin
+      if (mismatched != "")
+        mismatched = {mismatched, ", "};
+      mismatched = {mismatched, $sformatf("slice %0d PHOTONS %0d and COUNT_DROPS %0d against %0d requests in the model",
+                                          s, photons, dropped, model.photons[s])};
+    end
+    if (dropped > 0) begin
+      if (by_slice != "")
+        by_slice = {by_slice, ", "};
+      by_slice = {by_slice, $sformatf("%0d in slice %0d", dropped, s)};
+    end
+    drops += dropped;
+    written += photons;
+  end
+endtask
+
+// Burst at one hit a cycle whose border and yours counts are timed up to W - 1 cycles before
+// their own hits, inside full-rate traffic on every slice
+task automatic test_burst();
+  int at;
+  longint drops;
+  longint written;
+  longint unexplained;
+  string by_slice;
+  string mismatched;
+
+  configure(16, 1100);
+  tally_counts = 1;
+  start_run();
+  at = cycle + 200;
+  stim.burst(at);
+  stim.workload(cycle + 4, at + 130, 0, 16);
+  progress($sformatf("burst in cycles %0d to %0d, full-rate traffic from cycle %0d to %0d", at, at + 29, cycle + 4, at + 129));
+  finish_views(0);
+  judge_losses(0, 0, drops, written, unexplained, by_slice, mismatched);
+
+  // In the model, no halo hit of the burst found the border slots full and every decision met its
+  // held entry. Slice 0 resolves its own row-0 clusters alone.
+  for (int s = 0; s < 8; s++)
+    if (model.halo_drops[s] != 0 || model.unmatched[s] != 0 || (s > 0 && model.alone[s] != 0))
+      fail($sformatf("stimulus: slice %0d has %0d halo drops, %0d unmatched and %0d alone in the model",
+                     s, model.halo_drops[s], model.unmatched[s], model.alone[s]));
+  if (drops > 0)
+    fail($sformatf("%0d count requests dropped: %s", drops, by_slice));
+  for (int s = 0; s < 8; s++)
+    if (counts_short[s] > 0 || counts_over[s] > 0)
+      fail($sformatf("slice %0d drained %0d counts fewer and %0d more than the model", s, counts_short[s], counts_over[s]));
+endtask
+
+// Random soak outside the sign-off runs: every slice one hit a cycle for several views of 4,096
+// cycles, from photons whose charge the cloud model shares out (+window=W, +views=N)
+task automatic test_soak();
+  int window;
+  int views;
+  int first;
+  int planned;
+  int last;
+  longint drops;
+  longint written;
+  longint unexplained;
+  longint hits;
+  string by_slice;
+  string mismatched;
+  string tag;
+
+  if (!$value$plusargs("window=%d", window))
+    window = 16;
+  if (!$value$plusargs("views=%d", views))
+    views = 8;
+  if (views < 2)
+    views = 2;
+  cycle_limit = (views + 4) * 4096 + 20000;
+  tag = $sformatf("soak_w%0d", window);
+
+  configure(window, 4096);
+  tally_counts = 1;
+  start_run();
+
+  // Plan the traffic a chunk ahead; its end is known once view 0 has drained
+  first = cycle + 4;
+  planned = first;
+  last = 1 << 30;
+  while (planned < last) begin
+    int upto;
+    upto = (planned + 1024 < last) ? planned + 1024 : last;
+    stim.cloud_traffic(planned, upto);
+    planned = upto;
+    if (planned < last)
+      wait_until(planned - 512);
+    if (last == 1 << 30 && expecting == EXPECT_NEXT)
+      last = view_start(views) - 40;
+    if (failures > 0)
+      return;
+  end
+  progress($sformatf("soak traffic at W = %0d from cycle %0d to %0d, %0d views", window, first, last, views));
+  finish_views(views);
+
+  // Figures first, so that they are printed whatever the verdict
+  judge_losses(views, 1, drops, written, unexplained, by_slice, mismatched);
+  hits = 0;
+  for (int s = 0; s < 8; s++)
+    hits += model.hits[s];
+  $display("FIGURE %s_views %0d", tag, views);
+  $display("FIGURE %s_traffic_cycles %0d", tag, last - first);
+  $display("FIGURE %s_hits %0d", tag, hits);
+  $display("FIGURE %s_photons_drawn %0d", tag, stim.clouds);
+  $display("FIGURE %s_hits_per_photon %0.3f", tag, real'(stim.cloud_hits) / real'(stim.clouds));
+  $display("FIGURE %s_photons_across_borders_percent %0.2f", tag, 100.0 * real'(stim.border_clouds) / real'(stim.clouds));
+  for (int parts = 1; parts <= 4; parts++)
+    $display("FIGURE %s_photons_of_%0d_pixels_percent %0.2f", tag, parts, 100.0 * real'(stim.cloud_sizes[parts]) / real'(stim.clouds));
+  $display("FIGURE %s_counts_expected %0d", tag, model_requests());
+  $display("FIGURE %s_photons %0d", tag, written);
+  $display("FIGURE %s_drops %0d", tag, drops);
+  $display("FIGURE %s_drops_per_million_hits %0.2f", tag, 1.0e6 * real'(drops) / real'(hits));
+  $display("FIGURE %s_unexplained %0d", tag, unexplained);
+
+  check_counters(COUNTER_HITS | COUNTER_PILEUP | COUNTER_BELOW | COUNTER_HALO_DROPS | COUNTER_UNMATCHED | COUNTER_ALONE,
+                 8'hFF, 8'hFF);
+  if (mismatched != "")
+    fail(mismatched);
+  if (unexplained > 0)
+    fail($sformatf("%0d counts differ from the model beyond the %0d dropped", unexplained, drops));
+
+  // The die must count every photon once at full rate, so a drop fails the soak too
+  if (drops > 0)
+    fail($sformatf("%0d count requests dropped: %s", drops, by_slice));
+endtask
+
+function automatic longint model_requests();
+  longint total;
+  total = 0;
+  for (int s = 0; s < 8; s++)
+    total += model.photons[s];
+  return total;
+endfunction
+
 // Each run in a process of its own, started once both resets have acted
 initial begin
   wait (bench_ready);
@@ -873,16 +1059,8 @@ end
 
 initial begin
   wait (bench_ready);
-  if (test_name == "window1") begin
-    test_window(1);
-    finish_run();
-  end
-end
-
-initial begin
-  wait (bench_ready);
-  if (test_name == "window4") begin
-    test_window(4);
+  if (test_name == "window") begin
+    test_window();
     finish_run();
   end
 end
@@ -913,16 +1091,8 @@ end
 
 initial begin
   wait (bench_ready);
-  if (test_name == "core_reset") begin
-    test_core_reset();
-    finish_run();
-  end
-end
-
-initial begin
-  wait (bench_ready);
-  if (test_name == "apb_reset") begin
-    test_apb_reset();
+  if (test_name == "resets") begin
+    test_resets();
     finish_run();
   end
 end
@@ -939,6 +1109,22 @@ initial begin
   wait (bench_ready);
   if (test_name == "review") begin
     test_review();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "burst") begin
+    test_burst();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "soak") begin
+    test_soak();
     finish_run();
   end
 end
