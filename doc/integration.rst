@@ -3,9 +3,9 @@ Integration
 
 ``csc_die`` is handed to chip integration as a hard block: one column of
 eight slices with the top logic beside them, with every signal pin on its
-west and east edges. The first placement of the die measured 170.208 x
-736.560 um with 16 window slots (``runs/003-die-first-placement.rst``), and
-the design is built with 18, which makes the die about 5 um wider. Hits, APB, clocks, resets and scan
+west and east edges. The outline is 175.824 x 717.120 um (126,087 um2),
+fixed at RTL freeze from the routed die of run 10 in the run table (``runs/runs.rst``), and
+every later change fits inside it. Hits, APB, clocks, resets and scan
 come in on the west edge, and the count stream leaves on the east edge. The
 ports and registers are specified in the `interface document
 <interface.rst>`__, and the design itself in the `specification

@@ -900,8 +900,9 @@ the top's cell area at the utilization set for them, and from the supply
 straps that each must hold. The first placement of the die gave channels of
 4.32 um, well inside the 12 um limit, and strips of 6.48 um, with an outline
 of 170.208 x 736.560 um around the 16-slot slice (`run 3
-<../runs/003-die-first-placement.rst>`__). The outline widens with the
-slice.
+<../runs/003-die-first-placement.rst>`__). At RTL freeze the outline was
+fixed at 175.824 x 717.120 um around the 18-slot slice of 161.136 x
+84.240 um (runs 8 and 10), and every later change must fit inside it.
 
 Hits, APB, clocks, resets and scan come in on the west edge, about 500 pins,
 and the stream leaves on the east edge, 274 pins. The hit and scan pins of

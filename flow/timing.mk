@@ -101,3 +101,35 @@ clock-report:
 	  cat $(TIMING_DIR)/clock/$${level}_$$corner.txt; echo; done; done > $(TIMING_DIR)/clock_report.txt
 	@cat $(TIMING_DIR)/clock_report.txt
 	@echo "Clock report: table in $(TIMING_DIR)/clock_report.txt"
+
+# Ten worst setup paths at the slow corner and ten worst hold paths at the
+# fast corner of each level and mode, on the parasitics that sign-off
+# extracted, and the global route's congestion, for the run records. Each
+# corner is timed in a session of its own.
+RECORD_DIR = $(BUILD_DIR)/records
+record_lefs_csc_slice = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+record_lefs_csc_die = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BUILD_DIR)/csc_slice/views/csc_slice.lef
+record_libs_csc_slice_slow = $(SLOW_LIBS) $(MACRO_LIBS)
+record_libs_csc_slice_fast = $(FAST_LIBS) $(MACRO_LIBS)
+record_libs_csc_die_slow = $(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_DIR)/csc_slice/views/csc_slice_slow.lib
+record_libs_csc_die_fast = $(FAST_LIBS) $(MACRO_LIBS) $(BUILD_DIR)/csc_slice/views/csc_slice_fast.lib
+record_side_slow := max
+record_side_fast := min
+
+#   $(call record_run,LEVEL,MODE,CORNER)
+define record_run
+	@echo "== path records, $(1) $(2) mode, $(3) corner"
+	@mkdir -p $(RECORD_DIR)
+	@env RECORD_SIDE=$(record_side_$(3)) RECORD_OUT=$(RECORD_DIR)/$(1)_$(2)_$(3).tsv RECORD_THREADS=$(TIMING_THREADS) \
+	  RECORD_LEFS="$(record_lefs_$(1))" RECORD_LIBS="$(record_libs_$(1)_$(3))" \
+	  RECORD_DB=$(BUILD_DIR)/$(1)/8_final.odb RECORD_SPEF=$(BUILD_DIR)/signoff/$(1)/parasitics/$(signoff_corner_$(3)).spef \
+	  RECORD_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc \
+	  $(PNR) $(FLOW_DIR)/common/path_records.tcl > $(RECORD_DIR)/$(1)_$(2)_$(3).log 2>&1 || \
+	  { tail -5 $(RECORD_DIR)/$(1)_$(2)_$(3).log; echo "path records of $(1) $(2) $(3) failed" >&2; exit 1; }
+
+endef
+
+.PHONY: path-records
+path-records:
+	$(foreach level,csc_slice csc_die,$(foreach mode,func shift,$(foreach corner,slow fast,$(call record_run,$(level),$(mode),$(corner)))))
+	python3 scripts/path_records.py --records $(RECORD_DIR) --logs $(BUILD_DIR) --commit $$(git rev-parse --short HEAD) --out runs/paths.rst
