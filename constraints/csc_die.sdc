@@ -2,9 +2,10 @@
 #
 # Times are in ps and capacitances in fF. This file is the layout flow's
 # constraint set and leaves scan_en and test_mode free, so that functional
-# and shift paths are timed and repaired together. The sign-off modes
-# (csc_die_func.sdc, csc_die_shift.sdc) hold both by case analysis and then
-# read this file.
+# and shift paths are timed and repaired together. The sign-off modes read
+# it after their own settings: csc_die_func.sdc holds both pins at 0, and
+# csc_die_shift.sdc holds test_mode at 1 and times scan_en at the shift
+# period.
 
 if {![info exists clk_period]} {
   set clk_period 1111
@@ -80,9 +81,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 # period of 10 ns, and are held at 0 in functional mode. This file leaves
 # them free, so the layout flow would time their trees against the core
 # period. Give those paths the nine core periods that one shift cycle spans.
-# The sign-off mode files hold both pins by case analysis and set
-# scan_pins_held, so the exception is left out there.
-if {![info exists scan_pins_held]} {
+# The sign-off mode files set timing_mode and leave the exception out: func
+# holds both pins, and shift times scan_en against its own 10 ns period
+# with no exception, so the shift mode's timing is the proof that these
+# paths fit one shift cycle.
+if {![info exists timing_mode]} {
   set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
 }
@@ -91,6 +94,15 @@ set_input_delay {*}$apb_outside -max [expr {$scan_share * $pclk_period}] [get_po
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[68]}]
 set_output_delay {*}$apb_outside -max [expr {$scan_share * $pclk_period}] [get_ports {scan_out[68]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[68]}]
+
+# In shift mode the tester drives scan_en against both shift clocks, and
+# pclk clocks chain 68 and the APB clock gate. Give scan_en a pclk budget
+# there as well, so that its tree into that domain is timed for setup and
+# hold. The crossing's bound alone would leave its hold there untimed.
+if {[info exists timing_mode] && $timing_mode eq "shift"} {
+  set_input_delay {*}$apb_outside -max [expr {$scan_share * $pclk_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+}
 
 # Resets
 #
@@ -123,6 +135,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # and the reset bypass. Where they are left free, those paths would take the
 # crossing's bound of one core period, so they get the same nine periods of
 # a shift cycle as above.
-if {![info exists scan_pins_held]} {
+if {![info exists timing_mode]} {
   set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks pclk] [expr {9 * $clk_period}]
 }

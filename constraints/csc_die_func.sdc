@@ -3,5 +3,5 @@
 # Hold scan off. Both pins are tied low at the die's pins in this mode.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-set scan_pins_held 1
+set timing_mode func
 source [file join [file dirname [info script]] csc_die.sdc]

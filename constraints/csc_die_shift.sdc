@@ -3,9 +3,11 @@
 set clk_period 10000
 set pclk_period 10000
 
-# Hold the die in shift. The tester drives both pins high for the whole
-# shift, so no path starts at them.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Hold test mode only. The tester drives test_mode high for the whole of a
+# scan test, and scan_en stays free, so that its tree to the scan flops,
+# the clock gates and the slices is timed against the shift clock, the edge
+# that ends the shift and starts capture included.
+set_case_analysis 1 [get_ports test_mode]
 
-set scan_pins_held 1
+set timing_mode shift
 source [file join [file dirname [info script]] csc_die.sdc]

@@ -2,9 +2,10 @@
 #
 # Times are in ps and capacitances in fF. This file is the layout flow's
 # constraint set and leaves scan_en and test_mode free, so that functional
-# and shift paths are timed and repaired together. The sign-off modes
-# (csc_slice_func.sdc, csc_slice_shift.sdc) hold both by case analysis and
-# then read this file.
+# and shift paths are timed and repaired together. The sign-off modes read
+# it after their own settings: csc_slice_func.sdc holds both pins at 0, and
+# csc_slice_shift.sdc holds test_mode at 1 and times scan_en at the shift
+# period.
 
 if {![info exists clk_period]} {
   set clk_period 1111

@@ -2,8 +2,9 @@
 
 set clk_period 10000
 
-# Hold the slice in shift. The tester drives both pins high for the whole
-# shift, so no path starts at them.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Hold test mode only, as at the die. scan_en stays free, so that its tree
+# to the scan flops and clock gates is timed against the shift clock, the
+# edge that ends the shift and starts capture included.
+set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] csc_slice.sdc]

@@ -121,12 +121,13 @@ layout flow are recorded in ``runs/``.
        timed, and never repaired, shift hold between flops behind different
        clock gates, which sign-off checks at the fast corner.
      - Medium
-     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
-       the sign-off mode constraints hold them by case analysis.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. The
+       sign-off mode func holds both at 0, and mode shift holds only
+       ``test_mode``, so that the ``scan_en`` tree is timed at 10 ns.
      - Run 3 (``runs/003-die-first-placement.rst``) timed both pins in the
-       flow. Planned for the layout milestone: sign-off timing in mode
-       shift at the fast corner on every level, and a scan shift simulation
-       through every chain. Bench and model: none.
+       flow. Run 12 (``runs/007-shift-scan-enable.rst``) timed ``scan_en``
+       in mode shift at both corners on every level, and ``make scan-shift``
+       shifts through every chain. Bench and model: none.
    * - 10
      - At the top, 2% of cell area buys fewer groups of the slice's size
        than the 20 um rule needs over two 740 um strips and seven 12 um

@@ -32,7 +32,9 @@ Clocks and resets
      - APB reset, active low, taken through a reset synchronizer on
        ``pclk``
    * - ``scan_en``, ``test_mode``
-     - Held at 0 in function, and at 1 for the whole of a scan shift
+     - Held at 0 in function. In a scan test ``test_mode`` stays at 1, and
+       ``scan_en`` is 1 while the chains shift and 0 for each capture, timed
+       as the specification gives under Scan and clock gating.
 
 Every flop resets synchronously, so both clocks must run while their reset
 is low. The minimum reset lengths are given in the specification, under

@@ -729,16 +729,22 @@ Clocks, modes and reset
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
-In mode func ``scan_en`` and ``test_mode`` are held at 0, and in mode shift
-both are held at 1. The layout flow's constraints leave both free, so that
-functional and shift paths through the clock gates are timed and repaired
-together. Only the sign-off mode constraints hold them by case analysis.
+In mode func ``scan_en`` and ``test_mode`` are held at 0. In mode shift only
+``test_mode`` is held, at 1, and ``scan_en`` is timed as an input of the
+shift clocks, as the section on scan below describes. The layout flow's
+constraints leave both pins free, so that functional and shift paths through
+the clock gates are timed and repaired together. Because the flow times them
+at the core period, it gives paths from both pins the nine core periods of
+one shift cycle. The sign-off modes have no such exception.
 
 ``clk`` enters at the middle of the die's west edge. The die's clock tree
 drives each slice's clock pin on its west edge and the top flops, balanced
 against the slices' own insertion delay from their timing views. Inside the
 slice the SRAM clock pins are balanced with the flops on the same tree, not
-on a separate macro tree.
+on a separate macro tree. The slice's tree may take at most 300 ps to its
+registers at the slow corner on placement wires, and the die's at most
+550 ps, which covers about 210 ps to the slice pins, the slice's 300 ps and
+the skew limit of 25 ps. The flow stops where a tree is later.
 
 Every reset is synchronous. Only the two reset synchronizers
 (``csc_reset_sync``) see ``rst_n`` or ``presetn``, and in scan ``test_mode``
@@ -778,6 +784,48 @@ wrapper ``csc_clock_gate``, so that every gated register shifts in scan. The
 gated groups are the window slots, each close lane, the count and drain
 units, the SRAM clocks of each bank, and the register file. SRAMs sit behind
 ``csc_sram_1p`` and ``csc_sram_2p``, and synchronizers behind ``csc_sync``.
+
+In mode shift ``scan_en`` is timed against the 10 ns shift clocks, at the
+slow and the fast corner. Its tree reaches the SE pin of every scan flop and
+clock gate, and at the die the ``scan_en`` pin of each slice. Setup and hold
+are checked on every such path, also on the path from the last shift edge to
+the capture edge, across which ``scan_en`` falls. The tester drives
+``scan_en`` at most 5 ns after a shift clock edge at the die pins, and the
+die times it against ``clk`` and ``pclk`` alike, because ``pclk`` shifts
+chain 68 and clocks the APB clock gate. A slice's ``scan_en`` pin has the
+slice's usual port budget, 6 ns of the shift period from the top. With
+``scan_en`` free, ``test_mode`` lets ``rst_n`` and ``presetn`` reach the
+flops of their domain in the capture cycle, so both pins are control inputs
+of the scan test, bounded to one shift period.
+
+The routed levels give the following slack on the ``scan_en`` paths in mode
+shift (`run 12 <../runs/007-shift-scan-enable.rst>`__). The die's figures are
+those of its top logic, with each slice through its timing view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Endpoints
+     - Setup, slow (ns)
+     - Setup, fast (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - ``csc_slice``
+     - 6,913
+     - +3.631
+     - +3.762
+     - +0.026
+     - +0.020
+   * - ``csc_die``
+     - 2,694
+     - +3.888
+     - +4.340
+     - +0.058
+     - +0.025
+
+Flat timing of the die, with the slices' netlists, gives +3.874 ns of setup
+at the slow corner on the same paths.
 
 Memories
 --------

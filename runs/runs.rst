@@ -147,3 +147,16 @@ every slack here is an estimate.
      - 26,722 and 15,084
      - 4,502 and 1,865
      - `006-rtl-freeze.rst <006-rtl-freeze.rst>`_
+   * - 12
+     - both
+     - the same databases, rebuilt byte for byte with the clock tree plan
+       per level; ``--only timing`` and ``crossings`` with ``scan_en`` timed
+       in mode shift: PASS
+     - slice +0.085, die +0.171 (shift: +3.631 and +3.888)
+     - 0
+     - slice +0.007, die +0.006
+     - 0
+     - not run
+     - 26,722 and 15,084
+     - 4,502 and 1,865
+     - `007-shift-scan-enable.rst <007-shift-scan-enable.rst>`_

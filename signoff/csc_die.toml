@@ -77,3 +77,12 @@ from = ["rst_n", "presetn"]
 to = ["u_core_reset.stage1", "u_apb_reset.stage1"]
 modes = ["func"]
 reason = "each reset reaches its domain only through its two-flop reset synchronizer; test_mode bypasses them in scan alone"
+
+# In shift mode test_mode takes each reset pin around its synchronizer to
+# the flops of its domain, and scan_en is free, so the capture after a load
+# sees the pin. The tester drives it there as a control input of the test.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "with test_mode at 1 the reset bypass drives each domain's flops from the pin, which the tester sets as a control input of the scan test; its paths keep the constraints' bound of one shift period"

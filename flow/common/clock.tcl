@@ -5,126 +5,117 @@ proc is_register {inst} {
   return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
 }
 
-# Disconnect the clock pins of the named macros that hang on a clock port's
-# own net, and return them as {iterm net} pairs. The tree builder would give
-# them a tree of their own, clocked well before the registers that talk to
-# them. Pins behind a clock gate stay, because the builder balances a gated
-# branch against the rest of the tree.
-proc hold_macro_clocks {masters} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $masters} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set pin [lindex [get_lib_pins -quiet "*/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"] 0]
-      if {$pin eq "" || ![get_property $pin is_clock]} {
+# Print the sinks of each clock port: registers, clock gates and the clock
+# pins of macros and blocks, found through buffers and clock gates
+proc report_clock_sinks {} {
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         continue
       }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
-        continue
-      }
-      lappend held [list $iterm $net]
-      $iterm disconnect
-    }
-  }
-  return $held
-}
-
-# List the leaf nets of the tree that a clock port drives: nets reached
-# through buffers alone, never through a clock gate, that reach at least one
-# register. Each entry is {net x y}, the place of its driver.
-proc ungated_leaves {port_net} {
-  set leaves {}
-  set front [list $port_net]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
       set registers 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[is_register $inst]} {
-          incr registers
-        } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
+      set gates 0
+      set macros [dict create]
+      set front [list [$bterm getNet]]
+      while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock]} {
+              set place [expr {[llength [$net getBTerms]] ? "root" : "behind"}]
+              dict incr macros "$master $place"
+            } elseif {[is_register $inst]} {
+              incr registers
+            } elseif {[regexp {^(ICG|BUF|INV)} $master]} {
+              if {[string match ICG* $master]} {
+                incr gates
+              }
+              foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                  lappend next [$output getNet]
+                }
+              }
             }
           }
         }
+        set front $next
       }
-      if {$registers > 0 && [llength [$net getBTerms]] == 0} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-          }
-        }
+      puts "Clock: [get_full_name $clock] reaches $registers registers and $gates clock gates"
+      dict for {key count} $macros {
+        lassign $key master place
+        puts "Clock: [get_full_name $clock] reaches $count $master clock pins, [expr {$place eq "root" ? "on the root net" : "behind buffers or gates"}]"
       }
     }
-    set front $next
   }
-  return $leaves
 }
 
-# Give the held pins near each leaf of the ungated register tree a buffer
-# of their own, beside that leaf's buffer and driven from the same net, so
-# that they are clocked with the leaf's registers without loading it
-proc hang_macro_clocks {held} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set leaves [dict create]
-  set groups [dict create]
-  foreach entry $held {
-    lassign $entry iterm root
-    if {![dict exists $leaves $root]} {
-      dict set leaves $root [ungated_leaves $root]
+# Print the earliest and latest arrival of each clock at its registers,
+# macros and blocks left out, and stop where the latest exceeds the limit
+proc check_clock_latency {limit} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
     }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set distance Inf
-    foreach leaf [dict get $leaves $root] {
-      lassign $leaf net leaf_x leaf_y
-      set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$length < $distance} {
-        set nearest $net
-        set distance $length
-      }
+    set arrival [get_property $pin arrival_max_rise]
+    foreach clock [get_property $pin clocks] {
+      dict lappend arrivals [get_name $clock] $arrival
     }
-    if {$nearest eq ""} {
-      error "clock: no leaf of [$root getName] reaches a register, so [[$iterm getInst] getName] cannot hang on one"
-    }
-    dict lappend groups $nearest $iterm
   }
-
-  dict for {leaf iterms} $groups {
-    foreach driver [$leaf getITerms] {
-      if {[$driver isOutputSignal]} {
-        set leaf_buffer [$driver getInst]
-      }
+  if {![dict size $arrivals]} {
+    error "clock: no register has a clock arrival, so the latency cannot be checked"
+  }
+  set over {}
+  dict for {clock values} $arrivals {
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    puts [format "Clock: %s latency at %d registers %.1f to %.1f ps, limit %.1f ps" $clock [llength $values] \
+      $earliest $latest $limit]
+    if {$latest > $limit} {
+      lappend over $clock
     }
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set macro_name [regsub -all {[^A-Za-z0-9_]} [[[lindex $iterms 0] getInst] getName] _]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_name]
-    set net [odb::dbNet_create $block clknet_macro_$macro_name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
+  }
+  if {[llength $over]} {
+    error "clock: the latency of [join $over {, }] exceeds the limit of $limit ps"
+  }
+}
 
-    # Place it between the leaf buffer and the pins
-    set box [$leaf_buffer getBBox]
-    set pin [[lindex $iterms 0] getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$pin xMin]) / 2}] [expr {([$box yMin] + [$pin yMin]) / 2}]
-    $buffer setPlacementStatus PLACED
-    foreach iterm $iterms {
-      $iterm connect $net
-      puts "Clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], beside [$leaf_buffer getName]"
+# Read a clock tree table of a timing view at the given input slew. The
+# timer adds this latency only into its summaries, never at a single pin,
+# so the table is read from the view itself.
+proc view_tree_delay {text table slew} {
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    error "the view has no clk pin"
+  }
+  set end [string first {pin(} $text [expr {$start + 1}]]
+  set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  set pattern [string map [list TABLE $table] {timing_type : TABLE_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
+  if {![regexp $pattern $pin_text -> template values]} {
+    error "the view's clk pin has no $table clock tree path"
+  }
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+  if {![regexp $pattern $text -> index]} {
+    error "the view has no table template $template"
+  }
+  set index [split [string map {" " ""} $index] ,]
+  set values [split [string map {" " ""} $values] ,]
+  if {$slew <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set at 1} {$at < [llength $index]} {incr at} {
+    set low [lindex $index $at-1]
+    set high [lindex $index $at]
+    if {$slew <= $high || $at == [llength $index] - 1} {
+      set share [expr {($slew - $low) / ($high - $low)}]
+      return [expr {[lindex $values $at-1] + $share * ([lindex $values $at] - [lindex $values $at-1])}]
     }
   }
 }

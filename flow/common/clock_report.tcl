@@ -7,6 +7,7 @@ file mkdir [file dirname $report]
 
 puts "Clock report: $level, $corner corner"
 set_thread_count $::env(TIMING_THREADS)
+source [file join [file dirname [info script]] clock.tcl]
 
 # Stop at once on a missing input
 foreach file [concat $::env(CLOCK_LIBS) $::env(CLOCK_DATABASE) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)] {
@@ -117,39 +118,6 @@ foreach key [lsort [dict keys $latency]] {
   set rows [lsort -real -index 3 [dict get $latency $key]]
   foreach row [list [lindex $rows 0] [lindex $rows end]] {
     lappend lines [format "%-6s %+8.1f  %s" $clock [expr {[lindex $row 3] - $mean}] [lindex $row 0]]
-  }
-}
-
-# Read a clock tree table of a timing view at the given input slew. The
-# timer adds this latency only into its summaries, never at a single pin,
-# so the table is read from the view itself.
-proc view_tree_delay {text table slew} {
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    error "the view has no clk pin"
-  }
-  set end [string first {pin(} $text [expr {$start + 1}]]
-  set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
-  set pattern [string map [list TABLE $table] {timing_type : TABLE_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
-  if {![regexp $pattern $pin_text -> template values]} {
-    error "the view's clk pin has no $table clock tree path"
-  }
-  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
-  if {![regexp $pattern $text -> index]} {
-    error "the view has no table template $template"
-  }
-  set index [split [string map {" " ""} $index] ,]
-  set values [split [string map {" " ""} $values] ,]
-  if {$slew <= [lindex $index 0]} {
-    return [lindex $values 0]
-  }
-  for {set at 1} {$at < [llength $index]} {incr at} {
-    set low [lindex $index $at-1]
-    set high [lindex $index $at]
-    if {$slew <= $high || $at == [llength $index] - 1} {
-      set share [expr {($slew - $low) / ($high - $low)}]
-      return [expr {[lindex $values $at-1] + $share * ([lindex $values $at] - [lindex $values $at-1])}]
-    }
   }
 }
 

@@ -14,21 +14,8 @@ improve_placement
 estimate_parasitics -placement
 report_corners placed
 
-# Take the SRAM clock pins off the clock root before the tree is built
-set held [hold_macro_clocks $leaf_clock_masters]
-puts "Clock: [llength $held] macro clock pins held off the tree"
-
-# Build the tree
-set_wire_rc -clock -layer $clock_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
-run_hook cts
-
-# Hang the held pins beside the nearest leaves of the ungated register tree
-hang_macro_clocks $held
-
-# Give a clock that the builder left without a buffer one at its root
-buffer_bare_clocks $clock_root_buffer
+# Build the level's clock tree
+source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
 
 # Read the constraints again, so that the port budgets count from the tree
 set ::clock_tree_built 1

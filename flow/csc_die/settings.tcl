@@ -82,20 +82,10 @@ set cut_pitch_m8_m9 0.114
 # mesh, and the kit's estimates give them no resistance.
 set routing_layer_bottom M2
 set routing_layer_top M7
+set clock_routing_layer_bottom M4
 set routing_adjustments {M2-M7 0.25}
 set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-
-# Clock tree. The slices' clock pins are sinks whose insertion delay comes
-# from their timing models, so the top's registers are balanced against
-# the slices' own registers.
-set clock_layer M5
-set clock_routing_layer_bottom M4
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set clock_max_skew 25
-set clock_max_slew 50
-set leaf_clock_masters {}
 
 # Timing repair, in ps
 set setup_margin 10

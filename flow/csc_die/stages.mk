@@ -115,7 +115,7 @@ $(DIE)/csc_die_place.png: $(DIE)/4_place.odb $(FLOW_DIR)/common/picture.tcl
 # hold repaired at both corners
 $(DIE)/stamps/cts: $(DIE)/4_place.odb $(SLICE_VIEWS)/csc_slice_fast.lib FORCE
 	$(call stamp,$(DIE)/4_place.odb $(DIE_SETTINGS) $(DIE_SDC) $(FLOW_DIR)/common/cts.tcl \
-	  $(FLOW_DIR)/common/clock.tcl $(SLICE_VIEWS)/csc_slice_fast.lib $(LAYOUT_HOOKS),$(FAST_LIBS))
+	  $(FLOW_DIR)/common/clock.tcl $(FLOW_DIR)/csc_die/clock.tcl $(SLICE_VIEWS)/csc_slice_fast.lib $(LAYOUT_HOOKS),$(FAST_LIBS))
 
 $(DIE)/5_cts.odb: $(DIE)/stamps/cts
 	$(call run_stage,csc_die,cts,env $(die_env) $(PNR) $(FLOW_DIR)/common/cts.tcl)

@@ -32,6 +32,7 @@ set pin_layer_vertical M5
 # Routing
 set routing_layer_bottom M2
 set routing_layer_top M6
+set clock_routing_layer_bottom M4
 set routing_adjustments {M2-M6 0.25}
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
@@ -39,17 +40,6 @@ set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
 set place_density 0.6
 set spare_reach 20.0
 set spare_share 0.02
-
-# Clock tree. The tree is estimated on M5, where its trunks will run, and
-# built of large buffers. The SRAM clock pins hang on leaves of the
-# register tree rather than on a tree of their own.
-set clock_layer M5
-set clock_routing_layer_bottom M4
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set clock_max_skew 25
-set clock_max_slew 50
-set leaf_clock_masters {fakeregfile_128x64 fakeram7_256x32}
 
 # Timing repair. The hold margin is small because the scan paths between
 # neighbouring flops meet hold by a few ps at the fast corner, and a wider

@@ -83,7 +83,7 @@ ci-place: slice-place
 # Clock tree, with setup and hold repaired at both corners
 $(SLICE)/stamps/cts: $(SLICE)/4_place.odb FORCE
 	$(call stamp,$(SLICE)/4_place.odb $(SLICE_SETTINGS) $(SLICE_SDC) $(FLOW_DIR)/common/cts.tcl \
-	  $(FLOW_DIR)/common/clock.tcl $(LAYOUT_HOOKS),$(FAST_LIBS))
+	  $(FLOW_DIR)/common/clock.tcl $(FLOW_DIR)/csc_slice/clock.tcl $(LAYOUT_HOOKS),$(FAST_LIBS))
 
 $(SLICE)/5_cts.odb: $(SLICE)/stamps/cts
 	$(call run_stage,csc_slice,cts,env $(call flow_env,csc_slice) $(PNR) $(FLOW_DIR)/common/cts.tcl)
