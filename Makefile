@@ -17,6 +17,9 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 
 SIGNOFF_JOBS ?= 8
 
+# Extra options of the whole sign-off runs, such as --record
+SIGNOFF_FLAGS ?=
+
 # CI test command: lock, design description, bench, mutants and coverage at
 # both levels
 .PHONY: test
@@ -36,8 +39,8 @@ signoff:
 	$(MAKE) slice-final
 	$(MAKE) slice-abstract die-final
 	@failed=""; \
-	signoff run signoff/csc_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice || failed="$$failed csc_slice"; \
-	signoff run signoff/csc_die.toml -j $(SIGNOFF_JOBS) --out build/signoff/csc_die || failed="$$failed csc_die"; \
+	signoff run signoff/csc_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice || failed="$$failed csc_slice"; \
+	signoff run signoff/csc_die.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/csc_die || failed="$$failed csc_die"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: both levels and every own check passed"

@@ -103,8 +103,8 @@ clock-report:
 	@echo "Clock report: table in $(TIMING_DIR)/clock_report.txt"
 
 # Ten worst setup paths at the slow corner and ten worst hold paths at the
-# fast corner of each level and mode, on the parasitics that sign-off
-# extracted, and the global route's congestion, for the run records. Each
+# fast corner of each level and mode, on the parasitics and constraints
+# that sign-off applied, and the global route's congestion, for the run records. Each
 # corner is timed in a session of its own.
 RECORD_DIR = $(BUILD_DIR)/records
 record_lefs_csc_slice = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -123,7 +123,7 @@ define record_run
 	@env RECORD_SIDE=$(record_side_$(3)) RECORD_OUT=$(RECORD_DIR)/$(1)_$(2)_$(3).tsv RECORD_THREADS=$(TIMING_THREADS) \
 	  RECORD_LEFS="$(record_lefs_$(1))" RECORD_LIBS="$(record_libs_$(1)_$(3))" \
 	  RECORD_DB=$(BUILD_DIR)/$(1)/8_final.odb RECORD_SPEF=$(BUILD_DIR)/signoff/$(1)/parasitics/$(signoff_corner_$(3)).spef \
-	  RECORD_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc \
+	  RECORD_SDC=$(BUILD_DIR)/signoff/$(1)/timing/$(2)/$(signoff_corner_$(3))/effective.sdc \
 	  $(PNR) $(FLOW_DIR)/common/path_records.tcl > $(RECORD_DIR)/$(1)_$(2)_$(3).log 2>&1 || \
 	  { tail -5 $(RECORD_DIR)/$(1)_$(2)_$(3).log; echo "path records of $(1) $(2) $(3) failed" >&2; exit 1; }
 

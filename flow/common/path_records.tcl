@@ -36,14 +36,10 @@ if {$divider ne "/"} {
 }
 read_spef $::env(RECORD_SPEF)
 
-# Constrain the mode as sign-off does, with the tree built
-set clock_tree_built 1
-source $::env(RECORD_SDC)
-foreach clock [all_clocks] {
-  if {![get_property $clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
+# Constrain the mode with the constraints that sign-off applied, which it
+# wrote in ns and fF, port budgets counted from the tree included
+set_cmd_units -time ns -capacitance fF -resistance kohm
+read_sdc $::env(RECORD_SDC)
 set_operating_conditions -analysis_type on_chip_variation
 
 # Give the place of a start or end point in um
@@ -87,7 +83,7 @@ foreach path [find_timing_paths -path_delay $side -group_path_count 10 -endpoint
   }
   set start [get_property [lindex $points 0] pin]
   set end [get_property [lindex $points end] pin]
-  puts $channel [join [list $rank [format "%.1f" [get_property $path slack]] $outputs \
+  puts $channel [join [list $rank [format "%.1f" [expr {1000.0 * [get_property $path slack]}]] $outputs \
     [get_full_name $start] [place_of $start] [get_full_name $end] [place_of $end]] "\t"]
 }
 close $channel
