@@ -50,6 +50,39 @@ define equivalence
 	  grep -E 'Verdict' $(1)/run.log; exit $$status
 endef
 
+# Prove a mutant of the RTL equal to the RTL, within a context top
+#   $(call mutant_equivalence,FOLDER,TOP,RTL,MUTANT_RTL,LIBS,CLOCKS,CONSTANTS)
+# The reference is written from the unchanged RTL and the mutant is
+# synthesized, because the checker takes only a gate netlist as its second
+# design. The exit status of the check is left in FOLDER/status, so that a
+# caller can demand exit 1 from a mutant that must differ.
+define mutant_equivalence
+	@rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(2) $(foreach lib,$(5),--lib $(lib)) \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/reference.log 2>&1
+	gatesyn --top $(2) $(foreach lib,$(5),--lib $(lib)) --threads $(TOOL_THREADS) --same-polarity \
+	  --registers keep --stages $(1)/in/stages -o $(1)/in/mutant.v $(4) > $(1)/synthesis.log 2>&1
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/mutant.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(5),'$(lib)')))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  $(if $(strip $(6)),"clock: [$(subst $(space),$(comma)$(space),$(strip $(6)))]") \
+	  $(if $(strip $(7)),"constants: {$(strip $(7))}") \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 600" \
+	  "threads: $(TOOL_THREADS)" \
+	  "report_json: equivalence.json" \
+	  "log_file: equivalence.log" > $(1)/job.yaml
+	cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; \
+	  grep -E 'Verdict' run.log || echo "no verdict in $(1)/run.log"; }
+endef
+
 # Stop early where one of the tools is not installed
 .PHONY: tools-check
 tools-check:
