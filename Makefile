@@ -13,6 +13,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 -include flow/handoff.mk
 -include flow/timing.mk
 -include scripts/checks.mk
+-include scripts/mutant_proofs.mk
 -include tb/scan.mk
 
 SIGNOFF_JOBS ?= 8
@@ -53,7 +54,7 @@ own-checks:
 
 # Each own check against bad inputs, where it must fail
 .PHONY: selftest
-selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest
+selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest mutant-proofs-selftest
 
 # Pictures of both routed levels for the documents, drawn from the final
 # DEFs. The die's slices are drawn as their abstracts.
@@ -81,4 +82,5 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the own checks"
 	@echo "make own-checks  layout, flat timing, clock, scan shift, four-state and hand-off checks"
 	@echo "make selftest  every own check on bad inputs, where each must fail"
+	@echo "make mutant-proofs  the masked mutants proved equal to the RTL in their context"
 	@echo "make handoff   GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels"

@@ -269,6 +269,17 @@ module csc_count (
         .gated_clk (bank_clk[b])
       );
 
+      // Check the bank clock against the macro enables. It may also run
+      // for a request that turns out late or stale, which is dropped.
+      always @(posedge clk) begin
+        if (!reset) begin
+          assert (!bank_enable[b] || (|bank_read_en[b]) || (|bank_write_en[b]) || (head_valid && head_view == b) || (write_valid && write_view == b))
+            else $error("bank %0d clock enabled while the bank is idle", b);
+          assert (bank_enable[b] || !((|bank_read_en[b]) || (|bank_write_en[b])))
+            else $error("bank %0d accessed with its clock stopped", b);
+        end
+      end
+
       assign bank_read_addr[b] = bank_drained[b] ? drain_addr : head_pixel[6:0];
       assign bank_write_addr[b] = clear_active ? clear_addr : (bank_drained[b] ? drain_addr : write_pixel[6:0]);
       assign bank_write_data[b] = (clear_active | bank_drained[b]) ? 64'd0 : {4{write_value}};

@@ -763,7 +763,8 @@ task automatic test_registers();
 endtask
 
 // Cases of the second plan review: halo-only piled-up cluster, count-queue
-// backlog, stop and late start in a drain, a one-cycle presetn in a ring access
+// backlog, stop and late start in a drain, a one-cycle presetn in a ring
+// access, and two border 0 cases for the halo key and the pair decision
 task automatic test_review();
   int at;
   int restart;
@@ -805,8 +806,28 @@ task automatic test_review();
   // Keep slice 3 at full rate for another 40 cycles
   for (int i = 0; i < 40; i++)
     stim.put_hit(3, at + 20 + i, 2 + (5 * i) % 27, (3 * i + 1) % 8, 750 + i, 1500);
+
+  // Twenty border 0 clusters in a row, more than a slice has slots, each
+  // with its row-32 hit three cycles after its row-31 seed, so that every
+  // own slot of slice 0 must take its halo key on a late join
+  for (int i = 0; i < 20; i++) begin
+    stim.put_hit(0, at + 70 + 2 * i, 31, (3 * i) % 8, 1000 + 40 * i, 1500);
+    stim.put_hit(1, at + 73 + 2 * i, 0, (3 * i) % 8, 1000 + 40 * i, 1100);
+  end
+  stim.expect_hand(0, 0, 31, 0, 1, 3);
+  stim.expect_hand(0, 1, 0, 0, 0, 0);
+
+  // A row-31 hit that joins a row-30 seed on border 0, beside a row-32 hit
+  // of the same cycle. The row-32 hit must open a border slot of its own,
+  // whose decision frees the held copy in slice 1.
+  stim.put_hit(0, at + 120, 30, 5, 1900, 1500);
+  stim.put_hit(0, at + 121, 31, 5, 1900, 1200);
+  stim.put_hit(1, at + 121, 0, 5, 1900, 1300);
+  stim.expect_hand(0, 0, 30, 5, 1, 1);
+  stim.expect_hand(0, 1, 0, 5, 0, 1);
+
   wait_until(at + 200);
-  check_counters(COUNTER_PILEUP | COUNTER_COUNT_DROPS | COUNTER_UNMATCHED | COUNTER_ALONE, 8'b0111_1100, 8'hFF);
+  check_counters(COUNTER_PILEUP | COUNTER_COUNT_DROPS | COUNTER_UNMATCHED | COUNTER_ALONE, 8'b0111_1111, 8'hFF);
   finish_views(0);
   wait_drained(0);
 

@@ -67,10 +67,12 @@ Open:
   more than about 10 cycles needs more than one count write a cycle and
   drops counts (`COUNT_DROPS`). No bench run produces it (design review,
   finding 17).
-- Mutants that survive (slice 3 of 30, die 3 of 20 control mutants): five are
-  masked by the design (for example the winner compare's equality behind
-  the tie net held at 1), and one, a bit of a lane request's last cycle,
-  shows only under the pattern above. See runs/006-rtl-freeze.rst.
+- Mutants that survive: slice 3 of 30 and 1 of 20 control mutants, die 3
+  of 20 control mutants. Two are proved equal to the RTL in their context
+  (`make mutant-proofs`), and the bank clock enable stuck at 1 fails an RTL
+  assertion that the mutant check does not read. Three are masked by the
+  design without a proof, and a bit of a lane request's last cycle shows
+  only under the pattern above. See runs/008-mutant-survivors.rst.
 - The slack reserved for the respin's tie toggle: the winner compare's
   tie-break gates have 98 to 156 ps against 120 ps. The two metal-only
   changes themselves are not begun.
@@ -98,6 +100,7 @@ checks on both levels. Other targets:
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (outside CI) |
 | `make own-checks` | the project's own checks on the built levels: layout, flat timing, clock report, scan shift, four-state, hand-off |
 | `make selftest` | each own check on bad inputs, where it must fail |
+| `make mutant-proofs` | the mutants that the design masks, each proved equal to the RTL in its context (tests/cases/mutants) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, under `build/handoff/` |
 | `make pictures` | the pictures of both routed levels in `doc/images/` |
 
