@@ -1,91 +1,133 @@
--- Count pipeline of one slice
+-- Count unit of one slice
 
 const
-  -- sizes
+  -- design
+  WINDOW: 16;
+  LAST_POP: 30;
+  LANE_DELAY: WINDOW + 4;
+  DECISION_DELAY: WINDOW + 8;
+  RESOLVE_DELAY: WINDOW + 9;
+  URGENT_DEPTH: 8;
+  LANE_DEPTH: 12;
+  INPUT_DELAY: 9;
+  DRAIN_LAG: 48;
+  FORWARD_WRITE: true;
+  FORWARD_LAST: true;
+
+  -- fixes under study
+  MARGIN: 0;
+  DUAL_ISSUE: false;
+  DISCARD_LATE: false;
+
+  -- traffic and sizes
+  LATENESS: WINDOW - 1;
+  BORDER_LANE: true;
+  VIEWS: true;
   PIXELS: 2;
-  BINS: 2;
+  BINS: 1;
+  MACROS: 1;
+  URGENT_CODES: PIXELS * BINS;
   SATURATE: 3;
-  MAX_REQUESTS: 4;
+  MAX_REQUESTS: 3;
   MAX_CUTS: 2;
 
-  -- load: one request a cycle on average, bursts of up to four
-  BURST: 4;
+  -- most requests a burst may lose, or -1 to make the first drop an error
+  LOSS_LIMIT: -1;
 
-  -- request age at the queue, from the close of its cluster's window:
-  -- own and border lanes at once, pending ring and unmatched decisions
-  -- after the decision wait
-  AGE_LANE: 1;
-  AGE_RING: 2;
-
-  -- a request that cannot issue its read by age BOUND - 2 is dropped,
-  -- so its write is issued by age BOUND - 1
-  BOUND: AGE_RING + 4 + 2;
-  DRAIN_LAG: BOUND;
-  PERIOD: DRAIN_LAG + PIXELS + 2;
-
-  QUEUE_DEPTH: 4;
-  FORWARD: true;
+  -- derived timing, in cycles of the count unit
+  SEED_LAG: LANE_DELAY - MARGIN;
+  DECISION_WAIT: DECISION_DELAY - LANE_DELAY;
+  RESOLVE_WAIT: RESOLVE_DELAY - LANE_DELAY;
+  LANE_SLACK: LAST_POP - LANE_DELAY + MARGIN;
+  DECISION_SLACK: LAST_POP - DECISION_DELAY + MARGIN;
+  RESOLVE_SLACK: LAST_POP - RESOLVE_DELAY + MARGIN;
+  VIEW_AGE: SEED_LAG + INPUT_DELAY;
+  PERIOD: DRAIN_LAG + 2 * PIXELS + 2;
+  LATE: -1;
+  ISSUE: DUAL_ISSUE ? 2 : 1;
+  CODES: PIXELS * BINS;
+  LOSS_TOP: LOSS_LIMIT < 0 ? 0 : LOSS_LIMIT + 1;
+  REQUEST_TOP: MAX_REQUESTS > 0 ? MAX_REQUESTS : 1;
 
 type
   pixel_t: 0..PIXELS - 1;
   bin_t: 0..BINS - 1;
   bank_t: 0..1;
   value_t: 0..SATURATE;
-  age_t: 0..BOUND;
-  lane_t: 0..PIXELS * BINS;
-  word_t: array [bin_t] of value_t;
-  lanes_t: array [0..3] of lane_t;
+  slack_t: LATE..LANE_SLACK;
+  code_t: 0..CODES;
+  issue_t: 0..ISSUE - 1;
+  issue_flags_t: array [issue_t] of boolean;
+  profile_t: 0..LATENESS;
+  owed_t: array [profile_t] of profile_t;
 
-  request_t: record
+  count_t: record
     pixel: pixel_t;
     bin: bin_t;
     bank: bank_t;
-    age: age_t;
+  end;
+
+  request_t: record
+    count: count_t;
+    slack: slack_t;
+  end;
+
+  stage_t: record
+    valid: boolean;
+    count: count_t;
+    value: value_t;
   end;
 
 var
-  -- banks, as words of one pixel
-  memory: array [bank_t] of array [pixel_t] of word_t;
+  -- count banks and the increments each count must hold
+  memory: array [bank_t] of array [pixel_t] of array [bin_t] of value_t;
+  expected: array [bank_t] of array [pixel_t] of array [bin_t] of 0..REQUEST_TOP;
 
   -- control
   running: boolean;
   clearing: boolean;
   clear_pixel: pixel_t;
   bank: bank_t;
+  old_view_closed: boolean;
   since_cut: 0..PERIOD;
   cuts: 0..MAX_CUTS;
-  views: 0..MAX_CUTS + 1;
+  views: 0..MAX_CUTS;
   restarts: 0..1;
-  tokens: 0..BURST;
-  requests: 0..MAX_REQUESTS;
-  drops: 0..MAX_REQUESTS;
+  requests: 0..REQUEST_TOP;
+  burst_drops: 0..LOSS_TOP;
 
-  -- count queue, oldest first
-  queue_length: 0..QUEUE_DEPTH;
-  queue: array [0..QUEUE_DEPTH - 1] of request_t;
+  -- requests on their way to the queues, yours decisions and resolutions
+  decision_count: array [0..DECISION_WAIT - 1] of 0..2;
+  decision_line: array [0..DECISION_WAIT - 1] of array [0..1] of count_t;
+  resolve_valid: array [0..RESOLVE_WAIT - 1] of boolean;
+  resolve_line: array [0..RESOLVE_WAIT - 1] of count_t;
 
-  -- read stage and the word it read, write of the last cycle
-  read_valid: boolean;
-  read_request: request_t;
-  read_word: word_t;
-  write_valid: boolean;
-  write_bank: bank_t;
-  write_pixel: pixel_t;
-  write_word: word_t;
+  -- own hits still owed to decisions and border clusters, as the least
+  -- spare cycles of each entry and every later one
+  owed_length: 0..LATENESS + 1;
+  owed: owed_t;
 
-  -- drain of the other bank
+  -- urgent and lane queues, head first
+  urgent_length: 0..URGENT_DEPTH;
+  urgent: array [0..URGENT_DEPTH - 1] of request_t;
+  lane_length: 0..LANE_DEPTH;
+  lane: array [0..LANE_DEPTH - 1] of request_t;
+
+  -- head register, read, write and the write of the cycle before
+  head_valid: array [issue_t] of boolean;
+  head: array [issue_t] of request_t;
+  read_stage: array [issue_t] of stage_t;
+  write_stage: array [issue_t] of stage_t;
+  last_stage: array [issue_t] of stage_t;
+
+  -- drain of the bank that is not counting
   draining: boolean;
   drain_bank: bank_t;
-  drain_pixel: 0..PIXELS;
-  zero_valid: boolean;
-  zero_pixel: pixel_t;
-
-  -- increments each word must hold
-  expected: array [bank_t] of array [pixel_t] of array [bin_t] of 0..MAX_REQUESTS;
+  drain_step: 0..2 * PIXELS - 1;
 
 -- Helpers
 
-function saturated(n: 0..MAX_REQUESTS): value_t;
+function saturated(n: 0..REQUEST_TOP): value_t;
 begin
   if n > SATURATE then
     return SATURATE;
@@ -93,220 +135,561 @@ begin
   return n;
 end;
 
+function macro(c: count_t): 0..MACROS - 1;
+begin
+  return (c.pixel * BINS + c.bin) % MACROS;
+end;
+
+function same_count(a: count_t; b: count_t): boolean;
+begin
+  return a.pixel = b.pixel & a.bin = b.bin & a.bank = b.bank;
+end;
+
+function request_count(code: code_t; view: bank_t): count_t;
+var
+  c: count_t;
+begin
+  c.pixel := (code - 1) / BINS;
+  c.bin := (code - 1) % BINS;
+  c.bank := view;
+  return c;
+end;
+
+procedure clear_stage(var s: stage_t);
+begin
+  s.valid := false;
+  undefine s.count;
+  undefine s.value;
+end;
+
 procedure flush();
 begin
-  for i: 0..QUEUE_DEPTH - 1 do
-    undefine queue[i];
+  for i: 0..URGENT_DEPTH - 1 do
+    undefine urgent[i];
   endfor;
-  queue_length := 0;
-  read_valid := false;
-  undefine read_request;
-  undefine read_word;
-  write_valid := false;
-  undefine write_bank;
-  undefine write_pixel;
-  undefine write_word;
+  urgent_length := 0;
+  for i: 0..LANE_DEPTH - 1 do
+    undefine lane[i];
+  endfor;
+  lane_length := 0;
+  for i: issue_t do
+    head_valid[i] := false;
+    undefine head[i];
+    clear_stage(read_stage[i]);
+    clear_stage(write_stage[i]);
+    clear_stage(last_stage[i]);
+  endfor;
+  for i: 0..DECISION_WAIT - 1 do
+    decision_count[i] := 0;
+    undefine decision_line[i];
+  endfor;
+  for i: 0..RESOLVE_WAIT - 1 do
+    resolve_valid[i] := false;
+    undefine resolve_line[i];
+  endfor;
+  owed_length := 0;
+  undefine owed;
+  burst_drops := 0;
 end;
 
 procedure stop_drain();
 begin
   draining := false;
   undefine drain_bank;
-  undefine drain_pixel;
-  zero_valid := false;
-  undefine zero_pixel;
+  undefine drain_step;
 end;
 
-procedure push(r: request_t);
+procedure drop(cause: 0..2);
 begin
-  if queue_length = QUEUE_DEPTH then
-    error "count queue overflow";
-  endif;
-  queue[queue_length] := r;
-  queue_length := queue_length + 1;
-end;
-
-procedure pop();
-begin
-  for i: 0..QUEUE_DEPTH - 2 do
-    if i + 1 < queue_length then
-      queue[i] := queue[i + 1];
+  if LOSS_LIMIT < 0 then
+    if cause = 0 then
+      error "count request dropped, its queue was full";
+    elsif cause = 1 then
+      error "count request dropped, late at the head register";
+    else
+      error "count request dropped, late in its queue";
     endif;
-  endfor;
-  queue_length := queue_length - 1;
-  undefine queue[queue_length];
+  endif;
+  if burst_drops < LOSS_TOP then
+    burst_drops := burst_drops + 1;
+  endif;
 end;
 
--- One cycle. Lane code 0 is no request, else pixel and bin. Lanes 0 and
--- 1 are the own and border close lanes, 2 and 3 the pending ring and the
--- unmatched decisions.
-procedure cycle(lane: lanes_t);
-var
-  r: request_t;
-  word: word_t;
-  issue: boolean;
-  commit: boolean;
-  commit_bank: bank_t;
-  commit_pixel: pixel_t;
-  commit_word: word_t;
-begin
-  commit := false;
-  undefine commit_bank;
-  undefine commit_pixel;
-  undefine commit_word;
+-- Own hits owed. An entry is a decision or border cluster still waiting
+-- for the own hit that pays for it, which must arrive within LATENESS
+-- cycles of its seed. Entries are paid oldest first, one own hit a cycle,
+-- and each keeps the least spare cycles of itself and every later entry,
+-- which is all that decides whether later seeds still fit.
 
-  -- increment the word read last cycle, forwarding the last write
-  if read_valid then
-    word := read_word;
-    if FORWARD & write_valid then
-      if write_bank = read_request.bank & write_pixel = read_request.pixel then
-        word := write_word;
+procedure owe(var list: owed_t; var length: 0..LATENESS + 1; spare: -LATENESS - 2..LATENESS; var legal: boolean);
+begin
+  if spare < 0 | length > LATENESS then
+    legal := false;
+    return;
+  endif;
+  for i: profile_t do
+    if i < length then
+      if list[i] > spare then
+        list[i] := spare;
       endif;
     endif;
-    if word[read_request.bin] < SATURATE then
-      word[read_request.bin] := word[read_request.bin] + 1;
-    endif;
-    if read_request.bank != bank & since_cut >= DRAIN_LAG then
-      error "count written after its bank began to drain";
-    endif;
-    commit := true;
-    commit_bank := read_request.bank;
-    commit_pixel := read_request.pixel;
-    commit_word := word;
-  endif;
+  endfor;
+  list[length] := spare;
+  length := length + 1;
+end;
 
-  -- drop requests past the bound, then issue the oldest read
-  issue := false;
-  while queue_length > 0 & !issue do
-    if queue[0].age > BOUND - 2 then
-      drops := drops + 1;
-      expected[queue[0].bank][queue[0].pixel][queue[0].bin] := expected[queue[0].bank][queue[0].pixel][queue[0].bin] - 1;
-      pop();
-    else
-      issue := true;
+-- The own hit of the seed cycle belongs to an own or held cluster when the
+-- cycle has one, and else pays the oldest entry. A border cluster needs an
+-- own hit after its seed.
+procedure settle(var list: owed_t; var length: 0..LATENESS + 1; point: boolean; border: boolean; yours: 0..2; var legal: boolean);
+begin
+  legal := true;
+  for k: 1..2 do
+    if k <= yours & legal then
+      owe(list, length, LATENESS - length, legal);
     endif;
-  endwhile;
-  if issue then
-    read_valid := true;
-    read_request := queue[0];
-    read_word := memory[queue[0].bank][queue[0].pixel];
-    pop();
-  else
-    read_valid := false;
-    undefine read_request;
-    undefine read_word;
+  endfor;
+  if !legal then
+    return;
   endif;
-
-  -- drain: read a word, write it back as zero next cycle
-  if zero_valid then
-    for b: bin_t do
-      memory[drain_bank][zero_pixel][b] := 0;
+  if point then
+    if length > 0 & list[0] < 1 then
+      legal := false;
+      return;
+    endif;
+    for i: profile_t do
+      if i < length then
+        list[i] := list[i] - 1;
+      endif;
     endfor;
-    zero_valid := false;
-    undefine zero_pixel;
+  elsif length > 0 then
+    for i: 0..LATENESS - 1 do
+      if i + 1 < length then
+        list[i] := list[i + 1];
+      endif;
+    endfor;
+    length := length - 1;
+    undefine list[length];
   endif;
-  if draining then
-    if drain_pixel = PIXELS then
-      stop_drain();
+  if border then
+    owe(list, length, LATENESS - 1 - length, legal);
+  endif;
+end;
+
+function seed_legal(point: boolean; border: boolean; yours: 0..2): boolean;
+var
+  list: owed_t;
+  length: 0..LATENESS + 1;
+  legal: boolean;
+begin
+  list := owed;
+  length := owed_length;
+  settle(list, length, point, border, yours, legal);
+  return legal;
+end;
+
+-- Queues
+
+procedure push_urgent(c: count_t; slack: slack_t);
+begin
+  if urgent_length = URGENT_DEPTH then
+    drop(0);
+  else
+    urgent[urgent_length].count := c;
+    urgent[urgent_length].slack := slack;
+    urgent_length := urgent_length + 1;
+  endif;
+end;
+
+procedure push_lane(c: count_t);
+begin
+  if lane_length = LANE_DEPTH then
+    drop(0);
+  else
+    lane[lane_length].count := c;
+    lane[lane_length].slack := LANE_SLACK;
+    lane_length := lane_length + 1;
+  endif;
+end;
+
+procedure pop_urgent();
+begin
+  for i: 0..URGENT_DEPTH - 2 do
+    if i + 1 < urgent_length then
+      urgent[i] := urgent[i + 1];
+    endif;
+  endfor;
+  urgent_length := urgent_length - 1;
+  undefine urgent[urgent_length];
+end;
+
+procedure pop_lane();
+begin
+  for i: 0..LANE_DEPTH - 2 do
+    if i + 1 < lane_length then
+      lane[i] := lane[i + 1];
+    endif;
+  endfor;
+  lane_length := lane_length - 1;
+  undefine lane[lane_length];
+end;
+
+-- The urgent head goes first when its last cycle is not later
+function urgent_first(): boolean;
+begin
+  if urgent_length = 0 then
+    return false;
+  endif;
+  if lane_length = 0 then
+    return true;
+  endif;
+  return urgent[0].slack <= lane[0].slack;
+end;
+
+-- Take the earlier request into head register i
+procedure pick(i: issue_t);
+begin
+  if urgent_first() then
+    head_valid[i] := true;
+    head[i] := urgent[0];
+    pop_urgent();
+  elsif lane_length > 0 then
+    head_valid[i] := true;
+    head[i] := lane[0];
+    pop_lane();
+  else
+    head_valid[i] := false;
+    undefine head[i];
+  endif;
+end;
+
+-- Second request of a cycle, taken only when it reads another macro
+procedure pick_second();
+var
+  second: request_t;
+begin
+  head_valid[1] := false;
+  undefine head[1];
+  if head_valid[0] & (urgent_length > 0 | lane_length > 0) then
+    if urgent_first() then
+      second := urgent[0];
     else
+      second := lane[0];
+    endif;
+    if macro(second.count) != macro(head[0].count) then
+      pick(1);
+    endif;
+  endif;
+end;
+
+procedure age(var r: request_t);
+begin
+  if r.slack > LATE then
+    r.slack := r.slack - 1;
+  endif;
+end;
+
+-- Read, increment and write the counts of the issued requests
+procedure count_pipeline(issue: issue_flags_t);
+var
+  base: value_t;
+  matched: boolean;
+  next_write: array [issue_t] of stage_t;
+  next_read: array [issue_t] of stage_t;
+  writing: issue_flags_t;
+begin
+  -- refuse writes into a bank whose drain has begun
+  for i: issue_t do
+    writing[i] := write_stage[i].valid & !clearing
+      & !(write_stage[i].count.bank != bank & (old_view_closed | since_cut = DRAIN_LAG & views > 0));
+  endfor;
+
+  -- increment, forwarding a matching write of this cycle or the last
+  for i: issue_t do
+    clear_stage(next_write[i]);
+    if read_stage[i].valid then
+      base := read_stage[i].value;
+      matched := false;
+      for j: issue_t do
+        if FORWARD_WRITE & writing[j] & !matched then
+          if same_count(write_stage[j].count, read_stage[i].count) then
+            base := write_stage[j].value;
+            matched := true;
+          endif;
+        endif;
+      endfor;
+      for j: issue_t do
+        if FORWARD_LAST & last_stage[j].valid & !matched then
+          if same_count(last_stage[j].count, read_stage[i].count) then
+            base := last_stage[j].value;
+            matched := true;
+          endif;
+        endif;
+      endfor;
+      if base < SATURATE then
+        base := base + 1;
+      endif;
+      next_write[i].valid := true;
+      next_write[i].count := read_stage[i].count;
+      next_write[i].value := base;
+    endif;
+  endfor;
+
+  -- read the bank for every issued request, before this cycle's writes
+  for i: issue_t do
+    clear_stage(next_read[i]);
+    if issue[i] then
+      next_read[i].valid := true;
+      next_read[i].count := head[i].count;
+      next_read[i].value := memory[head[i].count.bank][head[i].count.pixel][head[i].count.bin];
+    endif;
+  endfor;
+
+  -- write the counts
+  for i: issue_t do
+    if write_stage[i].valid & !writing[i] then
+      if LOSS_LIMIT < 0 then
+        error "count write refused, its bank began to drain";
+      endif;
+    endif;
+    if writing[i] then
+      memory[write_stage[i].count.bank][write_stage[i].count.pixel][write_stage[i].count.bin] := write_stage[i].value;
+    endif;
+  endfor;
+
+  -- move the pipeline on
+  for i: issue_t do
+    if writing[i] then
+      last_stage[i] := write_stage[i];
+    else
+      clear_stage(last_stage[i]);
+    endif;
+    write_stage[i] := next_write[i];
+    read_stage[i] := next_read[i];
+  endfor;
+end;
+
+-- One cycle. Codes are 0 for no request, else pixel and bin. The own and
+-- border codes are lane requests of this cycle, the decision and resolve
+-- codes enter their lines and reach the urgent queue later. All four
+-- belong to seeds that entered the window SEED_LAG cycles ago.
+procedure cycle(own: code_t; border: code_t; decision0: code_t; decision1: code_t; resolve: code_t);
+var
+  issue: issue_flags_t;
+  view: bank_t;
+  yours: 0..2;
+  c: count_t;
+  legal: boolean;
+begin
+  -- start a new burst when nothing waits
+  if urgent_length = 0 & lane_length = 0 & !head_valid[0] & !head_valid[ISSUE - 1] then
+    burst_drops := 0;
+  endif;
+
+  -- issue or drop the head registers
+  for i: issue_t do
+    issue[i] := false;
+    if head_valid[i] then
+      if head[i].slack < 0 then
+        drop(1);
+      else
+        issue[i] := true;
+      endif;
+    endif;
+  endfor;
+
+  if VIEWS then
+    count_pipeline(issue);
+  endif;
+
+  -- drop what is already late, then fill the head registers
+  if DISCARD_LATE then
+    while urgent_length > 0 & urgent[0].slack <= 0 do
+      drop(2);
+      pop_urgent();
+    endwhile;
+    while lane_length > 0 & lane[0].slack <= 0 do
+      drop(2);
+      pop_lane();
+    endwhile;
+  endif;
+  pick(0);
+  if DUAL_ISSUE then
+    pick_second();
+  endif;
+
+  -- push resolutions and decisions that reach the urgent queue
+  if resolve_valid[0] then
+    push_urgent(resolve_line[0], RESOLVE_SLACK);
+  endif;
+  for k: 0..1 do
+    if k < decision_count[0] then
+      push_urgent(decision_line[0][k], DECISION_SLACK);
+    endif;
+  endfor;
+
+  -- take the view of this cycle's seeds
+  if since_cut >= VIEW_AGE then
+    view := bank;
+  elsif since_cut = 0 then
+    view := bank;
+  else
+    view := 1 - bank;
+  endif;
+
+  -- push the own and border lanes
+  if own != 0 then
+    c := request_count(own, view);
+    push_lane(c);
+  endif;
+  if border != 0 then
+    c := request_count(border, view);
+    push_lane(c);
+  endif;
+
+  -- age every waiting request
+  for i: 0..URGENT_DEPTH - 1 do
+    if i < urgent_length then
+      age(urgent[i]);
+    endif;
+  endfor;
+  for i: 0..LANE_DEPTH - 1 do
+    if i < lane_length then
+      age(lane[i]);
+    endif;
+  endfor;
+  for i: issue_t do
+    if head_valid[i] then
+      age(head[i]);
+    endif;
+  endfor;
+
+  -- shift the decision and resolution lines
+  for i: 0..DECISION_WAIT - 2 do
+    decision_count[i] := decision_count[i + 1];
+    decision_line[i] := decision_line[i + 1];
+  endfor;
+  for i: 0..RESOLVE_WAIT - 2 do
+    resolve_valid[i] := resolve_valid[i + 1];
+    resolve_line[i] := resolve_line[i + 1];
+  endfor;
+  yours := (decision0 != 0 ? 1 : 0) + (decision1 != 0 ? 1 : 0);
+  decision_count[DECISION_WAIT - 1] := yours;
+  undefine decision_line[DECISION_WAIT - 1];
+  if decision0 != 0 then
+    decision_line[DECISION_WAIT - 1][0] := request_count(decision0, view);
+  endif;
+  if decision1 != 0 then
+    decision_line[DECISION_WAIT - 1][1] := request_count(decision1, view);
+  endif;
+  resolve_valid[RESOLVE_WAIT - 1] := resolve != 0;
+  undefine resolve_line[RESOLVE_WAIT - 1];
+  if resolve != 0 then
+    resolve_line[RESOLVE_WAIT - 1] := request_count(resolve, view);
+  endif;
+
+  -- pay the own hits of the seed cycle
+  settle(owed, owed_length, own != 0 | resolve != 0, border != 0, yours, legal);
+  assert legal "seed cycle within the own hits";
+
+  -- note the increments each count must hold
+  if VIEWS then
+    if own != 0 then
+      c := request_count(own, view);
+      expected[c.bank][c.pixel][c.bin] := expected[c.bank][c.pixel][c.bin] + 1;
+    endif;
+    if border != 0 then
+      c := request_count(border, view);
+      expected[c.bank][c.pixel][c.bin] := expected[c.bank][c.pixel][c.bin] + 1;
+    endif;
+    if decision0 != 0 then
+      c := request_count(decision0, view);
+      expected[c.bank][c.pixel][c.bin] := expected[c.bank][c.pixel][c.bin] + 1;
+    endif;
+    if decision1 != 0 then
+      c := request_count(decision1, view);
+      expected[c.bank][c.pixel][c.bin] := expected[c.bank][c.pixel][c.bin] + 1;
+    endif;
+    if resolve != 0 then
+      c := request_count(resolve, view);
+      expected[c.bank][c.pixel][c.bin] := expected[c.bank][c.pixel][c.bin] + 1;
+    endif;
+  endif;
+  if MAX_REQUESTS > 0 then
+    requests := requests + (own != 0 ? 1 : 0) + (border != 0 ? 1 : 0) + yours + (resolve != 0 ? 1 : 0);
+  endif;
+
+  if !VIEWS then
+    return;
+  endif;
+
+  -- drain: read a word and check it, write it back as zero next cycle
+  if draining then
+    if drain_step % 2 = 0 then
       for b: bin_t do
-        if memory[drain_bank][drain_pixel][b] != saturated(expected[drain_bank][drain_pixel][b]) then
+        if memory[drain_bank][drain_step / 2][b] != saturated(expected[drain_bank][drain_step / 2][b]) then
           error "drained count differs from the increments of its view";
         endif;
-        expected[drain_bank][drain_pixel][b] := 0;
+        expected[drain_bank][drain_step / 2][b] := 0;
       endfor;
-      zero_valid := true;
-      zero_pixel := drain_pixel;
-      drain_pixel := drain_pixel + 1;
+    else
+      for b: bin_t do
+        memory[drain_bank][drain_step / 2][b] := 0;
+      endfor;
+    endif;
+    if drain_step = 2 * PIXELS - 1 then
+      stop_drain();
+    else
+      drain_step := drain_step + 1;
     endif;
   endif;
 
-  -- clear both banks, one word a cycle; a view cut before a stop whose
-  -- drain had not begun is lost with the clear
+  -- clear both banks, one word a cycle, once any drain has ended
   if clearing & !draining then
     for k: bank_t do
       for b: bin_t do
         expected[k][clear_pixel][b] := 0;
+        memory[k][clear_pixel][b] := 0;
       endfor;
-    endfor;
-    for b: bin_t do
-      memory[0][clear_pixel][b] := 0;
-      memory[1][clear_pixel][b] := 0;
     endfor;
     if clear_pixel = PIXELS - 1 then
       clearing := false;
       running := true;
+      since_cut := 0;
       undefine clear_pixel;
     else
       clear_pixel := clear_pixel + 1;
     endif;
+    return;
+  endif;
+  if !running then
+    return;
   endif;
 
-  -- write port of the count bank
-  write_valid := commit;
-  if commit then
-    write_bank := commit_bank;
-    write_pixel := commit_pixel;
-    write_word := commit_word;
-    memory[commit_bank][commit_pixel] := commit_word;
-  else
-    undefine write_bank;
-    undefine write_pixel;
-    undefine write_word;
-  endif;
-
-  -- age the queue
-  for i: 0..QUEUE_DEPTH - 1 do
-    if i < queue_length then
-      queue[i].age := queue[i].age + 1;
+  -- start the drain, flip the bank and cut the view
+  if since_cut = DRAIN_LAG & views > 0 then
+    if draining then
+      error "drain overlaps the previous drain";
     endif;
-  endfor;
-
-  -- view cut at the shortest period
-  if since_cut = PERIOD & cuts < MAX_CUTS & running then
+    old_view_closed := true;
+    draining := true;
+    drain_bank := 1 - bank;
+    drain_step := 0;
+  endif;
+  if since_cut = 0 & views > 0 then
     bank := 1 - bank;
+    old_view_closed := false;
+  endif;
+  if since_cut = PERIOD - 1 & cuts < MAX_CUTS then
     since_cut := 0;
     cuts := cuts + 1;
     views := views + 1;
   elsif since_cut < PERIOD then
     since_cut := since_cut + 1;
   endif;
-  if since_cut = DRAIN_LAG & views > 0 & running then
-    if draining then
-      error "drain overlaps the previous drain";
-    endif;
-    draining := true;
-    drain_bank := 1 - bank;
-    drain_pixel := 0;
-  endif;
-
-  -- new requests, in the view of their hit
-  for l: 0..3 do
-    if lane[l] != 0 then
-      r.pixel := (lane[l] - 1) / BINS;
-      r.bin := (lane[l] - 1) % BINS;
-      if l < 2 then
-        r.age := AGE_LANE;
-      else
-        r.age := AGE_RING;
-      endif;
-      if since_cut >= r.age then
-        r.bank := bank;
-      else
-        r.bank := 1 - bank;
-      endif;
-      expected[r.bank][r.pixel][r.bin] := expected[r.bank][r.pixel][r.bin] + 1;
-      push(r);
-      requests := requests + 1;
-      tokens := tokens - 1;
-    endif;
-  endfor;
-  if tokens < BURST then
-    tokens := tokens + 1;
-  endif;
 end;
 
--- Reset and start
+-- Reset, or a stop followed by a start
 
 procedure restart(reset: boolean);
 begin
@@ -318,72 +701,73 @@ begin
     stop_drain();
   endif;
   bank := 0;
+  old_view_closed := false;
   since_cut := 0;
   views := 0;
-  tokens := 0;
 end;
 
 startstate
 begin
   for k: bank_t do
     for p: pixel_t do
-      undefine memory[k][p];
       for b: bin_t do
+        if VIEWS then
+          undefine memory[k][p][b];
+        else
+          memory[k][p][b] := 0;
+        endif;
         expected[k][p][b] := 0;
       endfor;
     endfor;
   endfor;
   flush();
   stop_drain();
-  running := false;
-  clearing := true;
-  clear_pixel := 0;
+  running := !VIEWS;
+  clearing := VIEWS;
+  if VIEWS then
+    clear_pixel := 0;
+  else
+    undefine clear_pixel;
+  endif;
   bank := 0;
+  old_view_closed := false;
   since_cut := 0;
   cuts := 0;
   views := 0;
   restarts := 0;
-  tokens := 0;
   requests := 0;
-  drops := 0;
 end;
 
--- Lanes of one age are alike, so a pair is taken in one order only
-ruleset own: lane_t; border: lane_t; ring: lane_t; unmatched: lane_t do
+-- Requests of one seed cycle. The two decision lanes are alike, so a pair
+-- is taken in one order only. A resolution leaves room for one decision,
+-- because a second decision would carry the resolution's key.
+ruleset own: code_t; border: code_t; decision0: code_t; decision1: code_t; resolve: code_t do
   rule "cycle"
-    (running | own = 0 & border = 0 & ring = 0 & unmatched = 0)
-    & (own != 0 ? 1 : 0) + (border != 0 ? 1 : 0) + (ring != 0 ? 1 : 0) + (unmatched != 0 ? 1 : 0) <= tokens
-    & requests + (own != 0 ? 1 : 0) + (border != 0 ? 1 : 0) + (ring != 0 ? 1 : 0) + (unmatched != 0 ? 1 : 0) <= MAX_REQUESTS
-    & (ring = 0 & unmatched = 0 | since_cut >= AGE_RING | views > 0)
-    & (own = 0 & border = 0 | since_cut >= AGE_LANE | views > 0)
-    & (border = 0 | own != 0 & own <= border)
-    & (unmatched = 0 | ring != 0 & ring <= unmatched)
+    (own = 0 & border = 0 & decision0 = 0 & decision1 = 0 & resolve = 0
+     | running & (!VIEWS | views > 0 | since_cut >= VIEW_AGE))
+    & (decision1 = 0 | decision0 != 0 & decision0 <= decision1)
+    & (own = 0 | resolve = 0)
+    & (resolve = 0 | decision1 = 0)
+    & (BORDER_LANE | border = 0)
+    & decision0 <= URGENT_CODES & decision1 <= URGENT_CODES & resolve <= URGENT_CODES
+    & (MAX_REQUESTS = 0
+       | requests + (own != 0 ? 1 : 0) + (border != 0 ? 1 : 0) + (decision0 != 0 ? 1 : 0) + (decision1 != 0 ? 1 : 0) + (resolve != 0 ? 1 : 0) <= MAX_REQUESTS)
+    & seed_legal(own != 0 | resolve != 0, border != 0, (decision0 != 0 ? 1 : 0) + (decision1 != 0 ? 1 : 0))
   ==>
-  var
-    lane: lanes_t;
   begin
-    lane[0] := own;
-    lane[1] := border;
-    lane[2] := ring;
-    lane[3] := unmatched;
-    cycle(lane);
+    cycle(own, border, decision0, decision1, resolve);
   endrule;
 endruleset;
 
+invariant "a burst loses no more than the limit"
+  LOSS_LIMIT < 0 | burst_drops <= LOSS_LIMIT;
+
 ruleset reset: boolean do
   rule "restart"
-    restarts = 0 & !clearing
+    VIEWS & restarts = 0 & !clearing
   ==>
   begin
     restarts := 1;
     restart(reset);
   endrule;
 endruleset;
-
-invariant "no request dropped at the stated load"
-  drops = 0;
-
-invariant "every queued request within the bound"
-  forall i: 0..QUEUE_DEPTH - 1 do
-    i < queue_length -> queue[i].age <= BOUND
-  endforall;

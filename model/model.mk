@@ -4,77 +4,131 @@ MODEL_DIR := build/model
 MODEL_THREADS := 4
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off --deadlock-detection off
 
-# Each variant is a sed edit of one model and the error it must report.
+# The count model checks counts, banks and views as written. Its load
+# settings leave those out and take many requests of one pixel and bin.
+COUNT_LOAD := s/^  VIEWS: true;/  VIEWS: false;/; s/^  PIXELS: 2;/  PIXELS: 1;/
+
+# Each run is a sed edit of one model and the error it must report. A run
+# without an error must pass.
+MODEL_CHECKS := border count count_loss count_lateness_3 count_discard_loss
+
+# Open findings: these fail on the design as built
+MODEL_MISSES := count_load
+
+# Candidate fixes, each with the result the specification quotes
+MODEL_FIXES := count_dual_issue count_margin_2 count_discard_late
+
+# Seeded bugs
 MODEL_VARIANTS := \
 	border_short_hold \
 	count_no_forward \
+	count_no_last_forward \
 	count_short_queue \
 	count_early_drain \
-	count_short_bound
+	count_short_bound \
+	count_loss_short \
+	count_discard_loss_short
+
+border.source := border
+
+count.source := count
+
+count_loss.source := count
+count_loss.edit := $(COUNT_LOAD); s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 10;/; s/^  LOSS_LIMIT: -1;/  LOSS_LIMIT: 2;/
+
+count_lateness_3.source := count
+count_lateness_3.edit := $(COUNT_LOAD); s/^  LATENESS: WINDOW - 1;/  LATENESS: 3;/; s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 10;/
+
+count_discard_loss.source := count
+count_discard_loss.edit := $(COUNT_LOAD); s/^  DISCARD_LATE: false;/  DISCARD_LATE: true;/; s/^  LATENESS: WINDOW - 1;/  LATENESS: 5;/; s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 11;/; s/^  LOSS_LIMIT: -1;/  LOSS_LIMIT: 2;/
+
+count_load.source := count
+count_load.edit := $(COUNT_LOAD); s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 9;/
+count_load.expect := count request dropped, late at the head register
+
+count_dual_issue.source := count
+count_dual_issue.edit := s/^  VIEWS: true;/  VIEWS: false;/; s/^  DUAL_ISSUE: false;/  DUAL_ISSUE: true;/; s/^  MACROS: 1;/  MACROS: 2;/; s/^  URGENT_CODES: PIXELS \* BINS;/  URGENT_CODES: 1;/; s/^  BORDER_LANE: true;/  BORDER_LANE: false;/; s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 9;/
+count_dual_issue.expect := count request dropped, late at the head register
+
+count_margin_2.source := count
+count_margin_2.edit := $(COUNT_LOAD); s/^  MARGIN: 0;/  MARGIN: 2;/; s/^  BORDER_LANE: true;/  BORDER_LANE: false;/; s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 12;/
+count_margin_2.expect := count request dropped, late at the head register
+
+count_discard_late.source := count
+count_discard_late.edit := $(COUNT_LOAD); s/^  DISCARD_LATE: false;/  DISCARD_LATE: true;/; s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 9;/
+count_discard_late.expect := count request dropped, late in its queue
 
 border_short_hold.source := border
 border_short_hold.edit := s/^  SHORT_HOLD: 0;/  SHORT_HOLD: 1;/
 border_short_hold.expect := entry resolved before its decision
 
 count_no_forward.source := count
-count_no_forward.edit := s/^  FORWARD: true;/  FORWARD: false;/
+count_no_forward.edit := s/^  FORWARD_WRITE: true;/  FORWARD_WRITE: false;/
 count_no_forward.expect := drained count differs from the increments of its view
 
+count_no_last_forward.source := count
+count_no_last_forward.edit := s/^  FORWARD_LAST: true;/  FORWARD_LAST: false;/
+count_no_last_forward.expect := drained count differs from the increments of its view
+
 count_short_queue.source := count
-count_short_queue.edit := s/^  QUEUE_DEPTH: 4;/  QUEUE_DEPTH: 3;/
-count_short_queue.expect := count queue overflow
+count_short_queue.edit := s/^  URGENT_DEPTH: 8;/  URGENT_DEPTH: 2;/
+count_short_queue.expect := count request dropped, its queue was full
 
 count_early_drain.source := count
-count_early_drain.edit := s/^  DRAIN_LAG: BOUND;/  DRAIN_LAG: 3;/
-count_early_drain.expect := count written after its bank began to drain
+count_early_drain.edit := s/^  DRAIN_LAG: 48;/  DRAIN_LAG: 38;/
+count_early_drain.expect := count write refused, its bank began to drain
 
 count_short_bound.source := count
-count_short_bound.edit := s/^  BOUND: AGE_RING + 4 + 2;/  BOUND: AGE_RING + 2 + 2;/
-count_short_bound.expect := no request dropped at the stated load
+count_short_bound.edit := s/^  LAST_POP: 30;/  LAST_POP: 27;/
+count_short_bound.expect := count request dropped, late at the head register
 
-.PHONY: model model-check model-variants
+count_loss_short.source := count
+count_loss_short.edit := $(count_loss.edit); s/^  LOSS_LIMIT: 2;/  LOSS_LIMIT: 1;/
+count_loss_short.expect := a burst loses no more than the limit
 
-model: model-check model-variants
-	@echo "model: both models pass and every variant fails as expected"
+count_discard_loss_short.source := count
+count_discard_loss_short.edit := $(count_discard_loss.edit); s/^  LOSS_LIMIT: 2;/  LOSS_LIMIT: 1;/
+count_discard_loss_short.expect := a burst loses no more than the limit
+
+MODEL_RUNS := $(MODEL_CHECKS) $(MODEL_MISSES) $(MODEL_FIXES) $(MODEL_VARIANTS)
+
+.PHONY: model model-check model-misses model-fixes model-variants $(addprefix model-run-,$(MODEL_RUNS))
+
+model: model-check model-misses model-fixes model-variants
+	@echo "model: every check passes, every variant fails as expected, and the listed misses remain: $(MODEL_MISSES)"
+
+model-check: $(addprefix model-run-,$(MODEL_CHECKS))
+model-misses: $(addprefix model-run-,$(MODEL_MISSES))
+model-fixes: $(addprefix model-run-,$(MODEL_FIXES))
+model-variants: $(addprefix model-run-,$(MODEL_VARIANTS))
 
 MODEL_NEED_RUMUR := command -v rumur >/dev/null || { echo "model: rumur not found, install the rumur package"; exit 1; }
 
-$(MODEL_DIR)/%: model/%.m
+# Build one run from its edit, check it, and compare the result with the
+# error it must report
+$(addprefix model-run-,$(MODEL_RUNS)): model-run-%:
 	@$(MODEL_NEED_RUMUR)
 	@mkdir -p $(MODEL_DIR)
-	rumur $(RUMUR_FLAGS) --output $@.c $<
-	cc -std=c11 -O2 -mcx16 -o $@ $@.c -lpthread
-
-model-check: $(MODEL_DIR)/border $(MODEL_DIR)/count
-	@for name in border count; do \
-		echo "model: checking $$name"; \
-		start=$$(date +%s); \
-		$(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; \
-		status=$$?; \
-		grep -E 'states, .* rules fired' $(MODEL_DIR)/$$name.log; \
-		echo "model: $$name took $$(( $$(date +%s) - start )) s"; \
-		if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_DIR)/$$name.log; then \
-			echo "model: $$name FAILED, see $(MODEL_DIR)/$$name.log"; \
-			exit 1; \
+	@sed -e '$($*.edit)' model/$($*.source).m > $(MODEL_DIR)/$*.m
+	@if [ -n '$($*.edit)' ] && cmp -s model/$($*.source).m $(MODEL_DIR)/$*.m; then \
+		echo "model: $* edit matched nothing"; exit 1; \
+	fi
+	@rumur $(RUMUR_FLAGS) --quiet --output $(MODEL_DIR)/$*.c $(MODEL_DIR)/$*.m
+	@cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	@echo "model: checking $*"
+	@start=$$(date +%s); \
+	$(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	echo "model: $* took $$(( $$(date +%s) - start )) s, $$(grep -oE '[0-9]+ states, [0-9]+ rules fired' $(MODEL_DIR)/$*.log | tail -1)"; \
+	expect='$($*.expect)'; \
+	if [ -z "$$expect" ]; then \
+		if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_DIR)/$*.log; then \
+			echo "model: $* FAILED, see $(MODEL_DIR)/$*.log"; exit 1; \
 		fi; \
-	done
-
-model-variants:
-	@$(MODEL_NEED_RUMUR)
-	@mkdir -p $(MODEL_DIR)
-	@$(foreach v,$(MODEL_VARIANTS), \
-		echo "model: variant $(v) must report: $($(v).expect)"; \
-		sed -e '$($(v).edit)' model/$($(v).source).m > $(MODEL_DIR)/$(v).m; \
-		if cmp -s model/$($(v).source).m $(MODEL_DIR)/$(v).m; then \
-			echo "model: variant $(v) edit matched nothing"; exit 1; \
-		fi; \
-		rumur $(RUMUR_FLAGS) --quiet --output $(MODEL_DIR)/$(v).c $(MODEL_DIR)/$(v).m || exit 1; \
-		cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$(v) $(MODEL_DIR)/$(v).c -lpthread || exit 1; \
-		if $(MODEL_DIR)/$(v) > $(MODEL_DIR)/$(v).log 2>&1; then \
-			echo "model: variant $(v) passed but must fail"; exit 1; \
-		fi; \
-		if ! grep -qF '$($(v).expect)' $(MODEL_DIR)/$(v).log; then \
-			echo "model: variant $(v) failed for another reason, see $(MODEL_DIR)/$(v).log"; exit 1; \
-		fi; \
-	)
-	@echo "model: every variant gives its counterexample"
+	elif [ $$status -eq 0 ]; then \
+		echo "model: $* passed but must report: $$expect"; exit 1; \
+	elif ! grep -qF "$$expect" $(MODEL_DIR)/$*.log; then \
+		echo "model: $* failed for another reason, see $(MODEL_DIR)/$*.log"; exit 1; \
+	else \
+		echo "model: $* reports as expected: $$expect"; \
+	fi
