@@ -229,11 +229,16 @@ layout flow are recorded in ``runs/``.
        the head with the earlier last cycle is served first, and the lane
        queue holds 12. Still open: traffic in which border clusters, whose
        own hits arrive up to W - 1 cycles after their halo seeds, complete
-       together with own clusters for more than about 10 cycles needs more
-       than one write a cycle and drops counts. No bench run produces it.
+       together with own clusters at one a cycle drops counts, and a burst
+       of N requests can lose N - 8. Two requests a cycle to different
+       macros, an earlier request and dropping late requests at once were
+       judged, and none is lossless within the 44-cycle bound (specification,
+       Count queue and bin counter). Charge-sharing traffic drops none.
      - Bench: ``+test=review``, which fails on the RTL before the fix
-       (``COUNT_DROPS`` of 3 in slice 3 and two pixels short). The count
-       model keeps one queue and was not changed.
+       (``COUNT_DROPS`` of 3 in slice 3 and two pixels short). Bench
+       ``+test=burst``, a listed miss (48 drops). ``make soak`` (0 drops per
+       million hits at W = 16 and 8). Model: ``count_load``, ``count_loss``
+       and the fix runs in ``model/count.m``.
    * - 18
      - A slice register read is on the ring when ``presetn`` is asserted
        for one ``pclk`` cycle. An access in the first cycle after it raises a

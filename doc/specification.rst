@@ -441,11 +441,58 @@ requests. The sustained workload drops none.
 Full rate is not lossless for every arrival pattern. A request is timed from
 its seed, but the own hit that makes a border cluster count here can arrive
 up to W - 1 cycles after the halo hit that seeded it, and a yours decision
-is timed from a south seed up to W - 1 cycles older than its key. Traffic
-in which such clusters complete together with own clusters at one a cycle for
-longer than the lane requests' 10 cycles asks for more than one write a cycle,
-and the late requests are dropped and counted in ``COUNT_DROPS``. No bench
-run produces this pattern (`design review <design_review.rst>`__).
+is timed from a south seed up to W - 1 cycles older than its key. A request
+can leave the queues only in a span that ends at its last cycle, 9 cycles
+long for a lane request, 5 for a yours decision and 4 for a resolution at
+W = 16. A stretch of L cycles can hold the spans of requests whose own hits
+lie in L + W + D - 19 cycles, where D is the most that an own hit may lag
+its seed (W - 1). The stretch can therefore be short of up to
+E = 2W - 20 cycles of service, 12 at W = 16 and none at W of 10 or less.
+The shortest loss takes 9 requests whose last cycles fall in 5 cycles (the
+count model's trace ``count_load``).
+
+A request that is already late still takes the head register for a cycle,
+so once one request is late the queues stay behind for as long as requests
+keep arriving at one a cycle. A burst of N requests loses at most N - 8 of
+them, and some legal traffic loses exactly that many for every N of 9 or
+more, so at W = 16 the loss of a burst is bounded only by its length. The
+count model checks this bound for every legal traffic of up to 10 requests.
+Each lost request is counted in ``COUNT_DROPS``, so a view that lost counts
+can be recognized.
+
+The bench run ``burst`` builds such traffic in slices 1, 3, 5 and 7, about
+30 requests due in 15 cycles each, and 48 requests are dropped on this RTL.
+The run is kept out of the sign-off bench as a listed miss. Traffic with
+charge sharing as the reference documents describe it drops nothing: the
+soak (``make soak``) counted 4,193,439 hits at W = 16 and 4,193,447 at
+W = 8 over 128 views with no drop, which is 0 per million hits. Three
+changes were judged against the loss, and none is lossless within the
+latency bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Result
+   * - Two requests a cycle when they go to different macros, with
+       forwarding per macro
+     - Built and run. The run ``burst`` drops 10 requests instead of 48 and
+       the soak none. Cells grow by 184 um2 (5.0%), which needs a slice
+       4.32 um wider than the fixed outline. Traffic in one macro still
+       loses N - 8 in the model.
+   * - A request issued 2 or 3 cycles earlier after the close
+     - Model only. Still lossy (12 requests at a margin of 2), with the
+       loss of a burst still unbounded. The latency table has no cycle to
+       spare, and later last cycles would break the 44-cycle bound.
+   * - Late requests leave their queue at once, without taking the head
+       register
+     - Model only. Still lossy (9 requests), but an overloaded stretch then
+       loses at most E = 12 at W = 16. It needs a queue that can drop
+       several entries in one cycle.
+
+The frozen design is kept. The third change bounds the loss and is the
+candidate for a later stepping.
 
 Pixel p keeps its eight bins in one pair of macros of each bank, at address
 p mod 128:
@@ -1197,16 +1244,18 @@ The border model fixes these points, and the RTL follows them:
   keeps the one-cycle margin between the latest decision and the
   resolution.
 
-``model/count.m`` runs the count pipeline cycle by cycle, with the count
-queue, forwarding, bank select, drain and clear. It checks that no increment
-is lost or doubled and that none lands in a bank that has started to drain.
-It fixes that a read meeting a write to the same word returns the old word,
-that a request's bank is the view bit at the hit, and the load rule under
-which the queue is sized. Its variants ``count_no_forward``,
-``count_short_queue``, ``count_early_drain`` and ``count_short_bound`` must
-fail. The model has four request lanes and one queue of 4 entries served in
-order of arrival. The RTL has five lanes and the two queues above, served by
-the earlier last cycle. The model was not changed for the two queues.
+``model/count.m`` runs the count pipeline of one slice as built, cycle by
+cycle: both count queues, the head register and its pick, last cycles and
+drops, the read-modify-write with its forwarding, bank select, drain and
+clear. It checks that no increment is lost or doubled and that none lands
+in a bank that has started to drain. It fixes that a read meeting a write
+to the same word returns the old word, and that a request's bank is the view
+bit at the hit. Its load runs find the shortest dropping traffic
+(``count_load``, listed in the model's description as an open finding),
+check the bound on the loss of a burst given above, and run the three
+changes of the table. Its variants ``count_no_forward``,
+``count_no_last_forward``, ``count_short_queue``, ``count_early_drain``,
+``count_short_bound`` and two short loss limits must fail.
 
 The models leave out rows 30 and 34 and the other border of each slice, the
 halo drop, time stamps other than the arrival cycle, the wrap of the key
