@@ -10,6 +10,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 -include model/model.mk
 -include tb/sim.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 -include flow/timing.mk
 -include scripts/checks.mk

@@ -16,6 +16,24 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Respin reserve
+#
+# The respin's tie toggle joins a tie detector and the toggle flop to the
+# winner compare through spare cells, so the compare's endpoints must keep
+# room for the gates that it adds. The layout stages time them with 120 ps
+# more setup uncertainty than the clock's 35 ps, so repair keeps that much
+# slack there, as the specification reserves. The sign-off mode files set
+# mode_name and time the layout without this margin. Synthesis reads this
+# file without the layout stages' FLOW_DIR and leaves the margin out too,
+# because a netlist built for it grew the core beyond the frozen outline.
+if {![info exists mode_name] && [info exists ::env(FLOW_DIR)]} {
+  set compare_reserve 120
+  set compare_ends [get_pins {u_cluster.u_*_lane.middle_quad*/CLK u_cluster.u_*_lane.record_row\[*/CLK u_cluster.u_*_lane.record_col\[*/CLK}]
+  if {[llength $compare_ends] > 0} {
+    set_clock_uncertainty -setup [expr {35 + $compare_reserve}] $compare_ends
+  }
+}
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -7,4 +7,5 @@ set clk_period 10000
 # edge that ends the shift and starts capture included.
 set_case_analysis 1 [get_ports test_mode]
 
+set mode_name shift
 source [file join [file dirname [info script]] csc_slice.sdc]

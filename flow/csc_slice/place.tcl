@@ -8,6 +8,23 @@ source $::env(FLOW_DIR)/csc_slice/settings.tcl
 source $::env(FLOW_DIR)/csc_slice/pins.tcl
 load_design $::env(RESULTS_DIR)/3_scan.odb
 
+# Hold the nets that the respin reconnects, and the tie cells that drive
+# them. Repair otherwise folds a tie cell into the gate that it feeds, or
+# an inverter pair on a kept net into its neighbours, and a metal-only
+# change then finds no net to take.
+foreach net [[ord::get_db_block] getNets] {
+  foreach pattern {*tie_break *status_reserved *count_saturate *view_boundary} {
+    if {[string match $pattern [$net getName]]} {
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          [$iterm getInst] setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
 
 # Spread the cells, then place the pins by them
@@ -17,8 +34,17 @@ place_slice_pins
 # Place for timing
 global_placement -timing_driven -density $place_density
 
-# Add spares and stitch the chains
-insert_spares $spare_reach $spare_share clk L
+# Add spares and stitch the chains. Beside the grid, groups go next to the
+# logic that the respin's changes join: the winner compare of each lane, the
+# status register's read path and the count unit's saturation event.
+set spare_nets {
+  u_cluster.u_own_lane.*tie_break 3
+  u_cluster.u_border_lane.*tie_break 2
+  u_regs.status_reserved 1
+  u_count.count_saturate 1
+}
+set spare_spacing 4.0
+insert_spares $spare_reach $spare_share clk L [spare_points $spare_nets $spare_spacing]
 stitch_scan $scan_chain_count $scan_chain_limit
 place_slice_pins
 

@@ -1,0 +1,96 @@
+# Metal-only revisions of the slice
+
+# Revisions, their patches and changes
+ECO_REVISIONS := tie sticky respin
+
+ECO_PATCHES_tie := eco/tie_toggle.patch
+ECO_PATCHES_sticky := eco/sticky_saturation.patch
+ECO_PATCHES_respin := eco/tie_toggle.patch eco/sticky_saturation.patch
+
+ECO_CHANGES_tie := tie_toggle
+ECO_CHANGES_sticky := sticky_saturation
+ECO_CHANGES_respin := tie_toggle sticky_saturation
+
+ECO_BASE := $(SLICE)/8_final.odb
+
+# The changed layouts are timed in the functional mode of sign-off, which
+# leaves out the layout flow's reserve at the winner compare
+ECO_SDC := $(CURDIR)/constraints/csc_slice_func.sdc
+
+#   $(call eco_revision,REVISION)
+define eco_revision
+ECO_DIR_$(1) := $(BUILD_DIR)/csc_slice_$(1)
+ECO_RTL_$(1) := $$(addprefix $(BUILD_DIR)/csc_slice_$(1)/,$$(RTL_FILES))
+ECO_NETS_$(1) := $(if $(filter tie_toggle,$(ECO_CHANGES_$(1))),$(BUILD_DIR)/csc_slice_$(1)/eco_nets.tcl)
+
+.PHONY: eco-rtl-$(1) eco-synth-$(1) eco-$(1) eco-equiv-$(1)
+eco-rtl-$(1): $$(ECO_DIR_$(1))/stamps/patched
+eco-synth-$(1): $$(ECO_DIR_$(1))/1_synth.v
+eco-$(1): $$(ECO_DIR_$(1))/8_final.gds $$(ECO_DIR_$(1))/reports/eco_paths.rpt $$(ECO_DIR_$(1))/1_synth.v
+
+# Patched copy of the RTL
+$$(ECO_DIR_$(1))/stamps/rtl: FORCE
+	$$(call stamp,$$(RTL_FILES) $$(ECO_PATCHES_$(1)),)
+
+$$(ECO_DIR_$(1))/stamps/patched: $$(ECO_DIR_$(1))/stamps/rtl
+	@rm -rf $$(ECO_DIR_$(1))/rtl && mkdir -p $$(ECO_DIR_$(1))/rtl
+	cp $$(RTL_FILES) $$(ECO_DIR_$(1))/rtl/
+	@for patch in $$(ECO_PATCHES_$(1)); do \
+	  echo "patch $$$$patch"; patch -s -p1 -d $$(ECO_DIR_$(1)) < $$$$patch || exit 1; done
+	@touch $$@
+
+$$(ECO_RTL_$(1)): $$(ECO_DIR_$(1))/stamps/patched
+
+# Synthesis of the patched copy, with the base slice's settings
+$$(ECO_DIR_$(1))/stamps/synth: $$(ECO_DIR_$(1))/stamps/patched FORCE
+	$$(call stamp,$$(ECO_RTL_$(1)) tools/synth.tcl $(SLICE_SDC),$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(KEEP_NETS))
+
+$$(ECO_DIR_$(1))/1_synth.v: $$(ECO_DIR_$(1))/stamps/synth
+	$$(call run_stage,csc_slice_$(1),synth,env SYNTH_TOP=csc_slice SYNTH_OUT=$$(ECO_DIR_$(1))/synth \
+	  SYNTH_RTL="$$(ECO_RTL_$(1))" SYNTH_SDC=$(SLICE_SDC) SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	  SYNTH_KEEP_NETS="$(KEEP_NETS)" SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH))
+	$$(call synth_log_check,$$(ECO_DIR_$(1))/logs/synth.log)
+	cp $$(ECO_DIR_$(1))/synth/csc_slice.v $$@
+
+# Nets of the routed base that the change joins, found by simulating the
+# base netlist
+$$(ECO_DIR_$(1))/eco_nets.tcl: $(SLICE)/8_final.v scripts/eco_nets.py
+	$$(call run_stage,csc_slice_$(1),eco_nets,$(PYTHON_EXE) scripts/eco_nets.py --netlist $(SLICE)/8_final.v \
+	  --lib $(SLOW_LIBS) --out $$@)
+
+# Spare cells connected on the routed base, then routed again
+$$(ECO_DIR_$(1))/stamps/eco: $(ECO_BASE) $$(ECO_NETS_$(1)) FORCE
+	$$(call stamp,$(ECO_BASE) $$(ECO_NETS_$(1)) $(SLICE_SETTINGS) $(SLICE_SDC) $(ECO_SDC) $(FLOW_DIR)/csc_slice/eco.tcl $(LAYOUT_HOOKS),$$(ECO_CHANGES_$(1)) $(FAST_LIBS))
+
+$$(ECO_DIR_$(1))/7_route.odb: $$(ECO_DIR_$(1))/stamps/eco
+	$$(call run_stage,csc_slice_$(1),eco,env $$(call flow_env,csc_slice) RESULTS_DIR=$$(ECO_DIR_$(1)) \
+	  REPORTS_DIR=$$(ECO_DIR_$(1))/reports SDC_FILE=$(ECO_SDC) ECO_BASE=$(ECO_BASE) ECO_NETS=$$(ECO_NETS_$(1)) \
+	  ECO_CHANGES="$$(ECO_CHANGES_$(1))" $(PNR) $(FLOW_DIR)/csc_slice/eco.tcl)
+
+# Final database, netlist, parasitics and timing, as for the base
+$$(ECO_DIR_$(1))/8_final.odb $$(ECO_DIR_$(1))/8_final.def $$(ECO_DIR_$(1))/8_final.v $$(ECO_DIR_$(1))/8_final.spef &: $$(ECO_DIR_$(1))/7_route.odb $(FLOW_DIR)/common/final.tcl $(ECO_SDC)
+	$$(call run_stage,csc_slice_$(1),final,env $$(call flow_env,csc_slice) RESULTS_DIR=$$(ECO_DIR_$(1)) \
+	  REPORTS_DIR=$$(ECO_DIR_$(1))/reports SDC_FILE=$(ECO_SDC) $(PNR) $(FLOW_DIR)/common/final.tcl)
+
+$$(ECO_DIR_$(1))/8_final.gds: $$(ECO_DIR_$(1))/8_final.def $(FLOW_DIR)/common/gds.py
+	$$(call run_stage,csc_slice_$(1),gds,$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $$(ECO_DIR_$(1))/8_final.def \
+	  --top csc_slice --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  --allow-empty 'fake.*' --out $$@)
+
+# Paths through the spares, their distance from the logic they join, and a
+# netlist without scan outputs for the equivalence check
+$$(ECO_DIR_$(1))/reports/eco_paths.rpt $$(ECO_DIR_$(1))/8_final_equiv.v &: $$(ECO_DIR_$(1))/8_final.odb $(FLOW_DIR)/csc_slice/eco_report.tcl
+	$$(call run_stage,csc_slice_$(1),eco_report,env $$(call flow_env,csc_slice) RESULTS_DIR=$$(ECO_DIR_$(1)) \
+	  REPORTS_DIR=$$(ECO_DIR_$(1))/reports SDC_FILE=$(ECO_SDC) $(PNR) $(FLOW_DIR)/csc_slice/eco_report.tcl)
+
+# Prove the changed database equal to the patched RTL
+eco-equiv-$(1): $$(ECO_DIR_$(1))/8_final_equiv.v $$(ECO_DIR_$(1))/1_synth.v
+	$$(call equivalence,$$(ECO_DIR_$(1))/equiv,csc_slice,$$(ECO_DIR_$(1))/8_final_equiv.v,$$(ECO_RTL_$(1)),$(SLOW_LIBS) $(MACRO_LIBS),clk,$$(ECO_DIR_$(1))/synth/stages)
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# Every revision, with its proof
+.PHONY: eco
+eco: $(foreach revision,$(ECO_REVISIONS),eco-$(revision) eco-equiv-$(revision))
