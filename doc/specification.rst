@@ -1070,7 +1070,12 @@ rows at about 12 um. The 20 um rule alone needs a grid no coarser than
 20 x 1.41 = 28 um, or 21 groups. A group that would fall on a macro moves to
 the nearest channel. The first placed slice carried 84 groups, 2.23% of its
 cell area, and no point lay farther than 8.7 um from a group (`run 1
-<../runs/001-slice-first-placement.rst>`__).
+<../runs/001-slice-first-placement.rst>`__). The slice now carries a grid
+of 12 by 7 groups and seven more placed by query beside the logic that the
+respin's changes join: three at the own lane's tie-break nets, two at the
+border lane's, one at the status register's read path and one at the count
+unit's saturation event. The 91 groups are 2.11% of the cell area (`run 10
+<../runs/010-respin-trial.rst>`__).
 
 At the top the 20 um rule binds, because the top logic lies in two long
 strips and seven thin channels. The figures below were derived for the
@@ -1108,10 +1113,10 @@ GDS.
        which either lane closes a cluster whose winner compare found a tie,
        and both lanes use the same value in that cycle.
      - The winner compare has a pipeline stage of its own, with a
-       tie-break net per compare node, tied to 0 and kept through synthesis.
-       The stage keeps at least 120 ps of setup slack at the slow corner,
-       room for one added gate of about 30 ps at each of up to four compare
-       levels.
+       tie-break net per compare node, tied to 1 (the lower address wins)
+       and kept through synthesis. The layout keeps at least 120 ps of setup
+       slack at the compare's endpoints at the slow corner, room for one
+       added gate of about 30 ps at each of up to four compare levels.
    * - Sticky saturation bit
      - ``STATUS`` bit 8 of each slice is set when a count write finds its
        count at 65,535, and cleared by the core reset and at every view cut.
@@ -1119,13 +1124,35 @@ GDS.
      - Bit 8 of ``STATUS`` reads a kept tie net. The count unit's saturation
        event and the slice's view-boundary pulse exist as kept nets.
 
-At the first placement the own lane's winner compare had +0.040 ns of setup
-slack (`run 1 <../runs/001-slice-first-placement.rst>`__, an estimate with
-placement parasitics and typical-only SRAM views). In the routed slice of
-`run 8 <../runs/006-rtl-freeze.rst>`__ the gates that take the 13 tie-break
-nets have 98 to 156 ps at the slow corner in the flow's own timing, the
-worst at the own lane's first compare level. That is up to 22 ps short of
-the 120 ps reserved, so the reservation is still open for the respin.
+The layout stages time the compare's endpoints (``middle_quad*``,
+``record_row`` and ``record_col`` of both lanes) with 120 ps more setup
+uncertainty than the clock's, so that repair keeps the reserve. The
+sign-off modes and synthesis leave it out, because a netlist synthesized for
+it grew the slice past its fixed outline. The placement stage holds the
+kept nets and their tie cells, which repair had otherwise folded into the
+gates that they feed.
+
+Both changes were made as a trial on the routed base (`run 10
+<../runs/010-respin-trial.rst>`__), and the respin's rules were fixed by it:
+
+- A cluster's compare spans two cycles of the close stage. Its last rounds
+  take the toggle's value of its first compare cycle, from a second spare
+  flop one cycle behind the toggle, so that a cluster whose rounds straddle
+  a flip is given the lowest or the highest tied pixel and never one between.
+- A tie is found node by node along the winning path: a node's tie flag is
+  its keys' equality, or else the flag of the side that wins. The flags of
+  the first rounds reach the last rounds on spare flops.
+- The toggle is cleared with the close stage, by the core reset and by the
+  clear at a start.
+- The sticky bit is a spare flop, set by the count unit's saturation event
+  and cleared by the core reset and the view-boundary pulse, with the set
+  taking precedence.
+
+On the base of run 8 the tie flags' paths kept only 72 to 76 ps of slack at
+the slow corner, short of the 120 ps reserved. On the base with the reserve
+and the added spare groups their worst is 137.7 ps, the toggle's own input
+175.4 ps and the compare's endpoints 162.9 ps. The change takes 45 spare
+cells, 7 of them flops, none farther than 6 um from the logic it joins.
 
 Each change is written as a patch to the RTL under ``eco/``, which the
 build applies to a copy. The changed database is proved equivalent to the

@@ -97,9 +97,11 @@ def main():
         "for them and the constraints that it applied. Each mode and corner was",
         "timed in a session of its own. Slack is in ps. Depth counts the cells between",
         "the launching register or port and the endpoint. Places are instance",
-        "centres in um from the level's origin. The worst functional-mode slack",
-        "that sign-off reports does not count the scan_out ports, which carry no",
-        "data in that mode, so it can lie above a scan_out path listed here.",
+        "centres in um from the level's origin. Sign-off reports the",
+        "paths to output ports apart (output_setup, output_hold) and reads them",
+        "differently, so its figures for paths to scan_out and the other outputs",
+        "differ from those here (by 43 ps on the die's worst). Paths between",
+        "registers agree with its figures within 1 ps.",
         "",
     ]
     for level in LEVELS:
