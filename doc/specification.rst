@@ -1074,8 +1074,8 @@ cell area, and no point lay farther than 8.7 um from a group (`run 1
 of 12 by 7 groups and seven more placed by query beside the logic that the
 respin's changes join: three at the own lane's tie-break nets, two at the
 border lane's, one at the status register's read path and one at the count
-unit's saturation event. The 91 groups are 2.11% of the cell area (`run 10
-<../runs/010-respin-trial.rst>`__).
+unit's saturation event. The 91 groups are 2.11% of the cell area (`respin
+trial <../runs/010-respin-trial.rst>`__).
 
 At the top the 20 um rule binds, because the top logic lies in two long
 strips and seven thin channels. The figures below were derived for the
@@ -1132,7 +1132,7 @@ it grew the slice past its fixed outline. The placement stage holds the
 kept nets and their tie cells, which repair had otherwise folded into the
 gates that they feed.
 
-Both changes were made as a trial on the routed base (`run 10
+Both changes were made as a trial on the routed base (`respin trial
 <../runs/010-respin-trial.rst>`__), and the respin's rules were fixed by it:
 
 - A cluster's compare spans two cycles of the close stage. Its last rounds

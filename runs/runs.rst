@@ -160,3 +160,69 @@ every slack here is an estimate.
      - 26,722 and 15,084
      - 4,502 and 1,865
      - `007-shift-scan-enable.rst <007-shift-scan-enable.rst>`_
+   * - 13
+     - csc_slice
+     - base revision of milestone 3 (commit ``27f27f0``): scan enable
+       timed in shift, 120 ps reserve at the winner compare in layout, 91
+       spare groups; whole sign-off with ``--record``: SIGNOFF PASS, 28
+       checks
+     - +0.049 (sign-off; the status counters' increment)
+     - 0
+     - +0.006 (sign-off)
+     - 0
+     - 0 (deck, 36 of 153 windows)
+     - 27,044
+     - 4,538
+     - `011-base-revision.rst <011-base-revision.rst>`_
+   * - 14
+     - csc_die
+     - the same commit, whole sign-off started beside run 13: 28 checks
+       passed, levels failed and power and drop left the slices out, because
+       no finished slice run existed yet
+     - +0.218 (sign-off)
+     - 0
+     - +0.006 (sign-off)
+     - 0
+     - 0 (deck)
+     - 14,437
+     - 1,831
+     - `011-base-revision.rst <011-base-revision.rst>`_
+   * - 15
+     - csc_die
+     - the same database, power, drop and levels after run 13, with
+       ``--record``: all three pass, 284.4 mW, drop 1.23% VDD and 1.14% VSS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 14,437
+     - 1,831
+     - `011-base-revision.rst <011-base-revision.rst>`_
+   * - 16
+     - csc_slice
+     - trial before run 13, not taken: two count writes a cycle to
+       different macros (``runs/009-dual-issue.patch``), to GDS; the flow
+       derives a core 4.32 um wider than the fixed outline
+     - +0.078 (sign-off ``slack`` check)
+     - 0
+     - +0.007
+     - 0
+     - not run
+     - 28,707
+     - 4,727
+     - `009-full-rate-loss.rst <009-full-rate-loss.rst>`_
+   * - 17
+     - csc_slice
+     - respin trial before run 13: both changes in metal on the routed
+       base of run 8 and on the base of run 13; equiv, timing, frozen,
+       routing, DRC and LVS pass (13 checks each)
+     - +0.073 on the base of run 8 (the change's tie flags), +0.049 on the
+       base of run 13 (a base path)
+     - 0
+     - +0.006
+     - 0
+     - 0 (deck)
+     - 27,044 (base of run 13)
+     - 4,538
+     - `010-respin-trial.rst <010-respin-trial.rst>`_

@@ -42,7 +42,7 @@ drop rest on the kit's typical-only SRAM views and are estimates.
 | Scan shift at 100 MHz, scan enable timed | shift mode holds test_mode only; scan_en paths: slice setup +3.6 ns, hold +0.020 ns; die +3.4 ns, +0.025 ns | sign-off, runs 12 to 14 |
 | One hit per cycle per slice sustained | 1.0 hit per cycle (`FIGURE hits_per_cycle`) | bench `+test=workload` |
 | 7.2 Ghit/s per die | 7.20 Ghit/s (`FIGURE ghits_per_s`) | bench `+test=workload` |
-| Hit to count write at most 44 cycles | 44 cycles by construction (specification, Latency). Charge-sharing traffic at full rate drops no count (0 per million of 4.2 million hits at W = 16 and at W = 8); the directed burst run drops 48 (open, below) | `make soak`, `make sim` (run `burst`), run 9 |
+| Hit to count write at most 44 cycles | 44 cycles by construction (specification, Latency). Charge-sharing traffic at full rate drops no count (0 per million of 4.2 million hits at W = 16 and at W = 8); the directed burst run drops 48 (open, below) | `make soak`, `make sim` (run `burst`), runs/009-full-rate-loss.rst |
 | About 24,000 cells per slice | 22,005 after synthesis, 27,044 routed with scan, spares, tree and repair buffers | run 13 |
 | About 13,000 cells at the top | 5,819 after synthesis, 14,437 routed | run 14 |
 | Outline: slice at most 13,575 um2, die at most 126,087 um2 (goals) | slice 161.136 x 84.240 um (13,574 um2), die 175.824 x 717.120 um (126,087 um2) | sign-off goals, runs 13 and 14 |
@@ -51,7 +51,7 @@ drop rest on the kit's typical-only SRAM views and are estimates.
 | SLVT at most 35% of cells | slice 1.3%, die top 4.8% | `make layout-checks` |
 | Static IR drop 3% per rail (1% slice, 2% die) | slice 0.60% VDD, 0.58% VSS; die 1.23% VDD, 1.14% VSS; sum 1.83% VDD, 1.72% VSS | sign-off, runs 13 and 15; `make layout-checks` |
 | Spare cells about 2%, a flop and a gate group within 20 um | slice 91 groups, 2.11%, farthest point 12.2 um; top 87 groups, 3.8%, 17.8 um (reach binds at the top) | `make layout-checks` |
-| Respin reserve of 120 ps at the winner compare | the trial change's worst tie path +137.7 ps, the compare's endpoints +162.9 ps | run 10 (`make eco-respin`) |
+| Respin reserve of 120 ps at the winner compare | the trial change's worst tie path +137.7 ps, the compare's endpoints +162.9 ps | respin trial, runs/010-respin-trial.rst (`make eco-respin`) |
 | Power on the sustained workload | slice 34.9 mW, die 284.4 mW | sign-off, runs 13 and 15 |
 | Layers: slice M1-M6, top M1-M7, M8-M9 power | slice M1-M6, die M1-M7 with an M8/M9 mesh | sign-off routing check |
 | Scan: every chain shifts | 8 slice chains, 69 die chains, lengths as stitched | `make scan-shift` |
@@ -69,7 +69,7 @@ RTL (frozen), the self-checking testbench with its reference model and a
 charge-sharing soak, constraints by mode with the scan enable timed in
 shift, each level's clock tree plan in `flow/LEVEL/clock.tcl`, the flow of
 both levels to GDS, the respin's two changes as a trial on the routed
-slice (`make eco-respin`, run 10), the hand-off views (`make handoff`), the
+slice (`make eco-respin`, runs/010-respin-trial.rst), the hand-off views (`make handoff`), the
 project's own checks (`make own-checks`, each seen to fail on a bad input
 by `make selftest`), and the CI checks below.
 
@@ -85,7 +85,7 @@ Open:
   a failing run, and `make sim` and CI run it as a listed miss. Two count
   writes a cycle to different macros, an earlier request and dropping late
   requests at once were judged, and none is lossless within the 44-cycle
-  bound (run 9). Charge-sharing traffic drops none.
+  bound (runs/009-full-rate-loss.rst). Charge-sharing traffic drops none.
 - Mutants that survive: slice 3 of 30 and 1 of 20 control mutants, die 3
   of 20 control mutants. Two are proved equal to the RTL in their context
   (`make mutant-proofs`), and the bank clock enable stuck at 1 fails an RTL
@@ -93,7 +93,7 @@ Open:
   window's own slots and the drain start in `write_stale` have neither a
   test nor a proof, and a bit of a lane request's last cycle shows only in
   the run `burst`. See runs/008-mutant-survivors.rst.
-- The respin itself (milestone 4): the trial of run 10 changed the slice
+- The respin itself (milestone 4): the trial (runs/010-respin-trial.rst) changed the slice
   of this base in metal only, but no respin bench, XOR report, spare usage
   list or hand-off of the respin exists yet, and `make signoff` does not
   build it.
