@@ -14,6 +14,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 -include flow/handoff.mk
 -include flow/timing.mk
 -include scripts/checks.mk
+-include scripts/xor.mk
 -include scripts/mutant_proofs.mk
 -include tb/scan.mk
 
@@ -55,7 +56,7 @@ own-checks:
 
 # Each own check against bad inputs, where it must fail
 .PHONY: selftest
-selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest mutant-proofs-selftest
+selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest mutant-proofs-selftest xor-selftest
 
 # Pictures of both routed levels for the documents, drawn from the final
 # DEFs. The die's slices are drawn as their abstracts.
@@ -84,4 +85,5 @@ help:
 	@echo "make own-checks  layout, flat timing, clock, scan shift, four-state and hand-off checks"
 	@echo "make selftest  every own check on bad inputs, where each must fail"
 	@echo "make mutant-proofs  the masked mutants proved equal to the RTL in their context"
+	@echo "make xor-slice  layer XOR below M1 of the base and respin slice GDS"
 	@echo "make handoff   GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels"

@@ -179,3 +179,18 @@ Open and unchecked
   select only as a product, stops the change with an error.
 - ``eco/sticky_saturation.patch`` changes ``rtl/csc_count.v`` in two
   places, and must be made again if that file changes there.
+
+Layer XOR
+---------
+
+``make xor-slice`` (``scripts/layer_xor.py``) compares the base and respin
+GDS of the slice on every layer below M1, found from the kit's layer map:
+M1 and the layers above it in the technology LEF take their GDS numbers
+from the map, and every other layer of the kit's layer list is compared.
+On the respin trial of the base of run 13 it compared 17 layers (well,
+fin, gate, gate cut, active, both selects, LIG, LISD, V0, SDT, both Vt
+marks, boundary, die area and two pin layers) and found no difference, in
+60 s on one thread. ``make xor-selftest`` requires it to fail on a copy
+with one logic cell moved by one site (15 layers differ), on a copy with
+one layer deleted, on a missing and on a cut file, and to pass on the base
+against itself. The die is not compared yet, because no respin die exists.
