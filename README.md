@@ -69,7 +69,8 @@ RTL (frozen), the self-checking testbench with its reference model and a
 charge-sharing soak, constraints by mode with the scan enable timed in
 shift, each level's clock tree plan in `flow/LEVEL/clock.tcl`, the flow of
 both levels to GDS, the respin's two changes as a trial on the routed
-slice (`make eco-respin`, runs/010-respin-trial.rst), the hand-off views (`make handoff`), the
+slice (`make eco-respin`, runs/010-respin-trial.rst) with its layer XOR
+(`make xor-slice`, no difference on 17 layers below M1), the hand-off views (`make handoff`), the
 project's own checks (`make own-checks`, each seen to fail on a bad input
 by `make selftest`), and the CI checks below.
 
@@ -94,7 +95,7 @@ Open:
   test nor a proof, and a bit of a lane request's last cycle shows only in
   the run `burst`. See runs/008-mutant-survivors.rst.
 - The respin itself (milestone 4): the trial (runs/010-respin-trial.rst) changed the slice
-  of this base in metal only, but no respin bench, XOR report, spare usage
+  of this base in metal only, but no respin bench, XOR report of the die, spare usage
   list or hand-off of the respin exists yet, and `make signoff` does not
   build it.
 - `scan_out` is defined only in shift, and the four-state check does not
@@ -123,6 +124,7 @@ checks on both levels. Other targets:
 | `make own-checks` | the project's own checks on the built levels: layout, flat timing, clock report, scan shift, four-state, hand-off |
 | `make selftest` | each own check on bad inputs, where it must fail |
 | `make eco-respin` | the respin trial: both changes in metal on the routed slice (`eco-tie`, `eco-sticky` for each alone), `make eco-equiv-respin` proves it |
+| `make xor-slice` | the layer XOR of the base and respin slice GDS below M1 (`make xor-selftest` shows it fails on one moved cell) |
 | `make path-records` | the worst paths and congestion of both levels into `runs/paths.rst` |
 | `make mutant-proofs` | the mutants that the design masks, each proved equal to the RTL in its context (tests/cases/mutants) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, under `build/handoff/` |
