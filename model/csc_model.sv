@@ -6,6 +6,11 @@ package csc_model_pkg;
   localparam int BORDER_SLOTS = 4;
   localparam int TIME_MASK = 4095;
   localparam int COUNT_MAX = 65535;
+`ifdef RESPIN
+  // Cycles from a cluster's close to the count read that finds its count, taking the view cut
+  // at the pin cycle of the first hit of the new view
+  localparam int COUNT_LAG = 16;
+`endif
 
   localparam int KIND_MINE = 0;
   localparam int KIND_YOURS = 1;
@@ -19,6 +24,16 @@ package csc_model_pkg;
     int bin;
   } count_event_t;
 
+`ifdef RESPIN
+  // One count write of a slice, in the order written
+  typedef struct {
+    int seed;
+    int pixel;
+    int bin;
+    int write;
+  } count_write_t;
+
+`endif
   // Decision of a south slice for a cluster that holds halo hits
   typedef struct {
     int kind;
@@ -55,6 +70,11 @@ package csc_model_pkg;
     int first_halo_col;
     int first_row0_cycle;
     int first_row0_col;
+`ifdef RESPIN
+    int first_amp[9];
+    bit tie_high;
+    bit tie;
+`endif
 
     function new(int slice, int cycle, int row, int col, int stamp, bit border);
       this.slice = slice;
@@ -66,7 +86,14 @@ package csc_model_pkg;
       for (int i = 0; i < 9; i++) begin
         amp[i] = 0;
         hit_count[i] = 0;
+`ifdef RESPIN
+        first_amp[i] = 0;
+`endif
       end
+`ifdef RESPIN
+      tie_high = 0;
+      tie = 0;
+`endif
       total_hits = 0;
       halo_hits = 0;
       row0_hits = 0;
@@ -92,6 +119,12 @@ package csc_model_pkg;
     function void add(int cycle, int row, int col, int value);
       int index;
       index = (row - seed_row + 1) * 3 + (col - seed_col + 1);
+`ifdef RESPIN
+      // The slot keeps the first amplitude of a pixel hit twice, and the tie flag of such a
+      // piled-up cluster still flips the toggle
+      if (hit_count[index] == 0)
+        first_amp[index] = value;
+`endif
       amp[index] += value;
       hit_count[index] += 1;
       total_hits += 1;
@@ -153,6 +186,24 @@ package csc_model_pkg;
       if (!fits)
         result.pile = 1;
 
+`ifdef RESPIN
+      // Pick the winner on the first amplitude of each pixel, ties to the lowest or highest
+      // module address as the cluster's toggle value says, and note a tie at the winner
+      best = -1;
+      result.win_row = seed_row;
+      result.win_col = seed_col;
+      for (int i = 0; i < 9; i++) begin
+        if (hit_count[i] > 0 && (first_amp[i] > best || (tie_high && first_amp[i] == best))) begin
+          best = first_amp[i];
+          result.win_row = seed_row + i / 3 - 1;
+          result.win_col = seed_col + i % 3 - 1;
+        end
+      end
+      tie = 0;
+      for (int i = 0; i < 9; i++)
+        if (hit_count[i] > 0 && first_amp[i] == best && (i / 3 - 1 + seed_row != result.win_row || i % 3 - 1 + seed_col != result.win_col))
+          tie = 1;
+`else
       // Pick the winner, ties to the lower module address
       best = -1;
       result.win_row = seed_row;
@@ -164,6 +215,7 @@ package csc_model_pkg;
           result.win_col = seed_col + i % 3 - 1;
         end
       end
+`endif
 
       // Highest threshold reached
       if (result.charge < thresh[0]) begin
@@ -209,6 +261,16 @@ package csc_model_pkg;
     // Counts of one drained view, and their sum before saturation
     int unsigned view_counts[SLICES][256][8];
     int counted;
+`ifdef RESPIN
+
+    // Tie toggle of each slice, and the close cycles from which its pending flips show
+    bit tie_toggle[SLICES];
+    int toggle_flips[SLICES][$];
+    int unsigned tie_closes[SLICES];
+
+    // Count writes since the last clear, for the sticky saturation bit
+    count_write_t writes[SLICES][$];
+`endif
 
     function new();
       reset_registers();
@@ -243,6 +305,14 @@ package csc_model_pkg;
       end
       flush();
       events.delete();
+`ifdef RESPIN
+      for (int s = 0; s < SLICES; s++) begin
+        tie_toggle[s] = 0;
+        toggle_flips[s].delete();
+        tie_closes[s] = 0;
+        writes[s].delete();
+      end
+`endif
     endfunction
 
     // Stop: open clusters and decisions are lost with the view
@@ -269,7 +339,7 @@ package csc_model_pkg;
       return value;
     endfunction
 
-    function void count(int seed, int slice, int pixel, int bin);
+    function void count(int seed, int slice, int pixel, int bin, int closed);
       count_event_t item;
       item.seed = seed;
       item.slice = slice;
@@ -277,6 +347,16 @@ package csc_model_pkg;
       item.bin = bin;
       events.push_back(item);
       photons[slice] += 1;
+`ifdef RESPIN
+      begin
+        count_write_t written;
+        written.seed = seed;
+        written.pixel = pixel;
+        written.bin = bin;
+        written.write = closed + COUNT_LAG;
+        writes[slice].push_back(written);
+      end
+`endif
     endfunction
 
     // Count a closed cluster in its own slice, or reject it
@@ -286,7 +366,7 @@ package csc_model_pkg;
       else if (verdict.below)
         below[cluster.slice] += 1;
       else
-        count(cluster.seed_cycle, cluster.slice, verdict.win_row * 8 + verdict.win_col, verdict.bin);
+        count(cluster.seed_cycle, cluster.slice, verdict.win_row * 8 + verdict.win_col, verdict.bin, cluster.seed_cycle + window[cluster.slice]);
     endfunction
 
     // A rejected border copy, which either slice may count in PILEUP or BELOW
@@ -300,7 +380,7 @@ package csc_model_pkg;
     // A held copy that counts itself
     function void settle_held(csc_cluster cluster, verdict_t verdict);
       if (!verdict.pile && !verdict.below)
-        count(cluster.seed_cycle, cluster.slice, verdict.win_row * 8 + verdict.win_col, verdict.bin);
+        count(cluster.seed_cycle, cluster.slice, verdict.win_row * 8 + verdict.win_col, verdict.bin, cluster.seed_cycle + window[cluster.slice]);
     endfunction
 
     // Close every slot whose seed arrived W or more cycles before the cycle given
@@ -327,7 +407,13 @@ package csc_model_pkg;
         s = cluster.slice;
         if (cluster.border)
           border_open[s] -= 1;
+`ifdef RESPIN
+        take_toggle(cluster);
         verdict = cluster.close(thresh[s]);
+        note_tie(cluster);
+`else
+        verdict = cluster.close(thresh[s]);
+`endif
         if (cluster.halo_hits > 0) begin
           decision_t decision;
           decision.key_cycle = cluster.first_halo_cycle;
@@ -379,7 +465,7 @@ package csc_model_pkg;
           decision = decisions[s - 1][found];
           decisions[s - 1].delete(found);
           if (decision.kind == KIND_YOURS)
-            count(decision.seed, s, decision.col, decision.bin);
+            count(decision.seed, s, decision.col, decision.bin, cluster.seed_cycle + window[s]);
           else if (decision.kind == KIND_FREE)
             settle_held(cluster, verdict);
         end
@@ -393,7 +479,7 @@ package csc_model_pkg;
           if (cycle - decisions[s][i].key_cycle >= window[s + 1]) begin
             if (decisions[s][i].kind == KIND_YOURS) begin
               unmatched[s + 1] += 1;
-              count(decisions[s][i].seed, s + 1, decisions[s][i].col, decisions[s][i].bin);
+              count(decisions[s][i].seed, s + 1, decisions[s][i].col, decisions[s][i].bin, decisions[s][i].key_cycle + window[s + 1]);
             end
           end else begin
             keep.push_back(decisions[s][i]);
@@ -403,6 +489,58 @@ package csc_model_pkg;
       end
     endfunction
 
+`ifdef RESPIN
+    // A cluster decides its ties by the toggle as it stands in its first compare cycle, which
+    // holds the flips of the ties closed two or more cycles before
+    function void take_toggle(csc_cluster cluster);
+      int s;
+      int closed;
+      s = cluster.slice;
+      closed = cluster.seed_cycle + window[s];
+      while (toggle_flips[s].size() > 0 && toggle_flips[s][0] <= closed) begin
+        tie_toggle[s] = !tie_toggle[s];
+        void'(toggle_flips[s].pop_front());
+      end
+      cluster.tie_high = tie_toggle[s];
+    endfunction
+
+    // Ties of both lanes in one cycle flip the toggle once
+    function void note_tie(csc_cluster cluster);
+      int s;
+      int shows;
+      s = cluster.slice;
+      shows = cluster.seed_cycle + window[s] + 2;
+      if (cluster.tie)
+        tie_closes[s] += 1;
+      if (cluster.tie && (toggle_flips[s].size() == 0 || toggle_flips[s][toggle_flips[s].size() - 1] != shows))
+        toggle_flips[s].push_back(shows);
+    endfunction
+
+    // Whether a count write of the clusters seeded in [first, next) found its count at
+    // COUNT_MAX in cycles from to to. Counts that wait for a border decision are taken as
+    // written at the close of the cluster that decided them, which is earlier than the RTL.
+    function bit saturated(int slice, int first, int next, int from, int to);
+      int unsigned running[int];
+      foreach (writes[slice][i]) begin
+        count_write_t written;
+        int key;
+        written = writes[slice][i];
+        if (written.seed < first || written.seed >= next)
+          continue;
+        key = written.pixel * 8 + written.bin;
+        if (!running.exists(key))
+          running[key] = 0;
+        if (running[key] >= COUNT_MAX) begin
+          if (written.write >= from && written.write <= to)
+            return 1;
+        end else begin
+          running[key] += 1;
+        end
+      end
+      return 0;
+    endfunction
+
+`endif
     function int find_slot(int s, int row, int col, int stamp);
       for (int i = 0; i < slots[s].size(); i++)
         if (slots[s][i].accepts(row, col, stamp, window[s]))

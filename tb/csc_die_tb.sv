@@ -106,6 +106,7 @@ module csc_die_tb;
   int view_zero;
   int views_drained;
   int start_issued;
+  int start_access;
   int running_seen;
   int run_number;
   int drain_run;
@@ -315,6 +316,7 @@ module csc_die_tb;
     view_zero = 0;
     views_drained = 0;
     start_issued = 0;
+    start_access = 0;
     running_seen = 0;
     run_number = 0;
     drain_run = 0;
@@ -356,7 +358,11 @@ module csc_die_tb;
     power_up();
     if (test_name != "workload" && test_name != "band" && test_name != "border" && test_name != "window" &&
         test_name != "ties" && test_name != "saturation" && test_name != "period" && test_name != "resets" &&
-        test_name != "registers" && test_name != "review" && test_name != "burst" && test_name != "soak") begin
+        test_name != "registers" && test_name != "review" && test_name != "burst" && test_name != "soak"
+`ifdef RESPIN
+        && test_name != "respin_ties" && test_name != "respin_sticky"
+`endif
+        ) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end

@@ -44,13 +44,13 @@ $(SIM_DIR)/verilator/Vtb: $(SIM_DEPENDS)
 
 sim-build: $(SIM_DIR)/verilator/Vtb
 
-# Every run from the project's root, judged on its last line
-sim: $(SIM_DIR)/verilator/Vtb
+#   $(call sim_runs,BENCH_DIR,RUNS), every run from the project's root, judged on its last line
+define sim_runs
 	@passed=0; missed=0; failed=0; total_start=$$(date +%s.%N); \
-	for run in $(SIM_RUNS); do \
-	  log=$(SIM_DIR)/$$run.log; \
+	for run in $(2); do \
+	  log=$(1)/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_DIR)/verilator/Vtb +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(1)/verilator/Vtb +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) "BEGIN { print b - a }"); \
 	  verdict="$$($(SIM_VERDICT))"; \
 	  if $(SIM_TROUBLE); then verdict=; fi; \
@@ -59,6 +59,30 @@ sim: $(SIM_DIR)/verilator/Vtb
 	printf "all runs %6.1f s\n" $$(awk -v a=$$total_start -v b=$$(date +%s.%N) "BEGIN { print b - a }"); \
 	echo "$$passed passed, $$missed listed as missed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+sim: $(SIM_DIR)/verilator/Vtb
+	$(call sim_runs,$(SIM_DIR),$(SIM_RUNS))
+
+# Respin bench: the RESPIN define on the patched copy of the whole RTL, with the respin's own
+# runs ahead of the others
+SIM_RESPIN_DIR := $(SIM_DIR)/respin
+SIM_RESPIN_RUNS := respin_ties respin_sticky $(SIM_RUNS)
+SIM_RESPIN_RTL := $(addprefix $(CURDIR)/build/csc_slice_respin/,$(RTL_FILES))
+SIM_RESPIN_SOURCES = $(SIM_MODEL) $(SIM_CELLS) $(MACRO_MODELS) $(SIM_RESPIN_RTL) $(SIM_BENCH)
+
+.PHONY: sim-respin sim-respin-build
+
+$(SIM_RESPIN_DIR)/verilator/Vtb: $(SIM_MODEL) $(SIM_CELLS) $(MACRO_MODELS) $(SIM_RESPIN_RTL) $(SIM_BENCH) $(wildcard tb/*.svh)
+	@mkdir -p $(SIM_RESPIN_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module csc_die_tb \
+	  +define+RESPIN --build-jobs $(SIM_JOBS) --Mdir $(SIM_RESPIN_DIR)/verilator -o Vtb +incdir+tb $(SIM_RESPIN_SOURCES) \
+	  > $(SIM_RESPIN_DIR)/verilator-build.log 2>&1 || { tail -40 $(SIM_RESPIN_DIR)/verilator-build.log; exit 1; }
+
+sim-respin-build: $(SIM_RESPIN_DIR)/verilator/Vtb
+
+sim-respin: $(SIM_RESPIN_DIR)/verilator/Vtb
+	$(call sim_runs,$(SIM_RESPIN_DIR),$(SIM_RESPIN_RUNS))
 
 # The same runs in the four-state simulator, whose command and options come from the tools include
 $(SIM_DIR)/sources.f: $(SIM_DEPENDS)

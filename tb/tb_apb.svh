@@ -39,6 +39,7 @@ bit apb_answer_error;
 bit apb_answer_aborted;
 int apb_phase = 0;
 int apb_waited = 0;
+int apb_access_cycle = 0;
 
 initial begin
   apb_request = 0;
@@ -73,6 +74,7 @@ always @(negedge pclk) begin
     apb_phase = 1;
   end else if (apb_phase == 1) begin
     apb_penable = 1;
+    apb_access_cycle = cycle;
     apb_phase = 2;
   end else if (apb_phase == 2 && apb_waited > 4000) begin
     fail($sformatf("watchdog: access to %h not answered after %0d pclk cycles", apb_paddr, apb_waited));
@@ -260,6 +262,7 @@ task automatic start_run();
   if (drain_active && cycle - drain_beat + DRAIN_BEATS > clear_from)
     clear_from = cycle - drain_beat + DRAIN_BEATS;
   apb_write(REG_CTRL, 1);
+  start_access = apb_access_cycle;
   status = 0;
   for (int attempt = 0; attempt < 60 && !status[0]; attempt++)
     apb_read(REG_STATUS, status);

@@ -304,16 +304,24 @@ task automatic test_ties();
   stim.put_hit(7, at + 11, 20, 0, 30, 2731);
   stim.put_hit(7, at + 12, 20, 1, 30, 2731);
   stim.put_hit(7, at + 13, 21, 0, 30, 2730);
-  stim.expect_hand(0, 7, 20, 0, 7, 1);
   stim.put_hit(7, at + 14, 24, 0, 30, 2731);
   stim.put_hit(7, at + 15, 24, 1, 30, 2731);
   stim.put_hit(7, at + 16, 25, 0, 30, 2729);
-  stim.expect_hand(0, 7, 24, 0, 6, 1);
   stim.put_hit(7, at + 17, 27, 4, 30, 4095);
   stim.put_hit(7, at + 18, 27, 5, 30, 4095);
   stim.put_hit(7, at + 19, 28, 4, 30, 4095);
   stim.put_hit(7, at + 20, 28, 5, 30, 4095);
+`ifdef RESPIN
+  // The clusters at rows 14, 20, 24 and 27 close 4, 3 and 3 cycles apart and all tie, so the
+  // toggle has flipped before each of the last three
+  stim.expect_hand(0, 7, 20, 1, 7, 1);
+  stim.expect_hand(0, 7, 24, 0, 6, 1);
+  stim.expect_hand(0, 7, 28, 5, 7, 1);
+`else
+  stim.expect_hand(0, 7, 20, 0, 7, 1);
+  stim.expect_hand(0, 7, 24, 0, 6, 1);
   stim.expect_hand(0, 7, 27, 4, 7, 1);
+`endif
 
   // Edges of the thresholds written to slice 6
   stim.put_hit(6, at, 5, 0, 30, 99);
@@ -335,7 +343,11 @@ task automatic test_ties();
   stim.put_hit(6, at + 10, 15, 1, 30, 3200);
   stim.put_hit(6, at + 11, 16, 0, 30, 3200);
   stim.put_hit(6, at + 12, 16, 1, 30, 3200);
+`ifdef RESPIN
+  stim.expect_hand(0, 6, 16, 1, 7, 1);
+`else
   stim.expect_hand(0, 6, 15, 0, 7, 1);
+`endif
 
   // Amplitude bits through every position of both close lanes, border-lane ties, time stamp edges
   stim.own_lane_positions(at + 130);
@@ -1045,6 +1057,224 @@ task automatic test_soak();
     fail($sformatf("%0d count requests dropped: %s", drops, by_slice));
 endtask
 
+`ifdef RESPIN
+// Hand counts of one run are checked at the drains of that run alone
+function automatic void forget_hand();
+  stim.hand_view.delete();
+  stim.hand_slice.delete();
+  stim.hand_pixel.delete();
+  stim.hand_bin.delete();
+  stim.hand_value.delete();
+endfunction
+
+// Two hits of 1,500 side by side in one row, the given column first
+function automatic void tie_pair(int slice, int first_at, int second_at, int row, int first_col, int second_col, int stamp);
+  stim.put_hit(slice, first_at, row, first_col, stamp, 1500);
+  stim.put_hit(slice, second_at, row, second_col, stamp, 1500);
+endfunction
+
+// A halo hit of the slice above and the row-31 hit below it a cycle later, both 1,500
+function automatic void border_tie(int border, int at, int col, int stamp);
+  stim.put_hit(border + 1, at, 0, col, stamp, 1500);
+  stim.put_hit(border, at + 1, 31, col, stamp, 1500);
+endfunction
+
+function automatic string tie_tally();
+  string text;
+  text = "";
+  for (int s = 0; s < 8; s++)
+    text = {text, $sformatf(" %0d", model.tie_closes[s])};
+  return text;
+endfunction
+
+// Tie toggle: each lane, both lanes in one cycle, a core reset, and traffic over a cut
+task automatic test_respin_ties();
+  int at;
+  int first;
+  int last;
+
+  configure(16, 1100);
+  start_run();
+  at = cycle + 20;
+
+  // Own lane of slice 0: ties closing 4 cycles apart alternate from the lowest address,
+  // whichever pixel arrives first
+  for (int i = 0; i < 6; i++) begin
+    if (i % 3 == 1)
+      tie_pair(0, at + 4 * i, at + 4 * i + 1, 4 + 4 * i, 3, 2, 10);
+    else
+      tie_pair(0, at + 4 * i, at + 4 * i + 1, 4 + 4 * i, 2, 3, 10);
+    stim.expect_hand(0, 0, 4 + 4 * i, (i % 2 == 0) ? 2 : 3, 1, 1);
+  end
+
+  // Own lane of slice 1: ties closing in consecutive cycles. A flip shows two cycles after its
+  // close, so the first two go low, the third high, and the fourth sees all three flips.
+  tie_pair(1, at, at + 3, 4, 2, 3, 20);
+  tie_pair(1, at + 1, at + 4, 10, 5, 6, 20);
+  tie_pair(1, at + 2, at + 5, 16, 2, 3, 20);
+  tie_pair(1, at + 6, at + 7, 22, 2, 3, 20);
+  stim.expect_hand(0, 1, 4, 2, 1, 1);
+  stim.expect_hand(0, 1, 10, 5, 1, 1);
+  stim.expect_hand(0, 1, 16, 3, 1, 1);
+  stim.expect_hand(0, 1, 22, 3, 1, 1);
+
+  // Border lane of slice 2: row 31 against row 32. A high tie goes to the halo pixel, so the
+  // south slice answers yours and slice 3 counts row 0.
+  border_tie(2, at, 1, 200);
+  border_tie(2, at + 4, 5, 300);
+  border_tie(2, at + 8, 3, 400);
+  stim.expect_hand(0, 2, 31, 1, 1, 1);
+  stim.expect_hand(0, 3, 0, 5, 1, 1);
+  stim.expect_hand(0, 2, 31, 5, 1, 0);
+  stim.expect_hand(0, 2, 31, 3, 1, 1);
+  stim.expect_hand(0, 3, 0, 1, 1, 0);
+  stim.expect_hand(0, 3, 0, 3, 1, 0);
+
+  // Slice 4: ties in both lanes close in one cycle and flip the toggle once
+  tie_pair(4, at, at + 2, 10, 2, 3, 30);
+  border_tie(4, at, 6, 500);
+  tie_pair(4, at + 4, at + 5, 20, 2, 3, 30);
+  border_tie(4, at + 8, 1, 600);
+  stim.expect_hand(0, 4, 10, 2, 1, 1);
+  stim.expect_hand(0, 4, 31, 6, 1, 1);
+  stim.expect_hand(0, 4, 20, 3, 1, 1);
+  stim.expect_hand(0, 4, 31, 1, 1, 1);
+  stim.expect_hand(0, 5, 0, 6, 1, 0);
+  stim.expect_hand(0, 5, 0, 1, 1, 0);
+
+  // Two halo hits tie in the border lane of slice 6, whose cluster is free, and in the own
+  // lane of slice 7, which holds it; both toggles flip
+  tie_pair(7, at, at + 2, 0, 2, 3, 40);
+  tie_pair(6, at + 4, at + 5, 12, 4, 5, 50);
+  tie_pair(7, at + 4, at + 5, 12, 4, 5, 50);
+  stim.expect_hand(0, 7, 0, 2, 1, 1);
+  stim.expect_hand(0, 6, 12, 5, 1, 1);
+  stim.expect_hand(0, 7, 12, 5, 1, 1);
+
+  finish_views(0);
+  wait_drained(0);
+  progress($sformatf("directed ties closed per slice:%s", tie_tally()));
+  forget_hand();
+
+  // A tie closes and another is open when the core reset comes; after it the toggle is 0
+  start_run();
+  at = cycle + 20;
+  tie_pair(0, at, at + 1, 6, 2, 3, 60);
+  tie_pair(0, at + 30, at + 31, 14, 2, 3, 70);
+  wait_until(at + 36);
+  core_reset(40);
+  wait_ready();
+  set_view_period(1100);
+  start_run();
+  at = cycle + 20;
+  tie_pair(0, at, at + 1, 6, 2, 3, 80);
+  tie_pair(0, at + 4, at + 5, 14, 2, 3, 80);
+  stim.expect_hand(0, 0, 6, 2, 1, 1);
+  stim.expect_hand(0, 0, 14, 3, 1, 1);
+
+  // Full-rate traffic over two views once those have closed, its ties followed across the cut
+  wait_until(at + 30);
+  sustained(2, 12, 16, first, last);
+  finish_views(1);
+  wait_drained(1);
+  progress($sformatf("ties closed per slice over two views:%s", tie_tally()));
+  for (int s = 0; s < 8; s++)
+    if (model.tie_closes[s] < 20)
+      fail($sformatf("slice %0d closed only %0d ties in the traffic", s, model.tie_closes[s]));
+endtask
+
+// Sticky saturation bit: a saturation, a cut, a saturation in the cycle of the cut, a core
+// reset, all read over APB
+task automatic test_respin_sticky();
+  localparam int PERIOD = 67000;
+  int delay;
+  int first;
+  int predicted;
+  int cut;
+  int last_at[8];
+  int offset[8];
+  bit covered[3];
+
+  // Trim only the pixel that takes hits in each slice
+  for (int s = 0; s < 8; s++)
+    write_trim(s, 12 * 8 + 3, 32'h0000_1000);
+  set_window(1);
+
+  // Find the delay from the start's access phase to view 0 on a short run
+  set_view_period(1100);
+  start_run();
+  wait_first_drain();
+  delay = view_zero - start_access;
+  stop_run();
+  wait_drained(0);
+  progress($sformatf("view 0 begins %0d cycles after the start's access phase", delay));
+
+  set_view_period(PERIOD);
+  start_run();
+  predicted = start_access + delay + PERIOD;
+  first = cycle + 4;
+  progress($sformatf("cut of view 0 expected in cycle %0d", predicted));
+
+  // Slice 0 reaches 65,535 and one hit more early in the view. Slices 1 to 7 reach 65,535,
+  // then take one hit more whose write falls from 3 cycles before the cut to 3 after it.
+  for (int i = 0; i < 65535; i++)
+    for (int s = 0; s < 8; s++)
+      stim.put_hit(s, first + i, 12, 3, i & 4095, 1500);
+  stim.put_hit(0, first + 65535, 12, 3, 65535 & 4095, 1500);
+  last_at[0] = first + 65535;
+  for (int s = 1; s < 8; s++) begin
+    last_at[s] = predicted + (s - 4) - 1 - COUNT_LAG;
+    stim.put_hit(s, last_at[s], 12, 3, 100, 1500);
+  end
+  for (int s = 0; s < 8; s++)
+    stim.expect_hand(0, s, 12, 3, 0, 65535);
+
+  // Only slice 0 has saturated; the others hold 65,535 without a saturating write
+  wait_until(first + 65535 + 60);
+  for (int s = 0; s < 8; s++)
+    check_sticky(s, start_issued, predicted, 0, "in view 0");
+  if (cycle > predicted - 40)
+    fail($sformatf("the reads in view 0 ended in cycle %0d, too close to the cut", cycle));
+
+  // After the cut, the bit stays only where the last saturation came in the cut's cycle or later
+  wait_first_drain();
+  cut = view_start(1);
+  if (cut - predicted > 2 || predicted - cut > 2)
+    fail($sformatf("cut in cycle %0d, %0d from the cycle planned, so the saturations miss it", cut, cut - predicted));
+  for (int s = 1; s < 8; s++) begin
+    offset[s] = last_at[s] + 1 + COUNT_LAG - cut;
+    if (offset[s] >= -1 && offset[s] <= 1)
+      covered[offset[s] + 1] = 1;
+    progress($sformatf("slice %0d: last saturation %0d cycles from the cut", s, offset[s]));
+  end
+  if (!covered[0] || !covered[1] || !covered[2])
+    fail("no saturation fell one cycle before, in, or one cycle after the cut");
+  wait_until(cut + 80);
+  for (int s = 0; s < 8; s++)
+    check_sticky(s, view_start(0), cut, cut, "after the cut");
+
+  // Drain view 0, stop, and clear the bits with a core reset
+  stop_run();
+  wait_drained(0);
+  core_reset(40);
+  wait_ready();
+  for (int s = 0; s < 8; s++)
+    check_sticky(s, 0, cycle, 0, "after a core reset");
+endtask
+
+// Read a slice's STATUS and compare bit 8 with the model's saturations written from the cycle
+// given, in the view that ends at the cut and in the one after it
+task automatic check_sticky(int slice, int first, int cut, int from, string when);
+  bit [31:0] data;
+  bit expected;
+  apb_read(slice_reg(slice, SLICE_STATUS), data);
+  expected = model.saturated(slice, first, cut, from, cycle) || model.saturated(slice, cut, cut + view_period, from, cycle);
+  progress($sformatf("slice %0d STATUS %h %s", slice, data, when));
+  if (data[8] !== expected || data[31:9] !== 0 || data[7:4] !== 0)
+    fail($sformatf("slice %0d STATUS %h %s, bit 8 expected %0d", slice, data, when, expected));
+endtask
+
+`endif
 function automatic longint model_requests();
   longint total;
   total = 0;
@@ -1149,3 +1379,21 @@ initial begin
     finish_run();
   end
 end
+
+`ifdef RESPIN
+initial begin
+  wait (bench_ready);
+  if (test_name == "respin_ties") begin
+    test_respin_ties();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "respin_sticky") begin
+    test_respin_sticky();
+    finish_run();
+  end
+end
+`endif

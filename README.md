@@ -95,9 +95,10 @@ Open:
   test nor a proof, and a bit of a lane request's last cycle shows only in
   the run `burst`. See runs/008-mutant-survivors.rst.
 - The respin itself (milestone 4): the trial (runs/010-respin-trial.rst) changed the slice
-  of this base in metal only, but no respin bench, XOR report of the die, spare usage
-  list or hand-off of the respin exists yet, and `make signoff` does not
-  build it.
+  of this base in metal only, and the bench runs the respin's rules on the
+  patched RTL (`make sim-respin`), but no XOR report of the die, spare
+  usage list or hand-off of the respin exists yet, and `make signoff` does
+  not build it.
 - `scan_out` is defined only in shift, and the four-state check does not
   judge it in functional mode.
 
@@ -115,6 +116,7 @@ checks on both levels. Other targets:
 | `make sim` | every bench run in the compiled simulator, with its time, and the listed misses |
 | `make soak` | the random full-rate soak at W = 16 and W = 8, with its drop figures |
 | `make sim-four-state` | the same runs in the four-state simulator |
+| `make sim-respin` | the bench with the respin's rules (define `RESPIN`) on the patched RTL, its runs `respin_ties` and `respin_sticky` ahead of the others |
 | `make model` | the two protocol models and their seeded-bug variants (outside CI) |
 | `make ci-place` | the slice from RTL through global placement, with the floorplan and scan check |
 | `make slice-equiv` | the placed slice netlist proved equal to the RTL |
