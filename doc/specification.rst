@@ -1209,6 +1209,11 @@ sign-off runs and the bench called for. From then on the frozen RTL and
 scripts rebuild the base database as they are, and a change to the logic is
 an ECO: a patch under ``eco/`` that the build applies to a copy, proved
 equivalent to the patched RTL and signed off in a configuration of its own.
+Since the freeze only assertions were added, beside the count banks' clock
+gates in ``rtl/csc_count.v``. Synthesis ignores them, and the slice's
+synthesized netlist is the same file with and without them. The full-rate
+count loss (Count queue and bin counter) was judged against the freeze and
+left the RTL as it is.
 
 At the freeze all bench runs together cover 98.3% of the die's RTL lines
 (817 of 831) and 97.8% of its branches (350 of 358), against 90%

@@ -97,3 +97,21 @@ Not run
 The respin trial was not repeated on these databases, because the slice's
 final DEF of run 13 is the same file as the changed base of the trial
 (equal checksums), so its figures stand for this base.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a clean checkout of commit ``8879a1d`` (run 18) rebuilt
+both levels from RTL to GDS, ran the slice's sign-off and then the die's,
+and then every own check, in 57 minutes on 8 threads. Every figure equals
+that of runs 13 to 15, and both record checks compared them::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS csc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS csc_die: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff: both levels and every own check passed
+
+The lock check had nothing to compare in that checkout, which stands
+outside the folder that holds the locked limits; runs 13 to 15 compared it
+and passed.

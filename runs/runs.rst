@@ -226,3 +226,16 @@ every slack here is an estimate.
      - 27,044 (base of run 13)
      - 4,538
      - `010-respin-trial.rst <010-respin-trial.rst>`_
+   * - 18
+     - both
+     - ``make signoff`` on a clean checkout of ``8879a1d``: SIGNOFF PASS at
+       both levels (slice 28 checks, die 29 with levels and record) and
+       every own check passed, in 57 minutes
+     - slice +0.049, die +0.218 (equal to runs 13 and 14)
+     - 0
+     - slice +0.006, die +0.006
+     - 0
+     - 0 (deck)
+     - 27,044 and 14,437
+     - 4,538 and 1,831
+     - `011-base-revision.rst <011-base-revision.rst>`_

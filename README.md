@@ -28,12 +28,17 @@ scan-enable trees, the slice keeps a 120 ps reserve at the winner compare in
 its layout stages and carries seven more spare groups beside the logic that
 the respin joins. On it csc_slice ended in SIGNOFF PASS with 28 checks
 passed (run 13, with `--record`), and csc_die passed 28 checks in its whole
-run (run 14). That run started beside the slice's and found no finished
-slice run, so its levels check failed and its power and drop left the
-slices out. Those three checks passed when run again after the slice's run
-(run 15, with `--record`). The figures below come from runs 13 to 15 and
-from the project's own checks on the same databases. SRAM timing, power and
-drop rest on the kit's typical-only SRAM views and are estimates.
+run (run 14), which started beside the slice's and found no finished slice
+run, so its levels check failed and its power and drop left the slices
+out. Those three checks passed when run again after the slice's run (run
+15, with `--record`). `make signoff` on a clean checkout of commit
+`8879a1d` (run 18) rebuilt both levels with the same figures and ended in
+SIGNOFF PASS at both levels (slice 28 checks, die 29 with levels and
+record), with every own check passed. The figures below come from runs 13
+to 15 and 18 and from the project's own checks on the same databases. SRAM
+timing, power and drop rest on the kit's typical-only SRAM views and are
+estimates. Later commits add the layer XOR and the respin bench and change
+no part of the base design.
 
 | Target (from the requirements) | Measured | Run |
 | --- | --- | --- |
@@ -58,7 +63,7 @@ drop rest on the kit's typical-only SRAM views and are estimates.
 | No control output unknown after reset | none, on the RTL and the gate netlist | `make four-state-check` |
 | Coverage at least 90% of lines and branches | die 98.3% lines, 97.8% branches; slice 98.6%, 97.9% | sign-off, runs 13 and 14 |
 | Mutants: 26 of 30 and 14 of 20 control | slice 27 of 30, 19 of 20; die 30 of 30, 17 of 20 | sign-off, runs 13 and 14 |
-| Sign-off | csc_slice SIGNOFF PASS; csc_die: every check passed over runs 14 and 15 | runs 13 to 15 |
+| Sign-off | csc_slice SIGNOFF PASS; csc_die SIGNOFF PASS | runs 13 to 15, and run 18 (`make signoff` on a clean checkout) |
 
 The ten worst setup and hold paths of each level and mode, and the global
 route's congestion, are in [runs/paths.rst](runs/paths.rst).
