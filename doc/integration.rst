@@ -145,4 +145,8 @@ layer below M1 matches the base GDS, which the layer XOR of the two shows.
 The LEF is unchanged, and you replace the GDS, netlist, SPEF and Liberty.
 The two changes that firmware sees, the alternating tie rule and the sticky
 saturation bit in each slice's ``STATUS``, are described in the
-specification under Respin readiness.
+specification under Respin readiness, and bit 8 of ``STATUS`` in the
+interface document. A tied cluster then goes to the lowest or the highest
+tied pixel in turn. A sum of counts over both tied pixels is the same as
+in the base, and a reconstruction that assumed the lower pixel must not. The base and the respin take the same pins, outline, supplies
+and timing budgets.

@@ -241,8 +241,11 @@ Slice s is at 0x1000 x (s + 1).
      - RO
      - 0
      - Bit 0 ``running``, bit 1 ``clearing``, bit 2 ``draining``, bit 3
-       ``bank`` (the bank being counted), bit 8 reserved and read as 0,
-       other bits 0
+       ``bank`` (the bank being counted), bit 8 reserved and read as 0 in
+       the base revision, other bits 0. In the respin, bit 8 is the sticky
+       saturation bit: it is set when a count write of this slice finds its
+       count at 65,535, and cleared by the core reset and at every view
+       cut. A saturation in the cycle of a cut sets it.
    * - 0x080
      - ``HITS``
      - RO
