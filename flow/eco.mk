@@ -93,4 +93,60 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 # Every revision, with its proof
 .PHONY: eco
-eco: $(foreach revision,$(ECO_REVISIONS),eco-$(revision) eco-equiv-$(revision))
+eco: $(foreach revision,$(ECO_REVISIONS),eco-$(revision) eco-equiv-$(revision)) die-respin
+
+# Views of the respin slice for the respin die, one corner a session, as
+# the base slice's are written
+ECO_VIEWS := $(BUILD_DIR)/csc_slice_respin/views
+ECO_VIEW_SOURCES := $(BUILD_DIR)/csc_slice_respin/8_final.odb $(BUILD_DIR)/csc_slice_respin/8_final.spef
+
+#   $(call eco_view,CORNER,LIBS)
+eco_view = $(call run_stage,csc_slice_respin,views_$(1),env $(call flow_env,csc_slice) VIEW_CORNER=$(1) \
+  VIEW_DIR=$(ECO_VIEWS) VIEW_DATABASE=$(BUILD_DIR)/csc_slice_respin/8_final.odb \
+  VIEW_SPEF=$(BUILD_DIR)/csc_slice_respin/8_final.spef VIEW_LIBS="$(2) $(MACRO_LIBS)" \
+  $(PNR) $(FLOW_DIR)/csc_slice/abstract.tcl)
+
+$(BUILD_DIR)/csc_slice_respin/stamps/views: $(ECO_VIEW_SOURCES) FORCE
+	$(call stamp,$(ECO_VIEW_SOURCES) $(SLICE_SDC) $(FLOW_DIR)/csc_slice/abstract.tcl $(FLOW_DIR)/common/setup.tcl,\
+	  $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(MACRO_LIBS))
+
+$(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice.lef &: $(BUILD_DIR)/csc_slice_respin/stamps/views
+	$(call eco_view,slow,$(SLOW_LIBS))
+
+$(ECO_VIEWS)/csc_slice_fast.lib: $(BUILD_DIR)/csc_slice_respin/stamps/views
+	$(call eco_view,fast,$(FAST_LIBS))
+
+$(ECO_VIEWS)/csc_slice_typical.lib: $(BUILD_DIR)/csc_slice_respin/stamps/views
+	$(call eco_view,typical,$(TYPICAL_LIBS))
+
+# Respin die: the routed base top with the respin slice in its eight places.
+# The top's logic has no change, so the stage holds the slice's abstract to
+# the base's and times the top against the new models.
+DIE_RESPIN := $(BUILD_DIR)/csc_die_respin
+DIE_RESPIN_LIBS := $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_VIEWS)/csc_slice_slow.lib
+DIE_RESPIN_FAST_LIBS := $(FAST_LIBS) $(MACRO_LIBS) $(ECO_VIEWS)/csc_slice_fast.lib
+die_respin_env = $(call flow_env,csc_die) RESULTS_DIR=$(DIE_RESPIN) REPORTS_DIR=$(DIE_RESPIN)/reports \
+  SLOW_LIBS="$(DIE_RESPIN_LIBS)" FAST_LIBS="$(DIE_RESPIN_FAST_LIBS)" MACRO_LEFS="$(MACRO_LEFS) $(ECO_VIEWS)/csc_slice.lef"
+
+.PHONY: die-respin
+die-respin: $(DIE_RESPIN)/8_final.gds $(ECO_VIEWS)/csc_slice_typical.lib
+
+$(DIE_RESPIN)/stamps/eco: $(DIE)/8_final.odb $(DIE)/8_final.spef $(ECO_VIEWS)/csc_slice_slow.lib \
+  $(ECO_VIEWS)/csc_slice_fast.lib $(ECO_VIEWS)/csc_slice.lef FORCE
+	$(call stamp,$(DIE)/8_final.odb $(DIE)/8_final.spef $(SLICE_VIEWS)/csc_slice.lef $(ECO_VIEWS)/csc_slice.lef \
+	  $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice_fast.lib $(DIE_SETTINGS) $(DIE_SDC) \
+	  $(FLOW_DIR)/csc_die/eco.tcl $(LAYOUT_HOOKS),$(FAST_LIBS))
+
+$(DIE_RESPIN)/7_route.odb: $(DIE_RESPIN)/stamps/eco
+	$(call run_stage,csc_die_respin,eco,env $(die_respin_env) ECO_BASE=$(DIE)/8_final.odb \
+	  ECO_BASE_SPEF=$(DIE)/8_final.spef ECO_BASE_LEF=$(SLICE_VIEWS)/csc_slice.lef \
+	  ECO_SLICE_LEF=$(ECO_VIEWS)/csc_slice.lef $(PNR) $(FLOW_DIR)/csc_die/eco.tcl)
+
+$(DIE_RESPIN)/8_final.odb $(DIE_RESPIN)/8_final.def $(DIE_RESPIN)/8_final.v $(DIE_RESPIN)/8_final.spef &: $(DIE_RESPIN)/7_route.odb $(FLOW_DIR)/common/final.tcl
+	$(call run_stage,csc_die_respin,final,env $(die_respin_env) $(PNR) $(FLOW_DIR)/common/final.tcl)
+
+# GDS, with the respin slice's GDS merged
+$(DIE_RESPIN)/8_final.gds: $(DIE_RESPIN)/8_final.def $(BUILD_DIR)/csc_slice_respin/8_final.gds $(FLOW_DIR)/common/gds.py
+	$(call run_stage,csc_die_respin,gds,$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $(DIE_RESPIN)/8_final.def --top csc_die \
+	  --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO_VIEWS)/csc_slice.lef --gds $(CELL_GDS) \
+	  $(BUILD_DIR)/csc_slice_respin/8_final.gds --allow-empty 'fake.*' --out $@)

@@ -6,10 +6,13 @@ layer_xor = $(PYTHON_EXE) scripts/layer_xor.py --tech $(LAYOUT_TECH) --lef $(TEC
 
 # Base and changed layout of each level. Another level joins with its
 # name in XOR_LEVELS and the three variables below.
-XOR_LEVELS := slice
+XOR_LEVELS := slice die
 XOR_DESIGN_slice := csc_slice
 XOR_BASE_slice := $(BUILD_DIR)/csc_slice/8_final.gds
 XOR_CHANGED_slice := $(BUILD_DIR)/csc_slice_respin/8_final.gds
+XOR_DESIGN_die := csc_die
+XOR_BASE_die := $(BUILD_DIR)/csc_die/8_final.gds
+XOR_CHANGED_die := $(BUILD_DIR)/csc_die_respin/8_final.gds
 
 # The layouts are taken as built, so that a missing one fails the check
 # instead of starting a rebuild.
@@ -23,6 +26,9 @@ xor-$(1):
 endef
 
 $(foreach level,$(XOR_LEVELS),$(eval $(call xor_level,$(level))))
+
+.PHONY: xor
+xor: $(foreach level,$(XOR_LEVELS),xor-$(level))
 
 # Self-test on the base slice: a missing file, a cut copy, one logic cell
 # moved east by a site, one layer deleted, and the base against itself
