@@ -15,6 +15,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 -include flow/timing.mk
 -include scripts/checks.mk
 -include scripts/xor.mk
+-include scripts/spare_usage.mk
 -include scripts/mutant_proofs.mk
 -include tb/scan.mk
 
@@ -56,7 +57,7 @@ own-checks:
 
 # Each own check against bad inputs, where it must fail
 .PHONY: selftest
-selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest mutant-proofs-selftest xor-selftest
+selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest mutant-proofs-selftest xor-selftest spare-usage-selftest
 
 # Pictures of both routed levels for the documents, drawn from the final
 # DEFs. The die's slices are drawn as their abstracts.

@@ -1,0 +1,86 @@
+# Spare cell usage
+
+# The layouts are read from SPARE_BUILD, which may be another checkout's
+# build folder, and the reports go to this one.
+SPARE_BUILD ?= $(BUILD_DIR)
+SPARE_DIR := $(BUILD_DIR)/spares
+
+spare_usage = $(PYTHON_EXE) scripts/spare_usage.py
+
+# Each change of a combined revision was also made alone, and its labels
+# are read from that revision's record
+SPARE_ALONE_tie_toggle := tie
+SPARE_ALONE_sticky_saturation := sticky
+
+# Levels and revisions, as DESIGN_REVISION
+SPARE_LEVELS := $(addprefix csc_slice_,$(ECO_REVISIONS)) csc_die_respin
+
+SPARE_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
+SPARE_DIE_LEFS := $(SPARE_LEFS) $(SPARE_BUILD)/csc_slice/views/csc_slice.lef
+SPARE_DIE_CHANGED ?= $(SPARE_BUILD)/csc_die_respin/8_final.def
+
+# Command of one slice revision, writing OUTPUT.txt and OUTPUT.line
+#   $(call spare_slice,REVISION,CHANGED_DEF,SPARE_RECORD,OUTPUT)
+spare_slice = $(spare_usage) level --design csc_slice --revision $(1) \
+  --base $(SPARE_BUILD)/csc_slice/8_final.def --changed $(2) --lef $(SPARE_LEFS) \
+  --spares $(3) --paths $(SPARE_BUILD)/csc_slice_$(1)/reports/eco_paths.rpt \
+  $(foreach change,$(ECO_CHANGES_$(1)),--change $(change)=$(SPARE_BUILD)/csc_slice_$(SPARE_ALONE_$(change))/reports/eco_spares.rpt) \
+  --report $(4).txt --line $(4).line
+
+# The die's top takes no spare in the respin, so it has no record
+spare_die = $(spare_usage) level --design csc_die --revision respin \
+  --base $(SPARE_BUILD)/csc_die/8_final.def --changed $(SPARE_DIE_CHANGED) --lef $(SPARE_DIE_LEFS) \
+  --report $(SPARE_DIR)/csc_die_respin.txt --line $(SPARE_DIR)/csc_die_respin.line
+
+# Every level runs even after a miss, then the summary holds them together.
+# Nothing here starts a layout run, so a missing layout fails the report.
+.PHONY: spare-usage
+spare-usage:
+	@mkdir -p $(SPARE_DIR)
+	@rm -f $(SPARE_DIR)/*.line $(SPARE_DIR)/failed
+	@$(foreach revision,$(ECO_REVISIONS),echo "== spare usage of csc_slice_$(revision)"; \
+	  $(call spare_slice,$(revision),$(SPARE_BUILD)/csc_slice_$(revision)/8_final.def,\
+	  $(SPARE_BUILD)/csc_slice_$(revision)/reports/eco_spares.rpt,$(SPARE_DIR)/csc_slice_$(revision)) \
+	  || echo csc_slice_$(revision) >> $(SPARE_DIR)/failed;)
+	@echo "== spare usage of csc_die_respin"; $(spare_die) || echo csc_die_respin >> $(SPARE_DIR)/failed
+	$(spare_usage) summary --out $(SPARE_DIR)/summary.txt $(foreach level,$(SPARE_LEVELS),$(SPARE_DIR)/$(level).line)
+	@if [ -s $(SPARE_DIR)/failed ]; then echo "spare usage: FAIL: $$(tr '\n' ' ' < $(SPARE_DIR)/failed)"; exit 1; fi
+
+# Self-test on the tie revision: one spare flop moved east by a site, the
+# clock pin of a flop that the change took moved onto its group's tie net,
+# a missing record, a cut layout, and the revision as built
+SPARE_SELFTEST := $(SPARE_DIR)/selftest
+SPARE_SELFTEST_DEF := $(SPARE_BUILD)/csc_slice_tie/8_final.def
+SPARE_SELFTEST_RECORD := $(SPARE_BUILD)/csc_slice_tie/reports/eco_spares.rpt
+SPARE_SITE_DBU := 54
+
+# Run one case, then hold it to an exit status and a line of its output
+#   $(call spare_expect,NAME,STATUS,PATTERN,CHANGED_DEF,SPARE_RECORD)
+define spare_expect
+	@echo "spare usage selftest: $(1)"
+	@set -o pipefail; $(call spare_slice,tie,$(4),$(5),$(SPARE_SELFTEST)/$(1)) 2>&1 | tee $(SPARE_SELFTEST)/$(1).log; \
+	  status=$$?; echo "spare usage selftest: $(1) exits $$status, expected $(2)"; \
+	  test $$status -eq $(2) && grep -q '$(3)' $(SPARE_SELFTEST)/$(1).log
+
+endef
+
+# The bad copies are written again on every run, and each must differ from
+# the revision, or the case would test nothing
+.PHONY: spare-usage-selftest
+spare-usage-selftest:
+	@mkdir -p $(SPARE_SELFTEST)
+	awk '$$2 == "spare_0_0_flop" { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += $(SPARE_SITE_DBU); break } } { print }' \
+	  $(SPARE_SELFTEST_DEF) > $(SPARE_SELFTEST)/moved.def
+	! cmp -s $(SPARE_SELFTEST_DEF) $(SPARE_SELFTEST)/moved.def
+	flop=$$(awk '$$3 ~ /^SDF/ { print $$2; exit }' $(SPARE_SELFTEST_RECORD)); group=$${flop%_flop}; \
+	  test -n "$$flop" && sed -e "s/ ( $$flop CLK )//" -e "s/( $${group}_tie L )/( $${group}_tie L ) ( $$flop CLK )/" \
+	  $(SPARE_SELFTEST_DEF) > $(SPARE_SELFTEST)/clock.def && \
+	  test $$(grep -c "( $$flop CLK )" $(SPARE_SELFTEST)/clock.def) -eq 1 && \
+	  grep -q "( $${group}_tie L ) ( $$flop CLK )" $(SPARE_SELFTEST)/clock.def
+	head -c 4000000 $(SPARE_SELFTEST_DEF) > $(SPARE_SELFTEST)/cut.def
+	$(call spare_expect,moved,1,FAIL components moved: 1,$(SPARE_SELFTEST)/moved.def,$(SPARE_SELFTEST_RECORD))
+	$(call spare_expect,clock,1,FAIL spare_.*_flop changed its clock,$(SPARE_SELFTEST)/clock.def,$(SPARE_SELFTEST_RECORD))
+	$(call spare_expect,missing,2,cannot run: no spare record,$(SPARE_SELFTEST_DEF),$(SPARE_SELFTEST)/absent.rpt)
+	$(call spare_expect,cut,2,cannot run: .* has no complete COMPONENTS section,$(SPARE_SELFTEST)/cut.def,$(SPARE_SELFTEST_RECORD))
+	$(call spare_expect,same,0,spare usage: PASS,$(SPARE_SELFTEST_DEF),$(SPARE_SELFTEST_RECORD))
+	@echo "spare usage selftest: PASS, the report fails on every bad input and passes the tie revision as built"
