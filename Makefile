@@ -21,6 +21,9 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 
 SIGNOFF_JOBS ?= 8
 
+# Threads of each whole run where two run side by side
+SIGNOFF_RUN_JOBS ?= 7
+
 # Extra options of the whole sign-off runs, such as --record
 SIGNOFF_FLAGS ?=
 
@@ -31,23 +34,44 @@ test:
 	signoff run signoff/csc_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.test
 	signoff run signoff/csc_die.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.test
 
-# Every level from RTL to GDS, then the whole sign-off of the slice and of
-# the die, the project's own checks and the hand-off views (outside CI).
-# The die's run judges the slice's through its levels check, so the slice
-# goes first. Every step runs even after a miss, and the target fails at
-# the end if any step failed.
-OWN_CHECKS := layout-checks flat-timing clock-report scan-shift four-state-check handoff
+# Every level and revision from RTL to GDS, then the whole sign-off of each
+# and the project's own checks (outside CI). A die run judges its slice's
+# run through its levels check, so each die waits for its slice. The runs
+# go SIGNOFF_PARALLEL at a time. Every step runs even after a miss, and the
+# target fails at the end if any step failed.
+SIGNOFF_CONFIGS := csc_slice csc_slice_respin csc_die csc_die_respin csc_slice_tie csc_slice_sticky
+SIGNOFF_PARALLEL ?= 2
+OWN_CHECKS := layout-checks flat-timing clock-report scan-shift four-state-check xor spare-usage handoff
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-runs own-checks
 signoff:
 	$(MAKE) slice-final
 	$(MAKE) slice-abstract die-final
+	$(MAKE) eco
 	@failed=""; \
-	signoff run signoff/csc_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice || failed="$$failed csc_slice"; \
-	signoff run signoff/csc_die.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/csc_die || failed="$$failed csc_die"; \
+	$(MAKE) -j $(SIGNOFF_PARALLEL) signoff-runs || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "signoff: both levels and every own check passed"
+	echo "signoff: every level and revision and every own check passed"
+
+# One whole run a configuration, its verdict kept beside its folder
+SIGNOFF_VERDICTS := $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).verdict)
+
+signoff-runs:
+	@rm -f $(SIGNOFF_VERDICTS)
+	@$(MAKE) $(SIGNOFF_VERDICTS)
+	@grep -H . $(SIGNOFF_VERDICTS)
+	@! grep -L -x PASS $(SIGNOFF_VERDICTS) | grep .
+
+build/signoff/csc_die.verdict: | build/signoff/csc_slice.verdict
+build/signoff/csc_die_respin.verdict: | build/signoff/csc_slice_respin.verdict
+
+build/signoff/%.verdict:
+	@mkdir -p $(@D)
+	@echo "== sign-off of $*"
+	@if signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_JOBS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	  then echo PASS > $@; else echo FAIL > $@; fi
+	@tail -1 build/signoff/$*.log
 
 # The project's own checks on the built levels and sign-off reports
 own-checks:
