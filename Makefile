@@ -41,7 +41,7 @@ test:
 # target fails at the end if any step failed.
 SIGNOFF_CONFIGS := csc_slice csc_slice_respin csc_die csc_die_respin csc_slice_tie csc_slice_sticky
 SIGNOFF_PARALLEL ?= 2
-OWN_CHECKS := layout-checks flat-timing clock-report scan-shift four-state-check xor spare-usage handoff
+OWN_CHECKS := layout-checks flat-timing clock-report scan-shift four-state-check xor spare-usage handoff handoff-compare
 
 .PHONY: signoff signoff-runs own-checks
 signoff:
@@ -81,7 +81,8 @@ own-checks:
 
 # Each own check against bad inputs, where it must fail
 .PHONY: selftest
-selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest mutant-proofs-selftest xor-selftest spare-usage-selftest
+selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest handoff-compare-selftest \
+  mutant-proofs-selftest xor-selftest spare-usage-selftest
 
 # Pictures of both routed levels for the documents, drawn from the final
 # DEFs. The die's slices are drawn as their abstracts.
@@ -107,8 +108,10 @@ help:
 	@echo "make sim       every bench run in the simulator"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the own checks"
-	@echo "make own-checks  layout, flat timing, clock, scan shift, four-state and hand-off checks"
+	@echo "make own-checks  layout, flat timing, clock, scan shift, four-state, hand-off and manifest checks"
 	@echo "make selftest  every own check on bad inputs, where each must fail"
 	@echo "make mutant-proofs  the masked mutants proved equal to the RTL in their context"
 	@echo "make xor-slice  layer XOR below M1 of the base and respin slice GDS"
-	@echo "make handoff   GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels"
+	@echo "make handoff   database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, base and respin"
+	@echo "make handoff-manifest  doc/handoff/MANIFEST.tsv written from build/handoff (HANDOFF_COMMIT names the commit)"
+	@echo "make handoff-compare   build/handoff compared with doc/handoff/MANIFEST.tsv"

@@ -57,7 +57,7 @@ def bits(ports):
 
 # Manifest and file list
 
-def check_manifest(check, folder, level):
+def check_manifest(check, folder, level, reports):
     check.step("manifest")
     text = read_text(check, os.path.join(folder, "manifest.sha256"))
     if text is None:
@@ -71,7 +71,8 @@ def check_manifest(check, folder, level):
         listed[match.group(2)] = match.group(1)
 
     # Require every view, with one SPEF or one a corner
-    wanted = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
+    wanted = [f"{level}.odb", f"{level}.gds", f"{level}.lef", f"{level}.v"]
+    wanted += [f"{level}_{report}.txt" for report in reports]
     wanted += [f"{level}_{corner}.lib" for corner in CORNERS]
     wanted += [f"{level}_{mode}.sdc" for mode in MODES]
     corner_spefs = [f"{level}_{corner}.spef" for corner in CORNERS]
@@ -292,6 +293,101 @@ def check_gds(check, path, level, die_size):
                      f"the DEF's DIEAREA {die_size[0]} by {die_size[1]} um")
 
 
+# Read-back sessions
+
+def run_session(check, arguments, name, lines):
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+    script = os.path.join(work, f"read_{name}.tcl")
+    log = os.path.join(work, f"read_{name}.log")
+    with open(script, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines) + "\n")
+    command = shlex.split(arguments.session) + [script]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=SESSION_SECONDS)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        check.fault(f"the session that reads {name} back did not run: {error}")
+        return None, None, log
+    output = result.stdout + result.stderr
+    with open(log, "w", encoding="utf-8") as handle:
+        handle.write(output)
+    return result.returncode, output.splitlines(), log
+
+
+# Database
+
+def check_database(check, arguments, path, level, die_size):
+    name = os.path.basename(path)
+    check.step(f"database {name}")
+    if not os.path.isfile(path):
+        check.fault(f"{name} is missing")
+        return
+    marker = "handoff check: block"
+    lines = [
+        f"read_db {{{os.path.abspath(path)}}}",
+        "set block [ord::get_db_block]",
+        "set box [$block getDieArea]",
+        "set units [expr {double([$block getDbUnitsPerMicron])}]",
+        f"puts \"{marker} [$block getName] [expr {{[$box dx] / $units}}] [expr {{[$box dy] / $units}}]"
+        " [llength [$block getInsts]]\"",
+    ]
+    status, printed, log = run_session(check, arguments, name, lines)
+    if status is None:
+        return
+    found = [line.split()[3:] for line in printed if line.startswith(marker)]
+    if status != 0 or len(found) != 1 or len(found[0]) != 4:
+        check.fault(f"{name} did not read back (exit {status}), see {log}")
+        return
+    block, width, height, instances = found[0]
+    if block != level:
+        check.fault(f"{name} holds block {block}, not {level}")
+    elif die_size and (abs(float(width) - die_size[0]) > 0.0005 or abs(float(height) - die_size[1]) > 0.0005):
+        check.fault(f"{name} has a die of {width} by {height} um, the DEF's DIEAREA {die_size[0]} by {die_size[1]} um")
+    else:
+        print(f"  block {block}, {width} by {height} um, {instances} instances", flush=True)
+
+
+# Reports of a metal-only revision
+
+def check_xor(check, path):
+    name = os.path.basename(path)
+    check.step(f"layer XOR {name}")
+    text = read_text(check, path)
+    if text is None:
+        return
+    rows = [line.split() for line in text.splitlines() if line.strip() and not line.startswith("#")]
+    if rows and rows[0][:1] == ["layer"]:
+        rows = rows[1:]
+    if not rows:
+        check.fault(f"{name} lists no layer")
+        return
+    for row in rows:
+        if len(row) != 6 or not all(re.fullmatch(r"\d+", field) for field in row[2:5]):
+            check.fault(f"{name} has a row that is not a layer, two counts and a difference: {' '.join(row)}")
+            return
+        if int(row[4]):
+            check.fault(f"{name} shows {row[4]} differences on layer {row[0]} ({row[1]})")
+    print(f"  {len(rows)} layers", flush=True)
+
+
+def check_spares(check, path, level):
+    name = os.path.basename(path)
+    check.step(f"spare usage {name}")
+    text = read_text(check, path)
+    if text is None:
+        return
+    lines = [line.strip() for line in text.splitlines() if line.strip()]
+    if not lines:
+        check.fault(f"{name} is empty")
+        return
+    if not re.search(r"\b" + re.escape(level) + r"\b", lines[0]):
+        check.fault(f"{name} does not name {level} in its first line")
+    if not lines[-1].endswith("PASS"):
+        check.fault(f"{name} does not end in a pass: {lines[-1]}")
+    else:
+        print(f"  {lines[0]}, {lines[-1]}", flush=True)
+
+
 # Constraints
 
 def glob_pattern(pattern):
@@ -316,11 +412,7 @@ def check_sdc_ports(check, path, ports):
 
 def read_back_sdc(check, arguments, path, level):
     folder = os.path.abspath(arguments.dir)
-    work = os.path.abspath(arguments.work)
-    os.makedirs(work, exist_ok=True)
     name = os.path.basename(path)
-    script = os.path.join(work, f"read_{name}.tcl")
-    log = os.path.join(work, f"read_{name}.log")
     begin = f"handoff check: reading {name}"
     end = f"handoff check: read {name}"
     resolved = f"handoff check: references of {name} resolved"
@@ -352,20 +444,11 @@ def read_back_sdc(check, arguments, path, level):
         "}",
         f"puts {{{resolved}}}",
     ]
-    with open(script, "w", encoding="utf-8") as handle:
-        handle.write("\n".join(lines) + "\n")
-    command = shlex.split(arguments.session) + [script]
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=SESSION_SECONDS)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        check.fault(f"the session that reads {name} back did not run: {error}")
+    status, printed, log = run_session(check, arguments, name, lines)
+    if status is None:
         return
-    output = result.stdout + result.stderr
-    with open(log, "w", encoding="utf-8") as handle:
-        handle.write(output)
-    printed = output.splitlines()
-    if any(marker not in printed for marker in (begin, end, resolved)) or result.returncode != 0:
-        check.fault(f"{name} did not read back (exit {result.returncode}), see {log}")
+    if any(marker not in printed for marker in (begin, end, resolved)) or status != 0:
+        check.fault(f"{name} did not read back (exit {status}), see {log}")
         return
     inside = printed[printed.index(begin) + 1:printed.index(end)]
     warnings = [line for line in inside if re.search(r"\[(WARNING|ERROR)\b|^(Warning|Error)\b", line)]
@@ -386,12 +469,15 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True, help="slow Liberty to read the constraints back with")
     parser.add_argument("--session", required=True, help="layout tool command that runs a Tcl script")
     parser.add_argument("--work", required=True, help="folder for the read-back scripts and logs")
+    parser.add_argument("--xor", action="store_true", help="require LEVEL_xor.txt with no difference")
+    parser.add_argument("--spares", action="store_true", help="require LEVEL_spares.txt that ends in a pass")
     arguments = parser.parse_args()
     level = arguments.level
     folder = arguments.dir
     check = Check()
+    reports = (["xor"] if arguments.xor else []) + (["spares"] if arguments.spares else [])
 
-    listed = check_manifest(check, folder, level)
+    listed = check_manifest(check, folder, level, reports)
     ports = read_netlist_ports(check, os.path.join(folder, f"{level}.v"), level)
     die_size = read_die_area(check, arguments.def_file)
     check_lef(check, os.path.join(folder, f"{level}.lef"), level, ports, die_size)
@@ -401,6 +487,11 @@ def main():
         if name.endswith(".spef"):
             check_spef(check, os.path.join(folder, name), level)
     check_gds(check, os.path.join(folder, f"{level}.gds"), level, die_size)
+    check_database(check, arguments, os.path.join(folder, f"{level}.odb"), level, die_size)
+    if arguments.xor:
+        check_xor(check, os.path.join(folder, f"{level}_xor.txt"))
+    if arguments.spares:
+        check_spares(check, os.path.join(folder, f"{level}_spares.txt"), level)
     for mode in MODES:
         path = os.path.join(folder, f"{level}_{mode}.sdc")
         check.step(f"constraints {os.path.basename(path)}")
