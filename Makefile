@@ -41,7 +41,8 @@ test:
 # target fails at the end if any step failed.
 SIGNOFF_CONFIGS := csc_slice csc_slice_respin csc_die csc_die_respin csc_slice_tie csc_slice_sticky
 SIGNOFF_PARALLEL ?= 2
-OWN_CHECKS := layout-checks flat-timing clock-report scan-shift four-state-check xor spare-usage handoff handoff-compare
+OWN_CHECKS := layout-checks flat-timing clock-report scan-shift four-state-check xor die-respin-same spare-usage handoff \
+  handoff-compare
 
 .PHONY: signoff signoff-runs own-checks
 signoff:
@@ -82,7 +83,7 @@ own-checks:
 # Each own check against bad inputs, where it must fail
 .PHONY: selftest
 selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest handoff-compare-selftest \
-  mutant-proofs-selftest xor-selftest spare-usage-selftest
+  mutant-proofs-selftest xor-selftest die-respin-same-selftest spare-usage-selftest
 
 # Pictures of both routed levels for the documents, drawn from the final
 # DEFs. The die's slices are drawn as their abstracts.

@@ -150,3 +150,40 @@ $(DIE_RESPIN)/8_final.gds: $(DIE_RESPIN)/8_final.def $(BUILD_DIR)/csc_slice_resp
 	$(call run_stage,csc_die_respin,gds,$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $(DIE_RESPIN)/8_final.def --top csc_die \
 	  --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO_VIEWS)/csc_slice.lef --gds $(CELL_GDS) \
 	  $(BUILD_DIR)/csc_slice_respin/8_final.gds --allow-empty 'fake.*' --out $@)
+
+# The respin die's top must be the base's: its routed DEF, netlist and
+# parasitics equal the base die's byte for byte. This holds what the frozen
+# check cannot take from a start equal to the final layout.
+DIE_SAME_FILES := 8_final.def 8_final.v 8_final.spef
+
+#   $(call die_same,BASE_FOLDER,CHANGED_FOLDER)
+define die_same
+	@echo "== respin die against the base die"
+	@status=0; for file in $(DIE_SAME_FILES); do \
+	  if [ ! -f $(1)/$$file ] || [ ! -f $(2)/$$file ]; then echo "  $$file: missing"; status=1; \
+	  elif cmp -s $(1)/$$file $(2)/$$file; then echo "  $$file: same, $$(stat -c %s $(2)/$$file) bytes"; \
+	  else echo "  $$file: DIFFERS, $$(cmp $(1)/$$file $(2)/$$file | head -1)"; status=1; fi; done; \
+	  if [ $$status -eq 0 ]; then echo "respin die: PASS, the top is the base's"; else echo "respin die: FAIL" >&2; fi; \
+	  exit $$status
+endef
+
+.PHONY: die-respin-same die-respin-same-selftest
+die-respin-same:
+	$(call die_same,$(DIE),$(DIE_RESPIN))
+
+# A copy of the respin die with one component moved by a site, and one
+# with its parasitics missing, must each fail
+DIE_SAME_SELFTEST := $(BUILD_DIR)/eco_selftest/die_same
+die-respin-same-selftest:
+	@rm -rf $(DIE_SAME_SELFTEST) && mkdir -p $(DIE_SAME_SELFTEST)/moved $(DIE_SAME_SELFTEST)/missing
+	@cp $(addprefix $(DIE_RESPIN)/,$(DIE_SAME_FILES)) $(DIE_SAME_SELFTEST)/moved/
+	@cp $(addprefix $(DIE_RESPIN)/,8_final.def 8_final.v) $(DIE_SAME_SELFTEST)/missing/
+	@perl -pe 'if (!$$moved && s/PLACED \( (\d+) /"PLACED ( " . ($$1 + 54) . " "/e) { $$moved = 1 }' \
+	  $(DIE_RESPIN)/8_final.def > $(DIE_SAME_SELFTEST)/moved/8_final.def
+	@echo "die-respin-same selftest: moved component"
+	@if $(MAKE) --no-print-directory die-respin-same DIE_RESPIN=$(DIE_SAME_SELFTEST)/moved; then \
+	  echo "die-respin-same selftest: a moved component passed" >&2; exit 1; fi
+	@echo "die-respin-same selftest: missing parasitics"
+	@if $(MAKE) --no-print-directory die-respin-same DIE_RESPIN=$(DIE_SAME_SELFTEST)/missing; then \
+	  echo "die-respin-same selftest: missing parasitics passed" >&2; exit 1; fi
+	@echo "die-respin-same selftest: PASS, both bad copies fail"
