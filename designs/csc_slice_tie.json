@@ -63,18 +63,20 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=respin_ties",
       "+test=workload",
       "+test=band",
       "+test=border",
-      "+test=window1",
-      "+test=window4",
+      "+test=window",
       "+test=ties",
       "+test=saturation",
       "+test=period",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=resets",
       "+test=registers",
       "+test=review"
+    ],
+    "defines": [
+      "RESPIN_TIE"
     ],
     "instance": "dut.u_slice0"
   },

@@ -1,12 +1,22 @@
 // Reference model of the die
 
+// RESPIN takes both changes of the respin, each of which can also be given alone
+`ifdef RESPIN
+`ifndef RESPIN_TIE
+`define RESPIN_TIE
+`endif
+`ifndef RESPIN_STICKY
+`define RESPIN_STICKY
+`endif
+`endif
+
 package csc_model_pkg;
 
   localparam int SLICES = 8;
   localparam int BORDER_SLOTS = 4;
   localparam int TIME_MASK = 4095;
   localparam int COUNT_MAX = 65535;
-`ifdef RESPIN
+`ifdef RESPIN_STICKY
   // Cycles from a cluster's close to the count read that finds its count, taking the view cut
   // at the pin cycle of the first hit of the new view
   localparam int COUNT_LAG = 16;
@@ -24,7 +34,7 @@ package csc_model_pkg;
     int bin;
   } count_event_t;
 
-`ifdef RESPIN
+`ifdef RESPIN_STICKY
   // One count write of a slice, in the order written
   typedef struct {
     int seed;
@@ -70,7 +80,7 @@ package csc_model_pkg;
     int first_halo_col;
     int first_row0_cycle;
     int first_row0_col;
-`ifdef RESPIN
+`ifdef RESPIN_TIE
     int first_amp[9];
     bit tie_high;
     bit tie;
@@ -86,11 +96,11 @@ package csc_model_pkg;
       for (int i = 0; i < 9; i++) begin
         amp[i] = 0;
         hit_count[i] = 0;
-`ifdef RESPIN
+`ifdef RESPIN_TIE
         first_amp[i] = 0;
 `endif
       end
-`ifdef RESPIN
+`ifdef RESPIN_TIE
       tie_high = 0;
       tie = 0;
 `endif
@@ -119,7 +129,7 @@ package csc_model_pkg;
     function void add(int cycle, int row, int col, int value);
       int index;
       index = (row - seed_row + 1) * 3 + (col - seed_col + 1);
-`ifdef RESPIN
+`ifdef RESPIN_TIE
       // The slot keeps the first amplitude of a pixel hit twice, and the tie flag of such a
       // piled-up cluster still flips the toggle
       if (hit_count[index] == 0)
@@ -186,7 +196,7 @@ package csc_model_pkg;
       if (!fits)
         result.pile = 1;
 
-`ifdef RESPIN
+`ifdef RESPIN_TIE
       // Pick the winner on the first amplitude of each pixel, ties to the lowest or highest
       // module address as the cluster's toggle value says, and note a tie at the winner
       best = -1;
@@ -261,12 +271,14 @@ package csc_model_pkg;
     // Counts of one drained view, and their sum before saturation
     int unsigned view_counts[SLICES][256][8];
     int counted;
-`ifdef RESPIN
+`ifdef RESPIN_TIE
 
     // Tie toggle of each slice, and the close cycles from which its pending flips show
     bit tie_toggle[SLICES];
     int toggle_flips[SLICES][$];
     int unsigned tie_closes[SLICES];
+`endif
+`ifdef RESPIN_STICKY
 
     // Count writes since the last clear, for the sticky saturation bit
     count_write_t writes[SLICES][$];
@@ -305,13 +317,16 @@ package csc_model_pkg;
       end
       flush();
       events.delete();
-`ifdef RESPIN
+`ifdef RESPIN_TIE
       for (int s = 0; s < SLICES; s++) begin
         tie_toggle[s] = 0;
         toggle_flips[s].delete();
         tie_closes[s] = 0;
-        writes[s].delete();
       end
+`endif
+`ifdef RESPIN_STICKY
+      for (int s = 0; s < SLICES; s++)
+        writes[s].delete();
 `endif
     endfunction
 
@@ -347,7 +362,7 @@ package csc_model_pkg;
       item.bin = bin;
       events.push_back(item);
       photons[slice] += 1;
-`ifdef RESPIN
+`ifdef RESPIN_STICKY
       begin
         count_write_t written;
         written.seed = seed;
@@ -407,7 +422,7 @@ package csc_model_pkg;
         s = cluster.slice;
         if (cluster.border)
           border_open[s] -= 1;
-`ifdef RESPIN
+`ifdef RESPIN_TIE
         take_toggle(cluster);
         verdict = cluster.close(thresh[s]);
         note_tie(cluster);
@@ -489,7 +504,7 @@ package csc_model_pkg;
       end
     endfunction
 
-`ifdef RESPIN
+`ifdef RESPIN_TIE
     // A cluster decides its ties by the toggle as it stands in its first compare cycle, which
     // holds the flips of the ties closed two or more cycles before
     function void take_toggle(csc_cluster cluster);
@@ -516,6 +531,8 @@ package csc_model_pkg;
         toggle_flips[s].push_back(shows);
     endfunction
 
+`endif
+`ifdef RESPIN_STICKY
     // Whether a count write of the clusters seeded in [first, next) found its count at
     // COUNT_MAX in cycles from to to. Counts that wait for a border decision are taken as
     // written at the close of the cluster that decided them, which is earlier than the RTL.

@@ -1,5 +1,15 @@
 // Die testbench
 
+// RESPIN takes both changes, as in the model, so that the order of the files does not matter
+`ifdef RESPIN
+`ifndef RESPIN_TIE
+`define RESPIN_TIE
+`endif
+`ifndef RESPIN_STICKY
+`define RESPIN_STICKY
+`endif
+`endif
+
 `include "tb_stimulus.svh"
 
 module csc_die_tb;
@@ -359,11 +369,19 @@ module csc_die_tb;
     if (test_name != "workload" && test_name != "band" && test_name != "border" && test_name != "window" &&
         test_name != "ties" && test_name != "saturation" && test_name != "period" && test_name != "resets" &&
         test_name != "registers" && test_name != "review" && test_name != "burst" && test_name != "soak"
-`ifdef RESPIN
-        && test_name != "respin_ties" && test_name != "respin_sticky"
+`ifdef RESPIN_TIE
+        && test_name != "respin_ties"
+`endif
+`ifdef RESPIN_STICKY
+        && test_name != "respin_sticky"
 `endif
         ) begin
-      fail($sformatf("no test named %s", test_name));
+      if (test_name == "respin_ties")
+        fail("run respin_ties is not built in without the define RESPIN_TIE or RESPIN");
+      else if (test_name == "respin_sticky")
+        fail("run respin_sticky is not built in without the define RESPIN_STICKY or RESPIN");
+      else
+        fail($sformatf("no test named %s", test_name));
       finish_run();
     end
     bench_ready = 1;

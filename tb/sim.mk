@@ -36,11 +36,17 @@ SIM_JUDGE = listed="$$($(SIM_LISTED))"; \
 
 .PHONY: sim sim-build sim-four-state soak
 
-$(SIM_DIR)/verilator/Vtb: $(SIM_DEPENDS)
-	@mkdir -p $(SIM_DIR)
+#   $(call sim_build,BENCH_DIR,DEFINES,RTL), the bench on the RTL given
+define sim_build
+	@mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module csc_die_tb \
-	  --build-jobs $(SIM_JOBS) --Mdir $(SIM_DIR)/verilator -o Vtb +incdir+tb $(SIM_SOURCES) \
-	  > $(SIM_DIR)/verilator-build.log 2>&1 || { tail -40 $(SIM_DIR)/verilator-build.log; exit 1; }
+	  $(addprefix +define+,$(2)) --build-jobs $(SIM_JOBS) --Mdir $(1)/verilator -o Vtb +incdir+tb \
+	  $(SIM_MODEL) $(SIM_CELLS) $(MACRO_MODELS) $(3) $(SIM_BENCH) \
+	  > $(1)/verilator-build.log 2>&1 || { tail -40 $(1)/verilator-build.log; exit 1; }
+endef
+
+$(SIM_DIR)/verilator/Vtb: $(SIM_DEPENDS)
+	$(call sim_build,$(SIM_DIR),,$(RTL_FILES))
 
 sim-build: $(SIM_DIR)/verilator/Vtb
 
@@ -64,25 +70,35 @@ endef
 sim: $(SIM_DIR)/verilator/Vtb
 	$(call sim_runs,$(SIM_DIR),$(SIM_RUNS))
 
-# Respin bench: the RESPIN define on the patched copy of the whole RTL, with the respin's own
-# runs ahead of the others
-SIM_RESPIN_DIR := $(SIM_DIR)/respin
-SIM_RESPIN_RUNS := respin_ties respin_sticky $(SIM_RUNS)
-SIM_RESPIN_RTL := $(addprefix $(CURDIR)/build/csc_slice_respin/,$(RTL_FILES))
-SIM_RESPIN_SOURCES = $(SIM_MODEL) $(SIM_CELLS) $(MACRO_MODELS) $(SIM_RESPIN_RTL) $(SIM_BENCH)
+# Bench of each metal-only revision on its patched copy of the RTL, with the define of its
+# changes and their own runs ahead of the others
+SIM_REVISIONS := tie sticky respin
 
-.PHONY: sim-respin sim-respin-build
+SIM_DEFINES_tie := RESPIN_TIE
+SIM_DEFINES_sticky := RESPIN_STICKY
+SIM_DEFINES_respin := RESPIN
 
-$(SIM_RESPIN_DIR)/verilator/Vtb: $(SIM_MODEL) $(SIM_CELLS) $(MACRO_MODELS) $(SIM_RESPIN_RTL) $(SIM_BENCH) $(wildcard tb/*.svh)
-	@mkdir -p $(SIM_RESPIN_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module csc_die_tb \
-	  +define+RESPIN --build-jobs $(SIM_JOBS) --Mdir $(SIM_RESPIN_DIR)/verilator -o Vtb +incdir+tb $(SIM_RESPIN_SOURCES) \
-	  > $(SIM_RESPIN_DIR)/verilator-build.log 2>&1 || { tail -40 $(SIM_RESPIN_DIR)/verilator-build.log; exit 1; }
+SIM_RUNS_tie := respin_ties $(SIM_RUNS)
+SIM_RUNS_sticky := respin_sticky $(SIM_RUNS)
+SIM_RUNS_respin := respin_ties respin_sticky $(SIM_RUNS)
 
-sim-respin-build: $(SIM_RESPIN_DIR)/verilator/Vtb
+#   $(call sim_revision,REVISION)
+define sim_revision
+SIM_DIR_$(1) := $(SIM_DIR)/$(1)
+SIM_RTL_$(1) := $$(addprefix $(CURDIR)/build/csc_slice_$(1)/,$$(RTL_FILES))
 
-sim-respin: $(SIM_RESPIN_DIR)/verilator/Vtb
-	$(call sim_runs,$(SIM_RESPIN_DIR),$(SIM_RESPIN_RUNS))
+.PHONY: sim-$(1) sim-$(1)-build
+
+$$(SIM_DIR_$(1))/verilator/Vtb: $$(SIM_MODEL) $$(SIM_CELLS) $$(MACRO_MODELS) $$(SIM_RTL_$(1)) $$(SIM_BENCH) $$(wildcard tb/*.svh)
+	$$(call sim_build,$$(SIM_DIR_$(1)),$$(SIM_DEFINES_$(1)),$$(SIM_RTL_$(1)))
+
+sim-$(1)-build: $$(SIM_DIR_$(1))/verilator/Vtb
+
+sim-$(1): $$(SIM_DIR_$(1))/verilator/Vtb
+	$$(call sim_runs,$$(SIM_DIR_$(1)),$$(SIM_RUNS_$(1)))
+endef
+
+$(foreach revision,$(SIM_REVISIONS),$(eval $(call sim_revision,$(revision))))
 
 # The same runs in the four-state simulator, whose command and options come from the tools include
 $(SIM_DIR)/sources.f: $(SIM_DEPENDS)

@@ -311,7 +311,7 @@ task automatic test_ties();
   stim.put_hit(7, at + 18, 27, 5, 30, 4095);
   stim.put_hit(7, at + 19, 28, 4, 30, 4095);
   stim.put_hit(7, at + 20, 28, 5, 30, 4095);
-`ifdef RESPIN
+`ifdef RESPIN_TIE
   // The clusters at rows 14, 20, 24 and 27 close 4, 3 and 3 cycles apart and all tie, so the
   // toggle has flipped before each of the last three
   stim.expect_hand(0, 7, 20, 1, 7, 1);
@@ -343,7 +343,7 @@ task automatic test_ties();
   stim.put_hit(6, at + 10, 15, 1, 30, 3200);
   stim.put_hit(6, at + 11, 16, 0, 30, 3200);
   stim.put_hit(6, at + 12, 16, 1, 30, 3200);
-`ifdef RESPIN
+`ifdef RESPIN_TIE
   stim.expect_hand(0, 6, 16, 1, 7, 1);
 `else
   stim.expect_hand(0, 6, 15, 0, 7, 1);
@@ -1057,7 +1057,7 @@ task automatic test_soak();
     fail($sformatf("%0d count requests dropped: %s", drops, by_slice));
 endtask
 
-`ifdef RESPIN
+`ifdef RESPIN_TIE
 // Hand counts of one run are checked at the drains of that run alone
 function automatic void forget_hand();
   stim.hand_view.delete();
@@ -1087,7 +1087,8 @@ function automatic string tie_tally();
   return text;
 endfunction
 
-// Tie toggle: each lane, both lanes in one cycle, a core reset, and traffic over a cut
+// Tie toggle: each lane, both lanes in one cycle, a flip between the winner rounds, a restart,
+// a core reset, and traffic over a cut
 task automatic test_respin_ties();
   int at;
   int first;
@@ -1142,6 +1143,16 @@ task automatic test_respin_ties();
   stim.expect_hand(0, 5, 0, 6, 1, 0);
   stim.expect_hand(0, 5, 0, 1, 1, 0);
 
+  // Slice 5: the second cluster's tie lies across both halves of the winner tree, so its last
+  // rounds decide it, in the cycle in which the first cluster's tie flips the toggle. They must
+  // keep the value of its first rounds and give it to the lowest address.
+  stim.put_hit(5, at + 12, 10, 2, 70, 1500);
+  stim.put_hit(5, at + 13, 20, 6, 70, 1500);
+  stim.put_hit(5, at + 14, 10, 3, 70, 1500);
+  stim.put_hit(5, at + 15, 20, 5, 70, 1500);
+  stim.expect_hand(0, 5, 10, 2, 1, 1);
+  stim.expect_hand(0, 5, 20, 5, 1, 1);
+
   // Two halo hits tie in the border lane of slice 6, whose cluster is free, and in the own
   // lane of slice 7, which holds it; both toggles flip
   tie_pair(7, at, at + 2, 0, 2, 3, 40);
@@ -1154,6 +1165,18 @@ task automatic test_respin_ties();
   finish_views(0);
   wait_drained(0);
   progress($sformatf("directed ties closed per slice:%s", tie_tally()));
+  forget_hand();
+
+  // Restart without a reset. Slice 2 closed three ties above, so its toggle is 1 until the
+  // start clears it, and this tie must go to the lowest address again.
+  if (model.tie_closes[2] % 2 != 1)
+    fail("slice 2 left the directed ties with its toggle at 0, so the clear at a start goes untested");
+  start_run();
+  at = cycle + 20;
+  tie_pair(2, at, at + 1, 6, 3, 2, 90);
+  stim.expect_hand(0, 2, 6, 2, 1, 1);
+  finish_views(0);
+  wait_drained(0);
   forget_hand();
 
   // A tie closes and another is open when the core reset comes; after it the toggle is 0
@@ -1183,6 +1206,8 @@ task automatic test_respin_ties();
       fail($sformatf("slice %0d closed only %0d ties in the traffic", s, model.tie_closes[s]));
 endtask
 
+`endif
+`ifdef RESPIN_STICKY
 // Sticky saturation bit: a saturation, a cut, a saturation in the cycle of the cut, a core
 // reset, all read over APB
 task automatic test_respin_sticky();
@@ -1380,7 +1405,7 @@ initial begin
   end
 end
 
-`ifdef RESPIN
+`ifdef RESPIN_TIE
 initial begin
   wait (bench_ready);
   if (test_name == "respin_ties") begin
@@ -1388,7 +1413,8 @@ initial begin
     finish_run();
   end
 end
-
+`endif
+`ifdef RESPIN_STICKY
 initial begin
   wait (bench_ready);
   if (test_name == "respin_sticky") begin
