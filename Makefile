@@ -17,6 +17,7 @@ MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 -include scripts/xor.mk
 -include scripts/spare_usage.mk
 -include scripts/mutant_proofs.mk
+-include scripts/respin_mutants.mk
 -include tb/scan.mk
 
 SIGNOFF_JOBS ?= 8
@@ -28,11 +29,15 @@ SIGNOFF_RUN_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 
 # CI test command: lock, design description, bench, mutants and coverage at
-# both levels
+# both levels, then the bench of each revision on its patched RTL
 .PHONY: test
 test:
 	signoff run signoff/csc_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.test
 	signoff run signoff/csc_die.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.test
+	$(MAKE) eco-rtl-tie eco-rtl-sticky eco-rtl-respin
+	signoff run signoff/csc_slice_tie.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice_tie.test
+	signoff run signoff/csc_slice_sticky.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice_sticky.test
+	signoff run signoff/csc_die_respin.toml --only design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_die_respin.test
 
 # Every level and revision from RTL to GDS, then the whole sign-off of each
 # and the project's own checks (outside CI). A die run judges its slice's
@@ -41,8 +46,8 @@ test:
 # target fails at the end if any step failed.
 SIGNOFF_CONFIGS := csc_slice csc_slice_respin csc_die csc_die_respin csc_slice_tie csc_slice_sticky
 SIGNOFF_PARALLEL ?= 2
-OWN_CHECKS := layout-checks flat-timing clock-report scan-shift four-state-check xor die-respin-same spare-usage handoff \
-  handoff-compare
+OWN_CHECKS := layout-checks flat-timing flat-timing-respin clock-report scan-shift four-state-check respin-mutants \
+  xor die-respin-same spare-usage handoff handoff-compare
 
 .PHONY: signoff signoff-runs own-checks
 signoff:
@@ -83,7 +88,7 @@ own-checks:
 # Each own check against bad inputs, where it must fail
 .PHONY: selftest
 selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest handoff-compare-selftest \
-  mutant-proofs-selftest xor-selftest die-respin-same-selftest spare-usage-selftest
+  mutant-proofs-selftest xor-selftest die-respin-same-selftest spare-usage-selftest respin-mutants-selftest
 
 # Pictures of both routed levels for the documents, drawn from the final
 # DEFs. The die's slices are drawn as their abstracts.

@@ -133,3 +133,10 @@ endef
 path-records:
 	$(foreach level,csc_slice csc_die,$(foreach mode,func shift,$(foreach corner,slow fast,$(call record_run,$(level),$(mode),$(corner)))))
 	python3 scripts/path_records.py --records $(RECORD_DIR) --logs $(BUILD_DIR) --commit $$(git rev-parse --short HEAD) --out runs/paths.rst
+
+# Flat timing of the respin die, with the respin slice's netlist and wires
+.PHONY: flat-timing-respin
+flat-timing-respin:
+	$(MAKE) --no-print-directory flat-timing TIMING_DIR=$(BUILD_DIR)/timing_respin \
+	  TIMING_DIE_DIR=$(BUILD_DIR)/csc_die_respin TIMING_SLICE_DIR=$(BUILD_DIR)/csc_slice_respin \
+	  DIE_VIEW_TIMING=$(BUILD_DIR)/signoff/csc_die_respin/timing
