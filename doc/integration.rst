@@ -99,8 +99,11 @@ carries the view number, and ``TLAST`` marks the last beat.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, for the base and for
-the respin.
+``make handoff`` builds every view from a clean checkout, for the base and
+for the respin, under ``build/handoff/REVISION/LEVEL/``. The `hand-off
+notes <handoff/README.rst>`__ list each file, and
+``doc/handoff/MANIFEST.tsv`` gives its size and SHA-256, so that
+``make handoff-compare`` can tell a rebuild from the released files.
 
 .. list-table::
    :header-rows: 1
@@ -108,17 +111,21 @@ the respin.
 
    * - View
      - Contents
+   * - Database
+     - Routed database of the level, as the final layout stage wrote it
    * - GDS
-     - Layout of ``csc_die``, with the slices and the SRAM macros merged in
+     - Layout of ``csc_die``, with its own revision's slice placed eight
+       times and the SRAM macros merged in
    * - LEF
      - Outline, pins and obstructions for the die's placement and routing
    * - Liberty
-     - Timing of the die's ports in mode func, one file per corner: slow
-       (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
+     - Timing of the die's ports, one file per corner: slow (SS, 0.63 V,
+       100 C), typical (TT) and fast (FF, 0.77 V, 0 C), each written in a
+       session with only that corner loaded
    * - Netlist
      - Verilog of the routed die, with the eight slices as instances
    * - SPEF
-     - Parasitics of the routed die and of each slice
+     - Parasitics of the routed die, and of the slice in its own folder
    * - SDC
      - Constraints of the die in modes func and shift
 
@@ -139,14 +146,47 @@ specification, under Power.
 Respin
 ------
 
-The respin changes metal only. It adds and moves no cell, and leaves the
-clock tree, the scan chains, the pins and the outline as they were. Every
-layer below M1 matches the base GDS, which the layer XOR of the two shows.
-The LEF is unchanged, and you replace the GDS, netlist, SPEF and Liberty.
-The two changes that firmware sees, the alternating tie rule and the sticky
-saturation bit in each slice's ``STATUS``, are described in the
-specification under Respin readiness, and bit 8 of ``STATUS`` in the
-interface document. A tied cluster then goes to the lowest or the highest
-tied pixel in turn. A sum of counts over both tied pixels is the same as
-in the base, and a reconstruction that assumed the lower pixel must not. The base and the respin take the same pins, outline, supplies
-and timing budgets.
+The respin changes metal only, and only inside the slice. It adds and moves
+no cell, and leaves the clock tree, the scan chains, the pins and the outline
+as they were. Every layer below M1 matches the base GDS at both levels,
+which the layer XOR in the respin's hand-off folders shows.
+
+What stays the same for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Respin against base
+   * - Pins and outline
+     - The same LEF, byte for byte, at both levels
+   * - Die top
+     - The same routed DEF, netlist and SPEF, byte for byte
+       (``make die-respin-same``)
+   * - Timing views
+     - New Liberty files, to be swapped in. The die's port timing and the
+       budgets are unchanged: the die's setup and hold slack through the
+       respin slice's models equal the base's
+   * - Supplies
+     - The same grid and pins. Slice power on the workload is 34.9 mW in
+       both, and the drop is unchanged
+   * - GDS
+     - New, from M1 up inside each slice only
+
+What changes for firmware:
+
+- Bit 8 of each slice's ``STATUS`` is the sticky saturation bit. It is set
+  when a count write finds its count at 65,535, and cleared by the core
+  reset and at every view cut. A saturation in the cycle of a cut sets it.
+  In the base it reads 0. The interface document gives the register.
+- Ties in the winner compare alternate. A per-slice toggle, 0 after the core
+  reset and cleared at a start, gives a tie to the lowest tied pixel while
+  it is 0 and to the highest while it is 1, and flips after every close that
+  found a tie in either lane. A sum of counts over both tied pixels is the
+  same as in the base, and a reconstruction that assumed the lower pixel
+  must not.
+
+Either change can ship alone. ``make eco-tie`` and ``make eco-sticky``
+build the slice with one change, and each is signed off at slice level, as
+the README shows.

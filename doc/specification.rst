@@ -1132,8 +1132,8 @@ it grew the slice past its fixed outline. The placement stage holds the
 kept nets and their tie cells, which repair had otherwise folded into the
 gates that they feed.
 
-Both changes were made as a trial on the routed base (`respin trial
-<../runs/010-respin-trial.rst>`__), and the respin's rules were fixed by it:
+Both changes were first made as a trial on the routed base (`respin trial
+<../runs/010-respin-trial.rst>`__), which fixed the respin's rules:
 
 - A cluster's compare spans two cycles of the close stage. Its last rounds
   take the toggle's value of its first compare cycle, from a second spare
@@ -1149,14 +1149,101 @@ Both changes were made as a trial on the routed base (`respin trial
   taking precedence.
 
 On the base of run 8 the tie flags' paths kept only 72 to 76 ps of slack at
-the slow corner, short of the 120 ps reserved. On the base with the reserve
-and the added spare groups their worst is 137.7 ps, the toggle's own input
-175.4 ps and the compare's endpoints 162.9 ps. The change takes 45 spare
-cells, 7 of them flops, none farther than 6 um from the logic it joins.
+the slow corner, short of the 120 ps reserved, which led to the reserve in
+the layout stages and the added spare groups.
 
-Each change is written as a patch to the RTL under ``eco/``, which the
-build applies to a copy. The changed database is proved equivalent to the
-patched RTL and signed off to the same targets as the base.
+Respin
+------
+
+Each change is a patch to the RTL under ``eco/``, which the build applies
+to a copy. The scripted ECO stage (``flow/csc_slice/eco.tcl``) connects
+spare cells on the final routed base slice and reroutes only the nets that
+it touches. Three slice revisions are built, so that either change can ship
+alone. The respin die (``flow/csc_die/eco.tcl``) is the base die's routed
+top with the respin slice in its eight places. Its stage holds the respin
+slice's abstract to the base's, which is the same file, and times the top
+against the respin slice's models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Revision
+     - Patches
+     - Built by
+   * - ``csc_slice_tie``
+     - ``eco/tie_toggle.patch``
+     - ``make eco-tie``
+   * - ``csc_slice_sticky``
+     - ``eco/sticky_saturation.patch``
+     - ``make eco-sticky``
+   * - ``csc_slice_respin``
+     - both
+     - ``make eco-respin``
+   * - ``csc_die_respin``
+     - both, in the slice only
+     - ``make die-respin``
+
+The tie change takes 41 spare cells (6 flops) from 16 groups, none farther
+than 6.0 um from the logic that it joins. The sticky change takes 4 cells
+(one flop) from 2 groups. Its NOR2 sits beside the sticky flop, about 49 um
+from the driver of the view cut. The respin takes both sets, 45 cells. Every
+flop taken keeps its clock leaf and its place in the scan chain, and the
+die's top takes no spare. After the respin the slice keeps 73 of its 91
+groups whole, 1.98% of its cell area in spares, and a free spare of every
+role within 13.7 um of every logic cell (`spare usage
+<../runs/012-spare-usage.rst>`__).
+
+The paths through the spares, from the ECO stage's own report at SS and FF
+in the functional mode, have at least 125.3 ps of setup slack (the tie flag
+of the own lane's quad 1) and 19.2 ps of hold slack. The slice's worst
+paths are the base's. Each revision is proved equivalent to its patched RTL
+(``make eco-equiv-REV``), and signed off in a configuration of its own
+(``signoff/csc_slice_REV.toml``, ``signoff/csc_die_respin.toml``) with the
+same locked limits and ``[frozen]`` against the base: ports, clock tree,
+placement, base layers, pins, pin order and outline at slice level, and at
+die level the ports, netlist, logic and clock tree, with the whole routed
+top held to the base's byte for byte by ``make die-respin-same``. The layer
+XOR (``make xor``) finds no difference on the 17 layers below M1 at either
+level. The run records are in ``runs/``, and the README gives the figures.
+
+The reference model and the testbench take each change behind its own
+define, so that either change is verified alone: ``RESPIN_TIE`` adds the
+tie toggle and the run ``respin_ties``, ``RESPIN_STICKY`` the sticky bit and
+the run ``respin_sticky``, and ``RESPIN`` both. A respin run asked for
+without its define fails at once, and each fails on the base RTL and on the
+copy of the other change. The base bench is unchanged and passes on the base
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Define
+     - Command
+     - Runs
+   * - tie
+     - ``RESPIN_TIE``
+     - ``make sim-tie``
+     - ``respin_ties`` and the ten base runs
+   * - sticky
+     - ``RESPIN_STICKY``
+     - ``make sim-sticky``
+     - ``respin_sticky`` and the ten base runs
+   * - respin
+     - ``RESPIN``
+     - ``make sim-respin``
+     - both, and the ten base runs
+
+``respin_ties`` covers ties in each lane, in both lanes in one cycle, a tie
+across a core reset, a restart with the toggle left at 1, a tie across both
+halves of the winner tree in the cycle in which the previous tie flips the
+toggle, and the alternation over a view against the model.
+``respin_sticky`` covers a saturation, a view cut, both in one cycle, a core
+reset and the read over APB. ``make respin-mutants`` plants 15 hand-written
+faults of the respin's logic (``tests/cases/respin_mutants/``) in the
+patched copy, and the respin bench must fail on each: the ten tie faults are
+caught by ``respin_ties`` and the five sticky faults by ``respin_sticky``.
 
 Targets
 -------
