@@ -17,6 +17,24 @@ csc_die,setup_slack_ns,0.217951
 csc_die,synth_cells,5819
 csc_die,timed_endpoints,16382
 csc_die,wire_length_um,113286
+csc_die_respin,bench_cycles,9382
+csc_die_respin,bench_ghits_per_s,7.2007
+csc_die_respin,bench_hits_per_cycle,1
+csc_die_respin,bench_sustained_from_ns,3045.3
+csc_die_respin,bench_sustained_to_ns,6590.5
+csc_die_respin,cell_area_um2,1830.65
+csc_die_respin,core_area_um2,124096
+csc_die_respin,die_area_um2,126087
+csc_die_respin,excepted_endpoints,6176
+csc_die_respin,exceptions,10
+csc_die_respin,hold_slack_ns,0.006229
+csc_die_respin,max_delays_ns,11.111
+csc_die_respin,period_ns,1.111
+csc_die_respin,power_mw,284.44
+csc_die_respin,setup_slack_ns,0.217951
+csc_die_respin,synth_cells,5819
+csc_die_respin,timed_endpoints,16382
+csc_die_respin,wire_length_um,113286
 csc_slice,bench_cycles,9382
 csc_slice,bench_ghits_per_s,7.2007
 csc_slice,bench_hits_per_cycle,1
@@ -34,3 +52,54 @@ csc_slice,setup_slack_ns,0.04942
 csc_slice,synth_cells,22005
 csc_slice,timed_endpoints,36612
 csc_slice,wire_length_um,161368
+csc_slice_respin,bench_cycles,9382
+csc_slice_respin,bench_ghits_per_s,7.2007
+csc_slice_respin,bench_hits_per_cycle,1
+csc_slice_respin,bench_sustained_from_ns,3045.3
+csc_slice_respin,bench_sustained_to_ns,6590.5
+csc_slice_respin,cell_area_um2,4537.81
+csc_slice_respin,core_area_um2,13084.2
+csc_slice_respin,die_area_um2,13574.1
+csc_slice_respin,excepted_endpoints,0
+csc_slice_respin,exceptions,2
+csc_slice_respin,hold_slack_ns,0.006026
+csc_slice_respin,period_ns,1.111
+csc_slice_respin,power_mw,34.923
+csc_slice_respin,setup_slack_ns,0.049495
+csc_slice_respin,synth_cells,22709
+csc_slice_respin,timed_endpoints,36626
+csc_slice_respin,wire_length_um,162235
+csc_slice_sticky,bench_cycles,9382
+csc_slice_sticky,bench_ghits_per_s,7.2007
+csc_slice_sticky,bench_hits_per_cycle,1
+csc_slice_sticky,bench_sustained_from_ns,3045.3
+csc_slice_sticky,bench_sustained_to_ns,6590.5
+csc_slice_sticky,cell_area_um2,4537.81
+csc_slice_sticky,core_area_um2,13084.2
+csc_slice_sticky,die_area_um2,13574.1
+csc_slice_sticky,excepted_endpoints,0
+csc_slice_sticky,exceptions,2
+csc_slice_sticky,hold_slack_ns,0.005989
+csc_slice_sticky,period_ns,1.111
+csc_slice_sticky,power_mw,34.9209
+csc_slice_sticky,setup_slack_ns,0.049404
+csc_slice_sticky,synth_cells,22547
+csc_slice_sticky,timed_endpoints,36614
+csc_slice_sticky,wire_length_um,161632
+csc_slice_tie,bench_cycles,9382
+csc_slice_tie,bench_ghits_per_s,7.2007
+csc_slice_tie,bench_hits_per_cycle,1
+csc_slice_tie,bench_sustained_from_ns,3045.3
+csc_slice_tie,bench_sustained_to_ns,6590.5
+csc_slice_tie,cell_area_um2,4537.81
+csc_slice_tie,core_area_um2,13084.2
+csc_slice_tie,die_area_um2,13574.1
+csc_slice_tie,excepted_endpoints,0
+csc_slice_tie,exceptions,2
+csc_slice_tie,hold_slack_ns,0.00605
+csc_slice_tie,period_ns,1.111
+csc_slice_tie,power_mw,34.9227
+csc_slice_tie,setup_slack_ns,0.049481
+csc_slice_tie,synth_cells,21994
+csc_slice_tie,timed_endpoints,36624
+csc_slice_tie,wire_length_um,161968
