@@ -46,7 +46,8 @@ test:
 # target fails at the end if any step failed.
 SIGNOFF_CONFIGS := csc_slice csc_slice_respin csc_die csc_die_respin csc_slice_tie csc_slice_sticky
 SIGNOFF_PARALLEL ?= 2
-OWN_CHECKS := layout-checks flat-timing flat-timing-respin clock-report scan-shift four-state-check respin-mutants \
+OWN_CHECKS := layout-checks flat-timing flat-timing-respin clock-report scan-shift scan-shift-respin four-state-check \
+  four-state-check-respin respin-mutants \
   xor die-respin-same spare-usage handoff handoff-compare
 
 .PHONY: signoff signoff-runs own-checks

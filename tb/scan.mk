@@ -119,3 +119,17 @@ scan-selftest: $(SCAN_DIR)/cells.v
 	  grep -q '^xcheck: apb_pready unknown' $(SCAN_BAD)/die_float.log,apb_pready left floating in the die)
 
 	@echo "scan self-test: every check failed on its faulty input"
+
+# The same checks on the respin's netlists, against the base's stitch
+# records, and the RTL run on the patched copy
+.PHONY: scan-shift-respin four-state-check-respin
+SCAN_RESPIN := SCAN_DIR=build/scan_respin SCAN_SLICE_NETLIST=build/csc_slice_respin/8_final.v \
+  SCAN_DIE_NETLIST=build/csc_die_respin/8_final.v SCAN_SLICE_RECORD=build/csc_slice/logs/place.log \
+  SCAN_DIE_RECORD=build/csc_die/logs/place.log
+
+scan-shift-respin:
+	@$(MAKE) --no-print-directory scan-shift $(SCAN_RESPIN)
+
+four-state-check-respin:
+	@$(MAKE) --no-print-directory four-state-check $(SCAN_RESPIN) \
+	  SCAN_RTL="$(addprefix build/csc_slice_respin/,$(sort $(wildcard rtl/*.v)))"
