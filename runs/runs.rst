@@ -239,3 +239,58 @@ every slack here is an estimate.
      - 27,044 and 14,437
      - 4,538 and 1,831
      - `011-base-revision.rst <011-base-revision.rst>`_
+   * - 19
+     - csc_slice_respin
+     - whole sign-off of the respin slice (both changes in metal on the base of run 13), with ``--record``: SIGNOFF PASS, 29 checks
+     - +0.049 (a base path)
+     - 0
+     - +0.006
+     - 0
+     - 0 (deck)
+     - 27,044 (45 spares connected)
+     - 4,538
+     - `013-respin-signoff.rst <013-respin-signoff.rst>`_
+   * - 20
+     - csc_die_respin
+     - whole sign-off of the respin die (the base top with the respin slice), with ``--record``: SIGNOFF PASS, 30 checks, levels against run 19
+     - +0.218
+     - 0
+     - +0.006
+     - 0
+     - 0 (deck)
+     - 14,437 (the base top)
+     - 1,831
+     - `013-respin-signoff.rst <013-respin-signoff.rst>`_
+   * - 21
+     - csc_slice_tie
+     - whole sign-off of the tie toggle alone, with ``--record``: SIGNOFF PASS, 29 checks
+     - +0.049
+     - 0
+     - +0.006
+     - 0
+     - 0 (deck)
+     - 27,044 (41 spares connected)
+     - 4,538
+     - `013-respin-signoff.rst <013-respin-signoff.rst>`_
+   * - 22
+     - csc_slice_sticky
+     - whole sign-off of the sticky bit alone, with ``--record``: SIGNOFF PASS, 29 checks
+     - +0.049
+     - 0
+     - +0.006
+     - 0
+     - 0 (deck)
+     - 27,044 (4 spares connected)
+     - 4,538
+     - `013-respin-signoff.rst <013-respin-signoff.rst>`_
+   * - 23
+     - csc_slice
+     - ``signoff run signoff/csc_slice.toml --release`` on the base of run 13: SIGNOFF PASS, 29 checks
+     - +0.049
+     - 0
+     - +0.006
+     - 0
+     - 0 (deck)
+     - 27,044
+     - 4,538
+     - `013-respin-signoff.rst <013-respin-signoff.rst>`_
