@@ -294,3 +294,25 @@ every slack here is an estimate.
      - 27,044
      - 4,538
      - `013-respin-signoff.rst <013-respin-signoff.rst>`_
+   * - 24
+     - all six
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of ``691ea2a``: every level and revision rebuilt byte for byte, SIGNOFF PASS with ``--release`` for csc_slice, csc_die and the four revisions, every own check passed, in 114 minutes
+     - slice +0.049, die +0.218 (all revisions)
+     - 0
+     - slice +0.006, die +0.006
+     - 0
+     - 0 (deck)
+     - 27,044 and 14,437
+     - 4,538 and 1,831
+     - `014-release-1.0.rst <014-release-1.0.rst>`_
+   * - 25
+     - csc_die
+     - ``signoff run signoff/csc_die.toml --release`` in the working checkout on the base of run 14: SIGNOFF PASS, 30 checks, lock compared
+     - +0.218
+     - 0
+     - +0.006
+     - 0
+     - 0 (deck)
+     - 14,437
+     - 1,831
+     - `014-release-1.0.rst <014-release-1.0.rst>`_

@@ -1,0 +1,110 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 holds two revisions of nyeri-csc, each at both levels: the base,
+which is the layout of the frozen RTL, and the respin, which adds the tie
+toggle and the sticky saturation bit in metal only. Either change can also
+ship alone, as the slice revisions ``csc_slice_tie`` and
+``csc_slice_sticky``. The content signed off is that of commit
+``691ea2a``. ``make signoff`` on a clean checkout of it (run 24)
+rebuilt every revision of both levels from the RTL, byte for byte equal to
+the layouts of runs 13 to 22, and ended in SIGNOFF PASS for all six
+configurations with ``--release``, with the layer XOR clean, the hand-off
+equal to its manifest and every own check passed (`run record
+<../runs/014-release-1.0.rst>`__). Later commits add the scan and
+four-state checks of the respin, which passed on the same builds, and
+documents.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL (``rtl/``, frozen at ``01c4fcb``) and the respin's two patches
+  (``eco/``), which the build applies to a copy.
+- The reference model and testbench, with the respin's rules behind the
+  defines ``RESPIN_TIE``, ``RESPIN_STICKY`` and ``RESPIN``.
+- Constraints by level and mode, and the layout flow of both levels with
+  the scripted ECO stage of each (``flow/csc_slice/eco.tcl``,
+  ``flow/csc_die/eco.tcl``).
+- The sign-off configurations: ``csc_slice``, ``csc_die``,
+  ``csc_slice_respin``, ``csc_die_respin``, ``csc_slice_tie`` and
+  ``csc_slice_sticky``, all on the locked limits.
+- The hand-off of base and respin at both levels, built by ``make handoff``
+  and listed with sizes and SHA-256 in ``doc/handoff/MANIFEST.tsv``
+  (`hand-off notes <handoff/README.rst>`__).
+- The specification, interface, integration notes and design review in
+  ``doc/``, and the run records in ``runs/``.
+
+Figures
+~~~~~~~
+
+Slack is from sign-off: setup at SS and hold at FF, both modes. Power is on
+the sustained workload at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Respin
+   * - Slice setup, hold
+     - +0.049 ns, +0.006 ns
+     - +0.049 ns, +0.006 ns
+   * - Die top setup, hold
+     - +0.218 ns, +0.006 ns
+     - +0.218 ns, +0.006 ns
+   * - Flat setup, hold (func)
+     - +42.8 ps, +6.2 ps
+     - +42.6 ps, +6.2 ps
+   * - Slice cells routed, cell area
+     - 27,044, 4,538 um2
+     - the same cells, 45 spares connected
+   * - Die top cells routed, cell area
+     - 14,437, 1,831 um2
+     - the same
+   * - Outline, slice and die
+     - 13,574 um2, 126,087 um2
+     - the same
+   * - Power, slice and die
+     - 34.9 mW, 284.4 mW
+     - 34.9 mW, 284.4 mW
+   * - Static drop, slice and die (VDD)
+     - 0.60%, 1.23%
+     - 0.60%, 1.23%
+   * - Spares, slice
+     - 91 groups, 2.11%
+     - 73 groups whole, 1.98% left, reach 13.7 um
+   * - Spares, die top
+     - 87 groups, 3.81%
+     - none taken
+   * - Layer XOR below M1 (17 layers)
+     - not applicable
+     - no difference at either level
+   * - Mutants, slice and die
+     - 27/30 and 19/20; 30/30 and 17/20
+     - 27/30 and 19/20; 30/30 and 18/20; respin logic 15 of 15
+
+The tie revision alone has setup +0.049 ns and hold +0.006 ns and takes 41
+spares (6 flops). The sticky revision alone has setup +0.049 ns and hold +0.006 ns and takes 4
+spares (one flop). Run records 13 to 22 and 24 give the details
+(`runs <../runs/runs.rst>`__).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Full-rate count loss (design review, finding 17). The directed run
+  ``burst`` drops 48 counts on both revisions and stays listed as
+  ``sim-burst`` in ``signoff/pending``. A burst of N count requests can lose
+  N - 8, while the charge-sharing soak at full rate drops none. The
+  specification names a bounded-loss change for a later stepping.
+- Mutant survivors with neither a test nor a proof: slice 4 and 97 (store
+  enables of the window's own slots), slice 14 (a lane request's last-cycle
+  bit, seen only in ``burst``) and the die's ``write_stale`` drain term.
+- ``scan_out`` is defined only in shift, and the four-state check does not
+  judge it in functional mode.
+- The die's ``[frozen]`` layout kinds are held by the project's byte
+  compare of the DEFs, because the sign-off command refuses a start equal
+  to the final layout.
+- SRAM timing, power and drop rest on the kit's typical-only SRAM views.

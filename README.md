@@ -20,64 +20,69 @@ The routed die is in [doc/images/csc_die_routed.png](doc/images/csc_die_routed.p
 
 ## Status
 
-The RTL is frozen at commit `01c4fcb` (see the specification, RTL freeze).
-Since then only assertions beside the count banks' clock gates were added,
-which synthesis ignores (the slice netlist is unchanged). The base revision
-of milestone 3 is built from commit `27f27f0`: the shift modes time the
-scan-enable trees, the slice keeps a 120 ps reserve at the winner compare in
-its layout stages and carries seven more spare groups beside the logic that
-the respin joins. On it csc_slice ended in SIGNOFF PASS with 28 checks
-passed (run 13, with `--record`), and csc_die passed 28 checks in its whole
-run (run 14), which started beside the slice's and found no finished slice
-run, so its levels check failed and its power and drop left the slices
-out. Those three checks passed when run again after the slice's run (run
-15, with `--record`). `make signoff` on a clean checkout of commit
-`8879a1d` (run 18) rebuilt both levels with the same figures and ended in
-SIGNOFF PASS at both levels (slice 28 checks, die 29 with levels and
-record), with every own check passed. The figures below come from runs 13
-to 15 and 18 and from the project's own checks on the same databases. SRAM
-timing, power and drop rest on the kit's typical-only SRAM views and are
-estimates. Later commits add the layer XOR and the respin bench and change
-no part of the base design.
+Release 1.0 holds two revisions, each signed off at both levels: the base,
+built from the RTL frozen at commit `01c4fcb` (see the specification, RTL
+freeze), and the respin, which makes the tie toggle and the sticky
+saturation bit in metal only on the routed base slice, and places the
+respin slice eight times under the base die's unchanged top. Either change
+can also ship alone, as the slice revisions `csc_slice_tie` and
+`csc_slice_sticky`. The [release notes](doc/release_notes.rst) say what the
+release holds.
 
-| Target (from the requirements) | Measured | Run |
-| --- | --- | --- |
-| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | met in both modes at all corners: slice +0.049 ns, die top +0.218 ns; flat across the hierarchy +0.043 ns | sign-off, runs 13 and 14; `make flat-timing` |
-| Hold at SS and FF, 8 ps uncertainty | met: slice +0.006 ns, die top +0.006 ns; flat +0.006 ns at FF | sign-off, runs 13 and 14; `make flat-timing` |
-| Scan shift at 100 MHz, scan enable timed | shift mode holds test_mode only; scan_en paths: slice setup +3.6 ns, hold +0.020 ns; die +3.4 ns, +0.025 ns | sign-off, runs 12 to 14 |
-| One hit per cycle per slice sustained | 1.0 hit per cycle (`FIGURE hits_per_cycle`) | bench `+test=workload` |
-| 7.2 Ghit/s per die | 7.20 Ghit/s (`FIGURE ghits_per_s`) | bench `+test=workload` |
-| Hit to count write at most 44 cycles | 44 cycles by construction (specification, Latency). Charge-sharing traffic at full rate drops no count (0 per million of 4.2 million hits at W = 16 and at W = 8); the directed burst run drops 48 (open, below) | `make soak`, `make sim` (run `burst`), runs/009-full-rate-loss.rst |
-| About 24,000 cells per slice | 22,005 after synthesis, 27,044 routed with scan, spares, tree and repair buffers | run 13 |
-| About 13,000 cells at the top | 5,819 after synthesis, 14,437 routed | run 14 |
-| Outline: slice at most 13,575 um2, die at most 126,087 um2 (goals) | slice 161.136 x 84.240 um (13,574 um2), die 175.824 x 717.120 um (126,087 um2) | sign-off goals, runs 13 and 14 |
-| Slice utilization 53% | 52.93% (cells after the scan swap and macros, over the core) | `make layout-checks`, run 13 |
-| Channels at most 12 um | 4.32 um | `make layout-checks` |
-| SLVT at most 35% of cells | slice 1.3%, die top 4.8% | `make layout-checks` |
-| Static IR drop 3% per rail (1% slice, 2% die) | slice 0.60% VDD, 0.58% VSS; die 1.23% VDD, 1.14% VSS; sum 1.83% VDD, 1.72% VSS | sign-off, runs 13 and 15; `make layout-checks` |
-| Spare cells about 2%, a flop and a gate group within 20 um | slice 91 groups, 2.11%, farthest point 12.2 um; top 87 groups, 3.8%, 17.8 um (reach binds at the top) | `make layout-checks` |
-| Respin reserve of 120 ps at the winner compare | the trial change's worst tie path +137.7 ps, the compare's endpoints +162.9 ps | respin trial, runs/010-respin-trial.rst (`make eco-respin`) |
-| Power on the sustained workload | slice 34.9 mW, die 284.4 mW | sign-off, runs 13 and 15 |
-| Layers: slice M1-M6, top M1-M7, M8-M9 power | slice M1-M6, die M1-M7 with an M8/M9 mesh | sign-off routing check |
-| Scan: every chain shifts | 8 slice chains, 69 die chains, lengths as stitched | `make scan-shift` |
-| No control output unknown after reset | none, on the RTL and the gate netlist | `make four-state-check` |
-| Coverage at least 90% of lines and branches | die 98.3% lines, 97.8% branches; slice 98.6%, 97.9% | sign-off, runs 13 and 14 |
-| Mutants: 26 of 30 and 14 of 20 control | slice 27 of 30, 19 of 20; die 30 of 30, 17 of 20 | sign-off, runs 13 and 14 |
-| Sign-off | csc_slice SIGNOFF PASS; csc_die SIGNOFF PASS | runs 13 to 15, and run 18 (`make signoff` on a clean checkout) |
+The figures below come from the content of commit `691ea2a`. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of it (run 24) rebuilt every
+level and revision from the RTL, bit for bit equal to the builds of runs 13
+to 22, and ended in SIGNOFF PASS with `--release` for all six
+configurations, with every own check passed, in 114 minutes
+([runs/014-release-1.0.rst](runs/014-release-1.0.rst)). In that clean clone
+the lock check had no locked files beside it to compare and was not
+applicable; it passed in runs 19 to 23 and 25 in the working checkout. The
+base figures are those of runs 13 to 15, the respin's those of runs 19 to
+22 ([runs/013-respin-signoff.rst](runs/013-respin-signoff.rst)). Commits
+after `691ea2a` add the scan and four-state checks of the respin, which
+passed on the same builds, and documents. SRAM timing,
+power and drop rest on the kit's typical-only SRAM views and are estimates.
 
-The ten worst setup and hold paths of each level and mode, and the global
-route's congestion, are in [runs/paths.rst](runs/paths.rst).
+| Target (from the requirements) | Base | Respin | Run |
+| --- | --- | --- | --- |
+| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns | slice +0.049 ns (tie and sticky alone +0.049 ns), die top +0.218 ns, flat +0.043 ns; paths through the spares at least +125.3 ps | sign-off, runs 13, 14, 19 to 22; `make flat-timing`, `make flat-timing-respin`; `eco_paths.rpt` |
+| Hold at SS and FF, 8 ps uncertainty | slice +0.006 ns, die top +0.006 ns, flat +0.006 ns | the same; through the spares at least +19.2 ps | as above |
+| Scan shift at 100 MHz, scan enable timed | slice setup +3.6 ns, die +3.4 ns | the same | sign-off, runs 13, 14, 19, 20 |
+| One hit per cycle per slice sustained | 1.0 hit per cycle | 1.0 | bench `+test=workload` |
+| 7.2 Ghit/s per die | 7.20 Ghit/s | 7.20 Ghit/s | bench `+test=workload` |
+| Hit to count write at most 44 cycles | 44 cycles by construction; the soak drops no count, the directed `burst` run drops 48 (open, below) | the same | `make soak`, `make sim`, runs/009-full-rate-loss.rst |
+| About 24,000 cells per slice | 22,005 after synthesis, 27,044 routed | the same 27,044 cells, 45 spares connected | runs 13, 19 |
+| About 13,000 cells at the top | 5,819 after synthesis, 14,437 routed | the same top, byte for byte | runs 14, 20; `make die-respin-same` |
+| Outline: slice at most 13,575 um2, die at most 126,087 um2 | slice 13,574 um2, die 126,087 um2 | the same LEF | sign-off goals |
+| Slice utilization 53% | 52.93% | the same | `make layout-checks` |
+| Channels at most 12 um | 4.32 um | the same | `make layout-checks` |
+| SLVT at most 35% of cells | slice 1.3%, die top 4.8% | the same | `make layout-checks` |
+| Static IR drop 3% per rail (1% slice, 2% die) | slice 0.60% VDD, 0.58% VSS; die 1.23%, 1.14% | slice 0.60%, die 1.23% (VDD) | sign-off, runs 13, 15, 19, 20 |
+| Spare cells about 2%, a flop and a gate group within 20 um | slice 91 groups, 2.11%; top 87 groups, 3.8%, 17.8 um | slice 73 groups whole, 1.98% left, a free spare of every role within 13.7 um of each cell; top none taken | `make layout-checks`, `make spare-usage` (runs/012-spare-usage.rst) |
+| Respin reserve of 120 ps at the winner compare | kept in the layout stages | the tie flags at +125.3 ps, the toggle's D and the compare's endpoints above it | `eco_paths.rpt` of `make eco-respin` |
+| Every layer below M1 equal to the base | | no difference on 17 layers at either level | `make xor` (runs/reports/) |
+| Power on the sustained workload | slice 34.9 mW, die 284.4 mW | the same | sign-off, runs 13, 15, 19, 20 |
+| Layers: slice M1-M6, top M1-M7, M8-M9 power | as required | the same | sign-off routing check |
+| Scan: every chain shifts | 8 slice chains, 69 die chains | the same 69 chains at the base's lengths, 56,138 scan flops; every spare flop taken keeps its chain place | `make scan-shift`, `make scan-shift-respin`, `make spare-usage` |
+| No control output unknown after reset | none, on the RTL and the gate netlists | none, on the patched RTL and the respin netlists | `make four-state-check`, `make four-state-check-respin` |
+| Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8% | sign-off, runs 13, 14, 20 |
+| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 15 of 15 | sign-off; `make respin-mutants` |
+| Equivalence to the (patched) RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky and respin | `make eco-equiv-REV` |
+| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | runs 13 to 15, 19 to 22, 24 (`--release`) |
+
+The ten worst setup and hold paths of each base level and mode, and the
+global route's congestion, are in [runs/paths.rst](runs/paths.rst). The
+layer XOR reports and the spare usage of the respin are committed in
+[runs/reports/](runs/reports/).
 
 Closed: the specification and interface, the design review table (18
-findings), the protocol models (the count model now as built), the full
-RTL (frozen), the self-checking testbench with its reference model and a
-charge-sharing soak, constraints by mode with the scan enable timed in
-shift, each level's clock tree plan in `flow/LEVEL/clock.tcl`, the flow of
-both levels to GDS, the respin's two changes as a trial on the routed
-slice (`make eco-respin`, runs/010-respin-trial.rst) with its layer XOR
-(`make xor-slice`, no difference on 17 layers below M1), the hand-off views (`make handoff`), the
-project's own checks (`make own-checks`, each seen to fail on a bad input
-by `make selftest`), and the CI checks below.
+findings), the protocol models, the full RTL (frozen), the testbench with
+its reference model, the respin's rules by change and a charge-sharing soak,
+constraints by mode with the scan enable timed in shift, the flow of both
+levels to GDS with a scripted ECO stage for each, the three slice revisions
+and the respin die in sign-off, the layer XOR, the spare usage, the hand-off
+of both revisions with its manifest, the project's own checks (each seen to
+fail on a bad input by `make selftest`), and the CI checks.
 
 Open:
 
@@ -85,25 +90,26 @@ Open:
   border clusters, whose own hits arrive up to W - 1 cycles after their
   halo seeds, complete together with own clusters at one a cycle drops
   counts, which `COUNT_DROPS` shows. A burst of N requests can lose N - 8
-  (count model, `model/README.rst`). The run `burst` drops 48 and is
-  listed in `signoff/pending` as `sim-burst`. It is kept out of the
-  sign-off bench, because sign-off's coverage and mutant checks stop beside
-  a failing run, and `make sim` and CI run it as a listed miss. Two count
-  writes a cycle to different macros, an earlier request and dropping late
-  requests at once were judged, and none is lossless within the 44-cycle
-  bound (runs/009-full-rate-loss.rst). Charge-sharing traffic drops none.
+  (count model, `model/README.rst`). The run `burst` drops 48 on both
+  revisions and is listed in `signoff/pending` as `sim-burst`. It is kept
+  out of the sign-off bench, because sign-off's coverage and mutant checks
+  stop beside a failing run, and `make sim` and CI run it as a listed miss.
+  No change judged was lossless within the 44-cycle bound
+  (runs/009-full-rate-loss.rst). Charge-sharing traffic drops none.
 - Mutants that survive: slice 3 of 30 and 1 of 20 control mutants, die 3
-  of 20 control mutants. Two are proved equal to the RTL in their context
-  (`make mutant-proofs`), and the bank clock enable stuck at 1 fails an RTL
-  assertion that the mutant check does not read. Two store enables of the
-  window's own slots and the drain start in `write_stale` have neither a
-  test nor a proof, and a bit of a lane request's last cycle shows only in
-  the run `burst`. See runs/008-mutant-survivors.rst.
-- The respin itself (milestone 4): the trial (runs/010-respin-trial.rst) changed the slice
-  of this base in metal only, and the bench runs the respin's rules on the
-  patched RTL (`make sim-respin`), but no XOR report of the die, spare
-  usage list or hand-off of the respin exists yet, and `make signoff` does
-  not build it.
+  (respin 2) of 20 control mutants. Two are proved equal to the RTL in their
+  context (`make mutant-proofs`), and the bank clock enable stuck at 1 fails
+  an RTL assertion that the mutant check does not read. Two store enables
+  of the window's own slots and the drain start in `write_stale` have
+  neither a test nor a proof, and a bit of a lane request's last cycle shows
+  only in the run `burst`. See runs/008-mutant-survivors.rst.
+- The respin die's `[frozen]` holds ports, netlist, logic and clock tree in
+  sign-off, from the base die's netlist. The sign-off command refuses the
+  base DEF as start because it equals the final layout ("frozen.start is
+  the final layout itself"), and cannot read the base database. Placement,
+  layers, pins, pin order and outline are held instead by `make
+  die-respin-same`, which compares the two DEFs byte for byte and fails on a
+  cell moved by a site.
 - `scan_out` is defined only in shift, and the four-state check does not
   judge it in functional mode.
 
@@ -119,23 +125,34 @@ checks on both levels. Other targets:
 | Target | What it does |
 | --- | --- |
 | `make sim` | every bench run in the compiled simulator, with its time, and the listed misses |
+| `make sim-tie`, `sim-sticky`, `sim-respin` | the bench of each revision (defines `RESPIN_TIE`, `RESPIN_STICKY`, `RESPIN`) on its patched RTL |
 | `make soak` | the random full-rate soak at W = 16 and W = 8, with its drop figures |
-| `make sim-four-state` | the same runs in the four-state simulator |
-| `make sim-respin` | the bench with the respin's rules (define `RESPIN`) on the patched RTL, its runs `respin_ties` and `respin_sticky` ahead of the others |
+| `make sim-four-state` | the base runs in the four-state simulator |
 | `make model` | the two protocol models and their seeded-bug variants (outside CI) |
 | `make ci-place` | the slice from RTL through global placement, with the floorplan and scan check |
 | `make slice-equiv` | the placed slice netlist proved equal to the RTL |
 | `make die-place` | the die through global placement on the slice's views |
 | `make ci-early` | early sign-off (constraints, exceptions, taps) of both placed levels |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (outside CI) |
-| `make own-checks` | the project's own checks on the built levels: layout, flat timing, clock report, scan shift, four-state, hand-off |
+| `make slice-final`, `make die-final` | the base levels to GDS |
+| `make eco` | the slice revisions `eco-tie`, `eco-sticky`, `eco-respin` on the routed base, each proved equal to its patched RTL (`eco-equiv-REV`), and the respin die (`die-respin`) |
+| `make signoff` | every level and revision from a clean checkout to GDS, the sign-off command on all six configurations, and the own checks (outside CI); `SIGNOFF_FLAGS=--release` for the release bars |
+| `make own-checks` | layout, flat timing, clock report, scan shift and four-state checks of base and respin, respin mutants, layer XOR, respin die against base, spare usage, hand-off and manifest |
 | `make selftest` | each own check on bad inputs, where it must fail |
-| `make eco-respin` | the respin trial: both changes in metal on the routed slice (`eco-tie`, `eco-sticky` for each alone), `make eco-equiv-respin` proves it |
-| `make xor-slice` | the layer XOR of the base and respin slice GDS below M1 (`make xor-selftest` shows it fails on one moved cell) |
-| `make path-records` | the worst paths and congestion of both levels into `runs/paths.rst` |
-| `make mutant-proofs` | the mutants that the design masks, each proved equal to the RTL in its context (tests/cases/mutants) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, under `build/handoff/` |
+| `make respin-mutants` | 15 faults of the respin's logic, each of which the respin bench must catch |
+| `make mutant-proofs` | the mutants that the design masks, each proved equal to the RTL in its context |
+| `make xor` | the layer XOR below M1 of base and respin GDS at both levels (`xor-slice`, `xor-die`) |
+| `make spare-usage` | spares taken per change and level, flops' clock leaf and chain place, spares left and their reach |
+| `make handoff` | database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of base and respin at both levels, under `build/handoff/` |
+| `make handoff-compare` | the built hand-off against `doc/handoff/MANIFEST.tsv` (`make handoff-manifest` writes it) |
+| `make path-records` | the worst paths and congestion of both base levels into `runs/paths.rst` |
 | `make pictures` | the pictures of both routed levels in `doc/images/` |
+
+To rebuild and check the hand-off from a clean checkout, run `make signoff`
+(or `make slice-final`, `make slice-abstract die-final`, `make eco`,
+`make xor spare-usage`, then `make handoff handoff-compare`). The compare
+reports each file as the same or, for the reports that name the build's
+own folder, as equal with the folder cut from each path
+([doc/handoff/README.rst](doc/handoff/README.rst)).
 
 ## Tools
 
@@ -150,12 +167,14 @@ names those four is in `tools/`.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | [specification](doc/specification.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst) |
+| `doc/` | [specification](doc/specification.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [release notes](doc/release_notes.rst), [hand-off notes and manifest](doc/handoff/README.rst) |
 | `rtl/` | the RTL, one module per file; `rtl/macros/` the SRAM simulation models |
+| `eco/` | the respin's two changes as patches to the RTL |
 | `tb/`, `model/` | the die testbench, its reference model, and the two protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts by level and stage, driven by `flow/flow.mk` |
+| `flow/` | layout scripts by level and stage, driven by `flow/flow.mk`, and the ECO stage of each level (`flow/eco.mk`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
+| `tests/` | bad inputs of the own checks: mutant proofs and the respin's mutants |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | tool commands, synthesis script, hooks and versions |
