@@ -115,5 +115,5 @@ Not run here
 
 - ``make selftest`` ran in the working checkout on the same builds and
   passed: every own check failed on each of its bad inputs.
-- CI (``.ci/run``) ran on a clean clone of the final commit, as recorded in
-  the README.
+- CI (``.ci/run``) is not part of this run. It passed on a clean clone of
+  commit ``9c8360a`` with an empty home folder in 1,344 s.

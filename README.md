@@ -40,7 +40,8 @@ applicable; it passed in runs 19 to 23 and 25 in the working checkout. The
 base figures are those of runs 13 to 15, the respin's those of runs 19 to
 22 ([runs/013-respin-signoff.rst](runs/013-respin-signoff.rst)). Commits
 after `691ea2a` add the scan and four-state checks of the respin, which
-passed on the same builds, and documents. SRAM timing,
+passed on the same builds, and documents. CI (`.ci/run`) passed on a clean
+clone of commit `9c8360a` with an empty home folder in 1,344 s. SRAM timing,
 power and drop rest on the kit's typical-only SRAM views and are estimates.
 
 | Target (from the requirements) | Base | Respin | Run |
