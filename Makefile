@@ -6,6 +6,11 @@ SHELL := /bin/bash
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.v))
 
+# Stepping B keeps only the files that it changes in rtl_b/ and takes every
+# other unit from the frozen 1.0 tree
+RTL_B_NAMES := $(sort $(notdir $(wildcard rtl/*.v rtl_b/*.v)))
+RTL_B_FILES := $(foreach name,$(RTL_B_NAMES),$(firstword $(wildcard rtl_b/$(name)) rtl/$(name)))
+
 -include tools/tools.mk
 -include model/model.mk
 -include tb/sim.mk
