@@ -20,7 +20,15 @@ The routed die is in [doc/images/csc_die_routed.png](doc/images/csc_die_routed.p
 
 ## Status
 
-Release 1.0 holds two revisions, each signed off at both levels: the base,
+Release 1.0 is not signed off at the full-rate target of the requirements.
+A slice does not keep full rate for every legal traffic at W = 16, because
+a legal burst of count requests loses counts (design review finding 17: the
+bench run `burst` drops 48). The six configurations of 1.0 pass the
+sign-off command with a sign-off bench that leaves `burst` out, and the run
+stands in `signoff/pending` as a listed miss. Stepping B, in work on this
+branch, is the stepping that removes the loss (specification, Stepping B).
+
+Release 1.0 holds two revisions, each passing sign-off at both levels: the base,
 built from the RTL frozen at commit `01c4fcb` (see the specification, RTL
 freeze), and the respin, which makes the tie toggle and the sticky
 saturation bit in metal only on the routed base slice, and places the
