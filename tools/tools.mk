@@ -3,6 +3,7 @@
 TOOL_THREADS ?= 8
 
 SYNTH := gatesyn tools/synth.tcl
+SYNTH_UNIT := gatesyn tools/synth_unit.tcl
 PNR := laypnr -no_splash -threads $(TOOL_THREADS) -exit
 FLOW_HOOKS := $(CURDIR)/tools/hooks
 SIM := poppy sim
