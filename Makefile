@@ -15,6 +15,7 @@ RTL_B_FILES := $(foreach name,$(RTL_B_NAMES),$(firstword $(wildcard rtl_b/$(name
 -include model/model.mk
 -include tb/sim.mk
 -include flow/flow.mk
+-include flow/units.mk
 -include flow/eco.mk
 -include flow/handoff.mk
 -include flow/timing.mk

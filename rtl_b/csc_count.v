@@ -1,5 +1,8 @@
 // Bin counter
-module csc_count (
+module csc_count #(
+  parameter STORE_DEPTH = 16,
+  parameter DRAIN_DELAY = 56
+) (
   input  wire        clk,
   input  wire        reset,
   input  wire        scan_en,
@@ -15,18 +18,21 @@ module csc_count (
   output wire        drain_valid,
   output wire [31:0] drain_data,
   output wire        photon,
-  output wire [2:0]  drop_count,
-  output wire        saturate
+  output wire [3:0]  drop_count,
+  output wire        saturate,
+  output wire [5:0]  store_occupancy
 );
 
   wire flush = reset | view_clear;
 
   // Pipeline registers
   reg        read_valid;
+  reg        read_from_store;
   reg [7:0]  read_pixel;
   reg [2:0]  read_bin;
   reg        read_view;
   reg        write_valid;
+  reg        write_from_store;
   reg [7:0]  write_pixel;
   reg [2:0]  write_bin;
   reg        write_view;
@@ -40,18 +46,32 @@ module csc_count (
   reg        clear_active;
   reg [6:0]  clear_addr;
 
-  wire       urgent_valid;
+  wire        urgent_valid;
+  wire        urgent_ready;
   wire [17:0] urgent_head;
-  wire [2:0] urgent_overflow;
-  wire       normal_valid;
+  wire [1:0]  urgent_late;
+  wire [35:0] urgent_late_data;
+  wire [2:0]  urgent_overflow;
+  wire        normal_valid;
+  wire        normal_ready;
   wire [17:0] normal_head;
-  wire [2:0] normal_overflow;
-  reg        head_valid;
-  reg [17:0] head_data;
+  wire [1:0]  normal_late;
+  wire [35:0] normal_late_data;
+  wire [2:0]  normal_overflow;
+  wire        store_take;
+  wire [11:0] store_entry;
+  wire        store_drop;
+  wire [2:0]  store_overflow;
+  reg         old_take;
+  reg         head_valid;
+  reg         head_from_store;
+  reg [11:0]  head_data;
 
-  // Clock the unit only while requests, the pipeline or a clear are busy
+  // Clock the unit only while requests, the store, the pipeline or a clear
+  // are busy. The take gate also needs the clock until it closes.
   wire count_clk;
-  wire count_enable = flush | view_cut | view_drain | clear_active | (|request_valid) | urgent_valid | normal_valid | head_valid | read_valid | write_valid | last_valid;
+  wire store_busy = (store_occupancy != 6'd0) | old_take;
+  wire count_enable = flush | view_cut | view_drain | clear_active | (|request_valid) | urgent_valid | normal_valid | store_busy | head_valid | read_valid | write_valid | last_valid;
 
   csc_clock_gate u_count_gate (
     .clk       (clk),
@@ -63,7 +83,8 @@ module csc_count (
   // Queue the requests in two classes. Resolutions and yours decisions
   // arrive with less time left than the own and border lanes, so a plain
   // queue let them wait behind lane requests past their last cycle.
-  wire pick_urgent;
+  wire pop_urgent;
+  wire pop_normal;
 
   csc_count_queue #(
     .DEPTH  (8),
@@ -72,11 +93,15 @@ module csc_count (
   ) u_urgent_queue (
     .clk        (count_clk),
     .flush      (flush),
-    .pop        (pick_urgent),
+    .cycle      (cycle),
+    .pop        (pop_urgent),
     .push_valid (request_valid[2:0]),
     .push_data  (request_data[53:0]),
     .head_valid (urgent_valid),
+    .head_ready (urgent_ready),
     .head_data  (urgent_head),
+    .late_valid (urgent_late),
+    .late_data  (urgent_late_data),
     .overflow   (urgent_overflow)
   );
 
@@ -87,46 +112,96 @@ module csc_count (
   ) u_normal_queue (
     .clk        (count_clk),
     .flush      (flush),
-    .pop        (~pick_urgent),
+    .cycle      (cycle),
+    .pop        (pop_normal),
     .push_valid (request_valid[4:3]),
     .push_data  (request_data[89:54]),
     .head_valid (normal_valid),
+    .head_ready (normal_ready),
     .head_data  (normal_head),
+    .late_valid (normal_late),
+    .late_data  (normal_late_data),
     .overflow   (normal_overflow)
   );
 
-  // Take the head whose last cycle comes first into the head register
+  // Open the take gate for old-view store entries at the cut. An entry
+  // taken in cycle c is written at c + 3, which must come before view_drain
+  // arrives DRAIN_DELAY cycles after the cut.
+  localparam [6:0] TAKE_CYCLES = DRAIN_DELAY - 4;
+  reg [6:0] take_left;
+
+  always @(posedge count_clk) begin
+    if (flush) begin
+      take_left <= 7'd0;
+      old_take <= 1'b0;
+    end else if (view_cut) begin
+      take_left <= TAKE_CYCLES;
+      old_take <= 1'b1;
+    end else if (old_take) begin
+      take_left <= take_left - 7'd1;
+      old_take <= (take_left != 7'd1);
+    end
+  end
+
+  // Keep the requests that pass their last cycle in the queues, urgent
+  // first, so that the store stays in order of last cycles
+  wire retire;
+
+  csc_count_store #(
+    .DEPTH  (STORE_DEPTH),
+    .WIDTH  (12),
+    .PUSHES (4)
+  ) u_store (
+    .clk        (count_clk),
+    .flush      (flush),
+    .bank       (bank),
+    .old_take   (old_take),
+    .old_closed (old_view_closed | view_drain),
+    .push_valid ({normal_late, urgent_late}),
+    .push_data  ({normal_late_data[29:18], normal_late_data[11:0], urgent_late_data[29:18], urgent_late_data[11:0]}),
+    .retire     (retire),
+    .take_valid (store_take),
+    .take_data  (store_entry),
+    .head_drop  (store_drop),
+    .overflow   (store_overflow),
+    .occupancy  (store_occupancy)
+  );
+
+  // Take a store entry first, then the queue head whose last cycle comes
+  // first among those that can still make it
   wire [5:0] urgent_lead = urgent_head[17:12] - normal_head[17:12];
-  assign pick_urgent = urgent_valid & (~normal_valid | urgent_lead[5] | (urgent_lead == 6'd0));
+  wire       urgent_first = urgent_ready & (~normal_ready | urgent_lead[5] | (urgent_lead == 6'd0));
+
+  assign pop_urgent = ~store_take & urgent_first;
+  assign pop_normal = ~store_take & ~urgent_first & normal_ready;
 
   always @(posedge count_clk) begin
     if (flush)
       head_valid <= 1'b0;
     else
-      head_valid <= urgent_valid | normal_valid;
+      head_valid <= store_take | urgent_ready | normal_ready;
   end
 
   always @(posedge count_clk) begin
-    head_data <= pick_urgent ? urgent_head : normal_head;
+    head_from_store <= store_take;
+    head_data <= store_take ? store_entry : (urgent_first ? urgent_head[11:0] : normal_head[11:0]);
   end
 
-  // Issue the read, unless the request is already too late for its bound
+  // Issue the read
   wire [7:0] head_pixel = head_data[7:0];
   wire [2:0] head_bin = head_data[10:8];
   wire       head_view = head_data[11];
-  wire [5:0] head_margin = head_data[17:12] - cycle;
-  wire       head_late = head_margin[5];
-  wire       head_go = head_valid & ~head_late;
   wire [1:0] head_macro = {head_pixel[7], head_bin[2]};
 
   always @(posedge count_clk) begin
     if (flush)
       read_valid <= 1'b0;
     else
-      read_valid <= head_go;
+      read_valid <= head_valid;
   end
 
   always @(posedge count_clk) begin
+    read_from_store <= head_from_store;
     read_pixel <= head_pixel;
     read_bin <= head_bin;
     read_view <= head_view;
@@ -158,6 +233,7 @@ module csc_count (
   end
 
   always @(posedge count_clk) begin
+    write_from_store <= read_from_store;
     write_pixel <= read_pixel;
     write_bin <= read_bin;
     write_view <= read_view;
@@ -180,6 +256,7 @@ module csc_count (
   wire [63:0] write_mask = {48'd0, 16'hffff} << {write_bin[1:0], 4'd0};
 
   assign write_issue = write_valid & ~write_stale & ~clear_active;
+  assign retire = write_valid & write_from_store;
 
   // Keep the write of the cycle before, whose read-back a read in the same
   // cycle as that write still missed
@@ -198,7 +275,23 @@ module csc_count (
   end
 
   assign photon = write_issue;
-  assign drop_count = urgent_overflow + normal_overflow + {2'd0, head_valid & head_late} + {2'd0, write_valid & ~write_issue};
+  assign drop_count = {1'b0, urgent_overflow} + {1'b0, normal_overflow} + {1'b0, store_overflow} + {3'd0, store_drop} + {3'd0, write_valid & ~write_issue};
+
+  // Check that old-view store entries reach their bank before its drain,
+  // and that no store write is refused
+  wire old_store_take = store_take & (store_entry[11] != bank);
+  wire old_store_head = head_valid & head_from_store & (head_view != bank);
+  wire old_store_read = read_valid & read_from_store & (read_view != bank);
+  wire old_store_write = write_valid & write_from_store & (write_view != bank);
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!((old_view_closed | view_drain) & (old_store_take | old_store_head | old_store_read | old_store_write)))
+        else $error("old-view store entry taken too late for the drain");
+      assert (!(write_valid & write_from_store & ~write_issue))
+        else $error("store write refused");
+    end
+  end
 
   // Clear both banks, one address of all eight macros a cycle
   always @(posedge count_clk) begin
@@ -273,7 +366,7 @@ module csc_count (
       );
 
       // Check the bank clock against the macro enables. It may also run
-      // for a request that turns out late or stale, which is dropped.
+      // for a write that turns out stale, which is dropped.
       always @(posedge clk) begin
         if (!reset) begin
           assert (!bank_enable[b] || (|bank_read_en[b]) || (|bank_write_en[b]) || (head_valid && head_view == b) || (write_valid && write_view == b))
@@ -289,7 +382,7 @@ module csc_count (
       assign bank_write_mask[b] = (clear_active | bank_drained[b]) ? {64{1'b1}} : write_mask;
 
       for (m = 0; m < 4; m = m + 1) begin : gen_macro
-        assign bank_read_en[b][m] = bank_drained[b] ? (drain_read & (drain_macro == m)) : (head_go & (head_view == b) & (head_macro == m));
+        assign bank_read_en[b][m] = bank_drained[b] ? (drain_read & (drain_macro == m)) : (head_valid & (head_view == b) & (head_macro == m));
         assign bank_write_en[b][m] = clear_active | (bank_drained[b] ? (drain_write & (drain_macro == m)) : (write_issue & (write_view == b) & (write_macro == m)));
       end
     end

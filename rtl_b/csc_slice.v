@@ -220,31 +220,39 @@ module csc_slice #(
     .border_alone     (border_alone)
   );
 
-  // Count, drain and clear
+  // Count, drain and clear. DRAIN_DELAY is the number of cycles from
+  // view_cut to view_drain in the input registers. It must equal 48 plus
+  // DRAIN_SHIFT of the sequencer, and the bench's DRAIN_LAG is 8 more.
+  localparam DRAIN_DELAY = 56;
+
   wire       clearing;
   wire       draining;
   wire       photon;
-  wire [2:0] drop_count;
+  wire [3:0] drop_count;
   wire       count_saturate;
+  wire [5:0] store_occupancy;
 
-  csc_count u_count (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .cycle         (cycle),
-    .bank          (bank),
-    .view_cut      (view_cut_q),
-    .view_drain    (view_drain_q),
-    .view_clear    (clear_start),
-    .request_valid (count_valid),
-    .request_data  (count_request),
-    .clearing      (clearing),
-    .draining      (draining),
-    .drain_valid   (drain_valid),
-    .drain_data    (drain_data),
-    .photon        (photon),
-    .drop_count    (drop_count),
-    .saturate      (count_saturate)
+  csc_count #(
+    .DRAIN_DELAY (DRAIN_DELAY)
+  ) u_count (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .cycle           (cycle),
+    .bank            (bank),
+    .view_cut        (view_cut_q),
+    .view_drain      (view_drain_q),
+    .view_clear      (clear_start),
+    .request_valid   (count_valid),
+    .request_data    (count_request),
+    .clearing        (clearing),
+    .draining        (draining),
+    .drain_valid     (drain_valid),
+    .drain_data      (drain_data),
+    .photon          (photon),
+    .drop_count      (drop_count),
+    .saturate        (count_saturate),
+    .store_occupancy (store_occupancy)
   );
 
   // Register ring and slice registers
@@ -306,6 +314,7 @@ module csc_slice #(
     .border_alone     (border_alone),
     .count_saturate   (count_saturate),
     .view_boundary    (view_boundary),
+    .store_occupancy  (store_occupancy),
     .hit_enable       (hit_enable),
     .cfg_window       (cfg_window),
     .cfg_thresh       (cfg_thresh)

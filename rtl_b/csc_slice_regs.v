@@ -22,11 +22,12 @@ module csc_slice_regs #(
   input  wire [1:0]   pileup_count,
   input  wire [1:0]   below_count,
   input  wire         halo_drop,
-  input  wire [2:0]   drop_count,
+  input  wire [3:0]   drop_count,
   input  wire         border_unmatched,
   input  wire         border_alone,
   input  wire         count_saturate,
   input  wire         view_boundary,
+  input  wire [5:0]   store_occupancy,
   output reg          hit_enable,
   output reg  [4:0]   cfg_window,
   output wire [127:0] cfg_thresh
@@ -39,14 +40,14 @@ module csc_slice_regs #(
   localparam [9:0] ADDR_WINDOW = 10'h001;
   localparam [9:0] ADDR_STATUS = 10'h010;
   localparam [9:0] ADDR_HITS = 10'h020;
-  localparam [9:0] ADDR_BORDER_ALONE = 10'h028;
+  localparam [9:0] ADDR_STORE_PEAK = 10'h029;
 
   // Decode the access
   wire is_ctrl = (access_addr == ADDR_CTRL);
   wire is_window = (access_addr == ADDR_WINDOW);
   wire is_thresh = (access_addr[9:3] == 7'h01);
   wire is_status = (access_addr == ADDR_STATUS);
-  wire is_counter = (access_addr >= ADDR_HITS) && (access_addr <= ADDR_BORDER_ALONE);
+  wire is_counter = (access_addr >= ADDR_HITS) && (access_addr <= ADDR_STORE_PEAK);
   wire window_legal = (access_data >= 32'd1) && (access_data <= {27'd0, WINDOW_MAX});
   wire write_ctrl = access & access_write & is_ctrl;
   wire write_window = access & access_write & is_window & ~running & window_legal;
@@ -96,29 +97,29 @@ module csc_slice_regs #(
 
   // Status counters, in register order
   wire [511:0] counters;
-  wire [2:0]   counter_step [0:8];
+  wire [3:0]   counter_step [0:8];
 
-  assign counter_step[0] = {2'd0, hit_taken};
-  assign counter_step[1] = {2'd0, halo_taken};
-  assign counter_step[2] = {2'd0, photon};
-  assign counter_step[3] = {1'b0, pileup_count};
-  assign counter_step[4] = {1'b0, below_count};
-  assign counter_step[5] = {2'd0, halo_drop};
+  assign counter_step[0] = {3'd0, hit_taken};
+  assign counter_step[1] = {3'd0, halo_taken};
+  assign counter_step[2] = {3'd0, photon};
+  assign counter_step[3] = {2'd0, pileup_count};
+  assign counter_step[4] = {2'd0, below_count};
+  assign counter_step[5] = {3'd0, halo_drop};
   assign counter_step[6] = drop_count;
-  assign counter_step[7] = {2'd0, border_unmatched};
-  assign counter_step[8] = {2'd0, border_alone};
+  assign counter_step[7] = {3'd0, border_unmatched};
+  assign counter_step[8] = {3'd0, border_alone};
 
   genvar c;
   generate
     for (c = 0; c < 9; c = c + 1) begin : gen_counter
-      reg [2:0]  step;
+      reg [3:0]  step;
       reg [31:0] value;
 
       // Register the increment first, to keep its source logic out of
       // the 32-bit add
       always @(posedge clk) begin
         if (reset || counter_clear)
-          step <= 3'd0;
+          step <= 4'd0;
         else
           step <= counter_step[c];
       end
@@ -127,14 +128,35 @@ module csc_slice_regs #(
         if (reset || counter_clear)
           value <= 32'd0;
         else
-          value <= value + {29'd0, step};
+          value <= value + {28'd0, step};
       end
 
       assign counters[32*c +: 32] = value;
     end
-
-    assign counters[511:288] = 224'd0;
   endgenerate
+
+  // Highest store occupancy since the last clear, stopping at 31
+  reg [5:0] occupancy;
+  reg [4:0] store_peak;
+
+  always @(posedge clk) begin
+    if (reset || counter_clear)
+      occupancy <= 6'd0;
+    else
+      occupancy <= store_occupancy;
+  end
+
+  always @(posedge clk) begin
+    if (reset || counter_clear)
+      store_peak <= 5'd0;
+    else if (occupancy[5])
+      store_peak <= 5'd31;
+    else if (occupancy[4:0] > store_peak)
+      store_peak <= occupancy[4:0];
+  end
+
+  assign counters[319:288] = {27'd0, store_peak};
+  assign counters[511:320] = 192'd0;
 
   // Sticky saturation bit, cleared at each view cut. A saturation in the
   // cycle of the cut still sets it.

@@ -316,3 +316,14 @@ every slack here is an estimate.
      - 14,437
      - 1,831
      - `014-release-1.0.rst <014-release-1.0.rst>`_
+   * - 26
+     - csc_slice, stepping B
+     - synthesis and floorplan sizing only: the store alone (1,423 cells, 192.9 um2), the count unit alone, the slice at 16 and 18 slots; the flow derives a core 2.160 um wider than 1.0's (outline 13,756 um2)
+     - -0.204 (synthesis estimate, ideal clocks; not placed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 23,283 synthesized
+     - 3,675 synthesized, 4,146 at the floorplan
+     - `015-store-trial.rst <015-store-trial.rst>`_
