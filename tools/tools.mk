@@ -84,6 +84,15 @@ define mutant_equivalence
 	  grep -E 'Verdict' run.log || echo "no verdict in $(1)/run.log"; }
 endef
 
+# Copy the router's congestion table of each layer, and its tightest
+# area, from a global route log into the target
+#   $(call congestion_tables,LOG)
+define congestion_tables
+	@awk '/GRT-0096/ { keep = 1 } keep { print } /GRT-9011/ { keep = 0 }' $(1) > $@
+	@grep -q '^Total ' $@ || { echo "no congestion table in $(1)" >&2; rm -f $@; exit 1; }
+	@cat $@
+endef
+
 # Stop early where one of the tools is not installed
 .PHONY: tools-check
 tools-check:
