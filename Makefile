@@ -45,22 +45,28 @@ test:
 	signoff run signoff/csc_slice_sticky.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice_sticky.test
 	signoff run signoff/csc_die_respin.toml --only design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_die_respin.test
 
-# Every level and revision from RTL to GDS, then the whole sign-off of each
-# and the project's own checks (outside CI). A die run judges its slice's
-# run through its levels check, so each die waits for its slice. The runs
-# go SIGNOFF_PARALLEL at a time. Every step runs even after a miss, and the
-# target fails at the end if any step failed.
-SIGNOFF_CONFIGS := csc_slice csc_slice_respin csc_die csc_die_respin csc_slice_tie csc_slice_sticky
+# Every level and revision of release 1.0 and stepping B from RTL to GDS,
+# then the whole sign-off of each and the project's own checks (outside
+# CI). A die run judges its slice's run through its levels check, so each
+# die waits for its slice. The runs go SIGNOFF_PARALLEL at a time. Every
+# step runs even after a miss, and the target fails at the end if any step
+# failed.
+SIGNOFF_CONFIGS := csc_slice csc_slice_respin csc_die csc_die_respin csc_slice_tie csc_slice_sticky \
+  csc_slice_b csc_die_b
 SIGNOFF_PARALLEL ?= 2
 OWN_CHECKS := layout-checks flat-timing flat-timing-respin clock-report scan-shift scan-shift-respin four-state-check \
   four-state-check-respin respin-mutants \
-  xor die-respin-same spare-usage handoff handoff-compare
+  xor die-respin-same spare-usage \
+  layout-checks-b flat-timing-b clock-report-b scan-shift-b four-state-check-b spare-usage-b \
+  handoff handoff-compare
 
 .PHONY: signoff signoff-runs own-checks
 signoff:
 	$(MAKE) slice-final
 	$(MAKE) slice-abstract die-final
 	$(MAKE) eco
+	$(MAKE) slice-b-final
+	$(MAKE) slice-b-abstract die-b-final
 	@failed=""; \
 	$(MAKE) -j $(SIGNOFF_PARALLEL) signoff-runs || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
@@ -78,6 +84,7 @@ signoff-runs:
 
 build/signoff/csc_die.verdict: | build/signoff/csc_slice.verdict
 build/signoff/csc_die_respin.verdict: | build/signoff/csc_slice_respin.verdict
+build/signoff/csc_die_b.verdict: | build/signoff/csc_slice_b.verdict
 
 build/signoff/%.verdict:
 	@mkdir -p $(@D)
@@ -95,7 +102,8 @@ own-checks:
 # Each own check against bad inputs, where it must fail
 .PHONY: selftest
 selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest handoff-compare-selftest \
-  mutant-proofs-selftest xor-selftest die-respin-same-selftest spare-usage-selftest respin-mutants-selftest
+  mutant-proofs-selftest xor-selftest die-respin-same-selftest spare-usage-selftest respin-mutants-selftest \
+  band-selftest
 
 # Pictures of both routed levels for the documents, drawn from the final
 # DEFs. The die's slices are drawn as their abstracts.
@@ -109,6 +117,17 @@ pictures: build/csc_slice/8_final.def build/csc_die/8_final.def
 	  MACRO_LEFS="$(MACRO_LEFS) $(SLICE_VIEWS)/csc_slice.lef" \
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > build/csc_die/logs/picture_routed.log 2>&1
 
+# Pictures of both routed levels of stepping B
+.PHONY: pictures-b
+pictures-b: build/csc_slice_b/8_final.def build/csc_die_b/8_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/csc_slice_b/8_final.def PICTURE_PNG=doc/images/csc_slice_b_routed.png \
+	  PICTURE_WIDTH=720 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > build/csc_slice_b/logs/picture_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/csc_die_b/8_final.def PICTURE_PNG=doc/images/csc_die_b_routed.png \
+	  PICTURE_WIDTH=240 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+	  MACRO_LEFS="$(MACRO_LEFS) $(SLICE_B_VIEWS)/csc_slice.lef" \
+	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > build/csc_die_b/logs/picture_routed.log 2>&1
+
 # Constraints and taps of both levels on their placed databases
 .PHONY: ci-early
 ci-early:
@@ -121,10 +140,16 @@ help:
 	@echo "make sim       every bench run in the simulator"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the own checks"
+	@echo "make slice-b-final, slice-b-abstract, die-b-final  stepping B from its RTL to GDS (stages slice-b-synth"
+	@echo "               to slice-b-route and die-b-synth to die-b-route), with its worst paths and congestion"
+	@echo "make layout-checks-b, flat-timing-b, clock-report-b, scan-shift-b, four-state-check-b, spare-usage-b"
+	@echo "               the own checks of stepping B on its layouts"
+	@echo "make pictures-b  pictures of the routed stepping B slice and die in doc/images"
 	@echo "make own-checks  layout, flat timing, clock, scan shift, four-state, hand-off and manifest checks"
 	@echo "make selftest  every own check on bad inputs, where each must fail"
 	@echo "make mutant-proofs  the masked mutants proved equal to the RTL in their context"
 	@echo "make xor-slice  layer XOR below M1 of the base and respin slice GDS"
-	@echo "make handoff   database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, base and respin"
+	@echo "make handoff   database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, base, respin"
+	@echo "               and stepping B"
 	@echo "make handoff-manifest  doc/handoff/MANIFEST.tsv written from build/handoff (HANDOFF_COMMIT names the commit)"
 	@echo "make handoff-compare   build/handoff compared with doc/handoff/MANIFEST.tsv"

@@ -107,7 +107,8 @@ eco_view = $(call run_stage,csc_slice_respin,views_$(1),env $(call flow_env,csc_
   $(PNR) $(FLOW_DIR)/csc_slice/abstract.tcl)
 
 $(BUILD_DIR)/csc_slice_respin/stamps/views: $(ECO_VIEW_SOURCES) FORCE
-	$(call stamp,$(ECO_VIEW_SOURCES) $(SLICE_SDC) $(FLOW_DIR)/csc_slice/abstract.tcl $(FLOW_DIR)/common/setup.tcl,\
+	$(call stamp,$(ECO_VIEW_SOURCES) $(SLICE_SDC) $(FLOW_DIR)/csc_slice/abstract.tcl $(FLOW_DIR)/common/constraints.tcl \
+	  $(FLOW_DIR)/common/setup.tcl,\
 	  $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(MACRO_LIBS))
 
 $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice.lef &: $(BUILD_DIR)/csc_slice_respin/stamps/views

@@ -48,12 +48,14 @@ TAP_DISTANCE := 25
 # and the flops without a scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
-# Nets that the metal-only changes reconnect
+# Nets that the metal-only changes of release 1.0 reconnect
 KEEP_NETS := *tie_break *status_reserved *count_saturate *view_boundary
 
-# Pass the views and paths to a stage script
+# Pass the views and paths to a stage script. A stage reads the settings of
+# its level from FLOW_SETTINGS, which a stepping of the level may replace.
 flow_env = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(TOOL_THREADS) \
-  DESIGN=$(1) RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1)/reports \
+  DESIGN=$(1) FLOW_SETTINGS=$(FLOW_DIR)/$(1)/settings.tcl \
+  RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1)/reports \
   NETLIST=$(BUILD_DIR)/$(1)/1_synth.v SDC_FILE=$(CURDIR)/constraints/$(1).sdc \
   TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
   SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
@@ -90,8 +92,27 @@ define sdc_names_check
 	  echo "the constraints name objects that match nothing" >&2; exit 1; fi
 endef
 
+# Worst paths of one mode at one corner of a stage's database: setup at
+# the slow corner, hold at the fast one. Without parasitics the level is
+# routed globally again with the layers of its settings.
+#   $(call mode_paths,LEVEL,STEP,MODE,CORNER,DATABASE,SPEF,SETTINGS,MORE_LIBS,MACRO_LEFS,SDC,REPORT)
+PATH_MODES := func shift
+PATH_CORNERS := slow fast
+path_libs_slow = $(SLOW_LIBS)
+path_libs_fast = $(FAST_LIBS)
+path_mode = $(word 1,$(subst _, ,$(1)))
+path_corner = $(word 2,$(subst _, ,$(1)))
+mode_paths = $(call run_stage,$(1),paths_$(2),env FLOW_DIR=$(FLOW_DIR) FLOW_HOOKS=$(FLOW_HOOKS) \
+  FLOW_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+  MACRO_LEFS="$(strip $(9))" PATHS_LIBS="$(path_libs_$(4)) $(strip $(8))" PATHS_MODE=$(3) PATHS_CORNER=$(4) \
+  EXTRACTION_RULES=$(EXTRACTION_RULES) PATHS_DATABASE=$(strip $(5)) PATHS_SPEF="$(strip $(6))" \
+  PATHS_SETTINGS="$(strip $(7))" \
+  PATHS_SDC=$(CURDIR)/$(strip $(10)) PATHS_REPORT=$(11) $(PNR) $(FLOW_DIR)/common/mode_paths.tcl)
+
 .PHONY: FORCE
 FORCE:
 
 include $(FLOW_DIR)/csc_slice/stages.mk
 include $(FLOW_DIR)/csc_die/stages.mk
+include $(FLOW_DIR)/csc_slice_b/stages.mk
+include $(FLOW_DIR)/csc_die_b/stages.mk

@@ -1,10 +1,11 @@
-# Hand-off views of each revision and level
+# Hand-off views of each revision and level: release 1.0 (base and respin)
+# and stepping B
 
 # The delivered files, and the logs, stamps and scratch files of their
 # sessions, kept apart so that build/handoff holds nothing else
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
-HANDOFF_REVISIONS := base respin
+HANDOFF_REVISIONS := base respin b
 HANDOFF_LEVELS := csc_slice csc_die
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -15,6 +16,8 @@ HANDOFF_RESULTS_base_csc_slice ?= $(BUILD_DIR)/csc_slice
 HANDOFF_RESULTS_base_csc_die ?= $(BUILD_DIR)/csc_die
 HANDOFF_RESULTS_respin_csc_slice ?= $(BUILD_DIR)/csc_slice_respin
 HANDOFF_RESULTS_respin_csc_die ?= $(BUILD_DIR)/csc_die_respin
+HANDOFF_RESULTS_b_csc_slice ?= $(BUILD_DIR)/csc_slice_b
+HANDOFF_RESULTS_b_csc_die ?= $(BUILD_DIR)/csc_die_b
 
 # Reports delivered with the respin, and the goals that write them. They are
 # taken as built, so that a missing one stops the hand-off instead of
@@ -60,15 +63,17 @@ handoff_check = $(HANDOFF_CHECK) --level $(2) --dir $(3) --def $(HANDOFF_RESULTS
   $(if $(filter respin,$(1)),--xor --spares)
 
 # Constraints that the timing models are written with: the flow's own, as
-# for the slice's views in the die's flow, which leave the scan pins free
-#   $(call handoff_model_sdc,LEVEL)
-handoff_model_sdc = $(CURDIR)/constraints/$(1).sdc
+# for the slice's views in the die's flow, which leave the scan pins free.
+# Stepping B's slice has a layout file of its own.
+#   $(call handoff_model_sdc,REVISION,LEVEL)
+HANDOFF_MODEL_SDC_b_csc_slice := constraints/csc_slice_b.sdc
+handoff_model_sdc = $(CURDIR)/$(or $(HANDOFF_MODEL_SDC_$(1)_$(2)),constraints/$(2).sdc)
 
 # Environment of a views session
 #   $(call handoff_env,REVISION,LEVEL)
 handoff_env = $(call flow_env,$(2)) VIEW_LEVEL=$(2) VIEW_DIR=$(HANDOFF_DIR)/$(1)/$(2) \
   VIEW_WORK=$(HANDOFF_WORK)/work/$(1) VIEW_DATABASE=$(HANDOFF_RESULTS_$(1)_$(2))/8_final.odb \
-  VIEW_SPEF=$(HANDOFF_RESULTS_$(1)_$(2))/8_final.spef VIEW_SDC=$(call handoff_model_sdc,$(2))
+  VIEW_SPEF=$(HANDOFF_RESULTS_$(1)_$(2))/8_final.spef VIEW_SDC=$(call handoff_model_sdc,$(1),$(2))
 
 # Copy one file into the hand-off when its content changes
 #   $(call handoff_copy,STAMP,SOURCE,TARGET,PREREQUISITES,GOAL)
@@ -93,7 +98,8 @@ HANDOFF_VIEWS_$(1)_$(2) := $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.odb .gds .
 
 # Write each mode's constraints as one file
 $(HANDOFF_WORK)/stamps/$(1)/$(2)/constraints: FORCE
-	$$(call stamp,$(sort $(wildcard constraints/$(2)*.sdc)) $(FLOW_DIR)/common/views.tcl,$(HANDOFF_MODES))
+	$$(call stamp,$(sort $(wildcard constraints/$(2)*.sdc)) $(FLOW_DIR)/common/views.tcl \
+	  $(FLOW_DIR)/common/constraints.tcl,$(HANDOFF_MODES))
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(mode).sdc) &: $(HANDOFF_WORK)/stamps/$(1)/$(2)/constraints
 	$$(call handoff_run,$(1),$(2),constraints,env $$(call handoff_env,$(1),$(2)) \
@@ -105,7 +111,8 @@ $(HANDOFF_WORK)/stamps/$(1)/$(2)/timing: $(HANDOFF_RESULTS_$(1)_$(2))/8_final.od
   $(HANDOFF_RESULTS_$(1)_$(2))/8_final.spef $(HANDOFF_MODELS_$(1)_$(2)) FORCE
 	$$(call stamp,$(HANDOFF_RESULTS_$(1)_$(2))/8_final.odb $(HANDOFF_RESULTS_$(1)_$(2))/8_final.spef \
 	  $(sort $(wildcard constraints/$(2)*.sdc)) $(HANDOFF_MODELS_$(1)_$(2)) \
-	  $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/setup.tcl,$(call handoff_model_sdc,$(2)) $(TECH_LEF) \
+	  $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/setup.tcl,\
+	  $(call handoff_model_sdc,$(1),$(2)) $(TECH_LEF) \
 	  $(CELL_LEFS) $(MACRO_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(1)_$(2)_$(corner))))
 
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_slow.lib $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef &: $(HANDOFF_WORK)/stamps/$(1)/$(2)/timing
@@ -152,14 +159,18 @@ $(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_copy,$(HANDOFF_WORK)/stamps/respin/$(level)/spares,$(HANDOFF_SPARES_$(level)),\
     $(HANDOFF_DIR)/respin/$(level)/$(level)_spares.txt,,$(HANDOFF_SPARES_GOAL))))
 
-.PHONY: handoff handoff-base handoff-respin slice-handoff die-handoff slice-respin-handoff die-respin-handoff
+.PHONY: handoff handoff-base handoff-respin handoff-b slice-handoff die-handoff slice-respin-handoff die-respin-handoff
+.PHONY: slice-b-handoff die-b-handoff
 handoff-base: handoff-base-csc_slice handoff-base-csc_die
 handoff-respin: handoff-respin-csc_slice handoff-respin-csc_die
-handoff: handoff-base handoff-respin
+handoff-b: handoff-b-csc_slice handoff-b-csc_die
+handoff: handoff-base handoff-respin handoff-b
 slice-handoff: handoff-base-csc_slice
 die-handoff: handoff-base-csc_die
 slice-respin-handoff: handoff-respin-csc_slice
 die-respin-handoff: handoff-respin-csc_die
+slice-b-handoff: handoff-b-csc_slice
+die-b-handoff: handoff-b-csc_die
 
 # Manifest of every delivered file, kept in the repository. The commit is
 # the one that the hand-off was built from.

@@ -140,3 +140,15 @@ flat-timing-respin:
 	$(MAKE) --no-print-directory flat-timing TIMING_DIR=$(BUILD_DIR)/timing_respin \
 	  TIMING_DIE_DIR=$(BUILD_DIR)/csc_die_respin TIMING_SLICE_DIR=$(BUILD_DIR)/csc_slice_respin \
 	  DIE_VIEW_TIMING=$(BUILD_DIR)/signoff/csc_die_respin/timing
+
+# Flat timing and the clock report of stepping B, on its own netlists,
+# wires and slice views
+TIMING_B := TIMING_DIR=$(BUILD_DIR)/timing_b TIMING_DIE_DIR=$(BUILD_DIR)/csc_die_b \
+  TIMING_SLICE_DIR=$(BUILD_DIR)/csc_slice_b DIE_VIEW_TIMING=$(BUILD_DIR)/signoff/csc_die_b/timing
+
+.PHONY: flat-timing-b clock-report-b
+flat-timing-b:
+	$(MAKE) --no-print-directory flat-timing $(TIMING_B)
+
+clock-report-b:
+	$(MAKE) --no-print-directory clock-report $(TIMING_B)

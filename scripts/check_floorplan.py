@@ -4,16 +4,23 @@
 import argparse
 import fnmatch
 import math
+import os
 import re
 import sys
 import tomllib
 
 
 def read_settings(path):
-    """Values of the flow's settings file, one plain 'set NAME VALUE' a line"""
+    """Values of the flow's settings file, one plain 'set NAME VALUE' a line.
+    A file that sources another settings file beside it takes that file's
+    values first, where the source line stands."""
     settings = {}
     with open(path) as text:
         for line in text:
+            match = re.match(r"^source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]\s*$", line)
+            if match:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), match.group(1))))
+                continue
             match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
             if not match:
                 continue

@@ -8,6 +8,8 @@ CHECK_DIR := build/checks
 # taps and buffers are added.
 CHECK_SLICE_DEF ?= build/csc_slice/8_final.def
 CHECK_SLICE_SCAN_DEF ?= build/csc_slice/3_scan.def
+CHECK_SLICE_PLACE_DEF ?= build/csc_slice/4_place.def
+CHECK_SLICE_SETTINGS ?= flow/csc_slice/settings.tcl
 CHECK_DIE_DEF ?= build/csc_die/8_final.def
 CHECK_SLICE_LEF ?= build/csc_slice/views/csc_slice.lef
 CHECK_SLICE_SIGNOFF ?= build/signoff/csc_slice
@@ -33,11 +35,11 @@ check_vt_slice = $(CHECK_PYTHON) scripts/check_vt.py --def $(CHECK_SLICE_DEF) --
 check_vt_die = $(CHECK_PYTHON) scripts/check_vt.py --def $(CHECK_DIE_DEF) --lef $(CHECK_LEFS) $(CHECK_SLICE_LEF) \
   --limit $(CHECK_SLVT_LIMIT)
 check_utilization_slice = $(CHECK_PYTHON) scripts/check_utilization.py --def $(CHECK_SLICE_SCAN_DEF) --lef $(CHECK_LEFS) \
-  --settings flow/csc_slice/settings.tcl --target $(CHECK_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE)
+  --settings $(CHECK_SLICE_SETTINGS) --target $(CHECK_UTILIZATION) --tolerance $(CHECK_UTILIZATION_TOLERANCE)
 check_channels_die = $(CHECK_PYTHON) scripts/check_channels.py --def $(CHECK_DIE_DEF) --lef $(CHECK_LEFS) $(CHECK_SLICE_LEF) \
   --block csc_slice --count $(CHECK_SLICE_COUNT) --limit $(CHECK_CHANNEL_LIMIT)
 check_spares_slice = $(CHECK_PYTHON) scripts/check_spares.py --def $(CHECK_SLICE_DEF) --lef $(CHECK_LEFS) \
-  --settings flow/csc_slice/settings.tcl --reach $(CHECK_SPARE_REACH) --share $(CHECK_SPARE_SHARE) \
+  --settings $(CHECK_SLICE_SETTINGS) --reach $(CHECK_SPARE_REACH) --share $(CHECK_SPARE_SHARE) \
   --tolerance $(CHECK_SPARE_TOLERANCE)
 check_spares_die = $(CHECK_PYTHON) scripts/check_spares.py --def $(CHECK_DIE_DEF) --lef $(CHECK_LEFS) $(CHECK_SLICE_LEF) \
   --settings flow/csc_die/settings.tcl --reach $(CHECK_SPARE_REACH) --share $(CHECK_SPARE_SHARE) \
@@ -46,6 +48,16 @@ check_ir = $(CHECK_PYTHON) scripts/check_ir.py --slice $(CHECK_SLICE_SIGNOFF) --
   --slice-limits signoff/csc_slice.limits.toml --die-limits signoff/csc_die.limits.toml --limit $(CHECK_IR_DROP_LIMIT)
 
 LAYOUT_CHECKS := vt_slice vt_die utilization_slice channels_die spares_slice spares_die ir
+
+# Floorplan and scan targets of the placed slice, and the units that the
+# slice's settings hold in the band between the banks. Legalization and the
+# clock tree's placement steps move a unit's cells up to about 2 um once its
+# region is released.
+CHECK_BAND_MARGIN := 2
+check_floorplan_slice = $(CHECK_PYTHON) scripts/check_floorplan.py --def $(CHECK_SLICE_PLACE_DEF) \
+  --settings $(CHECK_SLICE_SETTINGS) --limits signoff/csc_slice.limits.toml --lef $(CHECK_LEFS)
+check_band_slice = $(CHECK_PYTHON) scripts/check_band.py --def $(CHECK_SLICE_DEF) --lef $(CHECK_LEFS) \
+  --settings $(CHECK_SLICE_SETTINGS) --margin $(CHECK_BAND_MARGIN)
 
 # Run a check with its log in build/checks, and note it if it fails
 #   $(call layout_check,NAME)
@@ -218,3 +230,59 @@ checks-selftest: $(SELFTEST_INPUTS)
 	$(call expect,ir_cut,2,$(CHECK_PYTHON) scripts/check_ir.py --slice $(SELFTEST)/slice_low --die $(SELFTEST)/die_cut \
 	  --slice-limits signoff/csc_slice.limits.toml --die-limits signoff/csc_die.limits.toml --limit $(CHECK_IR_DROP_LIMIT))
 	@echo "checks selftest: PASS, every check fails on its bad input"
+
+# Stepping B: the same checks on its layouts and sign-off folders, with the
+# floorplan check of the placed slice and the band check
+LAYOUT_CHECKS_B := floorplan_slice $(LAYOUT_CHECKS) band_slice
+CHECK_B := CHECK_DIR=build/checks_b CHECK_SLICE_DEF=build/csc_slice_b/8_final.def \
+  CHECK_SLICE_SCAN_DEF=build/csc_slice_b/3_scan.def CHECK_SLICE_PLACE_DEF=build/csc_slice_b/4_place.def \
+  CHECK_SLICE_SETTINGS=flow/csc_slice_b/settings.tcl CHECK_DIE_DEF=build/csc_die_b/8_final.def \
+  CHECK_SLICE_LEF=build/csc_slice_b/views/csc_slice.lef CHECK_SLICE_SIGNOFF=build/signoff/csc_slice_b \
+  CHECK_DIE_SIGNOFF=build/signoff/csc_die_b
+
+.PHONY: layout-checks-b
+layout-checks-b:
+	@$(MAKE) --no-print-directory layout-checks $(CHECK_B) LAYOUT_CHECKS="$(LAYOUT_CHECKS_B)"
+
+# Self-test of the band check. The slice holds one bank macro of each bank,
+# two store flops in the band between them and a write register beside
+# them. A copy with a store flop far below the band must fail, and one
+# without a store cannot run.
+define selftest_band
+VERSION 5.8 ;
+DESIGN selftest_band ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 60000 84240 ) ;
+COMPONENTS 5 ;
+    - u_count.u_bank0_sram0.u_macro fakeregfile_128x64 + FIXED ( 40000 49536 ) N ;
+    - u_count.u_bank1_sram0.u_macro fakeregfile_128x64 + FIXED ( 40000 1080 ) FS ;
+    - u_count.u_store.valid\[0\] SDFHx1_ASAP7_75t_L + PLACED ( 42000 40500 ) N ;
+    - u_count.u_store.slots\[0\] SDFHx1_ASAP7_75t_L + PLACED ( 44000 42120 ) N ;
+    - u_count.write_value\[0\] SDFHx1_ASAP7_75t_L + PLACED ( 50000 42120 ) N ;
+END COMPONENTS
+PINS 0 ;
+END PINS
+NETS 0 ;
+END NETS
+END DESIGN
+endef
+
+$(SELFTEST)/band.def: scripts/checks.mk | $(SELFTEST)
+	$(file >$@,$(selftest_band))
+	@echo "checks selftest: wrote $@"
+
+$(SELFTEST)/band_out.def: $(SELFTEST)/band.def
+	sed 's/+ PLACED ( 42000 40500 ) N/+ PLACED ( 10000 20000 ) N/' $< > $@
+
+$(SELFTEST)/band_empty.def: $(SELFTEST)/band.def
+	sed -e '/u_store/d' -e 's/^COMPONENTS 5 ;/COMPONENTS 3 ;/' $< > $@
+
+check_band_on = $(CHECK_PYTHON) scripts/check_band.py --def $(1) --lef $(CHECK_LEFS) \
+  --settings flow/csc_slice_b/settings.tcl --margin $(CHECK_BAND_MARGIN)
+
+.PHONY: band-selftest
+band-selftest: $(addprefix $(SELFTEST)/,band.def band_out.def band_empty.def)
+	$(call expect,band_pass,0,$(call check_band_on,$(SELFTEST)/band.def))
+	$(call expect,band_miss,1,$(call check_band_on,$(SELFTEST)/band_out.def))
+	$(call expect,band_empty,2,$(call check_band_on,$(SELFTEST)/band_empty.def))
+	@echo "checks selftest: PASS, the band check fails on its bad inputs"

@@ -84,3 +84,23 @@ spare-usage-selftest:
 	$(call spare_expect,cut,2,cannot run: .* has no complete COMPONENTS section,$(SPARE_SELFTEST)/cut.def,$(SPARE_SELFTEST_RECORD))
 	$(call spare_expect,same,0,spare usage: PASS,$(SPARE_SELFTEST_DEF),$(SPARE_SELFTEST_RECORD))
 	@echo "spare usage selftest: PASS, the report fails on every bad input and passes the tie revision as built"
+
+# Stepping B takes no spare: each level is read against itself, so that
+# every spare must be free, with its share and reach on the new layout
+SPARE_B_LEVELS := csc_slice csc_die
+SPARE_B_LEFS_csc_slice := $(SPARE_LEFS)
+SPARE_B_LEFS_csc_die := $(SPARE_LEFS) $(SPARE_BUILD)/csc_slice_b/views/csc_slice.lef
+
+#   $(call spare_b,LEVEL)
+spare_b = $(spare_usage) level --design $(1) --revision b --base $(SPARE_BUILD)/$(1)_b/8_final.def \
+  --changed $(SPARE_BUILD)/$(1)_b/8_final.def --lef $(SPARE_B_LEFS_$(1)) \
+  --report $(SPARE_DIR)/$(1)_b.txt --line $(SPARE_DIR)/$(1)_b.line
+
+.PHONY: spare-usage-b
+spare-usage-b:
+	@mkdir -p $(SPARE_DIR)
+	@rm -f $(foreach level,$(SPARE_B_LEVELS),$(SPARE_DIR)/$(level)_b.line) $(SPARE_DIR)/failed_b
+	@$(foreach level,$(SPARE_B_LEVELS),echo "== spare usage of $(level)_b"; \
+	  $(call spare_b,$(level)) || echo $(level)_b >> $(SPARE_DIR)/failed_b;)
+	$(spare_usage) summary --out $(SPARE_DIR)/summary_b.txt $(foreach level,$(SPARE_B_LEVELS),$(SPARE_DIR)/$(level)_b.line)
+	@if [ -s $(SPARE_DIR)/failed_b ]; then echo "spare usage: FAIL: $$(tr '\n' ' ' < $(SPARE_DIR)/failed_b)"; exit 1; fi

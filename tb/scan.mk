@@ -133,3 +133,16 @@ scan-shift-respin:
 four-state-check-respin:
 	@$(MAKE) --no-print-directory four-state-check $(SCAN_RESPIN) \
 	  SCAN_RTL="$(addprefix build/csc_slice_respin/,$(sort $(wildcard rtl/*.v)))"
+
+# The same checks on stepping B's netlists, against its own stitch records,
+# and the RTL run on its merged sources
+.PHONY: scan-shift-b four-state-check-b
+SCAN_B := SCAN_DIR=build/scan_b SCAN_SLICE_NETLIST=build/csc_slice_b/8_final.v \
+  SCAN_DIE_NETLIST=build/csc_die_b/8_final.v SCAN_SLICE_RECORD=build/csc_slice_b/logs/place.log \
+  SCAN_DIE_RECORD=build/csc_die_b/logs/place.log
+
+scan-shift-b:
+	@$(MAKE) --no-print-directory scan-shift $(SCAN_B)
+
+four-state-check-b:
+	@$(MAKE) --no-print-directory four-state-check $(SCAN_B) SCAN_RTL="$(RTL_B_FILES)"

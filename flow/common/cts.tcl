@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+source $::env(FLOW_SETTINGS)
 load_corners $::env(RESULTS_DIR)/4_place.odb
 
 set block [ord::get_db_block]

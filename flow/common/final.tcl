@@ -1,7 +1,7 @@
 # Final database, netlist, parasitics and reports
 
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+source $::env(FLOW_SETTINGS)
 load_corners $::env(RESULTS_DIR)/7_route.odb 1
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)

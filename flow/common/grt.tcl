@@ -1,7 +1,7 @@
 # Global route and timing repair on its wires
 
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+source $::env(FLOW_SETTINGS)
 load_corners $::env(RESULTS_DIR)/5_cts.odb 1
 set reports $::env(REPORTS_DIR)
 file mkdir $reports

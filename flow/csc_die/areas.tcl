@@ -188,3 +188,36 @@ proc snap_units {} {
   }
   puts [format "Snap: %d cells moved back into their area, the farthest by %.1f um" $moved $farthest]
 }
+
+# Move every unit flop that legalization left wholly outside its area back
+# inside, as snap_units does, and return how many moved. A flop that still
+# touches its area stays where it is.
+proc return_stray_flops {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set areas [logic_areas]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![is_scan_flop [[$inst getMaster] getName]]} {
+      continue
+    }
+    set where [area_of [$inst getName]]
+    if {$where eq ""} {
+      continue
+    }
+    lassign [lmap value [area_box $where $areas] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set box [$inst getBBox]
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      continue
+    }
+    set inset [expr {min($dbu, ($x1 - $x0) / 4, ($y1 - $y0) / 4)}]
+    set x [expr {min(max([$box xMin], $x0 + $inset), $x1 - $inset - [$box getDX])}]
+    set y [expr {min(max([$box yMin], $y0 + $inset), $y1 - $inset - [$box getDY])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  if {$moved} {
+    puts "Snap: $moved flops that legalization pushed out of their area moved back"
+  }
+  return $moved
+}

@@ -37,6 +37,12 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 detailed_placement
+
+# Return the unit flops that legalization pushed out of their area, and
+# legalize again
+for {set round 0} {$round < 3 && [return_stray_flops]} {incr round} {
+  detailed_placement
+}
 check_placement -verbose
 
 # Lock the spares where they were legalized. The later stages' legalization

@@ -34,7 +34,7 @@ die-final: $(DIE)/8_final.gds
 # Slice views, one corner a session
 $(BUILD_DIR)/csc_slice/stamps/views: $(SLICE_VIEW_DATABASE) FORCE
 	$(call stamp,$(SLICE_VIEW_DATABASE) $(SLICE_VIEW_SPEF) $(SLICE_SDC) $(FLOW_DIR)/csc_slice/abstract.tcl \
-	  $(FLOW_DIR)/common/setup.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(MACRO_LIBS))
+	  $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/setup.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(MACRO_LIBS))
 
 $(SLICE_VIEWS)/csc_slice_slow.lib $(SLICE_VIEWS)/csc_slice.lef &: $(BUILD_DIR)/csc_slice/stamps/views
 	$(call run_stage,csc_slice,views_slow,env $(call flow_env,csc_slice) VIEW_CORNER=slow VIEW_DIR=$(SLICE_VIEWS) \

@@ -1,6 +1,7 @@
 # csc_slice views for the die
 
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/constraints.tcl
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
@@ -20,14 +21,12 @@ read_db $::env(VIEW_DATABASE)
 # Write the constraints without the driving cells. The model would count
 # the clock port's driver into every arc, and the die drives these ports
 # with its own cells and tree.
-set source [open $::env(SDC_FILE)]
 set kept {}
-foreach line [split [read $source] "\n"] {
+foreach line [split [inline_sources $::env(SDC_FILE)] "\n"] {
   if {![regexp {^\s*set_driving_cell\s} $line]} {
     lappend kept $line
   }
 }
-close $source
 set view_sdc $views/csc_slice_views.sdc
 set target [open $view_sdc w]
 puts $target [join $kept "\n"]

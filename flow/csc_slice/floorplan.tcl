@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
-source $::env(FLOW_DIR)/csc_slice/settings.tcl
+source $::env(FLOW_SETTINGS)
 load_design
 
 set db [ord::get_db]

@@ -4,16 +4,17 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
-source $::env(FLOW_DIR)/csc_slice/settings.tcl
+source $::env(FLOW_SETTINGS)
 source $::env(FLOW_DIR)/csc_slice/pins.tcl
+source $::env(FLOW_DIR)/csc_slice/band.tcl
 load_design $::env(RESULTS_DIR)/3_scan.odb
 
-# Hold the nets that the respin reconnects, and the tie cells that drive
-# them. Repair otherwise folds a tie cell into the gate that it feeds, or
-# an inverter pair on a kept net into its neighbours, and a metal-only
+# Hold the nets that a metal-only change reconnects, and the tie cells that
+# drive them. Repair otherwise folds a tie cell into the gate that it feeds,
+# or an inverter pair on a kept net into its neighbours, and a metal-only
 # change then finds no net to take.
 foreach net [[ord::get_db_block] getNets] {
-  foreach pattern {*tie_break *status_reserved *count_saturate *view_boundary} {
+  foreach pattern $kept_nets {
     if {[string match $pattern [$net getName]]} {
       $net setDoNotTouch 1
       foreach iterm [$net getITerms] {
@@ -31,19 +32,13 @@ set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
 global_placement -skip_io -density $place_density
 place_slice_pins
 
-# Place for timing
+# Place for timing, with the band's units held in their region
+set band_region [hold_band_units $band_units]
 global_placement -timing_driven -density $place_density
+release_band_units $band_region $band_units
 
 # Add spares and stitch the chains. Beside the grid, groups go next to the
-# logic that the respin's changes join: the winner compare of each lane, the
-# status register's read path and the count unit's saturation event.
-set spare_nets {
-  u_cluster.u_own_lane.*tie_break 3
-  u_cluster.u_border_lane.*tie_break 2
-  u_regs.status_reserved 1
-  u_count.count_saturate 1
-}
-set spare_spacing 4.0
+# logic of the nets that the settings name.
 insert_spares $spare_reach $spare_share clk L [spare_points $spare_nets $spare_spacing]
 stitch_scan $scan_chain_count $scan_chain_limit
 place_slice_pins

@@ -41,6 +41,23 @@ set place_density 0.6
 set spare_reach 20.0
 set spare_share 0.02
 
+# Units that timing-driven placement holds in the band between the banks
+set band_units {}
+
+# Nets that the respin reconnects, kept through repair
+set kept_nets {*tie_break *status_reserved *count_saturate *view_boundary}
+
+# Spare groups beside the logic that the respin's changes join, with the
+# number of groups at each: the winner compare of each lane, the status
+# register's read path and the count unit's saturation event
+set spare_nets {
+  u_cluster.u_own_lane.*tie_break 3
+  u_cluster.u_border_lane.*tie_break 2
+  u_regs.status_reserved 1
+  u_count.count_saturate 1
+}
+set spare_spacing 4.0
+
 # Timing repair. The hold margin is small because the scan paths between
 # neighbouring flops meet hold by a few ps at the fast corner, and a wider
 # margin pads thousands of them.

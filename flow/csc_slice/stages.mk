@@ -50,7 +50,7 @@ $(SLICE)/3_scan.odb: $(SLICE)/stamps/scan
 $(SLICE)/stamps/place: $(SLICE)/3_scan.odb FORCE
 	$(call stamp,$(SLICE)/3_scan.odb $(SLICE_SETTINGS) $(SLICE_SDC) $(FLOW_DIR)/common/scan.tcl \
 	  $(FLOW_DIR)/common/spares.tcl $(FLOW_DIR)/common/scan_stitch.tcl \
-	  $(FLOW_DIR)/csc_slice/pins.tcl $(FLOW_DIR)/csc_slice/place.tcl,)
+	  $(FLOW_DIR)/csc_slice/pins.tcl $(FLOW_DIR)/csc_slice/band.tcl $(FLOW_DIR)/csc_slice/place.tcl,)
 
 $(SLICE)/4_place.odb: $(SLICE)/stamps/place
 	$(call run_stage,csc_slice,place,env $(call flow_env,csc_slice) $(PNR) $(FLOW_DIR)/csc_slice/place.tcl)
