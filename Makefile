@@ -34,16 +34,18 @@ SIGNOFF_RUN_JOBS ?= 7
 # Extra options of the whole sign-off runs, such as --record
 SIGNOFF_FLAGS ?=
 
-# CI test command: lock, design description, bench, mutants and coverage at
-# both levels, then the bench of each revision on its patched RTL
+# CI test command: lock, design description, bench, mutants and coverage of
+# 1.0 at both levels, the respin's bench on its patched RTL, and stepping B's
+# design descriptions and bench. Both stepping B levels share one bench, so
+# it runs once. The single-change revisions' benches run in make signoff.
 .PHONY: test
 test:
 	signoff run signoff/csc_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.test
 	signoff run signoff/csc_die.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.test
-	$(MAKE) eco-rtl-tie eco-rtl-sticky eco-rtl-respin
-	signoff run signoff/csc_slice_tie.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice_tie.test
-	signoff run signoff/csc_slice_sticky.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice_sticky.test
+	$(MAKE) eco-rtl-respin
 	signoff run signoff/csc_die_respin.toml --only design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_die_respin.test
+	signoff run signoff/csc_slice_b.toml --only design -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice_b.test
+	signoff run signoff/csc_die_b.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/csc_die_b.test
 
 # Every level and revision of release 1.0 and stepping B from RTL to GDS,
 # then the whole sign-off of each and the project's own checks (outside
@@ -134,10 +136,18 @@ ci-early:
 	signoff run signoff/csc_slice.toml --early build/csc_slice/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.early
 	signoff run signoff/csc_die.toml --early build/csc_die/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.early
 
+# The same on stepping B's placed levels
+.PHONY: ci-early-b
+ci-early-b:
+	signoff run signoff/csc_slice_b.toml --early build/csc_slice_b/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice_b.early
+	signoff run signoff/csc_die_b.toml --early build/csc_die_b/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/csc_die_b.early
+
 .PHONY: help
 help:
 	@echo "make test      lock, design, bench, mutant and coverage checks (the CI test command)"
 	@echo "make sim       every bench run in the simulator"
+	@echo "make sim-b     every bench run of stepping B on its RTL, with the count unit probes"
+	@echo "make soak-b    the random soak of stepping B at W = 16 and W = 8"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the own checks"
 	@echo "make slice-b-final, slice-b-abstract, die-b-final  stepping B from its RTL to GDS (stages slice-b-synth"

@@ -73,7 +73,7 @@
       "model"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 130,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -86,14 +86,8 @@
       "+test=resets",
       "+test=registers",
       "+test=review",
-      "+test=respin_ties",
-      "+test=respin_sticky",
       "+test=burst",
-      "+test=store_cut",
-      "+test=store_last_write",
-      "+test=store_same_word",
-      "+test=store_saturate",
-      "+test=store_flush"
+      "+test=store"
     ],
     "defines": [
       "STEPPING_B"

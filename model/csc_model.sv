@@ -1,5 +1,12 @@
 // Reference model of the die
 
+// Stepping B carries both changes of the respin
+`ifdef STEPPING_B
+`ifndef RESPIN
+`define RESPIN
+`endif
+`endif
+
 // RESPIN takes both changes of the respin, each of which can also be given alone
 `ifdef RESPIN
 `ifndef RESPIN_TIE
@@ -20,6 +27,10 @@ package csc_model_pkg;
   // Cycles from a cluster's close to the count read that finds its count, taking the view cut
   // at the pin cycle of the first hit of the new view
   localparam int COUNT_LAG = 16;
+`endif
+`ifdef STEPPING_B
+  // Highest occupancy of a slice's overflow store that legal traffic may reach
+  localparam int STORE_PEAK_LIMIT = 17;
 `endif
 
   localparam int KIND_MINE = 0;

@@ -1,6 +1,12 @@
 // Die testbench
 
-// RESPIN takes both changes, as in the model, so that the order of the files does not matter
+// STEPPING_B carries the respin, and RESPIN takes both changes, as in the model, so that the
+// order of the files does not matter
+`ifdef STEPPING_B
+`ifndef RESPIN
+`define RESPIN
+`endif
+`endif
 `ifdef RESPIN
 `ifndef RESPIN_TIE
 `define RESPIN_TIE
@@ -18,7 +24,12 @@ module csc_die_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef STEPPING_B
+  // The drain starts later, so that the old view's stored increments reach their bank first
+  localparam int DRAIN_LAG = 64;
+`else
   localparam int DRAIN_LAG = 56;
+`endif
   localparam int DRAIN_BEATS = 1024;
   localparam int CLEAR_CYCLES = 128;
 
@@ -137,9 +148,24 @@ module csc_die_tb;
   longint counts_over[8];
   int tally_notes;
 
+`ifdef STEPPING_B
+
+  // The checks that end every run, made by one process
+  bit end_checks_asked;
+  bit end_checks_done;
+`endif
+
   `include "tb_apb.svh"
   `include "tb_util.svh"
   `include "tb_tests.svh"
+`ifdef STEPPING_B
+  `include "tb_store.svh"
+`endif
+`ifdef STORE_PROBE
+
+  // Count unit probes, outside the sign-off bench
+  csc_store_probe probe ();
+`endif
 
   // Count core clock cycles
   always @(posedge clk)
@@ -337,6 +363,10 @@ module csc_die_tb;
     judge_from = 1 << 30;
     tally_counts = 0;
     tally_notes = 0;
+`ifdef STEPPING_B
+    end_checks_asked = 0;
+    end_checks_done = 0;
+`endif
     for (int s = 0; s < 8; s++) begin
       counts_short[s] = 0;
       counts_over[s] = 0;
@@ -375,11 +405,16 @@ module csc_die_tb;
 `ifdef RESPIN_STICKY
         && test_name != "respin_sticky"
 `endif
+`ifdef STEPPING_B
+        && !store_test(test_name)
+`endif
         ) begin
       if (test_name == "respin_ties")
         fail("run respin_ties is not built in without the define RESPIN_TIE or RESPIN");
       else if (test_name == "respin_sticky")
         fail("run respin_sticky is not built in without the define RESPIN_STICKY or RESPIN");
+      else if (test_name.substr(0, 5) == "store_")
+        fail($sformatf("run %s is not built in without the define STEPPING_B", test_name));
       else
         fail($sformatf("no test named %s", test_name));
       finish_run();

@@ -15,11 +15,11 @@ SIM_DEPENDS = $(SIM_SOURCES) $(wildcard tb/*.svh)
 SIM_VERDICT = grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -n 1
 SIM_TROUBLE = grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log
 
-# Known misses stand in the pending list as the project's own rows, keyed sim-NAME. A listed run
-# that fails is reported as a miss and leaves the target passing, as an open item does in
-# sign-off. A listed run that passes fails the target, until its row is removed.
+# Known misses stand in the pending list as the project's own rows, keyed sim-NAME (sim-b-NAME for
+# stepping B). A listed run that fails is reported as a miss and leaves the target passing, as an
+# open item does in sign-off. A listed run that passes fails the target, until its row is removed.
 SIM_PENDING := signoff/pending
-SIM_LISTED = awk -v key="sim-$$run" '$$1 == key { sub(/^[^ \t]+[ \t]+/, ""); print }' $(SIM_PENDING) 2> /dev/null
+SIM_LISTED = awk -v key="$$prefix-$$run" '$$1 == key { sub(/^[^ \t]+[ \t]+/, ""); print }' $(SIM_PENDING) 2> /dev/null
 
 # Tell pass, miss and failure apart, and count them
 SIM_JUDGE = listed="$$($(SIM_LISTED))"; \
@@ -50,9 +50,10 @@ $(SIM_DIR)/verilator/Vtb: $(SIM_DEPENDS)
 
 sim-build: $(SIM_DIR)/verilator/Vtb
 
-#   $(call sim_runs,BENCH_DIR,RUNS), every run from the project's root, judged on its last line
+#   $(call sim_runs,BENCH_DIR,RUNS[,PENDING_KEY]), every run from the project's root, judged on its
+#   last line; the pending rows are keyed PENDING_KEY-NAME, sim-NAME by default
 define sim_runs
-	@passed=0; missed=0; failed=0; total_start=$$(date +%s.%N); \
+	@passed=0; missed=0; failed=0; total_start=$$(date +%s.%N); prefix=$(or $(3),sim); \
 	for run in $(2); do \
 	  log=$(1)/$$run.log; \
 	  start=$$(date +%s.%N); \
@@ -100,13 +101,31 @@ endef
 
 $(foreach revision,$(SIM_REVISIONS),$(eval $(call sim_revision,$(revision))))
 
+# Stepping B on the merged RTL. Its build adds the count unit probes, which reach inside the slices
+# and so stay out of the sign-off bench; the runs that use them say so where the probes are absent.
+SIM_DIR_B := $(SIM_DIR)/stepping_b
+SIM_DEFINES_B ?= STEPPING_B STORE_PROBE
+SIM_PROBE_B ?= tb/csc_store_probe.sv
+SIM_RTL_B ?= $(RTL_B_FILES)
+SIM_RUNS_B := workload band border window ties saturation period resets registers review burst store
+
+.PHONY: sim-b sim-b-build soak-b
+
+$(SIM_DIR_B)/verilator/Vtb: $(SIM_MODEL) $(SIM_CELLS) $(MACRO_MODELS) $(SIM_RTL_B) $(SIM_PROBE_B) $(SIM_BENCH) $(wildcard tb/*.svh)
+	$(call sim_build,$(SIM_DIR_B),$(SIM_DEFINES_B),$(SIM_RTL_B) $(SIM_PROBE_B))
+
+sim-b-build: $(SIM_DIR_B)/verilator/Vtb
+
+sim-b: $(SIM_DIR_B)/verilator/Vtb
+	$(call sim_runs,$(SIM_DIR_B),$(SIM_RUNS_B),sim-b)
+
 # The same runs in the four-state simulator, whose command and options come from the tools include
 $(SIM_DIR)/sources.f: $(SIM_DEPENDS)
 	@mkdir -p $(SIM_DIR)
 	@printf "%s\n" +incdir+tb $(SIM_SOURCES) > $@
 
 sim-four-state: $(SIM_DIR)/sources.f
-	@passed=0; missed=0; failed=0; \
+	@passed=0; missed=0; failed=0; prefix=sim; \
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/$$run.four-state.log; \
 	  start=$$(date +%s.%N); \
@@ -128,23 +147,24 @@ SOAK_WINDOWS := 16 8
 SOAK_VIEWS ?= 32
 SOAK_SEED ?= $(SIM_SEED)
 
-soak: $(SIM_DIR)/verilator/Vtb
+#   $(call soak_runs,BENCH_DIR)
+define soak_runs
 	@start=$$(date +%s.%N); \
 	for window in $(SOAK_WINDOWS); do \
-	  echo "soak at W = $$window: $(SOAK_VIEWS) views of 4096 cycles, seed $(SOAK_SEED), log $(SIM_DIR)/soak_w$$window.log"; \
-	  stdbuf -oL $(SIM_DIR)/verilator/Vtb +test=soak +window=$$window +views=$(SOAK_VIEWS) +seed=$(SOAK_SEED) \
-	    +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/soak_w$$window.log 2>&1 & \
+	  echo "soak at W = $$window: $(SOAK_VIEWS) views of 4096 cycles, seed $(SOAK_SEED), log $(1)/soak_w$$window.log"; \
+	  stdbuf -oL $(1)/verilator/Vtb +test=soak +window=$$window +views=$(SOAK_VIEWS) +seed=$(SOAK_SEED) \
+	    +period_ns=$(SIM_PERIOD_NS) > $(1)/soak_w$$window.log 2>&1 & \
 	done; \
 	while [ -n "$$(jobs -r)" ]; do \
 	  sleep 20; \
 	  for window in $(SOAK_WINDOWS); do \
-	    printf "  W = %-2s %s\n" $$window "$$(grep '^\[' $(SIM_DIR)/soak_w$$window.log | tail -n 1)"; \
+	    printf "  W = %-2s %s\n" $$window "$$(grep '^\[' $(1)/soak_w$$window.log | tail -n 1)"; \
 	  done; \
 	done; \
 	wait; \
 	failed=0; \
 	for window in $(SOAK_WINDOWS); do \
-	  log=$(SIM_DIR)/soak_w$$window.log; \
+	  log=$(1)/soak_w$$window.log; \
 	  grep -e '^FIGURE soak_' $$log; \
 	  if [ "$$($(SIM_VERDICT))" = "BENCH PASS" ] && ! $(SIM_TROUBLE); then \
 	    echo "soak at W = $$window: pass"; \
@@ -154,3 +174,93 @@ soak: $(SIM_DIR)/verilator/Vtb
 	done; \
 	printf "soak %6.1f s\n" $$(awk -v a=$$start -v b=$$(date +%s.%N) "BEGIN { print b - a }"); \
 	[ $$failed -eq 0 ]
+endef
+
+soak: $(SIM_DIR)/verilator/Vtb
+	$(call soak_runs,$(SIM_DIR))
+
+soak-b: $(SIM_DIR_B)/verilator/Vtb
+	$(call soak_runs,$(SIM_DIR_B))
+
+# Hand-written faults of stepping B's count unit and its registers, each a patch on a copy of the
+# merged RTL that the stepping B runs must catch
+STORE_MUTANT_DIR := build/store_mutants
+STORE_MUTANT_CASES := tests/cases/store_mutants
+STORE_MUTANTS := \
+	peak_never_raised \
+	peak_kept_at_start \
+	drain_unshifted \
+	store_forward_lost \
+	store_head_drop_early \
+	stored_photon_lost
+
+# Runs in the order tried. A mutant is caught by the first that fails, or by a run that is still
+# going after STORE_MUTANT_TIMEOUT seconds.
+STORE_MUTANT_RUNS := store_same_word store_flush burst store_cut store_last_write registers
+STORE_MUTANT_PARALLEL := 4
+STORE_MUTANT_TIMEOUT := 300
+STORE_MUTANT_RTL ?= $(SIM_RTL_B)
+STORE_MUTANT_REPORT = $(STORE_MUTANT_DIR)/store_mutants.txt
+
+.PHONY: store-mutants store-mutants-selftest
+
+# Patch a copy of the RTL, build the probed bench on it and try the runs in turn. The result file
+# holds the mutant, its change, the catching run (or survived), and the build and run seconds.
+$(STORE_MUTANT_DIR)/%/result: FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl
+	@cp $(STORE_MUTANT_RTL) $(@D)/rtl/
+	@patch -s -p1 --fuzz=0 -d $(@D) < $(STORE_MUTANT_CASES)/$*.patch
+	@echo "$*: building"
+	@date +%s.%N > $(@D)/build.start
+	$(call sim_build,$(@D),$(SIM_DEFINES_B),$(addprefix $(@D)/rtl/,$(notdir $(STORE_MUTANT_RTL))) $(SIM_PROBE_B))
+	@build_seconds=$$(awk -v a=$$(cat $(@D)/build.start) -v b=$$(date +%s.%N) "BEGIN { printf \"%.0f\", b - a }"); \
+	caught=survived; start=$$(date +%s.%N); \
+	for run in $(STORE_MUTANT_RUNS); do \
+	  log=$(@D)/$$run.log; \
+	  timeout $(STORE_MUTANT_TIMEOUT) $(@D)/verilator/Vtb +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 124 ]; then caught="$$run (hang)"; break; fi; \
+	  verdict="$$($(SIM_VERDICT))"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || $(SIM_TROUBLE); then caught=$$run; break; fi; \
+	done; \
+	run_seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) "BEGIN { printf \"%.1f\", b - a }"); \
+	change="$$(sed -n '1s/^deliberate test bug: //p' $(STORE_MUTANT_CASES)/$*.patch)"; \
+	printf '%s\t%s\t%s\t%s\t%s\n' "$*" "$$change" "$$caught" $$build_seconds $$run_seconds > $@; \
+	echo "$*: $$caught after $$build_seconds s of build and $$run_seconds s of runs"
+	@rm -rf $(@D)/verilator
+
+# The unmutated copy must pass every run first. Every mutant must then be caught, and one whose
+# patch fails to apply or whose bench fails to build fails the check as well.
+store-mutants: $(SIM_DIR_B)/verilator/Vtb
+	@echo "== unmutated copy"
+	$(call sim_runs,$(SIM_DIR_B),$(STORE_MUTANT_RUNS),sim-b)
+	@echo "== mutants: $(words $(STORE_MUTANTS)), $(STORE_MUTANT_PARALLEL) at a time"
+	@mkdir -p $(STORE_MUTANT_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) -s -k -j $(STORE_MUTANT_PARALLEL) SIM_JOBS=1 \
+	  $(foreach name,$(STORE_MUTANTS),$(STORE_MUTANT_DIR)/$(name)/result); \
+	{ printf '%-24s %-18s %7s %7s  %s\n' mutant "caught by" "build s" "runs s" change; \
+	  for name in $(STORE_MUTANTS); do \
+	    if [ -s $(STORE_MUTANT_DIR)/$$name/result ]; then \
+	      awk -F '\t' '{ printf "%-24s %-18s %7s %7s  %s\n", $$1, $$3, $$4, $$5, $$2 }' $(STORE_MUTANT_DIR)/$$name/result; \
+	    else \
+	      printf '%-24s %-18s %7s %7s  %s\n' $$name error - - "no result, because the patch or the build failed"; \
+	    fi; \
+	  done; \
+	  echo "wall time $$(( $$(date +%s) - start )) s"; } | tee $(STORE_MUTANT_REPORT); \
+	missed=""; \
+	for name in $(STORE_MUTANTS); do \
+	  result=$(STORE_MUTANT_DIR)/$$name/result; \
+	  if [ ! -s $$result ] || [ "$$(cut -f 3 $$result)" = survived ]; then missed="$$missed $$name"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "store mutants: FAIL, not caught or not run:$$missed" >&2; exit 1; fi; \
+	echo "store mutants: PASS, all $(words $(STORE_MUTANTS)) caught ($(STORE_MUTANT_REPORT))"
+
+# A patch that changes only a comment must survive and fail the check
+store-mutants-selftest:
+	@if $(MAKE) --no-print-directory store-mutants STORE_MUTANTS=unchanged \
+	    STORE_MUTANT_CASES=$(STORE_MUTANT_CASES)/selftest STORE_MUTANT_DIR=$(STORE_MUTANT_DIR)/selftest; then \
+	  echo "store mutants selftest: FAIL, the check passed an unchanged mutant" >&2; exit 1; fi
+	@grep -q '^unchanged  *survived ' $(STORE_MUTANT_DIR)/selftest/store_mutants.txt || \
+	  { echo "store mutants selftest: FAIL, the check failed without reporting the survivor" >&2; exit 1; }
+	@echo "store mutants selftest: PASS, the unchanged mutant survived and failed the check"

@@ -20,6 +20,9 @@ localparam [11:0] SLICE_HALO_DROPS = 12'h094;
 localparam [11:0] SLICE_COUNT_DROPS = 12'h098;
 localparam [11:0] SLICE_UNMATCHED = 12'h09C;
 localparam [11:0] SLICE_ALONE = 12'h0A0;
+`ifdef STEPPING_B
+localparam [11:0] SLICE_STORE_PEAK = 12'h0A4;
+`endif
 localparam [11:0] SLICE_TRIM = 12'h400;
 
 localparam [31:0] ID_VALUE = 32'h4353_4301;

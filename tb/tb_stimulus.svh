@@ -466,6 +466,67 @@ class csc_stimulus;
           expect_hand(0, s, p / 8, p % 8, 1, expected[s][p]);
   endfunction
 
+`ifdef STEPPING_B
+  // Photons of one hit each in bin 1, one a cycle in a slice on cycles [at, at + count), at the
+  // pixel given or at random pixels in rows 3 to 28 (row or col below 0). A row-0 hit is held and
+  // resolved in its slice, so its request goes to the urgent queue; the others go to the lane queue.
+  function void punctual(int slice, int at, int count, int row, int col);
+    for (int i = 0; i < count; i++)
+      put_hit(slice, at + i, (row < 0) ? rand_range(3, 28) : row, (col < 0) ? rand_range(0, 7) : col, burst_stamp(at), 2400);
+  endfunction
+
+  // Requests of a slice timed from seeds on cycles [at, at + count) whose own hits arrive lag cycles
+  // later. The first borders are border clusters seeded by row-0 hits of the slice above and won by
+  // row-31 hits here, the rest yours decisions for row-0 keys here whose seeds lie in row 31 of the
+  // slice below. Each is counted here in bin 1 (600 + 1,800), in the view of its seed, in the
+  // column given or a random one (col below 0).
+  function void late_requests(int slice, int at, int count, int lag, int borders, int col);
+    for (int i = 0; i < count; i++) begin
+      int column;
+      int stamp;
+      column = (col < 0) ? rand_range(0, 7) : col;
+      stamp = burst_stamp(at);
+      if (i < borders) begin
+        put_hit(slice + 1, at + i, 0, column, stamp, 600);
+        put_hit(slice, at + i + lag, 31, column, stamp, 1800);
+      end else begin
+        put_hit(slice - 1, at + i, 31, column, stamp, 600);
+        put_hit(slice, at + i + lag, 0, column, stamp, 1800);
+      end
+    end
+  endfunction
+
+  // Twenty requests of a slice for one word (row 0, the column given, bin 1) on cycles [at, at + 30):
+  // held row-0 photons on the even cycles of the first 15, yours decisions for row-0 keys won 15
+  // cycles after seeds on the first 9, and three photons of a row-0 and a row-1 hit, which the slice
+  // counts at once at its row-0 pixel, on the last 6. The urgent requests go partly through the
+  // store, and the lane requests come due while the store empties.
+  function void one_word(int slice, int at, int col);
+    for (int i = 0; i < 15; i += 2)
+      put_hit(slice, at + i, 0, col, burst_stamp(at), 2400);
+    late_requests(slice, at, 9, 15, 0, col);
+    for (int i = 24; i < 30; i += 2) begin
+      int stamp;
+      stamp = burst_stamp(at);
+      put_hit(slice, at + i, 0, col, stamp, 2000);
+      put_hit(slice, at + i + 1, 1, col, stamp, 400);
+    end
+  endfunction
+
+  // Bursts of a slice back to back, each 15 punctual photons and 15 late requests seeded on the same
+  // cycles and won 15 cycles later. The slice takes one hit a cycle and the read-modify-write has one
+  // request a cycle on average, so a backlog that the first burst leaves in the store stays there
+  // until the traffic ends. With resolved set, the punctual photons are held row-0 hits and every
+  // late request a yours decision, so that all requests go to the urgent queue; otherwise the
+  // photons lie in rows 3 to 28 and 4 of the late requests are border clusters.
+  function void back_to_back(int slice, int at, int bursts, bit resolved);
+    for (int k = 0; k < bursts; k++) begin
+      punctual(slice, at + 30 * k, 15, resolved ? 0 : -1, -1);
+      late_requests(slice, at + 30 * k, 15, 15, resolved ? 0 : 4, -1);
+    end
+  endfunction
+
+`endif
   // Charge sharing after "From inverse error function to resolution enhancement: hardware-efficient
   // virtual subdivision in single photon counting detectors", sections 3 and 5 and Table 1: a
   // Gaussian cloud whose radius r = sigma * sqrt(2) is half the pixel pitch, 3,000 e- a photon, and

@@ -598,12 +598,25 @@ task automatic test_registers();
     expect_reg(slice_reg(k, SLICE_THRESH + 12'(4 * k)), 1024 * (k + 1), "THRESH");
   for (int i = 0; i < 9; i++)
     expect_reg(slice_reg(i % 8, SLICE_HITS + 12'(4 * i)), 0, "status counter");
+`ifdef STEPPING_B
+  for (int s = 0; s < 8; s += 3)
+    expect_reg(slice_reg(s, SLICE_STORE_PEAK), 0, "STORE_PEAK");
+
+  // A read of WINDOW must leave it as it is, in every slice
+  for (int s = 0; s < 8; s++)
+    expect_reg(slice_reg(s, SLICE_WINDOW), 16, "WINDOW");
+  for (int s = 0; s < 8; s++)
+    expect_reg(slice_reg(s, SLICE_WINDOW), 16, "WINDOW read again");
+`endif
 
   // Read-only registers and misaligned addresses refuse the access
   apb_write_refused(REG_ID, 0, 4'hF);
   apb_write_refused(REG_TIME, 5, 4'hF);
   apb_write_refused(slice_reg(3, SLICE_STATUS), 8, 4'hF);
   apb_write_refused(slice_reg(6, SLICE_PHOTONS), 9, 4'hF);
+`ifdef STEPPING_B
+  apb_write_refused(slice_reg(2, SLICE_STORE_PEAK), 1, 4'hF);
+`endif
   apb_read_refused(REG_ID + 16'd2);
   apb_write_refused(REG_VIEW_PERIOD + 16'd1, 2000, 4'hF);
   expect_reg(REG_ID, ID_VALUE, "ID after a refused write");
@@ -647,7 +660,11 @@ task automatic test_registers();
   // Unmapped offsets and partial strobes
   apb_read_refused(16'h0018);
   apb_write_refused(16'h0FFC, 1, 4'hF);
+`ifdef STEPPING_B
+  apb_read_refused(slice_reg(6, 12'h0A8));
+`else
   apb_read_refused(slice_reg(6, 12'h0A4));
+`endif
   apb_write_refused(slice_reg(0, 12'h044), 1, 4'hF);
   apb_read_refused(slice_reg(7, 12'h800));
   apb_write_refused(16'hF004, 3, 4'hF);
@@ -964,6 +981,9 @@ task automatic test_burst();
   progress($sformatf("burst in cycles %0d to %0d, full-rate traffic from cycle %0d to %0d", at, at + 29, cycle + 4, at + 129));
   finish_views(0);
   judge_losses(0, 0, drops, written, unexplained, by_slice, mismatched);
+`ifdef STEPPING_B
+  check_burst_store();
+`endif
 
   // In the model, no halo hit of the burst found the border slots full and every decision met its
   // held entry. Slice 0 resolves its own row-0 clusters alone.
@@ -1044,6 +1064,9 @@ task automatic test_soak();
   $display("FIGURE %s_drops %0d", tag, drops);
   $display("FIGURE %s_drops_per_million_hits %0.2f", tag, 1.0e6 * real'(drops) / real'(hits));
   $display("FIGURE %s_unexplained %0d", tag, unexplained);
+`ifdef STEPPING_B
+  report_store_peak(tag);
+`endif
 
   check_counters(COUNTER_HITS | COUNTER_PILEUP | COUNTER_BELOW | COUNTER_HALO_DROPS | COUNTER_UNMATCHED | COUNTER_ALONE,
                  8'hFF, 8'hFF);
@@ -1345,6 +1368,10 @@ initial begin
   wait (bench_ready);
   if (test_name == "ties") begin
     test_ties();
+`ifdef STEPPING_B
+    next_case("respin_ties");
+    test_respin_ties();
+`endif
     finish_run();
   end
 end
@@ -1353,6 +1380,12 @@ initial begin
   wait (bench_ready);
   if (test_name == "saturation") begin
     test_saturation();
+`ifdef STEPPING_B
+    next_case("respin_sticky");
+    test_respin_sticky();
+    next_case("store_saturate");
+    test_store_saturate();
+`endif
     finish_run();
   end
 end
@@ -1369,6 +1402,10 @@ initial begin
   wait (bench_ready);
   if (test_name == "resets") begin
     test_resets();
+`ifdef STEPPING_B
+    next_case("store_flush");
+    test_store_flush();
+`endif
     finish_run();
   end
 end

@@ -19,6 +19,10 @@ function automatic void fail(string message);
 endfunction
 
 task automatic finish_run();
+`ifdef STEPPING_B
+  end_checks_asked = 1;
+  wait (end_checks_done);
+`endif
   $display("FIGURE cycles %0d", cycle);
   finished = 1;
   if (failures == 0) begin

@@ -143,3 +143,9 @@ $(SLICE_B)/reports/paths_grt_%.rpt: $(SLICE_B)/6_grt.odb $(FLOW_DIR)/common/mode
 $(SLICE_B)/reports/paths_final_%.rpt: $(SLICE_B)/8_final.spef $(FLOW_DIR)/common/mode_paths.tcl
 	$(call mode_paths,csc_slice_b,final_$*,$(call path_mode,$*),$(call path_corner,$*),$(SLICE_B)/8_final.odb,\
 	  $(SLICE_B)/8_final.spef,,$(MACRO_LIBS),$(MACRO_LEFS),constraints/csc_slice_$(call path_mode,$*).sdc,$@)
+
+# Hold the placed stepping B slice to the floorplan and scan targets
+.PHONY: ci-place-b
+ci-place-b: slice-b-place
+	python3 scripts/check_floorplan.py --def $(SLICE_B)/4_place.def --settings $(FLOW_DIR)/csc_slice/settings.tcl \
+	  --limits signoff/csc_slice.limits.toml --lef $(CELL_LEFS) $(MACRO_LEFS)
