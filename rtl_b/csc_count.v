@@ -1,6 +1,8 @@
 // Bin counter
 module csc_count #(
-  parameter STORE_DEPTH = 16,
+  parameter URGENT_DEPTH = 16,
+  parameter LANE_DEPTH = 12,
+  parameter STORE_DEPTH = 20,
   parameter DRAIN_DELAY = 56
 ) (
   input  wire        clk,
@@ -87,7 +89,7 @@ module csc_count #(
   wire pop_normal;
 
   csc_count_queue #(
-    .DEPTH  (8),
+    .DEPTH  (URGENT_DEPTH),
     .WIDTH  (18),
     .PUSHES (3)
   ) u_urgent_queue (
@@ -106,7 +108,7 @@ module csc_count #(
   );
 
   csc_count_queue #(
-    .DEPTH  (12),
+    .DEPTH  (LANE_DEPTH),
     .WIDTH  (18),
     .PUSHES (2)
   ) u_normal_queue (
