@@ -1,7 +1,7 @@
 // Bin counter
 module csc_count #(
   parameter URGENT_DEPTH = 16,
-  parameter LANE_DEPTH = 12,
+  parameter LANE_DEPTH = 20,
   parameter STORE_DEPTH = 20,
   parameter DRAIN_DELAY = 56
 ) (
