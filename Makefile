@@ -53,8 +53,8 @@ test:
 # die waits for its slice. The runs go SIGNOFF_PARALLEL at a time. Every
 # step runs even after a miss, and the target fails at the end if any step
 # failed.
-SIGNOFF_CONFIGS := csc_slice csc_slice_respin csc_die csc_die_respin csc_slice_tie csc_slice_sticky \
-  csc_slice_b csc_die_b
+SIGNOFF_CONFIGS := csc_slice csc_slice_b csc_slice_respin csc_die csc_die_b csc_die_respin csc_slice_tie \
+  csc_slice_sticky
 SIGNOFF_PARALLEL ?= 2
 OWN_CHECKS := layout-checks flat-timing flat-timing-respin clock-report scan-shift scan-shift-respin four-state-check \
   four-state-check-respin respin-mutants \
@@ -73,16 +73,19 @@ signoff:
 	$(MAKE) -j $(SIGNOFF_PARALLEL) signoff-runs || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "signoff: every level and revision and every own check passed"
+	echo "signoff: no sign-off run failed and every own check passed (a run that is OPEN is not signed off)"
 
-# One whole run a configuration, its verdict kept beside its folder
+# One whole run a configuration, its verdict (PASS, OPEN or FAIL) kept beside
+# its folder. OPEN has every miss in signoff/pending and is not signed off.
 SIGNOFF_VERDICTS := $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).verdict)
 
 signoff-runs:
 	@rm -f $(SIGNOFF_VERDICTS)
 	@$(MAKE) $(SIGNOFF_VERDICTS)
 	@grep -H . $(SIGNOFF_VERDICTS)
-	@! grep -L -x PASS $(SIGNOFF_VERDICTS) | grep .
+	@if grep -l -x OPEN $(SIGNOFF_VERDICTS) > /dev/null; then \
+	  echo "signoff: open, with every miss listed in signoff/pending:" $$(grep -l -x OPEN $(SIGNOFF_VERDICTS)); fi
+	@! grep -L -x -e PASS -e OPEN $(SIGNOFF_VERDICTS) | grep .
 
 build/signoff/csc_die.verdict: | build/signoff/csc_slice.verdict
 build/signoff/csc_die_respin.verdict: | build/signoff/csc_slice_respin.verdict
@@ -92,7 +95,8 @@ build/signoff/%.verdict:
 	@mkdir -p $(@D)
 	@echo "== sign-off of $*"
 	@if signoff run signoff/$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_RUN_JOBS) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
-	  then echo PASS > $@; else echo FAIL > $@; fi
+	  then tail -1 build/signoff/$*.log | awk '$$1 == "SIGNOFF" { print $$2; found = 1 } END { if (!found) print "FAIL" }' > $@; \
+	  else echo FAIL > $@; fi
 	@tail -1 build/signoff/$*.log
 
 # The project's own checks on the built levels and sign-off reports
