@@ -30,7 +30,7 @@ package csc_model_pkg;
 `endif
 `ifdef STEPPING_B
   // Highest occupancy of a slice's overflow store that legal traffic may reach
-  localparam int STORE_PEAK_LIMIT = 17;
+  localparam int STORE_PEAK_LIMIT = 15;
 `endif
 
   localparam int KIND_MINE = 0;

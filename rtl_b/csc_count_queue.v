@@ -26,7 +26,7 @@ module csc_count_queue #(
   // would reach the head register too late. The first three entries keep
   // their due flags in registers, set a cycle ahead from the entries and
   // pushes that can move there, so that the exits and the pick start from
-  // flops. Only entries 0 to 4 can move there.
+  // flops. Only entries 0 to 5 can move there.
   reg  [2:0] due_flag;
   wire [2:0] due = valid[2:0] & due_flag;
 
@@ -36,7 +36,7 @@ module csc_count_queue #(
   genvar e;
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : gen_entry_soon
-      if (e < 5) begin : gen_near
+      if (e < 6) begin : gen_near
         wire [5:0] margin = slots[e*WIDTH+WIDTH-6 +: 6] - cycle;
         assign entry_soon[e] = margin[5] | (margin <= 6'd1);
       end else begin : gen_far
@@ -50,17 +50,20 @@ module csc_count_queue #(
     end
   endgenerate
 
-  assign head_valid = valid[0];
-  assign head_ready = valid[0] & ~due[0];
-  assign head_data = slots[WIDTH-1:0];
-
   // Let the first two entries leave late, the second only behind the first
   assign late_valid = {due[1] & due[0], due[0]};
   assign late_data = slots[2*WIDTH-1:0];
 
-  wire taken = pop & head_ready;
-  wire shift_two = late_valid[1];
-  wire shift_one = taken | (late_valid[0] & ~late_valid[1]);
+  // Offer the first entry that is not leaving late, so that the
+  // read-modify-write keeps its cycle when the head leaves late
+  wire [1:0] late_count = {late_valid[1], late_valid[0] & ~late_valid[1]};
+
+  assign head_valid = valid[0];
+  assign head_ready = valid[late_count];
+  assign head_data = slots[late_count*WIDTH +: WIDTH];
+
+  wire       taken = pop & head_ready;
+  wire [1:0] shift = late_count + {1'b0, taken};
 
   // Count the entries that stay
   integer i;
@@ -72,7 +75,7 @@ module csc_count_queue #(
     kept = 0;
     for (i = 0; i < DEPTH; i = i + 1)
       kept = kept + valid[i];
-    kept = kept - shift_one - 2 * shift_two;
+    kept = kept - shift;
   end
 
   // Shift the stayers down and append the pushes behind them. Every entry
@@ -87,15 +90,19 @@ module csc_count_queue #(
     next_due = {DEPTH{1'b0}};
     ahead = 0;
     for (i = 0; i < DEPTH; i = i + 1) begin
-      if (shift_two && i + 2 < DEPTH && valid[(i + 2) % DEPTH]) begin
+      if (shift == 2'd3 && i + 3 < DEPTH && valid[(i + 3) % DEPTH]) begin
+        next_valid[i] = 1'b1;
+        next_slots[i*WIDTH +: WIDTH] = slots[((i + 3) % DEPTH)*WIDTH +: WIDTH];
+        next_due[i] = entry_soon[(i + 3) % DEPTH];
+      end else if (shift == 2'd2 && i + 2 < DEPTH && valid[(i + 2) % DEPTH]) begin
         next_valid[i] = 1'b1;
         next_slots[i*WIDTH +: WIDTH] = slots[((i + 2) % DEPTH)*WIDTH +: WIDTH];
         next_due[i] = entry_soon[(i + 2) % DEPTH];
-      end else if (shift_one && i + 1 < DEPTH && valid[(i + 1) % DEPTH]) begin
+      end else if (shift == 2'd1 && i + 1 < DEPTH && valid[(i + 1) % DEPTH]) begin
         next_valid[i] = 1'b1;
         next_slots[i*WIDTH +: WIDTH] = slots[((i + 1) % DEPTH)*WIDTH +: WIDTH];
         next_due[i] = entry_soon[(i + 1) % DEPTH];
-      end else if (!shift_one && !shift_two && valid[i]) begin
+      end else if (shift == 2'd0 && valid[i]) begin
         next_valid[i] = 1'b1;
         next_due[i] = entry_soon[i];
       end else begin
