@@ -2,7 +2,7 @@
 module csc_count #(
   parameter URGENT_DEPTH = 16,
   parameter LANE_DEPTH = 20,
-  parameter STORE_DEPTH = 20,
+  parameter STORE_DEPTH = 16,
   parameter DRAIN_DELAY = 56
 ) (
   input  wire        clk,
