@@ -113,6 +113,12 @@ record_libs_csc_slice_slow = $(SLOW_LIBS) $(MACRO_LIBS)
 record_libs_csc_slice_fast = $(FAST_LIBS) $(MACRO_LIBS)
 record_libs_csc_die_slow = $(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_DIR)/csc_slice/views/csc_slice_slow.lib
 record_libs_csc_die_fast = $(FAST_LIBS) $(MACRO_LIBS) $(BUILD_DIR)/csc_slice/views/csc_slice_fast.lib
+record_lefs_csc_slice_b = $(record_lefs_csc_slice)
+record_lefs_csc_die_b = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BUILD_DIR)/csc_slice_b/views/csc_slice.lef
+record_libs_csc_slice_b_slow = $(record_libs_csc_slice_slow)
+record_libs_csc_slice_b_fast = $(record_libs_csc_slice_fast)
+record_libs_csc_die_b_slow = $(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_DIR)/csc_slice_b/views/csc_slice_slow.lib
+record_libs_csc_die_b_fast = $(FAST_LIBS) $(MACRO_LIBS) $(BUILD_DIR)/csc_slice_b/views/csc_slice_fast.lib
 record_side_slow := max
 record_side_fast := min
 
@@ -133,6 +139,15 @@ endef
 path-records:
 	$(foreach level,csc_slice csc_die,$(foreach mode,func shift,$(foreach corner,slow fast,$(call record_run,$(level),$(mode),$(corner)))))
 	python3 scripts/path_records.py --records $(RECORD_DIR) --logs $(BUILD_DIR) --commit $$(git rev-parse --short HEAD) --out runs/paths.rst
+
+# The same for stepping B's levels. RECORD_COMMIT names the commit that the
+# build folder was made from, where that is not the checkout's own.
+RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: path-records-b
+path-records-b:
+	$(foreach level,csc_slice_b csc_die_b,$(foreach mode,func shift,$(foreach corner,slow fast,$(call record_run,$(level),$(mode),$(corner)))))
+	python3 scripts/path_records.py --records $(RECORD_DIR) --logs $(BUILD_DIR) --commit $(RECORD_COMMIT) \
+	  --levels csc_slice_b csc_die_b --target "make path-records-b" --out runs/paths_b.rst
 
 # Flat timing of the respin die, with the respin slice's netlist and wires
 .PHONY: flat-timing-respin

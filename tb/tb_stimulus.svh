@@ -514,11 +514,11 @@ class csc_stimulus;
   endfunction
 
   // Bursts of a slice back to back, each 15 punctual photons and 15 late requests seeded on the same
-  // cycles and won 15 cycles later. The slice takes one hit a cycle and the read-modify-write has one
-  // request a cycle on average, so a backlog that the first burst leaves in the store stays there
-  // until the traffic ends. With resolved set, the punctual photons are held row-0 hits and every
-  // late request a yours decision, so that all requests go to the urgent queue; otherwise the
-  // photons lie in rows 3 to 28 and 4 of the late requests are border clusters.
+  // cycles and won 15 cycles later. The slice takes one hit a cycle, so the read-modify-write has one
+  // request a cycle on average and no idle cycle in which to make up one that it loses. With resolved
+  // set, the punctual photons are held row-0 hits and every late request a yours decision, so that
+  // all requests go to the urgent queue; otherwise the photons lie in rows 3 to 28 and 4 of the
+  // late requests are border clusters.
   function void back_to_back(int slice, int at, int bursts, bit resolved);
     for (int k = 0; k < bursts; k++) begin
       punctual(slice, at + 30 * k, 15, resolved ? 0 : -1, -1);

@@ -1,9 +1,9 @@
 // Stepping B runs
 
-// The old view's requests are due by 38 cycles after the cut reaches the slice. The bursts of
-// store_last_write leave 12 entries in the store then, in flight included, which is the bound
-// E = 12 of the derivation; the last is taken 48 cycles after the cut and written 3 cycles later,
-// 5 before the drain. A write in the cycle before the drain would need 16 entries there.
+// The old view's requests are due 38 cycles after the cut reaches the slice. The bursts of
+// store_last_write leave 12 of them in the store at that cycle, in flight included, which is the
+// most that legal traffic leaves there; the last is taken 48 cycles after the cut and written 3
+// cycles later, 5 before the drain. A write in the cycle before the drain would need 16 entries.
 localparam int LAST_WRITE_BEFORE_DRAIN = 5;
 
 function automatic bit store_test(string name);
@@ -19,7 +19,7 @@ function automatic bit probe_built();
 `endif
 endfunction
 
-// Say once that the probe checks of a run are left to the probed build
+// Name a check that only the probed build makes
 function automatic void note_probe(string what);
   if (!probe_built())
     progress($sformatf("count unit probe not built in: %s is checked by make sim-b", what));
@@ -318,7 +318,6 @@ endtask
 // lost view, so at the die a clear never meets a stored entry; the run shows the occupancy at both.
 task automatic test_store_flush();
   int at;
-  int released;
   int entries;
   bit [31:0] data;
   bit error;
@@ -376,7 +375,6 @@ task automatic test_store_flush();
   @(negedge pclk);
   #(1ns);
   rst_n = 1;
-  released = cycle;
   stim.plan.delete();
   apb_xfer_now(0, slice_reg(3, SLICE_STORE_PEAK), 0, 4'h0, data, error, aborted);
   progress($sformatf("access in the first cycle after the core reset: %s", error ? "PSLVERR" : "answered"));

@@ -601,12 +601,6 @@ task automatic test_registers();
 `ifdef STEPPING_B
   for (int s = 0; s < 8; s += 3)
     expect_reg(slice_reg(s, SLICE_STORE_PEAK), 0, "STORE_PEAK");
-
-  // A read of WINDOW must leave it as it is, in every slice
-  for (int s = 0; s < 8; s++)
-    expect_reg(slice_reg(s, SLICE_WINDOW), 16, "WINDOW");
-  for (int s = 0; s < 8; s++)
-    expect_reg(slice_reg(s, SLICE_WINDOW), 16, "WINDOW read again");
 `endif
 
   // Read-only registers and misaligned addresses refuse the access
@@ -631,6 +625,12 @@ task automatic test_registers();
   expect_reg(slice_reg(2, SLICE_WINDOW), 1, "WINDOW");
   apb_write(slice_reg(5, SLICE_WINDOW), 11);
   expect_reg(slice_reg(5, SLICE_WINDOW), 11, "WINDOW");
+`ifdef STEPPING_B
+
+  // Words for slices 2 and 5 pass the other slices on the ring and must leave their WINDOW as it is
+  for (int s = 0; s < 8; s++)
+    expect_reg(slice_reg(s, SLICE_WINDOW), (s == 2) ? 1 : (s == 5) ? 11 : 16, "WINDOW after writes to slices 2 and 5");
+`endif
   apb_write_refused(slice_reg(2, SLICE_WINDOW), 0, 4'hF);
   apb_write_refused(slice_reg(5, SLICE_WINDOW), 17, 4'hF);
   expect_reg(slice_reg(2, SLICE_WINDOW), 1, "WINDOW after a refused write");
