@@ -24,6 +24,12 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+
+# Repair the slew of the new hold buffers where the settings ask for it. A
+# weak hold buffer can be left driving a long net to the banks' macros.
+if {[info exists repair_after_hold] && $repair_after_hold} {
+  repair_design
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 run_hook grt

@@ -15,3 +15,8 @@ set spare_nets {}
 set band_units {u_count.u_store.*}
 set band_density 0.7
 set band_neighbours {u_count.read_* u_count.write_* u_count.last_*}
+
+# Repair the slew again after the hold repair on the global routes. In the
+# first layout of the final RTL a weak hold buffer drove the write address of
+# three bank macros at 0.333 ns, over the 0.32 ns limit.
+set repair_after_hold 1
