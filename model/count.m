@@ -14,6 +14,18 @@ const
   FORWARD_WRITE: true;
   FORWARD_LAST: true;
 
+  -- stepping B: overflow store, taken store first
+  STEPPING_B: false;
+  STORE_DEPTH: 16;
+  OLD_VIEW_FIRST: true;
+  FREE_ON_WRITE: true;
+
+  -- late exit: a queue entry is due at margin LEAVE_MARGIN or less and
+  -- leaves for the store at the end of that cycle. OFFER_BEHIND offers the
+  -- pick the first entry that is not due instead of the head.
+  LEAVE_MARGIN: 0;
+  OFFER_BEHIND: true;
+
   -- fixes under study
   MARGIN: 0;
   DUAL_ISSUE: false;
@@ -21,6 +33,7 @@ const
 
   -- traffic and sizes
   LATENESS: WINDOW - 1;
+  OWN_LANE: true;
   BORDER_LANE: true;
   VIEWS: true;
   PIXELS: 2;
@@ -30,9 +43,23 @@ const
   SATURATE: 3;
   MAX_REQUESTS: 3;
   MAX_CUTS: 2;
+  MAX_RESTARTS: 1;
+
+  -- a view lasts PERIOD cycles, or any number from PERIOD on
+  FREE_CUTS: false;
 
   -- most requests a burst may lose, or -1 to make the first drop an error
   LOSS_LIMIT: -1;
+
+  -- sizes that must not be reached, or 0 for no limit: store occupancy,
+  -- store entries not yet taken, urgent and lane queue entries
+  PEAK_LIMIT: 0;
+  BACKLOG_LIMIT: 0;
+  URGENT_LIMIT: 0;
+  LANE_LIMIT: 0;
+
+  -- cycle after the cut from which no old-view write may come, or 0
+  OLD_WRITE_LIMIT: 0;
 
   -- derived timing, in cycles of the count unit
   SEED_LAG: LANE_DELAY - MARGIN;
@@ -48,6 +75,8 @@ const
   CODES: PIXELS * BINS;
   LOSS_TOP: LOSS_LIMIT < 0 ? 0 : LOSS_LIMIT + 1;
   REQUEST_TOP: MAX_REQUESTS > 0 ? MAX_REQUESTS : 1;
+  STORE_TOP: STEPPING_B ? STORE_DEPTH : 1;
+  TAKE_LEAD: 3;
 
 type
   pixel_t: 0..PIXELS - 1;
@@ -92,7 +121,7 @@ var
   since_cut: 0..PERIOD;
   cuts: 0..MAX_CUTS;
   views: 0..MAX_CUTS;
-  restarts: 0..1;
+  restarts: 0..MAX_RESTARTS;
   requests: 0..REQUEST_TOP;
   burst_drops: 0..LOSS_TOP;
 
@@ -119,6 +148,16 @@ var
   read_stage: array [issue_t] of stage_t;
   write_stage: array [issue_t] of stage_t;
   last_stage: array [issue_t] of stage_t;
+
+  -- overflow store, oldest first: the first store_taken entries are in
+  -- flight, each until its write is accepted
+  store_length: 0..STORE_TOP;
+  store_taken: 0..TAKE_LEAD;
+  store: array [0..STORE_TOP - 1] of count_t;
+  head_stored: boolean;
+  read_stored: boolean;
+  write_stored: boolean;
+  store_peak: 0..STORE_TOP;
 
   -- drain of the bank that is not counting
   draining: boolean;
@@ -190,6 +229,14 @@ begin
   owed_length := 0;
   undefine owed;
   burst_drops := 0;
+  for i: 0..STORE_TOP - 1 do
+    undefine store[i];
+  endfor;
+  store_length := 0;
+  store_taken := 0;
+  head_stored := false;
+  read_stored := false;
+  write_stored := false;
 end;
 
 procedure stop_drain();
@@ -199,15 +246,19 @@ begin
   undefine drain_step;
 end;
 
-procedure drop(cause: 0..2);
+procedure drop(cause: 0..4);
 begin
   if LOSS_LIMIT < 0 then
     if cause = 0 then
       error "count request dropped, its queue was full";
     elsif cause = 1 then
       error "count request dropped, late at the head register";
-    else
+    elsif cause = 2 then
       error "count request dropped, late in its queue";
+    elsif cause = 3 then
+      error "count request dropped, the store was full";
+    else
+      error "count increment dropped, still in the store when its bank began to drain";
     endif;
   endif;
   if burst_drops < LOSS_TOP then
@@ -312,10 +363,10 @@ begin
   endif;
 end;
 
-procedure pop_urgent();
+procedure remove_urgent(k: 0..2);
 begin
   for i: 0..URGENT_DEPTH - 2 do
-    if i + 1 < urgent_length then
+    if i >= k & i + 1 < urgent_length then
       urgent[i] := urgent[i + 1];
     endif;
   endfor;
@@ -323,15 +374,25 @@ begin
   undefine urgent[urgent_length];
 end;
 
-procedure pop_lane();
+procedure remove_lane(k: 0..2);
 begin
   for i: 0..LANE_DEPTH - 2 do
-    if i + 1 < lane_length then
+    if i >= k & i + 1 < lane_length then
       lane[i] := lane[i + 1];
     endif;
   endfor;
   lane_length := lane_length - 1;
   undefine lane[lane_length];
+end;
+
+procedure pop_urgent();
+begin
+  remove_urgent(0);
+end;
+
+procedure pop_lane();
+begin
+  remove_lane(0);
 end;
 
 -- The urgent head goes first when its last cycle is not later
@@ -386,6 +447,173 @@ procedure age(var r: request_t);
 begin
   if r.slack > LATE then
     r.slack := r.slack - 1;
+  endif;
+end;
+
+-- Overflow store
+
+function occupancy(): 0..STORE_TOP;
+begin
+  if FREE_ON_WRITE then
+    return store_length;
+  endif;
+  return store_length - store_taken;
+end;
+
+procedure store_push(c: count_t);
+begin
+  if occupancy() = STORE_DEPTH then
+    drop(3);
+  else
+    store[store_length] := c;
+    store_length := store_length + 1;
+  endif;
+end;
+
+-- Remove entry 0, once its write has been issued or refused, or at the drain
+procedure retire_stored();
+begin
+  for i: 0..STORE_TOP - 1 do
+    if i + 1 < store_length then
+      store[i] := store[i + 1];
+    endif;
+  endfor;
+  store_length := store_length - 1;
+  undefine store[store_length];
+end;
+
+-- The bank of the view before the cut no longer takes writes
+function drain_begun(): boolean;
+begin
+  return old_view_closed | since_cut = DRAIN_LAG & views > 0;
+end;
+
+-- An entry of the old view is taken only while its write, 3 cycles later,
+-- still lands before the drain
+function may_take(c: count_t): boolean;
+begin
+  if c.bank = bank then
+    return true;
+  endif;
+  return !old_view_closed & since_cut + TAKE_LEAD < DRAIN_LAG;
+end;
+
+-- Move what is due this cycle from a queue into the store, at most two
+-- entries of one queue
+procedure leave_urgent();
+var
+  due: 0..2;
+begin
+  due := 0;
+  while urgent_length > 0 & urgent[0].slack <= LEAVE_MARGIN do
+    if due = 2 then
+      error "a third entry of one queue is due";
+    endif;
+    store_push(urgent[0].count);
+    pop_urgent();
+    due := due + 1;
+  endwhile;
+end;
+
+procedure leave_lane();
+var
+  due: 0..2;
+begin
+  due := 0;
+  while lane_length > 0 & lane[0].slack <= LEAVE_MARGIN do
+    if due = 2 then
+      error "a third entry of one queue is due";
+    endif;
+    store_push(lane[0].count);
+    pop_lane();
+    due := due + 1;
+  endwhile;
+end;
+
+-- Find the entry a queue offers: the head, or behind the entries that
+-- leave late this cycle
+function urgent_offer(): 0..2;
+var
+  k: 0..2;
+begin
+  k := 0;
+  if OFFER_BEHIND then
+    while k < 2 & k < urgent_length & urgent[k].slack <= LEAVE_MARGIN do
+      k := k + 1;
+    endwhile;
+  endif;
+  return k;
+end;
+
+function lane_offer(): 0..2;
+var
+  k: 0..2;
+begin
+  k := 0;
+  if OFFER_BEHIND then
+    while k < 2 & k < lane_length & lane[k].slack <= LEAVE_MARGIN do
+      k := k + 1;
+    endwhile;
+  endif;
+  return k;
+end;
+
+-- Take the first store entry not yet taken, else the ready offered entry
+-- with the earlier last cycle
+procedure pick_stored();
+var
+  urgent_index: 0..2;
+  lane_index: 0..2;
+  urgent_ready: boolean;
+  lane_ready: boolean;
+  take_store: boolean;
+  from_urgent: boolean;
+  queued: count_t;
+begin
+  urgent_index := urgent_offer();
+  lane_index := lane_offer();
+  urgent_ready := urgent_index < urgent_length & urgent[urgent_index].slack >= 1;
+  lane_ready := lane_index < lane_length & lane[lane_index].slack >= 1;
+  if urgent_ready & lane_ready then
+    if !OLD_VIEW_FIRST & urgent[urgent_index].count.bank != lane[lane_index].count.bank then
+      from_urgent := urgent[urgent_index].count.bank = bank;
+    else
+      from_urgent := urgent[urgent_index].slack <= lane[lane_index].slack;
+    endif;
+  else
+    from_urgent := urgent_ready;
+  endif;
+
+  take_store := false;
+  if store_taken < store_length then
+    take_store := may_take(store[store_taken]);
+  endif;
+
+  -- seeded bug: the new view first at the cut
+  if take_store & !OLD_VIEW_FIRST & (urgent_ready | lane_ready) then
+    queued := from_urgent ? urgent[urgent_index].count : lane[lane_index].count;
+    if queued.bank = bank & store[store_taken].bank != bank then
+      take_store := false;
+    endif;
+  endif;
+
+  head_stored := take_store;
+  if take_store then
+    head_valid[0] := true;
+    head[0].count := store[store_taken];
+    head[0].slack := LATE;
+    store_taken := store_taken + 1;
+  elsif from_urgent then
+    head_valid[0] := true;
+    head[0] := urgent[urgent_index];
+    remove_urgent(urgent_index);
+  elsif lane_ready then
+    head_valid[0] := true;
+    head[0] := lane[lane_index];
+    remove_lane(lane_index);
+  else
+    head_valid[0] := false;
+    undefine head[0];
   endif;
 end;
 
@@ -453,9 +681,16 @@ begin
       endif;
     endif;
     if writing[i] then
+      if OLD_WRITE_LIMIT > 0 & views > 0 & write_stage[i].count.bank != bank & since_cut >= OLD_WRITE_LIMIT then
+        error "an old-view write comes at its limit after the cut";
+      endif;
       memory[write_stage[i].count.bank][write_stage[i].count.pixel][write_stage[i].count.bin] := write_stage[i].value;
     endif;
   endfor;
+  if write_stored then
+    store_taken := store_taken - 1;
+    retire_stored();
+  endif;
 
   -- move the pipeline on
   for i: issue_t do
@@ -467,13 +702,15 @@ begin
     write_stage[i] := next_write[i];
     read_stage[i] := next_read[i];
   endfor;
+  write_stored := read_stored;
+  read_stored := issue[0] & head_stored;
 end;
 
 -- One cycle. Codes are 0 for no request, else pixel and bin. The own and
 -- border codes are lane requests of this cycle, the decision and resolve
 -- codes enter their lines and reach the urgent queue later. All four
 -- belong to seeds that entered the window SEED_LAG cycles ago.
-procedure cycle(own: code_t; border: code_t; decision0: code_t; decision1: code_t; resolve: code_t);
+procedure cycle(own: code_t; border: code_t; decision0: code_t; decision1: code_t; resolve: code_t; cut: boolean);
 var
   issue: issue_flags_t;
   view: bank_t;
@@ -490,7 +727,7 @@ begin
   for i: issue_t do
     issue[i] := false;
     if head_valid[i] then
-      if head[i].slack < 0 then
+      if head[i].slack < 0 & !head_stored then
         drop(1);
       else
         issue[i] := true;
@@ -500,6 +737,21 @@ begin
 
   if VIEWS then
     count_pipeline(issue);
+  elsif STEPPING_B then
+    if write_stored then
+      store_taken := store_taken - 1;
+      retire_stored();
+    endif;
+    write_stored := read_stored;
+    read_stored := issue[0] & head_stored;
+  endif;
+
+  -- drop an old-view entry that the drain found in the store
+  if STEPPING_B & store_length > 0 & store_taken = 0 then
+    if store[0].bank != bank & drain_begun() then
+      drop(4);
+      retire_stored();
+    endif;
   endif;
 
   -- drop what is already late, then fill the head registers
@@ -513,7 +765,16 @@ begin
       pop_lane();
     endwhile;
   endif;
-  pick(0);
+  if STEPPING_B then
+    pick_stored();
+    leave_urgent();
+    leave_lane();
+    if occupancy() > store_peak then
+      store_peak := occupancy();
+    endif;
+  else
+    pick(0);
+  endif;
   if DUAL_ISSUE then
     pick_second();
   endif;
@@ -655,7 +916,7 @@ begin
     if clear_pixel = PIXELS - 1 then
       clearing := false;
       running := true;
-      since_cut := 0;
+      since_cut := FREE_CUTS ? PERIOD - 1 : 0;
       undefine clear_pixel;
     else
       clear_pixel := clear_pixel + 1;
@@ -680,11 +941,11 @@ begin
     bank := 1 - bank;
     old_view_closed := false;
   endif;
-  if since_cut = PERIOD - 1 & cuts < MAX_CUTS then
+  if since_cut = PERIOD - 1 & cuts < MAX_CUTS & (!FREE_CUTS | cut) then
     since_cut := 0;
     cuts := cuts + 1;
     views := views + 1;
-  elsif since_cut < PERIOD then
+  elsif since_cut < PERIOD - 1 | since_cut = PERIOD - 1 & (!FREE_CUTS | cuts = MAX_CUTS) then
     since_cut := since_cut + 1;
   endif;
 end;
@@ -704,6 +965,7 @@ begin
   old_view_closed := false;
   since_cut := 0;
   views := 0;
+  store_peak := 0;
 end;
 
 startstate
@@ -736,18 +998,21 @@ begin
   views := 0;
   restarts := 0;
   requests := 0;
+  store_peak := 0;
 end;
 
 -- Requests of one seed cycle. The two decision lanes are alike, so a pair
 -- is taken in one order only. A resolution leaves room for one decision,
 -- because a second decision would carry the resolution's key.
-ruleset own: code_t; border: code_t; decision0: code_t; decision1: code_t; resolve: code_t do
+ruleset own: code_t; border: code_t; decision0: code_t; decision1: code_t; resolve: code_t; cut: boolean do
   rule "cycle"
-    (own = 0 & border = 0 & decision0 = 0 & decision1 = 0 & resolve = 0
+    (!cut | FREE_CUTS & running & since_cut = PERIOD - 1 & cuts < MAX_CUTS)
+    & (own = 0 & border = 0 & decision0 = 0 & decision1 = 0 & resolve = 0
      | running & (!VIEWS | views > 0 | since_cut >= VIEW_AGE))
     & (decision1 = 0 | decision0 != 0 & decision0 <= decision1)
     & (own = 0 | resolve = 0)
     & (resolve = 0 | decision1 = 0)
+    & (OWN_LANE | own = 0)
     & (BORDER_LANE | border = 0)
     & decision0 <= URGENT_CODES & decision1 <= URGENT_CODES & resolve <= URGENT_CODES
     & (MAX_REQUESTS = 0
@@ -755,19 +1020,34 @@ ruleset own: code_t; border: code_t; decision0: code_t; decision1: code_t; resol
     & seed_legal(own != 0 | resolve != 0, border != 0, (decision0 != 0 ? 1 : 0) + (decision1 != 0 ? 1 : 0))
   ==>
   begin
-    cycle(own, border, decision0, decision1, resolve);
+    cycle(own, border, decision0, decision1, resolve, cut);
   endrule;
 endruleset;
 
 invariant "a burst loses no more than the limit"
   LOSS_LIMIT < 0 | burst_drops <= LOSS_LIMIT;
 
+invariant "the store stays below its occupancy limit"
+  PEAK_LIMIT = 0 | occupancy() < PEAK_LIMIT;
+
+invariant "the store backlog stays below its limit"
+  BACKLOG_LIMIT = 0 | store_length - store_taken < BACKLOG_LIMIT;
+
+invariant "the urgent queue stays below its limit"
+  URGENT_LIMIT = 0 | urgent_length < URGENT_LIMIT;
+
+invariant "the lane queue stays below its limit"
+  LANE_LIMIT = 0 | lane_length < LANE_LIMIT;
+
+invariant "STORE_PEAK covers every late increment not yet in its bank word"
+  store_peak >= store_length;
+
 ruleset reset: boolean do
   rule "restart"
-    VIEWS & restarts = 0 & !clearing
+    VIEWS & restarts < MAX_RESTARTS & !clearing
   ==>
   begin
-    restarts := 1;
+    restarts := restarts + 1;
     restart(reset);
   endrule;
 endruleset;

@@ -8,12 +8,28 @@ RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off --deadlock-detection 
 # settings leave those out and take many requests of one pixel and bin.
 COUNT_LOAD := s/^  VIEWS: true;/  VIEWS: false;/; s/^  PIXELS: 2;/  PIXELS: 1;/
 
+# Stepping B: the overflow store, with late entries leaving their queue at
+# margin 0 and the pick offered the first entry behind them. Its load runs
+# keep the real cycle numbers and reduce the lateness, and its cut runs take
+# views of any length with one cut.
+COUNT_B := s/^  STEPPING_B: false;/  STEPPING_B: true;/
+COUNT_B_LOAD := $(COUNT_B); $(COUNT_LOAD)
+COUNT_B_URGENT := s/^  OWN_LANE: true;/  OWN_LANE: false;/; s/^  BORDER_LANE: true;/  BORDER_LANE: false;/
+COUNT_B_CUT := $(COUNT_B); s/^  PIXELS: 2;/  PIXELS: 1;/; s/^  LATENESS: WINDOW - 1;/  LATENESS: 4;/; s/^  STORE_DEPTH: 16;/  STORE_DEPTH: 2;/; s/^  FREE_CUTS: false;/  FREE_CUTS: true;/; s/^  MAX_CUTS: 2;/  MAX_CUTS: 1;/; s/^  MAX_RESTARTS: 1;/  MAX_RESTARTS: 0;/; s/^  DRAIN_LAG: 48;/  DRAIN_LAG: 43;/
+
 # Each run is a sed edit of one model and the error it must report. A run
 # without an error must pass.
-MODEL_CHECKS := border count count_loss count_lateness_3 count_discard_loss
+MODEL_CHECKS := border count count_loss count_lateness_3 count_discard_loss \
+	count_b_load count_b_urgent_7 count_b_cut count_b_cut_lane
 
-# Open findings: these fail on the design as built
-MODEL_MISSES := count_load
+# Reachability: the store's peak and backlog must be reached, and the
+# higher peak of the margin 1 rule
+MODEL_REACH := count_b_peak count_b_urgent_7_peak count_b_urgent_7_backlog \
+	count_b_margin_1_peak
+
+# Open findings: these fail on the design as built, or on the store's rule
+# as first planned for stepping B
+MODEL_MISSES := count_load count_b_leave_late
 
 # Candidate fixes, each with the result the specification quotes
 MODEL_FIXES := count_dual_issue count_margin_2 count_discard_late
@@ -27,7 +43,13 @@ MODEL_VARIANTS := \
 	count_early_drain \
 	count_short_bound \
 	count_loss_short \
-	count_discard_loss_short
+	count_discard_loss_short \
+	count_b_short_store \
+	count_b_urgent_7_short_store \
+	count_b_new_view_first \
+	count_b_free_on_take \
+	count_b_early_drain \
+	count_b_early_leave
 
 border.source := border
 
@@ -57,6 +79,63 @@ count_margin_2.expect := count request dropped, late at the head register
 count_discard_late.source := count
 count_discard_late.edit := $(COUNT_LOAD); s/^  DISCARD_LATE: false;/  DISCARD_LATE: true;/; s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 9;/
 count_discard_late.expect := count request dropped, late in its queue
+
+count_b_load.source := count
+count_b_load.edit := $(COUNT_B_LOAD); s/^  LATENESS: WINDOW - 1;/  LATENESS: 4;/; s/^  STORE_DEPTH: 16;/  STORE_DEPTH: 2;/; s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 12;/
+
+count_b_urgent_7.source := count
+count_b_urgent_7.edit := $(COUNT_B_LOAD); $(COUNT_B_URGENT); s/^  LATENESS: WINDOW - 1;/  LATENESS: 7;/; s/^  URGENT_DEPTH: 8;/  URGENT_DEPTH: 16;/; s/^  STORE_DEPTH: 16;/  STORE_DEPTH: 6;/; s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 20;/
+
+count_b_cut.source := count
+count_b_cut.edit := $(COUNT_B_CUT); $(COUNT_B_URGENT); s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 9;/; s/^  SATURATE: 3;/  SATURATE: 9;/
+
+count_b_cut_lane.source := count
+count_b_cut_lane.edit := $(COUNT_B_CUT); s/^  BORDER_LANE: true;/  BORDER_LANE: false;/; s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 7;/; s/^  SATURATE: 3;/  SATURATE: 7;/
+
+count_b_peak.source := count
+count_b_peak.edit := $(count_b_load.edit); s/^  PEAK_LIMIT: 0;/  PEAK_LIMIT: 2;/
+count_b_peak.expect := the store stays below its occupancy limit
+
+count_b_urgent_7_peak.source := count
+count_b_urgent_7_peak.edit := $(count_b_urgent_7.edit); s/^  PEAK_LIMIT: 0;/  PEAK_LIMIT: 6;/
+count_b_urgent_7_peak.expect := the store stays below its occupancy limit
+
+count_b_urgent_7_backlog.source := count
+count_b_urgent_7_backlog.edit := $(count_b_urgent_7.edit); s/^  BACKLOG_LIMIT: 0;/  BACKLOG_LIMIT: 3;/
+count_b_urgent_7_backlog.expect := the store backlog stays below its limit
+
+# The rule judged before the one built: leave at margin 1, offer the head
+count_b_margin_1_peak.source := count
+count_b_margin_1_peak.edit := $(count_b_urgent_7.edit); s/^  LEAVE_MARGIN: 0;/  LEAVE_MARGIN: 1;/; s/^  OFFER_BEHIND: true;/  OFFER_BEHIND: false;/; s/^  STORE_DEPTH: 6;/  STORE_DEPTH: 7;/; s/^  PEAK_LIMIT: 0;/  PEAK_LIMIT: 7;/
+count_b_margin_1_peak.expect := the store stays below its occupancy limit
+
+count_b_leave_late.source := count
+count_b_leave_late.edit := $(COUNT_B_LOAD); $(COUNT_B_URGENT); s/^  OFFER_BEHIND: true;/  OFFER_BEHIND: false;/; s/^  LATENESS: WINDOW - 1;/  LATENESS: 4;/; s/^  MAX_REQUESTS: 3;/  MAX_REQUESTS: 22;/
+count_b_leave_late.expect := count request dropped, its queue was full
+
+count_b_short_store.source := count
+count_b_short_store.edit := $(count_b_load.edit); s/^  STORE_DEPTH: 2;/  STORE_DEPTH: 1;/
+count_b_short_store.expect := count request dropped, the store was full
+
+count_b_urgent_7_short_store.source := count
+count_b_urgent_7_short_store.edit := $(count_b_urgent_7.edit); s/^  STORE_DEPTH: 6;/  STORE_DEPTH: 5;/
+count_b_urgent_7_short_store.expect := count request dropped, the store was full
+
+count_b_new_view_first.source := count
+count_b_new_view_first.edit := $(count_b_cut_lane.edit); s/^  OLD_VIEW_FIRST: true;/  OLD_VIEW_FIRST: false;/
+count_b_new_view_first.expect := count increment dropped, still in the store when its bank began to drain
+
+count_b_free_on_take.source := count
+count_b_free_on_take.edit := $(count_b_load.edit); s/^  FREE_ON_WRITE: true;/  FREE_ON_WRITE: false;/
+count_b_free_on_take.expect := STORE_PEAK covers every late increment not yet in its bank word
+
+count_b_early_drain.source := count
+count_b_early_drain.edit := $(count_b_cut.edit); s/^  DRAIN_LAG: 43;/  DRAIN_LAG: 42;/
+count_b_early_drain.expect := count increment dropped, still in the store when its bank began to drain
+
+count_b_early_leave.source := count
+count_b_early_leave.edit := $(count_b_load.edit); s/^  LEAVE_MARGIN: 0;/  LEAVE_MARGIN: 5;/; s/^  STORE_DEPTH: 2;/  STORE_DEPTH: 12;/; s/^  MAX_REQUESTS: 12;/  MAX_REQUESTS: 7;/
+count_b_early_leave.expect := a third entry of one queue is due
 
 border_short_hold.source := border
 border_short_hold.edit := s/^  SHORT_HOLD: 0;/  SHORT_HOLD: 1;/
@@ -90,14 +169,15 @@ count_discard_loss_short.source := count
 count_discard_loss_short.edit := $(count_discard_loss.edit); s/^  LOSS_LIMIT: 2;/  LOSS_LIMIT: 1;/
 count_discard_loss_short.expect := a burst loses no more than the limit
 
-MODEL_RUNS := $(MODEL_CHECKS) $(MODEL_MISSES) $(MODEL_FIXES) $(MODEL_VARIANTS)
+MODEL_RUNS := $(MODEL_CHECKS) $(MODEL_REACH) $(MODEL_MISSES) $(MODEL_FIXES) $(MODEL_VARIANTS)
 
-.PHONY: model model-check model-misses model-fixes model-variants $(addprefix model-run-,$(MODEL_RUNS))
+.PHONY: model model-check model-reach model-misses model-fixes model-variants $(addprefix model-run-,$(MODEL_RUNS))
 
-model: model-check model-misses model-fixes model-variants
-	@echo "model: every check passes, every variant fails as expected, and the listed misses remain: $(MODEL_MISSES)"
+model: model-check model-reach model-misses model-fixes model-variants
+	@echo "model: every check passes, every peak is reached, every variant fails as expected, and the listed misses remain: $(MODEL_MISSES)"
 
 model-check: $(addprefix model-run-,$(MODEL_CHECKS))
+model-reach: $(addprefix model-run-,$(MODEL_REACH))
 model-misses: $(addprefix model-run-,$(MODEL_MISSES))
 model-fixes: $(addprefix model-run-,$(MODEL_FIXES))
 model-variants: $(addprefix model-run-,$(MODEL_VARIANTS))
