@@ -45,9 +45,17 @@ endtask
 
 // Both resets from power-up, then wait for the core to answer
 task automatic power_up();
+`ifdef STEPPING_B
+  // Check the design's assertions only once the core reset has reached every flop,
+  // because gate-level runs start from random states
+  $assertoff(0, dut);
+`endif
   rst_n = 0;
   presetn = 0;
   wait_cycles(12);
+`ifdef STEPPING_B
+  $asserton(0, dut);
+`endif
   judge_from = cycle;
   wait_cycles(40);
   @(negedge pclk);
