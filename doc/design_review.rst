@@ -6,8 +6,10 @@ requirements alone. Each fault below was shown with a concrete case worked
 through the plan, and the plan was fixed before the specification was
 written. Findings 11 and 12 came later from the protocol models, finding
 13 from working the slice's timing as built, and findings 14 to 18 from a
-second review of the plan against the requirements. A change to the architecture
-gets the same review and is added here.
+second review of the plan against the requirements. Findings B1 to B5 came
+from the review of stepping B's plan, whose first draft added the store's
+old-view entries to the words that the drain reads. A change to the
+architecture gets the same review and is added here.
 
 Severity is high where a photon is miscounted or an access goes wrong in
 normal operation, and medium where that happens only after a reset, across a
@@ -234,11 +236,15 @@ layout flow are recorded in ``runs/``.
        macros, an earlier request and dropping late requests at once were
        judged, and none is lossless within the 44-cycle bound (specification,
        Count queue and bin counter). Charge-sharing traffic drops none.
+       Release 1.0 keeps this. Stepping B removes the loss with an overflow
+       store (findings B1 to B5, specification, Stepping B).
      - Bench: ``+test=review``, which fails on the RTL before the fix
        (``COUNT_DROPS`` of 3 in slice 3 and two pixels short). Bench
        ``+test=burst``, a listed miss (48 drops). ``make soak`` (0 drops per
        million hits at W = 16 and 8). Model: ``count_load``, ``count_loss``
-       and the fix runs in ``model/count.m``.
+       and the fix runs in ``model/count.m``. Stepping B: ``+test=burst``
+       passes with no count dropped (``make sim-b``, sign-off of
+       ``csc_slice_b`` and ``csc_die_b``).
    * - 18
      - A slice register read is on the ring when ``presetn`` is asserted
        for one ``pclk`` cycle. An access in the first cycle after it raises a
@@ -252,3 +258,75 @@ layout flow are recorded in ``runs/``.
      - Bench: ``+test=resets`` (``presetn`` for 4 cycles) and
        ``+test=review`` (``presetn`` for one cycle in a ring read, then a
        read of another slice register in the first cycle after it).
+   * - B1
+     - A store entry of the old view that the read-modify-write takes at
+       X + 46 has its write refused at X + 48, the drain's first cycle. The
+       entry has already left the store, so nothing adds it at the drain and
+       the count is lost. Freeing the entry only when its write is accepted
+       instead reports a drop that did not happen.
+     - High
+     - An entry stays in the store until its write is issued, and an
+       old-view entry is taken only while its write can still be issued
+       before the drain of its bank begins. An increment counts as written
+       when it is written to its bank word or enters the store, and every
+       stored increment reaches its bank before the bank's drain
+       (specification, Stepping B).
+     - Bench: ``+test=store_last_write`` (the old view's longest backlog,
+       whose last write comes 5 cycles before the drain; a write in the
+       cycle before it would need more than the legal backlog), part of the
+       sign-off run ``store``. Model: the variant that frees an entry when
+       it is taken must fail.
+   * - B2
+     - With a drain that merges stored entries, old-view entries left at
+       X + 48 wait until the drain reaches their pixels, up to X + 1,068,
+       while a burst in the next view adds a second backlog: 12 + 12
+       entries or more, about twice the draft's bound.
+     - High
+     - No drain merge. Requests are served in order of their last cycles
+       with the store first, which serves the old view first from the cut
+       until its last write, so every old-view increment is written before
+       the drain. The drain starts later by the margin that the derivation
+       needs, within the 27 spare cycles of the minimum view period. The
+       store's size covers an old-view burst meeting a new-view burst at the
+       cut.
+     - Bench: ``+test=store_cut`` (a burst in the old view meeting one in
+       the new view at the cut, every count and the occupancy counter
+       checked), part of the sign-off run ``store``. Model: the variant that
+       serves the new view first at the cut must fail.
+   * - B3
+     - The store does not fit the locked outline. Release 1.0 has almost no
+       headroom at 53% utilization, 16 slots free about 147 um2 of cells,
+       and a store of 32 entries takes about 120 um2 of flops alone and
+       about 250 um2 with its logic.
+     - Medium
+     - ``WINDOW_SLOTS`` is 16. The store is synthesized alone before the
+       RTL is final and compared with what 16 slots free. If stepping B
+       does not fit at 53%, its slice widens, 1.0's outline goals stay
+       pending for stepping B with the figure it needs, and its own outline
+       is fixed at its RTL freeze.
+     - Trial synthesis of the store (``runs/015-store-trial.rst``).
+       Outline and utilization in sign-off and ``make layout-checks-b``.
+       Stepping B does not fit: its slice needs 14,302 um2 and its die
+       132,283 um2, and both goals stand in ``signoff/pending``.
+   * - B4
+     - The count model cannot reach the store's peak. The first late
+       request needs 9 requests at W = 16, a backlog of 12 entries about
+       21, and the 1.0 model reaches 10 or 11 requests in five minutes.
+     - Medium
+     - Lateness and view length are parameters of the count model, so the
+       peak and the cut are reached at a reduced lateness within five
+       minutes. The W = 16 figures come from the derivation that the model
+       checks at its size.
+     - Model: the stepping B runs of ``model/count.m`` and their variants
+       with a known bug (``make model``).
+   * - B5
+     - A drain merge that clamps 65,534 + 2 to 65,535 sets no sticky bit,
+       or sets it in the next view, and ``PHOTONS`` misses both photons.
+     - Medium
+     - No merge (B2). The sticky bit and ``PHOTONS`` follow the bank write,
+       as in the respin.
+     - Bench: ``+test=store_saturate`` (stored increments to a count at
+       65,535, with the sticky bit and ``PHOTONS`` checked against the
+       model), part of the sign-off run ``saturation``. A fault that drops
+       the sticky bit only for stored writes is not caught, because queued
+       writes of the same burst also find 65,535.

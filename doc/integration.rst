@@ -190,3 +190,47 @@ What changes for firmware:
 Either change can ship alone. ``make eco-tie`` and ``make eco-sticky``
 build the slice with one change, and each is signed off at slice level, as
 the README shows.
+
+Stepping B
+----------
+
+Stepping B is a new layout of both levels from its own RTL (specification,
+Stepping B). It counts every count request at full rate, carries the
+respin's two changes in its logic, and is handed over in
+``build/handoff/b/`` beside the views of release 1.0.
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Stepping B against 1.0
+   * - Outline and pins
+     - A new LEF at both levels. The slice is 169.776 x 84.240 um and the die
+       184.464 x 717.120 um, wider than 1.0 because the overflow store does not fit
+       1.0's slice at 53% utilization. The pins keep their edges and their
+       order.
+   * - Drain start
+     - ``DRAIN_LAG`` is 64 cycles, 8 more than in 1.0. The first beat of
+       every view leaves the die 8 cycles later after the cut, and the
+       stream receiver must expect it there. The beats, their order and
+       ``VIEW_PERIOD``'s minimum of 1,100 are unchanged.
+   * - Timing views and budgets
+     - New Liberty files for every corner. The port budgets are 1.0's.
+   * - Supplies
+     - The same grid and supply pins.
+   * - GDS
+     - New on every layer
+
+What changes for firmware:
+
+- A late count request no longer costs a count. ``COUNT_DROPS`` stays 0 for
+  every legal traffic, so a nonzero value means traffic outside the
+  specification or a fault.
+- The slice register ``STORE_PEAK`` (0x0A4) gives the highest occupancy of
+  the slice's overflow store since the counters were last cleared. Legal
+  traffic keeps it at or below 15, against a store of 16 entries.
+- ``STATUS`` bit 8 is the sticky saturation bit and ties alternate, as in
+  the respin (above).

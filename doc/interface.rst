@@ -131,6 +131,11 @@ during every beat, and ``m_axis_tlast`` is 1 on beat 1,023 only. While
 ``m_axis_tvalid`` is 0, ``m_axis_tdata``, ``m_axis_tuser`` and
 ``m_axis_tlast`` are 0.
 
+In stepping B ``DRAIN_LAG`` is 64, so the drain begins 8 cycles later.
+Late count requests wait in the overflow store and are written before the
+drain (specification, Stepping B). Everything else about the drain is the
+same.
+
 A count is a saturating 16-bit number: it stops at 65,535. Every count of a
 drained bank reads 0 in the next view that uses that bank.
 
@@ -245,7 +250,8 @@ Slice s is at 0x1000 x (s + 1).
        the base revision, other bits 0. In the respin, bit 8 is the sticky
        saturation bit: it is set when a count write of this slice finds its
        count at 65,535, and cleared by the core reset and at every view
-       cut. A saturation in the cycle of a cut sets it.
+       cut. A saturation in the cycle of a cut sets it. Stepping B has the
+       sticky bit as the respin does.
    * - 0x080
      - ``HITS``
      - RO
@@ -285,7 +291,11 @@ Slice s is at 0x1000 x (s + 1).
      - 0
      - Count requests dropped at the latency bound or because the count
        queue was full, and count writes refused because the drain of their
-       bank had begun or a clear was running
+       bank had begun or a clear was running. In stepping B a request that
+       passes its last cycle enters the overflow store instead, and the
+       counter counts requests that find their queue or the store full and
+       old-view entries still in the store when their bank's drain begins.
+       Legal traffic causes none of these in stepping B.
    * - 0x09C
      - ``BORDER_UNMATCHED``
      - RO
@@ -298,6 +308,15 @@ Slice s is at 0x1000 x (s + 1).
      - Held entries that found no decision (their own copy is counted).
        Slice 0 has no south neighbor, so there it counts every cluster
        that lies wholly in row 0.
+   * - 0x0A4
+     - ``STORE_PEAK``
+     - RO
+     - 0
+     - Stepping B only. Bits 4:0, the highest number of entries in the
+       slice's overflow store since the counters were last cleared, entries
+       whose write is in flight included, other bits 0. It does not wrap.
+       Legal traffic never takes it above 15. In 1.0 the offset is not
+       listed and an access to it is refused.
    * - 0x400 + 4p
      - ``TRIM[p]``
      - RW
@@ -305,7 +324,7 @@ Slice s is at 0x1000 x (s + 1).
      - Trim word of pixel p: bits 15:0 gain (unsigned, 4.12), bits 31:16
        offset (signed)
 
-The counters are 32 bits wide and wrap. They are cleared by a core reset and
+The counters other than ``STORE_PEAK`` are 32 bits wide and wrap. They are cleared by a core reset and
 when a start of acquisition begins its clear.
 
 The calibrated amplitude of a hit is ((amplitude x gain) >> 12) + offset,
@@ -407,12 +426,16 @@ Where requests meet
        memory.
    * - Two count increments of one pixel in consecutive cycles
      - Both are counted (same-pixel forwarding).
+   * - A stored increment and a queued one for the same count, in stepping B
+     - Both are counted, in either order, through the same forwarding.
    * - A count and the drain
      - They use different banks. The 44-cycle bound from a hit pin to its
        count write is shorter than ``DRAIN_LAG``, so every count of a view
        is written before its drain reads the bank. A count request that
        would break the bound is dropped, and a count write into a bank whose
-       drain has begun is refused. Both are counted in ``COUNT_DROPS``.
+       drain has begun is refused. Both are counted in ``COUNT_DROPS``. In
+       stepping B such a request enters the overflow store instead, and
+       every stored increment is written before the drain of its bank.
    * - A start and a drain
      - The start waits until ``STATUS.draining`` is 0, which covers the
        drain of a view cut before the stop.

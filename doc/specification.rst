@@ -62,7 +62,8 @@ The parameter ``WINDOW_SLOTS`` sets the number of own slots in a slice's
 cluster window, and 12 to 24 are accepted. The design is built with 18, the
 count whose placed slice comes nearest the trial estimate (see Sizes). The
 window W is at most 16 cycles, so the slots above the sixteenth are spare
-capacity that full rate never needs.
+capacity that full rate never needs. Stepping B is built with 16, the least
+that W = 16 allows, to make room for its overflow store (Stepping B).
 
 Slice data path
 ---------------
@@ -1245,6 +1246,344 @@ faults of the respin's logic (``tests/cases/respin_mutants/``) in the
 patched copy, and the respin bench must fail on each: the ten tie faults are
 caught by ``respin_ties`` and the five sticky faults by ``respin_sticky``.
 
+Stepping B
+----------
+
+Stepping B is the next full-layer stepping. It carries the respin's two
+changes in the RTL and makes counting lossless at full rate: a request
+whose last cycle passes goes into an overflow store of registers instead of
+being dropped, and the store is emptied into the banks before their drain.
+Everything that this section does not name is as in release 1.0.
+
+Source tree
+~~~~~~~~~~~
+
+Stepping B's RTL is the 1.0 RTL with changes, kept as a tree of changed
+files: ``rtl_b/`` holds only the units that stepping B changes or adds, and
+every other unit is taken from ``rtl/`` (``RTL_B_FILES`` in the
+``Makefile``). The frozen ``rtl/`` stays as it is, so that release 1.0 and
+its ECO patches rebuild byte for byte from the same files, and a unit that
+both steppings share exists once. Patches applied to a copy, as the
+respin's are, were not chosen: stepping B is a new layout from its own RTL
+with its own freeze and later changes, and a patch on a patch is hard to
+review and to change. The testbench and the reference model stay shared,
+with stepping B behind the define ``STEPPING_B``, as the respin's changes are
+behind ``RESPIN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File in ``rtl_b/``
+     - Change against 1.0
+   * - ``csc_count.v``
+     - Overflow store, take gate and pick, store flag through the read-modify-write, drops of stepping B (and the respin's saturation output)
+   * - ``csc_count_queue.v``
+     - Up to two late requests leave a queue in one cycle, and the due flags of the first entries are registered a cycle ahead
+   * - ``csc_count_store.v``
+     - New: the overflow store
+   * - ``csc_sequencer.v``
+     - The drain starts 8 cycles later
+   * - ``csc_slice.v``
+     - Drain delay of the take gate, store occupancy to the registers (and the respin's wiring)
+   * - ``csc_slice_regs.v``
+     - ``STORE_PEAK`` and a wider drop step (and the respin's sticky bit)
+   * - ``csc_close_lane.v``, ``csc_cluster.v``, ``csc_winner_node.v``
+     - The respin's tie toggle, as ``eco/tie_toggle.patch`` makes it
+
+Overflow store
+~~~~~~~~~~~~~~
+
+Each slice's count unit keeps 1.0's two queues and head register, and adds
+a store of ``STORE_DEPTH`` entries. An entry holds a request's pixel, bin
+and view bit. A request counts as written when its write is issued to its
+bank word or when it enters the store, and the 44-cycle bound (Latency)
+applies to that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event
+     - What the count unit does
+   * - A queued request can no longer reach the head register by its last
+       cycle
+     - It leaves its queue in that cycle, without taking the head register,
+       and enters the store. Up to two requests of one queue share a last
+       cycle, so up to four enter the store in one cycle.
+   * - Every cycle
+     - The first store entry not yet taken goes to the head register, as a
+       queued request would. With no such entry, or while the take gate
+       holds it, each queue offers its first entry that is not leaving late
+       (entry 0, 1 or 2), and the offer with the earlier last cycle goes, the
+       urgent queue's on a tie.
+   * - A store entry is taken
+     - It stays in the store until its write is issued. It passes the head
+       register, the read and the write with a flag, and it reads and
+       forwards like a queued request.
+   * - An old-view entry is first in the store
+     - It is taken only while its write can still be issued before the
+       drain of its bank begins: taken in cycle c, it is written in cycle
+       c + 3, which must come before the drain's first cycle.
+   * - The drain of its bank has begun and an old-view entry is still
+       first in the store
+     - The entry is dropped and counted in ``COUNT_DROPS``.
+   * - A request leaves its queue late and the store is full
+     - The request is dropped and counted in ``COUNT_DROPS``.
+   * - A request finds its queue full
+     - The request is dropped and counted in ``COUNT_DROPS``, as in 1.0.
+   * - ``view_clear`` or a core reset
+     - The store is emptied with the queues and the pipeline.
+
+The store goes first because its entries are those whose last cycles have
+passed, so the count unit serves every request in order of its last cycle
+(earliest deadline first). Serving the store only in cycles in which no
+queued request is due would not do: at one request a cycle a queued request
+is due in every cycle, the store would not drain, and an old-view entry
+would meet the drain of its bank. Serving by last cycle also serves the old
+view first at the cut without a rule of its own, because every request of
+the old view has a last cycle of at most X + 38 and every request of the
+new view one of at least X + 39, X being the cycle in which ``view_cut`` is
+in the slice's input register. The store is first in first out, and its
+entries arrive in order of their last cycles, so it holds the old view's
+entries ahead of the new view's.
+
+A queue offers the entry behind one that is leaving late, because a head
+that leaves late while the store has nothing to take would otherwise cost
+the read-modify-write a cycle. At one request a cycle no idle cycle makes
+that up, and in the bench the store's peak grew by one with each burst of a
+long train (to 17 with a store of 20) until the queues offered the entry
+behind.
+
+A request that finds its queue full is dropped, as in 1.0, and not put into
+the store, which would need five more write ports on the store. The queue
+depths are derived below so that legal traffic never fills them.
+
+A stored increment is counted once, by its bank write. The sticky
+saturation bit and ``PHOTONS`` follow that write, so a stored increment
+that finds its count at 65,535 sets the bit and counts in ``PHOTONS``
+exactly as a queued one does. No drain merges stored increments.
+
+Store size, queue depths and drain start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures follow from the demand that legal traffic can put on the
+read-modify-write, which serves one request a cycle. A request can leave
+the queues only in a span that ends at its last cycle, and each request is
+paid by an own hit of its own that arrives at most D cycles after the hit
+it is timed from, D being at most W - 1. As Count queue and bin counter
+derives, a stretch of n cycles can hold the whole spans of at most
+n + E requests, with E = W + D - 19, which is 12 at W = 16.
+
+Take any cycle t and the last cycle s before it in which the count unit
+took nothing or took a request whose last cycle is after t. Every request
+taken from s + 1 to t has its last cycle at or before t and entered the
+queues after s, because one pending in cycle s would have been taken
+instead. The requests whose last cycle has passed by t and that are not yet
+taken are therefore at most the requests whose spans lie in s + 1 to t,
+less the t - s taken: at most E. The store holds those and the entries in
+flight, of which there are at most three (head register, read and write).
+The store therefore holds at most E + 3 entries, 15 at W = 16, and has 16.
+The count model, which runs the rule as built cycle by cycle, finds a
+bound one lower: at W = 16 with a lateness of 7 cycles (E = 4) the backlog
+is at most E - 1 and the peak E + 2, and at E = 1 the peak is E + 1
+(``model/README.rst``). That gives 14 at W = 16. In the bench the old view's longest backlogs
+(``store_last_write``) and a burst at the cut (``store_cut``) both take the
+store to 13.
+
+The old view's requests all have last cycles up to X + 38, so at X + 38 at
+most E of them are late and not yet taken, and none arrives after that.
+They are taken one a cycle from the store and each is written 3 cycles after
+it is taken. With the count model's backlog of E - 1 = 11 at X + 38, the
+last is taken at X + 49 and written at X + 52, which is X + 40 + E, the
+form that the model confirms at E = 1. The drain must therefore begin at
+X + 53 or later, 5 cycles later than in 1.0. It begins at X + 56, 8 cycles
+later, which leaves 3 cycles of margin, and 2 if the backlog reached the
+bound E of the argument above. The take gate lets an old-view entry be taken up to
+X + 52, whose write lands at X + 55, the cycle before the drain. In the bench
+the old bank's last write comes at X + 51 (``store_last_write``), 5 cycles
+before the drain.
+
+The queues hold only requests whose last cycles are still ahead, and while
+the store has entries they are not served at all. After the pick and the
+late exits of a cycle t, a queued request at W = 16 has its last cycle from
+t + 1 to t + 6 in the urgent queue and from t + 1 to t + 10 in the lane
+queue, and each seed cycle gives a queue at most two requests, so the urgent
+queue holds at most 12 and the lane queue at most 20. At a smaller W the
+spans are longer, but no more requests wait than the spread of the delays
+from the own hits that pay for them to the queues' inputs allows: W + 4 in
+all. The lane queue has 20 entries, and the urgent queue 16. For the urgent
+queue the per-cycle bound at a smaller W is 2(22 - W), and the smaller of
+it and W + 4 is 16 or less for every W up to 16 except W = 13, where it is
+17. The W + 4 bound is an argument, not a proof, and neither the count
+model nor the bench has run W = 13 at full load, so whether the urgent
+queue can fill at W = 13 is open. In the bench a burst at the cut filled an
+urgent queue of 8 and dropped 5 counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - From
+   * - Late requests not yet taken, at most
+     - 11
+     - E - 1 in the count model, E = W + D - 19 = 12 by the argument
+   * - Store entries, in flight included
+     - 14 (16 built)
+     - E + 2 in the count model, E + 3 = 15 by the argument
+   * - Urgent queue
+     - 12 (16 built)
+     - Two a seed cycle over 6 last cycles
+   * - Lane queue
+     - 20 (20 built)
+     - Two a seed cycle over 10 last cycles
+   * - Old bank's last write
+     - X + 52
+     - X + 40 + E, count model
+   * - Drain start
+     - X + 56 (1.0: X + 48)
+     - The last write, and 3 cycles of margin
+
+``DRAIN_LAG`` is therefore 56 + 8 = 64 cycles at the die pins. The
+bank that counts again two cuts after it stopped is drained and zeroed
+48 + 8 + 1,024 = 1,080 cycles after the first of those cuts reaches the slice,
+so the minimum ``VIEW_PERIOD`` of 1,100 still holds, with 20 cycles to spare.
+
+Occupancy counter
+~~~~~~~~~~~~~~~~~
+
+The slice register ``STORE_PEAK`` (interface document) gives the highest
+number of valid store entries since the last clear, entries in flight
+included, because an entry leaves the store only when its write is issued.
+It tells how close a view came to the store's depth. Legal traffic never
+reaches more than the derived peak above.
+
+Respin function in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tie toggle and the sticky saturation bit are in stepping B's RTL as the
+respin's patches make them (Respin), with the rules of Prepared changes:
+``STATUS`` bit 8 is the sticky bit, and ties alternate between the tied
+pixels with a toggle per slice. ``WINDOW_SLOTS`` is 16, the planned value
+and the least that W = 16 allows.
+
+Verification of stepping B
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model and the testbench take stepping B behind the define
+``STEPPING_B``, which implies ``RESPIN``. Under it the model counts every
+request (no drop is expected), expects the drain 8 cycles later, and
+knows ``STORE_PEAK``. ``make sim-b`` runs stepping B's bench on
+``RTL_B_FILES`` with probes of the count unit, and the sign-off
+configurations ``signoff/csc_slice_b.toml`` and ``signoff/csc_die_b.toml``
+run the same bench without the probes. The sign-off bench takes at most
+twelve runs, so under ``STEPPING_B`` three runs go on with further cases
+after a core reset: ``ties`` with ``respin_ties``, ``saturation`` with
+``respin_sticky`` and ``store_saturate``, and ``resets`` with
+``store_flush``. Every run of stepping B ends by checking that no count was
+dropped and that ``STORE_PEAK`` stays within its bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - Case
+     - Review finding
+   * - ``burst``
+     - The 1.0 run that drops 48 counts on release 1.0. It passes: no count
+       dropped, every drained count equal to the model, and the store used
+       in the slices that the burst loads
+     - 17
+   * - ``store`` (``store_cut``)
+     - A burst in the old view meeting one in the new view at the cut, every
+       count and the occupancy counter checked, and the counter back to 0
+       after the clear of a start
+     - B2
+   * - ``store`` (``store_last_write``)
+     - The old view's longest backlogs back to back, the last ending at the
+       cut, so that the old bank's last write comes as late as legal traffic
+       allows. The probe gives its cycle against the drain's
+     - B1
+   * - ``store`` (``store_same_word``)
+     - A store entry and a queued request for the same word in consecutive
+       cycles of the read-modify-write, seen by the probe
+     - 
+   * - ``saturation`` (``store_saturate``)
+     - Stored increments to a count at 65,535: the count stays, ``STATUS``
+       bit 8 is set and ``PHOTONS`` counts every write
+     - B5
+   * - ``resets`` (``store_flush``)
+     - A stop and start and a core reset with entries in the store, and an
+       APB access in the first cycle after each reset ends
+     - 
+   * - ``soak`` (``make soak-b``)
+     - Charge-sharing traffic at W = 16 and W = 8 over 128 views, with the
+       drops per million hits and the store's peak
+     - 
+
+On the frozen RTL every run of ``make sim-b`` passes (twelve runs, 131 s
+in all), with no count dropped anywhere. The store's peak is 13 in
+``store_cut`` and ``store_last_write``, 9 in ``burst``, and the old bank's
+last write comes 5 cycles before the drain. The soak (``make soak-b``, 32
+views of 4,096 cycles at each window) took 1,047,708 hits at W = 16 and
+1,047,722 at W = 8 with no drop (0 per million hits) and never used the
+store. ``make store-mutants`` plants six hand-written faults of the count
+unit and its registers (``tests/cases/store_mutants/``), and the bench
+catches each. A fault that drops the sticky bit only for stored writes is
+not caught, because queued writes of the same burst also find 65,535.
+
+The sign-off mutant check draws its mutants from stepping B's RTL.
+In run 29 the slice's bench caught 25 of 30 mutants (83.3%, against the
+bar of 85%) and 19 of 20 in control logic, so the mutant check fails and
+stands in ``signoff/pending``. The survivors, and what is known of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mutant
+     - Change
+     - Status
+   * - 0
+     - The lane queue's append to one entry position stuck off
+     - Open. No run fills the lane queue that deep; a run that does is
+       the next test to write
+   * - 29
+     - The urgent queue's due flag of the entry that moves to the head when
+       two entries leave late and the third is taken in one cycle,
+       inverted
+     - Open. The wrong flag moves one request into the store a cycle early
+       or late, which changes no count, only the store's occupancy
+   * - 4
+     - An own slot's store enable (as survivor 4 of 1.0)
+     - No die input can tell it apart: ``WINDOW`` changes only while
+       acquisition is stopped, and the slots close long before
+   * - 9
+     - The ring node's addressed term (survivor 8 of 1.0)
+     - Proved equal for slice 0 in its context (``make mutant-proofs``)
+   * - 15
+     - A bit of a lane request's last cycle (survivor 14 of 1.0)
+     - Open. In stepping B it changes only the store's occupancy and the
+       write's timing, never a count, and the bench checks ``STORE_PEAK``
+       as a range
+   * - 102 (control)
+     - The take gate's counter held
+     - No legal traffic tells it apart: the old view's last write comes
+       well before the gate closes, and an old-view entry still waiting
+       when it closes would be dropped and counted either way
+
+Of 1.0's other survivors, slice mutant 97 (an own slot's store enable) was
+caught by ``workload`` in a mutant check on a copy of the configuration
+with the RTL before the queues' last change, and is not in run 29's draw. The die's ``write_stale`` drain term
+has no input that tells it apart in stepping B, because no old-view write
+can be issued in the drain's first cycle: queued requests are written by
+X + 40, and the take gate keeps stored ones before X + 56. The bank clock
+enable stuck at 1 costs only power, and an RTL assertion that the mutant
+check does not read catches it, as in 1.0.
+
 Targets
 -------
 
@@ -1301,6 +1640,13 @@ gates in ``rtl/csc_count.v``. Synthesis ignores them, and the slice's
 synthesized netlist is the same file with and without them. The full-rate
 count loss (Count queue and bin counter) was judged against the freeze and
 left the RTL as it is.
+
+Stepping B's RTL (``rtl_b/`` with the units that it takes from ``rtl/``) is
+frozen at commit ``2cec6c8``, whose layout is the first whose whole
+sign-off of both levels ran (run 28). Its outline is fixed there:
+169.776 x 84.240 um for the slice and 184.464 x 717.120 um for the die. A
+later change to stepping B's RTL needs a reason from a report, a review or
+a failing test.
 
 At the freeze all bench runs together cover 98.3% of the die's RTL lines
 (817 of 831) and 97.8% of its branches (350 of 358), against 90%
@@ -1375,6 +1721,17 @@ check the bound on the loss of a burst given above, and run the three
 changes of the table. Its variants ``count_no_forward``,
 ``count_no_last_forward``, ``count_short_queue``, ``count_early_drain``,
 ``count_short_bound`` and two short loss limits must fail.
+
+The count model also runs stepping B's count unit, with the overflow store,
+the late exit, the queues offering the entry behind one that leaves late,
+the take gate and the drain, at W = 16 with the lateness reduced to 4 to 7
+cycles so that a run of under five minutes reaches the store's peak and a
+view cut. Its stepping B runs check that no request is lost and that the
+store, its backlog and the old view's last write stay within the forms that
+Stepping B derives. Its variants with a store one entry smaller, the new
+view served first at the cut, an entry freed when it is taken, an early
+drain and a third due entry must fail, and the rule first specified, in
+which a queue offers only its head, is a listed miss.
 
 The models leave out rows 30 and 34 and the other border of each slice, the
 halo drop, time stamps other than the arrival cycle, the wrap of the key

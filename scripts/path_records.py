@@ -102,8 +102,9 @@ def main():
         "centres in um from the level's origin. Sign-off reports the",
         "paths to output ports apart (output_setup, output_hold) and reads them",
         "differently, so its figures for paths to scan_out and the other outputs",
-        "differ from those here (by 43 ps on the die's worst). Paths between",
-        "registers agree with its figures within 1 ps.",
+        "differ from those here" + (" (by 43 ps on the die's worst)." if args.levels == list(LEVELS) else ".")
+        + " Paths between",
+        "registers agree with its figures within 1 ps" + ("." if args.levels == list(LEVELS) else " on 1.0's levels."),
         "",
     ]
     for level in args.levels:

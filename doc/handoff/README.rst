@@ -1,14 +1,18 @@
 Hand-off
 ========
 
-The hand-off holds two revisions of both levels. The base is the signed-off
-layout of the frozen RTL. The respin is the metal-only revision, in which the
-tie toggle and the sticky saturation bit are made in spare cells on the
-base's routed slice, and the die takes the respin slice in its eight places.
-Each revision has one folder per level under ``build/handoff/``:
+The hand-off holds two revisions of release 1.0 and stepping B, each at
+both levels. The base is the signed-off layout of the frozen 1.0 RTL. The
+respin is the metal-only revision, in which the tie toggle and the sticky
+saturation bit are made in spare cells on the base's routed slice, and the
+die takes the respin slice in its eight places. Stepping B is a new layout
+of both levels from its own RTL, whose outline goals are still open
+(specification, Stepping B). Each has one folder per level under
+``build/handoff/``:
 
 * ``base/csc_slice`` and ``base/csc_die``
 * ``respin/csc_slice`` and ``respin/csc_die``
+* ``b/csc_slice`` and ``b/csc_die``
 
 ``doc/handoff/MANIFEST.tsv`` lists every delivered file with its size and
 hash, so that you can tell whether a rebuilt hand-off is the one that was
