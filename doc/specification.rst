@@ -1642,8 +1642,9 @@ count loss (Count queue and bin counter) was judged against the freeze and
 left the RTL as it is.
 
 Stepping B's RTL (``rtl_b/`` with the units that it takes from ``rtl/``) is
-frozen at commit ``2cec6c8``, whose layout is the first whose whole
-sign-off of both levels ran (run 28). Its outline is fixed there:
+frozen at commit ``2cec6c8``, the RTL of the first whole sign-off runs of
+both levels (runs 29 and 30, whose layout differs from that commit's only by
+a slew repair step in the flow). Its outline is fixed there:
 169.776 x 84.240 um for the slice and 184.464 x 717.120 um for the die. A
 later change to stepping B's RTL needs a reason from a report, a review or
 a failing test.
