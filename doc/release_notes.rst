@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds stepping B to release 1.0. Stepping B is a full-layer
+stepping of both levels from its own RTL (``rtl_b/`` with the units that it
+shares with 1.0), frozen at commit ``2cec6c8``. It counts every count
+request at full rate: a request whose last cycle passes waits in an
+overflow store and is written before its bank drains, so the run ``burst``
+that loses 48 counts on 1.0 passes in stepping B's sign-off bench. It also
+carries the respin's tie toggle and sticky saturation bit in its logic.
+Release 1.0 is unchanged and rebuilds byte for byte from the same tree.
+
+The content is that of commit ``ad1ac0d``. Its figures come from the whole
+sign-off runs 29 (``csc_slice_b``) and 30 (``csc_die_b``) in the working
+checkout and from the own checks on the same builds (`run record
+<../runs/017-stepping-b-signoff.rst>`__). ``make signoff`` on a clean clone
+of ``0cd2d8c`` (run 28) rebuilt release 1.0's six layouts byte for byte and
+was stopped before it ended, so no clean-checkout run that builds and signs
+off both steppings has ended.
+
+Stepping B is not signed off. Its outline does not fit the outline goals
+of 1.0 that its configurations include (slice 14,302 um2 against 13,575,
+die 132,283 um2 against 126,087), both goals stand in ``signoff/pending``,
+and its runs end in SIGNOFF OPEN. ``signoff run --release``, which allows
+nothing open, therefore fails on both of its configurations on the
+outline goal alone.
+
+What changes against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The count unit: an overflow store of 16 entries, deeper queues (urgent
+  16, lane 20), the queues offering the entry behind one that leaves late,
+  and a take gate for the old view's entries (specification, Stepping B).
+- The drain starts 8 cycles later: ``DRAIN_LAG`` is 64 (interface).
+- The slice register ``STORE_PEAK`` (0x0A4).
+- ``STATUS`` bit 8 is the sticky saturation bit, and ties alternate, as in
+  the respin.
+- ``WINDOW_SLOTS`` is 16 (1.0: 18).
+- A new layout: slice 169.776 x 84.240 um, die 184.464 x 717.120 um, with
+  new LEF, GDS and timing views (integration notes, Stepping B).
+
+Figures of stepping B
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Die
+   * - Sign-off verdict
+     - FAIL: mutants 25 of 30 (bar 26), now pending; outline open
+     - FAIL: levels reads the slice's FAIL; outline open; 27 checks passed
+   * - Setup at SS, hold at FF
+     - +0.073 ns, +0.005 ns
+     - +0.186 ns, +0.005 ns; flat +0.056 ns, +0.006 ns
+   * - Outline
+     - 169.776 x 84.240 um (14,302 um2)
+     - 184.464 x 717.120 um (132,283 um2)
+   * - Power, IR drop
+     - 33.4 mW, 0.55% VDD
+     - 272.7 mW, 1.18% VDD
+   * - Count drops in the bench and the soak
+     - none
+     - none
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The outline goals of stepping B, above.
+- One slice mutant short of the bar, with the survivors listed in the
+  specification (Verification of stepping B).
+- Whether the urgent queue can fill at W = 13 (specification, Store size,
+  queue depths and drain start).
+- A clean-checkout ``make signoff`` of 1.0 and stepping B that ends.
+
+
 Release 1.0
 -----------
 

@@ -1575,6 +1575,13 @@ stands in ``signoff/pending``. The survivors, and what is known of each:
        well before the gate closes, and an old-view entry still waiting
        when it closes would be dropped and counted either way
 
+In run 30 the die's bench caught 29 of 30 mutants (2 more were proved
+equal) and 16 of 20 in control logic, which passes. Its survivors are a
+store position of slice 0, whose store no run fills because slice 0 has no
+south neighbour to send it yours decisions, the drain term of
+``write_stale`` and the bank clock enable held on (both as in 1.0, below),
+and the take gate's counter held open.
+
 Of 1.0's other survivors, slice mutant 97 (an own slot's store enable) was
 caught by ``workload`` in a mutant check on a copy of the configuration
 with the RTL before the queues' last change, and is not in run 29's draw. The die's ``write_stale`` drain term

@@ -327,3 +327,47 @@ every slack here is an estimate.
      - 23,283 synthesized
      - 3,675 synthesized, 4,146 at the floorplan
      - `015-store-trial.rst <015-store-trial.rst>`_
+   * - 27
+     - csc_slice, stepping B
+     - ``signoff run signoff/csc_slice_b.toml --record`` on the layout with queues of 16 and 20 and a store of 20, before the lost pick was mended: SIGNOFF OPEN, 27 checks passed, the outline goal open (14,266 um2)
+     - +0.068
+     - 0
+     - +0.006
+     - 0
+     - 0 (deck)
+     - 27,358
+     - 4,895 (sign-off)
+     - `016-stepping-b-count.rst <016-stepping-b-count.rst>`_
+   * - 28
+     - all, 1.0 and stepping B
+     - ``make signoff`` on a clean clone of ``0cd2d8c``: every layout built, 1.0's six byte for byte as released; ``csc_slice_b`` failed one slew item (hold buffer, 0.333 ns against 0.32); stopped before the die runs and own checks
+     - not complete
+     - not complete
+     - not complete
+     - 0
+     - not complete
+     - as runs 24 and 29
+     - as runs 24 and 29
+     - `017-stepping-b-signoff.rst <017-stepping-b-signoff.rst>`_
+   * - 29
+     - csc_slice, stepping B
+     - ``signoff run signoff/csc_slice_b.toml --record`` at ``df0d7b6`` (frozen RTL, slew repaired after the hold repair): SIGNOFF FAIL, 26 checks passed, mutants 25 of 30 (bar 26), outline goal open (14,302 um2)
+     - +0.073
+     - 0
+     - +0.005
+     - 0
+     - 0 (deck)
+     - 30,318
+     - 4,918
+     - `017-stepping-b-signoff.rst <017-stepping-b-signoff.rst>`_
+   * - 30
+     - csc_die, stepping B
+     - ``signoff run signoff/csc_die_b.toml --record`` at ``ad1ac0d`` (assertions on after the reset in the bench): SIGNOFF FAIL, 27 checks passed, levels failed because run 29 failed, outline goal open (132,283 um2); gatesim passes from random states
+     - +0.186
+     - 0
+     - +0.005
+     - 0
+     - 0 (deck)
+     - 14,760
+     - 1,847
+     - `017-stepping-b-signoff.rst <017-stepping-b-signoff.rst>`_

@@ -17,6 +17,24 @@ csc_die,setup_slack_ns,0.217951
 csc_die,synth_cells,5819
 csc_die,timed_endpoints,16382
 csc_die,wire_length_um,113286
+csc_die_b,bench_cycles,10821
+csc_die_b,bench_ghits_per_s,7.2007
+csc_die_b,bench_hits_per_cycle,1
+csc_die_b,bench_sustained_from_ns,3045.3
+csc_die_b,bench_sustained_to_ns,6590.5
+csc_die_b,cell_area_um2,1846.66
+csc_die_b,core_area_um2,130254
+csc_die_b,die_area_um2,132283
+csc_die_b,excepted_endpoints,6176
+csc_die_b,exceptions,10
+csc_die_b,hold_slack_ns,0.005114
+csc_die_b,max_delays_ns,11.111
+csc_die_b,period_ns,1.111
+csc_die_b,power_mw,272.713
+csc_die_b,setup_slack_ns,0.18596
+csc_die_b,synth_cells,5821
+csc_die_b,timed_endpoints,16382
+csc_die_b,wire_length_um,119606
 csc_die_respin,bench_cycles,9382
 csc_die_respin,bench_ghits_per_s,7.2007
 csc_die_respin,bench_hits_per_cycle,1
@@ -52,6 +70,23 @@ csc_slice,setup_slack_ns,0.04942
 csc_slice,synth_cells,22005
 csc_slice,timed_endpoints,36612
 csc_slice,wire_length_um,161368
+csc_slice_b,bench_cycles,10821
+csc_slice_b,bench_ghits_per_s,7.2007
+csc_slice_b,bench_hits_per_cycle,1
+csc_slice_b,bench_sustained_from_ns,3045.3
+csc_slice_b,bench_sustained_to_ns,6590.5
+csc_slice_b,cell_area_um2,4918.3
+csc_slice_b,core_area_um2,13793.4
+csc_slice_b,die_area_um2,14301.9
+csc_slice_b,excepted_endpoints,0
+csc_slice_b,exceptions,2
+csc_slice_b,hold_slack_ns,0.005261
+csc_slice_b,period_ns,1.111
+csc_slice_b,power_mw,33.4448
+csc_slice_b,setup_slack_ns,0.072835
+csc_slice_b,synth_cells,24982
+csc_slice_b,timed_endpoints,37350
+csc_slice_b,wire_length_um,176236
 csc_slice_respin,bench_cycles,9382
 csc_slice_respin,bench_ghits_per_s,7.2007
 csc_slice_respin,bench_hits_per_cycle,1

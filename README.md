@@ -25,100 +25,120 @@ A slice does not keep full rate for every legal traffic at W = 16, because
 a legal burst of count requests loses counts (design review finding 17: the
 bench run `burst` drops 48). The six configurations of 1.0 pass the
 sign-off command with a sign-off bench that leaves `burst` out, and the run
-stands in `signoff/pending` as a listed miss. Stepping B, in work on this
-branch, is the stepping that removes the loss (specification, Stepping B).
+stands in `signoff/pending` as a listed miss.
 
-Release 1.0 holds two revisions, each passing sign-off at both levels: the base,
-built from the RTL frozen at commit `01c4fcb` (see the specification, RTL
-freeze), and the respin, which makes the tie toggle and the sticky
-saturation bit in metal only on the routed base slice, and places the
-respin slice eight times under the base die's unchanged top. Either change
-can also ship alone, as the slice revisions `csc_slice_tie` and
-`csc_slice_sticky`. The [release notes](doc/release_notes.rst) say what the
-release holds.
+Stepping B, the next full-layer stepping, removes the loss: a count request
+whose last cycle passes waits in an overflow store of registers and is
+written before its bank drains (specification, Stepping B). Its bench runs
+`burst` in sign-off with no count dropped. It does not fit 1.0's outline at
+53% utilization: its slice needs 14,302 um2 against 13,575 and its die
+132,283 um2 against 126,087, so both outline goals stand in
+`signoff/pending`. Its slice's bench caught 25 of 30 mutants, one short of
+the bar, so the slice's run ended in SIGNOFF FAIL (run 29), and the die's
+run (30) fails its levels check because it reads that result. That item now
+stands in `signoff/pending` too. Every other check of both levels passes.
+Stepping B is therefore not signed off. Release 1.1 holds stepping B beside
+release 1.0, which stays as released and rebuilds byte for byte
+([release notes](doc/release_notes.rst)).
 
-The figures below come from the content of commit `691ea2a`. `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of it (run 24) rebuilt every
-level and revision from the RTL, bit for bit equal to the builds of runs 13
-to 22, and ended in SIGNOFF PASS with `--release` for all six
-configurations, with every own check passed, in 114 minutes
-([runs/014-release-1.0.rst](runs/014-release-1.0.rst)). In that clean clone
-the lock check had no locked files beside it to compare and was not
-applicable; it passed in runs 19 to 23 and 25 in the working checkout. The
-base figures are those of runs 13 to 15, the respin's those of runs 19 to
-22 ([runs/013-respin-signoff.rst](runs/013-respin-signoff.rst)). Commits
-after `691ea2a` add the scan and four-state checks of the respin, which
-passed on the same builds, and documents. CI (`.ci/run`) passed on a clean
-clone of commit `9c8360a` with an empty home folder in 1,344 s. SRAM timing,
-power and drop rest on the kit's typical-only SRAM views and are estimates.
+The figures of 1.0 come from the content of commit `691ea2a` (release
+1.0, runs 13 to 25, [runs/014-release-1.0.rst](runs/014-release-1.0.rst)).
+`make signoff` on a clean clone of commit `0cd2d8c` with an empty build and
+home folder (run 28) rebuilt all six 1.0 layouts byte for byte equal to
+release 1.0's, and its 1.0 slice runs had passed every check they reached
+when it was stopped for time; the die runs, the hand-off compare and the own
+checks of that run did not run. The figures of stepping B come from runs 29
+(`csc_slice_b`, commit `df0d7b6`) and 30 (`csc_die_b`, commit `ad1ac0d`) in
+the working checkout, on the layout of the frozen RTL with the slew repair
+that run 28 called for, and from the own checks on the same builds
+([runs/017-stepping-b-signoff.rst](runs/017-stepping-b-signoff.rst)). A
+`make signoff` on a clean checkout that builds 1.0 and stepping B and ends
+has not been run. CI (`.ci/run`) passed on a clean clone of commit
+`df0d7b6` with an empty home folder in 1,708 s, on a machine loaded with
+sign-off runs.
 
-| Target (from the requirements) | Base | Respin | Run |
-| --- | --- | --- | --- |
-| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns | slice +0.049 ns (tie and sticky alone +0.049 ns), die top +0.218 ns, flat +0.043 ns; paths through the spares at least +125.3 ps | sign-off, runs 13, 14, 19 to 22; `make flat-timing`, `make flat-timing-respin`; `eco_paths.rpt` |
-| Hold at SS and FF, 8 ps uncertainty | slice +0.006 ns, die top +0.006 ns, flat +0.006 ns | the same; through the spares at least +19.2 ps | as above |
-| Scan shift at 100 MHz, scan enable timed | slice setup +3.6 ns, die +3.4 ns | the same | sign-off, runs 13, 14, 19, 20 |
-| One hit per cycle per slice sustained | 1.0 hit per cycle | 1.0 | bench `+test=workload` |
-| 7.2 Ghit/s per die | 7.20 Ghit/s | 7.20 Ghit/s | bench `+test=workload` |
-| Hit to count write at most 44 cycles | 44 cycles by construction; the soak drops no count, the directed `burst` run drops 48 (open, below) | the same | `make soak`, `make sim`, runs/009-full-rate-loss.rst |
-| About 24,000 cells per slice | 22,005 after synthesis, 27,044 routed | the same 27,044 cells, 45 spares connected | runs 13, 19 |
-| About 13,000 cells at the top | 5,819 after synthesis, 14,437 routed | the same top, byte for byte | runs 14, 20; `make die-respin-same` |
-| Outline: slice at most 13,575 um2, die at most 126,087 um2 | slice 13,574 um2, die 126,087 um2 | the same LEF | sign-off goals |
-| Slice utilization 53% | 52.93% | the same | `make layout-checks` |
-| Channels at most 12 um | 4.32 um | the same | `make layout-checks` |
-| SLVT at most 35% of cells | slice 1.3%, die top 4.8% | the same | `make layout-checks` |
-| Static IR drop 3% per rail (1% slice, 2% die) | slice 0.60% VDD, 0.58% VSS; die 1.23%, 1.14% | slice 0.60%, die 1.23% (VDD) | sign-off, runs 13, 15, 19, 20 |
-| Spare cells about 2%, a flop and a gate group within 20 um | slice 91 groups, 2.11%; top 87 groups, 3.8%, 17.8 um | slice 73 groups whole, 1.98% left, a free spare of every role within 13.7 um of each cell; top none taken | `make layout-checks`, `make spare-usage` (runs/012-spare-usage.rst) |
-| Respin reserve of 120 ps at the winner compare | kept in the layout stages | the tie flags at +125.3 ps, the toggle's D and the compare's endpoints above it | `eco_paths.rpt` of `make eco-respin` |
-| Every layer below M1 equal to the base | | no difference on 17 layers at either level | `make xor` (runs/reports/) |
-| Power on the sustained workload | slice 34.9 mW, die 284.4 mW | the same | sign-off, runs 13, 15, 19, 20 |
-| Layers: slice M1-M6, top M1-M7, M8-M9 power | as required | the same | sign-off routing check |
-| Scan: every chain shifts | 8 slice chains, 69 die chains | the same 69 chains at the base's lengths, 56,138 scan flops; every spare flop taken keeps its chain place | `make scan-shift`, `make scan-shift-respin`, `make spare-usage` |
-| No control output unknown after reset | none, on the RTL and the gate netlists | none, on the patched RTL and the respin netlists | `make four-state-check`, `make four-state-check-respin` |
-| Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8% | sign-off, runs 13, 14, 20 |
-| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 15 of 15 | sign-off; `make respin-mutants` |
-| Equivalence to the (patched) RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky and respin | `make eco-equiv-REV` |
-| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | runs 13 to 15, 19 to 22, 24 (`--release`) |
+SRAM timing, power and drop rest on the kit's typical-only SRAM views and
+are estimates.
 
-The ten worst setup and hold paths of each base level and mode, and the
-global route's congestion, are in [runs/paths.rst](runs/paths.rst). The
-layer XOR reports and the spare usage of the respin are committed in
-[runs/reports/](runs/reports/).
+| Target (from the requirements) | 1.0 base | 1.0 respin | Stepping B | Runs |
+| --- | --- | --- | --- | --- |
+| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns; through the spares at least +125.3 ps | slice +0.073 ns (run 29), die top +0.186 ns (run 30), flat +0.056 ns | 13, 14, 19 to 22, 28; `make flat-timing`, `flat-timing-respin`, `flat-timing-b` |
+| Hold at SS and FF, 8 ps uncertainty | slice +0.006 ns, die top +0.006 ns, flat +0.006 ns | the same; through the spares at least +19.2 ps | slice +0.005 ns, die top +0.005 ns, flat +0.006 ns | as above |
+| Scan shift at 100 MHz, scan enable timed | slice setup +3.6 ns, die +3.4 ns | the same | timed in sign-off mode shift, passed | sign-off |
+| One hit per cycle per slice sustained, 7.2 Ghit/s per die | 1.0 hit per cycle, 7.20 Ghit/s | the same | 1.0 hit per cycle, 7.20 Ghit/s | bench `+test=workload` |
+| Full rate for every legal traffic at W = 16 (no count lost) | not met: `burst` drops 48 | not met, the same | met in the bench: `burst` and the store runs drop none, and the count model finds no loss at its sizes | `make sim`, `make sim-b`, `make model` |
+| Hit to count write at most 44 cycles | 44 cycles by construction | the same | 44 cycles to the write or to the store | specification, Latency and Stepping B |
+| Drops per million hits, charge-sharing soak at W = 16 and W = 8 | 0 and 0 (128 views) | the same | 0 and 0 (32 views, store peak 0) | `make soak`, `make soak-b` |
+| About 24,000 cells per slice | 22,005 after synthesis, 27,044 routed | the same 27,044 cells, 45 spares connected | 24,982 after synthesis, 30,318 routed | 13, 19, 28 |
+| About 13,000 cells at the top | 5,819 after synthesis, 14,437 routed | the same top, byte for byte | 5,821 after synthesis, 14,760 routed; 205,590 cells at both levels | 14, 20, 28 |
+| Outline: slice at most 13,575 um2, die at most 126,087 um2 | slice 13,574 um2, die 126,087 um2 | the same LEF | not met: slice 14,302 um2 (169.776 x 84.240 um), die 132,283 um2 (184.464 x 717.120 um), pending | sign-off goals |
+| Slice utilization 53% | 52.93% | the same | 52.91% | `make layout-checks`, `layout-checks-b` |
+| Channels at most 12 um | 4.32 um | the same | 4.32 um | as above |
+| SLVT at most 35% of cells | slice 1.3%, die top 4.8% | the same | slice 4.9%, die top 4.9% | as above |
+| Static IR drop 3% per rail (1% slice, 2% die) | slice 0.60%, die 1.23% (VDD) | the same | slice 0.55% VDD, 0.58% VSS; die 1.18% VDD, 1.21% VSS (sums 1.73%, 1.79%) | sign-off |
+| Spare cells about 2%, a flop and a gate group within 20 um | slice 91 groups, 2.11%; top 87 groups, 3.8% | slice 73 groups whole, 1.98% left; top none taken | slice 91 groups, 1.94%, every point within 14.5 um; top 87 groups, 3.78%, 17.5 um | `make layout-checks`, `spare-usage`, `spare-usage-b` |
+| Every layer below M1 equal to the base (respin) | | no difference on 17 layers at either level | not applicable, every mask is new | `make xor` |
+| Power on the sustained workload | slice 34.9 mW, die 284.4 mW | the same | slice 33.4 mW, die 272.7 mW | sign-off |
+| Layers: slice M1-M6, top M1-M7, M8-M9 power | as required | the same | as required | sign-off routing check |
+| Scan: every chain shifts | 8 slice chains, 69 die chains | the same, 56,138 scan flops | 8 slice chains (6,847 flops), 69 die chains (57,450 scan flops) | `make scan-shift`, `scan-shift-respin`, `scan-shift-b` |
+| No control output unknown after reset | none | none | none, on the RTL and the gate netlists | `make four-state-check`, `-respin`, `-b` |
+| Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8% | slice 97.5%, 97.1%; die 97.6%, 97.2% | sign-off |
+| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 15 of 15 | slice 25/30 (the bar is 26, pending), 19/20; die 29/30, 16/20; the store's own logic 6 of 6 | sign-off; `make respin-mutants`, `store-mutants` |
+| Equivalence to the RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky and respin | sign-off equiv and rtl | sign-off |
+| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF FAIL on its mutants (now pending), outline open; csc_die_b SIGNOFF FAIL only on its levels check, which reads the slice's FAIL, outline open; every other check of both passes | 24, 28 |
+
+The ten worst setup and hold paths of each level and mode, and the global
+route's congestion, are in [runs/paths.rst](runs/paths.rst) for 1.0 and
+[runs/paths_b.rst](runs/paths_b.rst) for stepping B. The layer XOR reports
+and the spare usage of the respin are in [runs/reports/](runs/reports/).
+The routed stepping B slice is drawn in
+[doc/images/csc_slice_b_routed.png](doc/images/csc_slice_b_routed.png) and
+its die in [doc/images/csc_die_b_routed.png](doc/images/csc_die_b_routed.png).
 
 Closed: the specification and interface, the design review table (18
-findings), the protocol models, the full RTL (frozen), the testbench with
-its reference model, the respin's rules by change and a charge-sharing soak,
-constraints by mode with the scan enable timed in shift, the flow of both
-levels to GDS with a scripted ECO stage for each, the three slice revisions
-and the respin die in sign-off, the layer XOR, the spare usage, the hand-off
-of both revisions with its manifest, the project's own checks (each seen to
-fail on a bad input by `make selftest`), and the CI checks.
+findings and B1 to B5), the protocol models, the 1.0 RTL (frozen) and
+stepping B's RTL (frozen at `2cec6c8`), the testbench with its reference
+model for 1.0, the respin and stepping B, constraints by mode, the flow of
+both levels of both steppings to GDS with a scripted ECO stage for 1.0, the
+three 1.0 slice revisions and the respin die in sign-off, the layer XOR,
+the spare usage, the hand-off of 1.0 and stepping B with its manifest, the
+project's own checks (each seen to fail on a bad input by `make
+selftest`), and the CI checks.
 
 Open:
 
-- Full-rate count loss (design review, finding 17). Legal traffic in which
-  border clusters, whose own hits arrive up to W - 1 cycles after their
-  halo seeds, complete together with own clusters at one a cycle drops
-  counts, which `COUNT_DROPS` shows. A burst of N requests can lose N - 8
-  (count model, `model/README.rst`). The run `burst` drops 48 on both
-  revisions and is listed in `signoff/pending` as `sim-burst`. It is kept
-  out of the sign-off bench, because sign-off's coverage and mutant checks
-  stop beside a failing run, and `make sim` and CI run it as a listed miss.
-  No change judged was lossless within the 44-cycle bound
-  (runs/009-full-rate-loss.rst). Charge-sharing traffic drops none.
-- Mutants that survive: slice 3 of 30 and 1 of 20 control mutants, die 3
-  (respin 2) of 20 control mutants. Two are proved equal to the RTL in their
-  context (`make mutant-proofs`), and the bank clock enable stuck at 1 fails
-  an RTL assertion that the mutant check does not read. Two store enables
-  of the window's own slots and the drain start in `write_stale` have
-  neither a test nor a proof, and a bit of a lane request's last cycle shows
-  only in the run `burst`. See runs/008-mutant-survivors.rst.
+- Stepping B's outline goals. The slice needs 14,302 um2 and the die
+  132,283 um2, against the outlines of 1.0 (13,575 and 126,087 um2) that
+  its configurations include. The rows stand in `signoff/pending`, so
+  stepping B is SIGNOFF OPEN and cannot pass `--release` until its outline
+  is the limit. The overflow store (16 entries) and the deeper queues
+  (urgent 16, lane 20), which the bench and the count model showed legal
+  traffic to need, outweigh what 16 window slots free
+  ([runs/015-store-trial.rst](runs/015-store-trial.rst),
+  [runs/016-stepping-b-count.rst](runs/016-stepping-b-count.rst)).
+- Release 1.0's full-rate count loss (design review, finding 17), as
+  above. The run `burst` drops 48 on both revisions of 1.0 and is listed as
+  `sim-burst`.
+- Stepping B's slice mutants: 25 of 30 caught in run 29, one short of the
+  bar, and listed in `signoff/pending`. The survivors are a lane-queue
+  position that no run fills, a due flag whose error changes no count, the
+  store-enable and last-cycle survivors of 1.0, and the take gate's counter
+  (specification, Verification of stepping B). The 1.0 survivors that stay
+  in 1.0 are as before (runs/008-mutant-survivors.rst).
+- Stepping B's urgent queue at W = 13: the bounds derived give 17 entries
+  there against 16 built, and neither the model nor the bench has run that
+  window at full load.
+- The count model checks stepping B's store at a lateness of up to 7
+  cycles (E up to 4); the W = 16 figures (store peak 15, queues, drain)
+  rest on the derivation that those runs confirm (model/README.rst).
+- A fault that drops the sticky bit only for stored writes is not caught by
+  the bench, because queued writes of the same burst also find 65,535.
 - The respin die's `[frozen]` holds ports, netlist, logic and clock tree in
   sign-off, from the base die's netlist. The sign-off command refuses the
   base DEF as start because it equals the final layout ("frozen.start is
-  the final layout itself"), and cannot read the base database. Placement,
-  layers, pins, pin order and outline are held instead by `make
-  die-respin-same`, which compares the two DEFs byte for byte and fails on a
-  cell moved by a site.
+  the final layout itself", seen again with version 1.6d), and cannot read
+  the base database. Placement, layers, pins, pin order and outline are
+  held instead by `make die-respin-same`.
 - `scan_out` is defined only in shift, and the four-state check does not
   judge it in functional mode.
 
@@ -129,13 +149,17 @@ The test command, which CI runs:
     make test
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks on both levels. Other targets:
+checks on both levels of 1.0, the respin's bench, and stepping B's design
+and bench checks. Other targets:
 
 | Target | What it does |
 | --- | --- |
 | `make sim` | every bench run in the compiled simulator, with its time, and the listed misses |
 | `make sim-tie`, `sim-sticky`, `sim-respin` | the bench of each revision (defines `RESPIN_TIE`, `RESPIN_STICKY`, `RESPIN`) on its patched RTL |
+| `make sim-b` | stepping B's bench (define `STEPPING_B`) on `rtl_b/` with the count unit's probes |
 | `make soak` | the random full-rate soak at W = 16 and W = 8, with its drop figures |
+| `make soak-b` | the same soak on stepping B, with the store's peak |
+| `make store-mutants` | six faults of stepping B's count unit and registers, each of which its bench must catch |
 | `make sim-four-state` | the base runs in the four-state simulator |
 | `make model` | the two protocol models and their seeded-bug variants (outside CI) |
 | `make ci-place` | the slice from RTL through global placement, with the floorplan and scan check |
@@ -143,18 +167,20 @@ checks on both levels. Other targets:
 | `make die-place` | the die through global placement on the slice's views |
 | `make ci-early` | early sign-off (constraints, exceptions, taps) of both placed levels |
 | `make slice-final`, `make die-final` | the base levels to GDS |
+| `make slice-b-final`, `make slice-b-abstract die-b-final` | stepping B's levels to GDS |
+| `make ci-place-b`, `slice-b-equiv`, `ci-early-b` | stepping B's slice through global placement with its checks, its equivalence, and early sign-off of both placed levels |
 | `make eco` | the slice revisions `eco-tie`, `eco-sticky`, `eco-respin` on the routed base, each proved equal to its patched RTL (`eco-equiv-REV`), and the respin die (`die-respin`) |
-| `make signoff` | every level and revision from a clean checkout to GDS, the sign-off command on all six configurations, and the own checks (outside CI); `SIGNOFF_FLAGS=--release` for the release bars |
-| `make own-checks` | layout, flat timing, clock report, scan shift and four-state checks of base and respin, respin mutants, layer XOR, respin die against base, spare usage, hand-off and manifest |
+| `make signoff` | every level and revision of 1.0 and stepping B from a clean checkout to GDS, the sign-off command on all eight configurations, and the own checks (outside CI); each run's verdict is PASS, OPEN or FAIL |
+| `make own-checks` | layout, flat timing, clock report, scan shift and four-state checks of base, respin and stepping B, respin mutants, layer XOR, respin die against base, spare usage of 1.0 and stepping B, hand-off and manifest |
 | `make selftest` | each own check on bad inputs, where it must fail |
 | `make respin-mutants` | 15 faults of the respin's logic, each of which the respin bench must catch |
 | `make mutant-proofs` | the mutants that the design masks, each proved equal to the RTL in its context |
 | `make xor` | the layer XOR below M1 of base and respin GDS at both levels (`xor-slice`, `xor-die`) |
 | `make spare-usage` | spares taken per change and level, flops' clock leaf and chain place, spares left and their reach |
-| `make handoff` | database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of base and respin at both levels, under `build/handoff/` |
+| `make handoff` | database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of base, respin and stepping B at both levels, under `build/handoff/` |
 | `make handoff-compare` | the built hand-off against `doc/handoff/MANIFEST.tsv` (`make handoff-manifest` writes it) |
-| `make path-records` | the worst paths and congestion of both base levels into `runs/paths.rst` |
-| `make pictures` | the pictures of both routed levels in `doc/images/` |
+| `make path-records`, `path-records-b` | the worst paths and congestion of both levels into `runs/paths.rst` (1.0) and `runs/paths_b.rst` (stepping B) |
+| `make pictures`, `pictures-b` | the pictures of both routed levels in `doc/images/` |
 
 To rebuild and check the hand-off from a clean checkout, run `make signoff`
 (or `make slice-final`, `make slice-abstract die-final`, `make eco`,
@@ -177,13 +203,14 @@ names those four is in `tools/`.
 | Folder | Contents |
 | --- | --- |
 | `doc/` | [specification](doc/specification.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [release notes](doc/release_notes.rst), [hand-off notes and manifest](doc/handoff/README.rst) |
-| `rtl/` | the RTL, one module per file; `rtl/macros/` the SRAM simulation models |
+| `rtl/` | the 1.0 RTL, one module per file; `rtl/macros/` the SRAM simulation models |
+| `rtl_b/` | stepping B's units that differ from 1.0; every other unit comes from `rtl/` |
 | `eco/` | the respin's two changes as patches to the RTL |
 | `tb/`, `model/` | the die testbench, its reference model, and the two protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level and stage, driven by `flow/flow.mk`, and the ECO stage of each level (`flow/eco.mk`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
-| `tests/` | bad inputs of the own checks: mutant proofs and the respin's mutants |
+| `tests/` | bad inputs of the own checks: mutant proofs, the respin's mutants and stepping B's store mutants |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | tool commands, synthesis script, hooks and versions |
