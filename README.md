@@ -62,15 +62,15 @@ are estimates.
 
 | Target (from the requirements) | 1.0 base | 1.0 respin | Stepping B | Runs |
 | --- | --- | --- | --- | --- |
-| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns; through the spares at least +125.3 ps | slice +0.073 ns (run 29), die top +0.186 ns (run 30), flat +0.056 ns | 13, 14, 19 to 22, 28; `make flat-timing`, `flat-timing-respin`, `flat-timing-b` |
+| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns; through the spares at least +125.3 ps | slice +0.073 ns (run 29), die top +0.186 ns (run 30), flat +0.056 ns | 13, 14, 19 to 22, 29, 30; `make flat-timing`, `flat-timing-respin`, `flat-timing-b` |
 | Hold at SS and FF, 8 ps uncertainty | slice +0.006 ns, die top +0.006 ns, flat +0.006 ns | the same; through the spares at least +19.2 ps | slice +0.005 ns, die top +0.005 ns, flat +0.006 ns | as above |
 | Scan shift at 100 MHz, scan enable timed | slice setup +3.6 ns, die +3.4 ns | the same | timed in sign-off mode shift, passed | sign-off |
 | One hit per cycle per slice sustained, 7.2 Ghit/s per die | 1.0 hit per cycle, 7.20 Ghit/s | the same | 1.0 hit per cycle, 7.20 Ghit/s | bench `+test=workload` |
 | Full rate for every legal traffic at W = 16 (no count lost) | not met: `burst` drops 48 | not met, the same | met in the bench: `burst` and the store runs drop none, and the count model finds no loss at its sizes | `make sim`, `make sim-b`, `make model` |
 | Hit to count write at most 44 cycles | 44 cycles by construction | the same | 44 cycles to the write or to the store | specification, Latency and Stepping B |
 | Drops per million hits, charge-sharing soak at W = 16 and W = 8 | 0 and 0 (128 views) | the same | 0 and 0 (32 views, store peak 0) | `make soak`, `make soak-b` |
-| About 24,000 cells per slice | 22,005 after synthesis, 27,044 routed | the same 27,044 cells, 45 spares connected | 24,982 after synthesis, 30,318 routed | 13, 19, 28 |
-| About 13,000 cells at the top | 5,819 after synthesis, 14,437 routed | the same top, byte for byte | 5,821 after synthesis, 14,760 routed; 205,590 cells at both levels | 14, 20, 28 |
+| About 24,000 cells per slice | 22,005 after synthesis, 27,044 routed | the same 27,044 cells, 45 spares connected | 24,982 after synthesis, 30,318 routed | 13, 19, 29 |
+| About 13,000 cells at the top | 5,819 after synthesis, 14,437 routed | the same top, byte for byte | 5,821 after synthesis, 14,760 routed; 205,590 cells at both levels | 14, 20, 30 |
 | Outline: slice at most 13,575 um2, die at most 126,087 um2 | slice 13,574 um2, die 126,087 um2 | the same LEF | not met: slice 14,302 um2 (169.776 x 84.240 um), die 132,283 um2 (184.464 x 717.120 um), pending | sign-off goals |
 | Slice utilization 53% | 52.93% | the same | 52.91% | `make layout-checks`, `layout-checks-b` |
 | Channels at most 12 um | 4.32 um | the same | 4.32 um | as above |
@@ -85,7 +85,7 @@ are estimates.
 | Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8% | slice 97.5%, 97.1%; die 97.6%, 97.2% | sign-off |
 | Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 15 of 15 | slice 25/30 (the bar is 26, pending), 19/20; die 29/30, 16/20; the store's own logic 6 of 6 | sign-off; `make respin-mutants`, `store-mutants` |
 | Equivalence to the RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky and respin | sign-off equiv and rtl | sign-off |
-| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF FAIL on its mutants (now pending), outline open; csc_die_b SIGNOFF FAIL only on its levels check, which reads the slice's FAIL, outline open; every other check of both passes | 24, 28 |
+| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF FAIL on its mutants (now pending), outline open; csc_die_b SIGNOFF FAIL only on its levels check, which reads the slice's FAIL, outline open; every other check of both passes | 24, 29, 30 |
 
 The ten worst setup and hold paths of each level and mode, and the global
 route's congestion, are in [runs/paths.rst](runs/paths.rst) for 1.0 and
