@@ -54,8 +54,8 @@ that run 28 called for, and from the own checks on the same builds
 ([runs/017-stepping-b-signoff.rst](runs/017-stepping-b-signoff.rst)). A
 `make signoff` on a clean checkout that builds 1.0 and stepping B and ends
 has not been run. CI (`.ci/run`) passed on a clean clone of commit
-`df0d7b6` with an empty home folder in 1,708 s, on a machine loaded with
-sign-off runs.
+`69a0f77` with an empty home folder in 1,543 s on an idle machine, above
+the aim of about 20 minutes (`make test` took 1,111 s of it).
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
@@ -141,6 +141,8 @@ Open:
   held instead by `make die-respin-same`.
 - `scan_out` is defined only in shift, and the four-state check does not
   judge it in functional mode.
+- CI takes about 26 minutes with stepping B's checks, against the aim of
+  about 20.
 
 ## Using it
 
