@@ -1412,10 +1412,15 @@ queue, and each seed cycle gives a queue at most two requests, so the urgent
 queue holds at most 12 and the lane queue at most 20. At a smaller W the
 spans are longer, but no more requests wait than the spread of the delays
 from the own hits that pay for them to the queues' inputs allows: W + 4 in
-all. The lane queue has 20 entries, and the urgent queue 16. For the urgent
-queue the per-cycle bound at a smaller W is 2(22 - W), and the smaller of
-it and W + 4 is 16 or less for every W up to 16 except W = 13, where it is
-17. The W + 4 bound is an argument, not a proof, and neither the count
+all. The border slots bound the lane queue further: own slots open at most
+one a cycle, and only 4 border slots exist, each living W cycles, so where
+the span of 26 - W last cycles is no longer than W (W of 13 or more), the
+lane queue holds at most 26 - W own requests and 4 border requests: 14 at
+W = 16, 15 at W = 15, 16 at W = 14 and 17 at W = 13. The bench run
+``lane_cut`` reaches 14 at W = 16. The lane queue has 20 entries, and the
+urgent queue 16. For the urgent queue the per-cycle bound at a smaller W
+is 2(22 - W), and the smaller of it and W + 4 is 16 or less for every W
+up to 16 except W = 13, where it is 17. The W + 4 bound is an argument, not a proof, and neither the count
 model nor the bench has run W = 13 at full load, so whether the urgent
 queue can fill at W = 13 is open. In the bench a burst at the cut filled an
 urgent queue of 8 and dropped 5 counts.
@@ -1437,8 +1442,9 @@ urgent queue of 8 and dropped 5 counts.
      - 12 (16 built)
      - Two a seed cycle over 6 last cycles
    * - Lane queue
-     - 20 (20 built)
-     - Two a seed cycle over 10 last cycles
+     - 14 (20 built)
+     - One own request a seed cycle over 10 last cycles and 4 border
+       slots; two a seed cycle would give 20
    * - Old bank's last write
      - X + 52
      - X + 40 + E, count model
@@ -1505,7 +1511,8 @@ dropped and that ``STORE_PEAK`` stays within its bound.
    * - ``store`` (``store_last_write``)
      - The old view's longest backlogs back to back, the last ending at the
        cut, so that the old bank's last write comes as late as legal traffic
-       allows. The probe gives its cycle against the drain's
+       allows. The probe gives its cycle against the drain's and checks it
+       against the derived X + 52
      - B1
    * - ``store`` (``store_same_word``)
      - A store entry and a queued request for the same word in consecutive
@@ -1519,20 +1526,30 @@ dropped and that ``STORE_PEAK`` stays within its bound.
      - A stop and start and a core reset with entries in the store, and an
        APB access in the first cycle after each reset ends
      - 
+   * - ``lane_cut`` (``make sim-b`` only)
+     - Old-view lane requests at the cut: three of the old view's longest
+       backlogs, then own-lane photons on the old view's last 15 cycles and
+       border clusters seeded on its last 4, with yours decisions of the new
+       view behind them. The lane queue reaches its bound of 14 at W = 16
+       while the store's backlog holds the read-modify-write, and the probe
+       checks that peak and the old bank's last write against the derived
+       X + 52
+     - B1, B2
    * - ``soak`` (``make soak-b``)
      - Charge-sharing traffic at W = 16 and W = 8 over 128 views, with the
        drops per million hits and the store's peak
      - 
 
-On the frozen RTL every run of ``make sim-b`` passes (twelve runs, 131 s
+On the frozen RTL every run of ``make sim-b`` passes (thirteen runs, 119 s
 in all), with no count dropped anywhere. The store's peak is 13 in
-``store_cut`` and ``store_last_write``, 9 in ``burst``, and the old bank's
-last write comes 5 cycles before the drain. The soak (``make soak-b``, 32
+``store_cut``, ``store_last_write`` and ``lane_cut``, 9 in ``burst``, the
+old bank's last write comes 51 cycles after the cut, 5 before the drain,
+and the lane queue reaches 14 in ``lane_cut``. The soak (``make soak-b``, 32
 views of 4,096 cycles at each window) took 1,047,708 hits at W = 16 and
 1,047,722 at W = 8 with no drop (0 per million hits) and never used the
-store. ``make store-mutants`` plants six hand-written faults of the count
+store. ``make store-mutants`` plants seven hand-written faults of the count
 unit and its registers (``tests/cases/store_mutants/``), and the bench
-catches each. A fault that drops the sticky bit only for stored writes is
+catches each; the seventh is the sign-off survivor 15 below. A fault that drops the sticky bit only for stored writes is
 not caught, because queued writes of the same burst also find 65,535.
 
 The sign-off mutant check draws its mutants from stepping B's RTL.
@@ -1549,8 +1566,13 @@ stands in ``signoff/pending``. The survivors, and what is known of each:
      - Status
    * - 0
      - The lane queue's append to one entry position stuck off
-     - Open. No run fills the lane queue that deep; a run that does is
-       the next test to write
+     - Open. The mutant changes the sixteenth entry, which no legal
+       traffic at W = 15 or 16 reaches: the lane queue holds at most 14
+       requests at W = 16 and 15 at W = 15 (the queues, above), and
+       ``lane_cut`` reaches 14. At W = 14 or less the bound allows 16 or
+       more, and no run has filled the queue that deep: trial runs of
+       ``lane_cut``'s pattern at W = 12 to 14 reached 10 to 12
+       (runs/018-lane-queue.rst)
    * - 29
      - The urgent queue's due flag of the entry that moves to the head when
        two entries leave late and the third is taken in one cycle,
@@ -1566,9 +1588,13 @@ stands in ``signoff/pending``. The survivors, and what is known of each:
      - Proved equal for slice 0 in its context (``make mutant-proofs``)
    * - 15
      - A bit of a lane request's last cycle (survivor 14 of 1.0)
-     - Open. In stepping B it changes only the store's occupancy and the
-       write's timing, never a count, and the bench checks ``STORE_PEAK``
-       as a range
+     - Open in sign-off. In stepping B it changes the store's occupancy
+       and the writes' timing, and no count in any run. The probed bench
+       catches it: as ``lane_last_cycle_late`` in ``make store-mutants``
+       it moves the old bank's last write in ``lane_cut`` from X + 51 to
+       X + 55, past the derived X + 52, and the queue's order assertion
+       catches it in ``store`` and ``burst``. The sign-off bench has
+       neither the probe nor the assertions
    * - 102 (control)
      - The take gate's counter held
      - No legal traffic tells it apart: the old view's last write comes

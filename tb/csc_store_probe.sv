@@ -37,7 +37,7 @@ module csc_count_probe #(
   input wire [1:0]  urgent_late,
   input wire [1:0]  lane_late,
   input wire [15:0] urgent_entries,
-  input wire [15:0] lane_entries
+  input wire [19:0] lane_entries
 );
 
   // +probe_trace=N prints every busy cycle of slice N's count unit
@@ -62,6 +62,8 @@ module csc_count_probe #(
   int last_old_write = -1;
   int entries = 0;
   int highest = 0;
+  int lane_peak = 0;
+  int urgent_peak = 0;
   int stop_entries = -1;
   int clear_entries = -1;
   bit running = 0;
@@ -88,6 +90,8 @@ module csc_count_probe #(
       "last_old_write": return last_old_write;
       "entries": return entries;
       "highest": return highest;
+      "lane_peak": return lane_peak;
+      "urgent_peak": return urgent_peak;
       "stop_entries": return stop_entries;
       "clear_entries": return clear_entries;
       "stored_writes": return stored_writes;
@@ -120,10 +124,16 @@ module csc_count_probe #(
     if (reset || view_clear) begin
       entries <= 0;
       highest <= 0;
+      lane_peak <= 0;
+      urgent_peak <= 0;
     end else begin
       entries <= occupancy;
       if (occupancy > highest)
         highest <= occupancy;
+      if ($countones(lane_entries) > lane_peak)
+        lane_peak <= $countones(lane_entries);
+      if ($countones(urgent_entries) > urgent_peak)
+        urgent_peak <= $countones(urgent_entries);
       if (running && !view_run)
         stop_entries <= occupancy;
 

@@ -107,7 +107,7 @@ SIM_DIR_B := $(SIM_DIR)/stepping_b
 SIM_DEFINES_B ?= STEPPING_B STORE_PROBE
 SIM_PROBE_B ?= tb/csc_store_probe.sv
 SIM_RTL_B ?= $(RTL_B_FILES)
-SIM_RUNS_B := workload band border window ties saturation period resets registers review burst store
+SIM_RUNS_B := workload band border window ties saturation period resets registers review burst store lane_cut
 
 .PHONY: sim-b sim-b-build soak-b
 
@@ -192,11 +192,12 @@ STORE_MUTANTS := \
 	drain_unshifted \
 	store_forward_lost \
 	store_head_drop_early \
-	stored_photon_lost
+	stored_photon_lost \
+	lane_last_cycle_late
 
 # Runs in the order tried. A mutant is caught by the first that fails, or by a run that is still
 # going after STORE_MUTANT_TIMEOUT seconds.
-STORE_MUTANT_RUNS := store_same_word store_flush burst store_cut store_last_write registers
+STORE_MUTANT_RUNS := lane_cut store_same_word store_flush burst store_cut store_last_write registers
 STORE_MUTANT_PARALLEL := 4
 STORE_MUTANT_TIMEOUT := 300
 STORE_MUTANT_RTL ?= $(SIM_RTL_B)

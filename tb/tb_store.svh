@@ -6,9 +6,17 @@
 // cycles later, 5 before the drain. A write in the cycle before the drain would need 16 entries.
 localparam int LAST_WRITE_BEFORE_DRAIN = 5;
 
+// The specification (Stepping B, the drain) derives the old bank's last write at X + 40 + E = X + 52
+// cycles after the cut X at W = 16, with E = 12
+localparam int LAST_OLD_WRITE = 52;
+
+// With 4 border slots, a lane queue at W = 16 holds at most the own requests of 10 seed cycles and 4
+// border requests (specification, Stepping B, the queues)
+localparam int LANE_QUEUE_BOUND = 14;
+
 function automatic bit store_test(string name);
   return name == "store" || name == "store_cut" || name == "store_last_write" || name == "store_same_word" ||
-         name == "store_saturate" || name == "store_flush";
+         name == "store_saturate" || name == "store_flush" || name == "lane_cut";
 endfunction
 
 function automatic bit probe_built();
@@ -207,6 +215,8 @@ task automatic test_store_last_write();
         fail($sformatf("slice %0d drain %0d cycles after the cut, expected %0d", s, drain - slice_cut, DRAIN_LAG - 8));
       if (last >= drain)
         fail($sformatf("slice %0d old-bank write in cycle %0d, after the drain began in %0d", s, last, drain));
+      else if (last - slice_cut > LAST_OLD_WRITE)
+        fail($sformatf("slice %0d last old-bank write %0d cycles after the cut, above the derived %0d", s, last - slice_cut, LAST_OLD_WRITE));
       else if (drain - last > LAST_WRITE_BEFORE_DRAIN)
         fail($sformatf("slice %0d last old-bank write %0d cycles before the drain, expected %0d at most",
                        s, drain - last, LAST_WRITE_BEFORE_DRAIN));
@@ -417,6 +427,66 @@ task automatic test_store_flush();
   wait_drained(0);
   check_store_peak(8'b0000_1000, 1, STORE_PEAK_LIMIT, "after the bursts around the APB reset");
 endtask
+
+// Old-view lane requests at the cut, with the lane queue filled to its bound. Slices 3 and 5 each take
+// three of the old view's longest bursts back to back (held row-0 photons and yours decisions, which go
+// to the urgent queue and the store), then, on the last 15 cycles of the old view, photons in rows 3
+// to 28, which their own lane counts, and border clusters seeded by the slice above on the last 4
+// cycles and won 15 cycles later, which their border lane counts. The store's backlog holds the read-
+// modify-write while these lane requests arrive, so the lane queue fills with the own requests of 10
+// seed cycles and 4 border requests, and they pass their last cycles in it. Eight yours decisions of
+// the new view follow at the cut. Every count must reach its bank; the probe checks the lane queue's
+// peak and the old bank's last write against the derived bound.
+task automatic test_lane_cut();
+  int cut;
+
+  configure(16, 1100);
+  start_run();
+  wait_first_drain();
+  cut = view_start(2);
+  progress($sformatf("old-view bursts and lane requests in slices 3 and 5 up to the cut in cycle %0d", cut));
+  for (int s = 3; s < 6; s += 2) begin
+    stim.punctual(s, cut - 175, 70, -1, -1);
+    stim.back_to_back(s, cut - 105, 3, 1);
+    stim.punctual(s, cut - 15, 15, -1, -1);
+    stim.late_requests(s, cut - 15, 11, 15, 0, -1);
+    stim.late_requests(s, cut - 4, 4, 15, 4, -1);
+    stim.late_requests(s, cut, 8, 15, 0, -1);
+  end
+
+  wait_until(cut + DRAIN_LAG + 20);
+  note_probe("the lane queue's peak and the old bank's last write");
+  if (probe_built()) begin
+    for (int s = 3; s < 6; s += 2) begin
+      int slice_cut;
+      int last;
+      int lane_peak;
+      slice_cut = probe_figure(s, "cut");
+      last = probe_figure(s, "last_old_write");
+      lane_peak = probe_figure(s, "lane_peak");
+      progress($sformatf("slice %0d: lane queue peak %0d, store peak %0d, last write of the old bank %0d cycles after the cut, drain %0d after it",
+                         s, lane_peak, probe_figure(s, "highest"), last - slice_cut, probe_figure(s, "drain") - slice_cut));
+      $display("FIGURE lane_cut_slice%0d_lane_peak %0d", s, lane_peak);
+      if (lane_peak != LANE_QUEUE_BOUND)
+        fail($sformatf("slice %0d lane queue peak %0d, expected the bound of %0d", s, lane_peak, LANE_QUEUE_BOUND));
+      if (last - slice_cut > LAST_OLD_WRITE)
+        fail($sformatf("slice %0d last old-bank write %0d cycles after the cut, above the derived %0d", s, last - slice_cut, LAST_OLD_WRITE));
+    end
+  end
+
+  finish_views(2);
+  check_counters(COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'hFF, 8'hFF);
+  wait_drained(2);
+  check_store_peak(8'b0010_1000, 1, STORE_PEAK_LIMIT, "after the bursts");
+endtask
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "lane_cut") begin
+    test_lane_cut();
+    finish_run();
+  end
+end
 
 // End of every run: no count dropped and no store above its bound, and the causes of any drop
 initial begin
