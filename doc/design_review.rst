@@ -274,8 +274,11 @@ layout flow are recorded in ``runs/``.
      - Bench: ``+test=store_last_write`` (the old view's longest backlog,
        whose last write comes 5 cycles before the drain; a write in the
        cycle before it would need more than the legal backlog), part of the
-       sign-off run ``store``. Model: the variant that frees an entry when
-       it is taken must fail.
+       sign-off run ``store``, where the probe of ``make sim-b`` also
+       holds the last write to the derived X + 52; ``+test=lane_cut``
+       (``make sim-b`` only: own-lane and border requests of the old view
+       waiting at the cut with the lane queue at its bound of 14). Model:
+       the variant that frees an entry when it is taken must fail.
    * - B2
      - With a drain that merges stored entries, old-view entries left at
        X + 48 wait until the drain reaches their pixels, up to X + 1,068,
