@@ -134,17 +134,19 @@ pictures-b: build/csc_slice_b/8_final.def build/csc_die_b/8_final.def
 	  MACRO_LEFS="$(MACRO_LEFS) $(SLICE_B_VIEWS)/csc_slice.lef" \
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > build/csc_die_b/logs/picture_routed.log 2>&1
 
-# Constraints and taps of both levels on their placed databases
-.PHONY: ci-early
-ci-early:
-	signoff run signoff/csc_slice.toml --early build/csc_slice/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.early
-	signoff run signoff/csc_die.toml --early build/csc_die/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.early
+# Constraints and taps of both levels on their placed databases, one run a
+# level, so that make -j runs them side by side
+EARLY_LEVELS := csc_slice csc_die
+EARLY_LEVELS_B := csc_slice_b csc_die_b
+
+.PHONY: ci-early ci-early-b $(addprefix early-,$(EARLY_LEVELS) $(EARLY_LEVELS_B))
+ci-early: $(addprefix early-,$(EARLY_LEVELS))
 
 # The same on stepping B's placed levels
-.PHONY: ci-early-b
-ci-early-b:
-	signoff run signoff/csc_slice_b.toml --early build/csc_slice_b/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice_b.early
-	signoff run signoff/csc_die_b.toml --early build/csc_die_b/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/csc_die_b.early
+ci-early-b: $(addprefix early-,$(EARLY_LEVELS_B))
+
+$(addprefix early-,$(EARLY_LEVELS) $(EARLY_LEVELS_B)): early-%:
+	signoff run signoff/$*.toml --early build/$*/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/$*.early
 
 .PHONY: help
 help:
