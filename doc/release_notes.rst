@@ -17,9 +17,13 @@ The content is that of commit ``ad1ac0d``. Its figures come from the whole
 sign-off runs 29 (``csc_slice_b``) and 30 (``csc_die_b``) in the working
 checkout and from the own checks on the same builds (`run record
 <../runs/017-stepping-b-signoff.rst>`__). ``make signoff`` on a clean clone
-of ``0cd2d8c`` (run 28) rebuilt release 1.0's six layouts byte for byte and
-was stopped before it ended, so no clean-checkout run that builds and signs
-off both steppings has ended.
+of ``c79cbde`` (run 31, `run record <../runs/019-clean-signoff.rst>`__)
+rebuilt all eight layouts byte for byte (release 1.0's six and those of
+runs 29 and 30), passed the six configurations of 1.0 and ended both of
+stepping B's in SIGNOFF OPEN with the same figures. Later commits add the
+bench run ``lane_cut`` to ``make sim-b`` and a seventh hand-written fault to
+``make store-mutants`` (`run record <../runs/018-lane-queue.rst>`__); the
+RTL, the layouts and the sign-off bench are unchanged.
 
 Stepping B is not signed off. Its outline does not fit the outline goals
 of 1.0 that its configurations include (slice 14,302 um2 against 13,575,
@@ -51,9 +55,11 @@ Figures of stepping B
    * - Figure
      - Slice
      - Die
-   * - Sign-off verdict
-     - FAIL: mutants 25 of 30 (bar 26), now pending; outline open
-     - FAIL: levels reads the slice's FAIL; outline open; 27 checks passed
+   * - Sign-off verdict (run 31)
+     - OPEN: mutants 25 of 30 (bar 26) and outline pending; 26 checks
+       passed
+     - OPEN: outline pending, levels open on the slice's OPEN; 27 checks
+       passed
    * - Setup at SS, hold at FF
      - +0.073 ns, +0.005 ns
      - +0.186 ns, +0.005 ns; flat +0.056 ns, +0.006 ns
@@ -75,7 +81,6 @@ What stays open
   specification (Verification of stepping B).
 - Whether the urgent queue can fill at W = 13 (specification, Store size,
   queue depths and drain start).
-- A clean-checkout ``make signoff`` of 1.0 and stepping B that ends.
 
 
 Release 1.0

@@ -371,3 +371,14 @@ every slack here is an estimate.
      - 14,760
      - 1,847
      - `017-stepping-b-signoff.rst <017-stepping-b-signoff.rst>`_
+   * - 31
+     - all, 1.0 and stepping B
+     - ``make signoff`` on a clean clone of ``c79cbde``: all eight layouts byte for byte as release 1.0 and runs 29 and 30; the six 1.0 configurations SIGNOFF PASS, ``csc_slice_b`` and ``csc_die_b`` SIGNOFF OPEN (mutants, outline, levels; all pending), figures as runs 24, 29 and 30
+     - as runs 24, 29 and 30
+     - 0
+     - as runs 24, 29 and 30
+     - 0
+     - 0 (deck)
+     - as runs 24, 29 and 30
+     - as runs 24, 29 and 30
+     - `019-clean-signoff.rst <019-clean-signoff.rst>`_
