@@ -102,6 +102,18 @@ What was kept
   sign-off mutant run removes them. ``make store-mutants`` tries
   ``lane_cut`` first, and it must catch the fault on the X + 52 check.
 
+The urgent queue at W = 13
+--------------------------
+
+The specification leaves open whether the urgent queue (16 entries) can
+fill at W = 13, where the bounds give 17. Scratch trials in the same copy
+put groups of 8 to 12 held row-0 photons, each with a yours decision
+seeded on its cycle and won 8 to 12 cycles later, behind 0 to 4 of the
+longest backlogs at W = 13 (lag 12), in slices 3 and 5. The urgent queue
+peaked at 13 and the store at 7, with no count dropped; the same pattern at
+W = 14 peaked at 14. The trials that failed did so only on planning (two
+hits of one slice in one cycle). The item stays open.
+
 Survivors after this record
 ---------------------------
 
