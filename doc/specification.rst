@@ -1420,9 +1420,11 @@ W = 16, 15 at W = 15, 16 at W = 14 and 17 at W = 13. The bench run
 ``lane_cut`` reaches 14 at W = 16. The lane queue has 20 entries, and the
 urgent queue 16. For the urgent queue the per-cycle bound at a smaller W
 is 2(22 - W), and the smaller of it and W + 4 is 16 or less for every W
-up to 16 except W = 13, where it is 17. The W + 4 bound is an argument, not a proof, and neither the count
-model nor the bench has run W = 13 at full load, so whether the urgent
-queue can fill at W = 13 is open. In the bench a burst at the cut filled an
+up to 16 except W = 13, where it is 17. The W + 4 bound is an argument, not a proof. Neither the count model
+nor the bench runs W = 13 at full load; scratch trials of bursts and yours
+decisions at W = 13 reached 13 entries with no drop
+(runs/018-lane-queue.rst). Whether the urgent queue can fill at W = 13 is
+open. In the bench a burst at the cut filled an
 urgent queue of 8 and dropped 5 counts.
 
 .. list-table::

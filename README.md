@@ -134,8 +134,9 @@ Open:
   [runs/018-lane-queue.rst](runs/018-lane-queue.rst)). The 1.0 survivors that stay
   in 1.0 are as before (runs/008-mutant-survivors.rst).
 - Stepping B's urgent queue at W = 13: the bounds derived give 17 entries
-  there against 16 built, and neither the model nor the bench has run that
-  window at full load.
+  there against 16 built. Neither the model nor the bench runs that window
+  at full load; scratch trials reached 13 entries with no drop
+  ([runs/018-lane-queue.rst](runs/018-lane-queue.rst)).
 - The count model checks stepping B's store at a lateness of up to 7
   cycles (E up to 4); the W = 16 figures (store peak 15, queues, drain)
   rest on the derivation that those runs confirm (model/README.rst).
