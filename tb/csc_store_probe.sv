@@ -69,6 +69,7 @@ module csc_count_probe #(
   bit running = 0;
   int stored_writes = 0;
   int stored_saturations = 0;
+  int queued_saturations = 0;
   int same_word = 0;
   int same_word_cycle = -1;
 
@@ -96,6 +97,7 @@ module csc_count_probe #(
       "clear_entries": return clear_entries;
       "stored_writes": return stored_writes;
       "stored_saturations": return stored_saturations;
+      "queued_saturations": return queued_saturations;
       "same_word": return same_word;
       "same_word_cycle": return same_word_cycle;
       "urgent_full": return urgent_full;
@@ -157,6 +159,8 @@ module csc_count_probe #(
       end
       if (read_valid && read_stored && saturate)
         stored_saturations <= stored_saturations + 1;
+      if (read_valid && !read_stored && saturate)
+        queued_saturations <= queued_saturations + 1;
       if (view_drain) begin
         drain_cycle <= cycle;
         last_old_write <= last_write[~bank];

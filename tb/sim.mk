@@ -193,11 +193,12 @@ STORE_MUTANTS := \
 	store_forward_lost \
 	store_head_drop_early \
 	stored_photon_lost \
-	lane_last_cycle_late
+	lane_last_cycle_late \
+	sticky_stored_lost
 
 # Runs in the order tried. A mutant is caught by the first that fails, or by a run that is still
 # going after STORE_MUTANT_TIMEOUT seconds.
-STORE_MUTANT_RUNS := lane_cut store_same_word store_flush burst store_cut store_last_write registers
+STORE_MUTANT_RUNS := lane_cut store_same_word store_flush burst store_cut store_last_write registers store_saturate
 STORE_MUTANT_PARALLEL := 4
 STORE_MUTANT_TIMEOUT := 300
 STORE_MUTANT_RTL ?= $(SIM_RTL_B)

@@ -266,18 +266,26 @@ task automatic test_store_same_word();
 endtask
 
 // Stored increments to a count at 65,535. Yours decisions bring row 0, column 3, bin 1 of slice 1 to
-// 65,535 at one a cycle, each key one cycle after its seed; then a burst of 20 requests for that
-// word (one_word) goes partly through the store. The count stays at 65,535, STATUS bit 8 of slice 1
-// is set, and PHOTONS counts every write.
+// 65,535 at one a cycle, each key one cycle after its seed. A burst as in back_to_back follows (15
+// held row-0 photons in column 5 and 15 yours decisions won 15 cycles after their seeds), whose last
+// 9 yours decisions are for the saturated word. They pass their last cycles while the burst holds the
+// read-modify-write and are written from the store, so that only stored writes find 65,535 and must
+// set STATUS bit 8. A burst of 20 requests for the word (one_word) follows, partly through the
+// store. The count stays at 65,535, and PHOTONS counts every write.
 task automatic test_store_saturate();
   localparam int PERIOD = 66300;
   int first;
   int at;
+  int stored_before;
+  int queued_before;
   bit [31:0] status;
 
   write_trim(0, 31 * 8 + 3, 32'h0000_1000);
   write_trim(1, 3, 32'h0000_1000);
   write_trim(1, 11, 32'h0000_1000);
+  write_trim(0, 31 * 8 + 4, 32'h0000_1000);
+  write_trim(1, 4, 32'h0000_1000);
+  write_trim(1, 5, 32'h0000_1000);
   set_view_period(PERIOD);
   start_run();
   first = cycle + 4;
@@ -296,6 +304,30 @@ task automatic test_store_saturate();
   progress($sformatf("slice 1 STATUS %h with the count at 65,535", status));
   if (status[8] !== 1'b0)
     fail($sformatf("slice 1 STATUS %h before any saturating write", status));
+
+  // Stored writes alone find the count at 65,535
+  if (probe_built()) begin
+    stored_before = probe_figure(1, "stored_saturations");
+    queued_before = probe_figure(1, "queued_saturations");
+  end
+  at = cycle + 20;
+  stim.punctual(1, at, 15, 0, 5);
+  stim.late_requests(1, at, 6, 15, 0, 4);
+  stim.late_requests(1, at + 6, 9, 15, 0, 3);
+  progress($sformatf("a burst from cycle %0d whose last 9 yours decisions are for the saturated count", at));
+  wait_until(at + 100);
+  apb_read(slice_reg(1, SLICE_STATUS), status);
+  progress($sformatf("slice 1 STATUS %h after the late decisions", status));
+  if (status[8] !== 1'b1)
+    fail($sformatf("slice 1 STATUS %h after stored writes alone found 65,535", status));
+  note_probe("stored writes alone finding 65,535");
+  if (probe_built()) begin
+    progress($sformatf("slice 1: %0d stored and %0d queued writes found 65,535",
+                       probe_figure(1, "stored_saturations") - stored_before,
+                       probe_figure(1, "queued_saturations") - queued_before));
+    if (probe_figure(1, "stored_saturations") == stored_before || probe_figure(1, "queued_saturations") != queued_before)
+      fail("the late decisions were not written from the store alone");
+  end
 
   at = cycle + 20;
   stim.one_word(1, at, 3);
