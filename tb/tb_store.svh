@@ -110,9 +110,23 @@ task automatic check_lossless();
   check_store_peak(8'h00, 0, STORE_PEAK_LIMIT, "at the end of the run");
 endtask
 
-// The burst's slices must have used the store, within its bound
+// The burst's slices must have used the store, within its bound, and at least as much as the spans
+// of the burst's own requests force. A request can leave the queues only in a span that ends at its
+// last cycle, 9 cycles for a lane request and 5 for a yours decision at W = 16 (specification, Count
+// queue and bin counter), and the read-modify-write takes one request a cycle. In slices 1, 3 and 5
+// the burst from cycle a gives 2 requests with each last cycle from a + 30 to a + 44: 15 own and 4
+// border requests (lane) and 11 yours decisions. All 30 spans lie in the 23 cycles a + 22 to
+// a + 44, so at least 7 of them pass their last cycles untaken and wait in the store, where each
+// stays until its write; a store entry taken in those cycles takes the place of one of the 30
+// instead. Slice 7 takes 4 more own requests in place of the border clusters, with last cycles
+// a + 45 to a + 48, and the same count gives 3 (26 spans in a + 22 to a + 44). Other traffic only
+// adds to the load, so these are lower bounds for the burst in any surrounding traffic.
+localparam int BURST_STORE_LEAST = 7;
+localparam int BURST_STORE_LEAST_SLICE7 = 3;
+
 task automatic check_burst_store();
-  check_store_peak(8'b1010_1010, 1, STORE_PEAK_LIMIT, "after the burst");
+  check_store_peak(8'b0010_1010, BURST_STORE_LEAST, STORE_PEAK_LIMIT, "after the burst");
+  check_store_peak(8'b1000_0000, BURST_STORE_LEAST_SLICE7, STORE_PEAK_LIMIT, "after the burst");
 endtask
 
 // Stop at once, in traffic: the view under way is lost, so the model forgets it and the hits still
