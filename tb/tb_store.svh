@@ -16,7 +16,7 @@ localparam int LANE_QUEUE_BOUND = 14;
 
 function automatic bit store_test(string name);
   return name == "store" || name == "store_cut" || name == "store_last_write" || name == "store_same_word" ||
-         name == "store_saturate" || name == "store_flush" || name == "lane_cut";
+         name == "store_saturate" || name == "store_flush" || name == "store_border" || name == "lane_cut";
 endfunction
 
 function automatic bit probe_built();
@@ -483,6 +483,42 @@ endtask
 // seed cycles and 4 border requests, and they pass their last cycles in it. Eight yours decisions of
 // the new view follow at the cut. Every count must reach its bank; the probe checks the lane queue's
 // peak and the old bank's last write against the derived bound.
+// Late border requests at the end of a burst. Slices 1 to 6 in turn take a burst from cycle a:
+// 15 own photons (rows 3 to 28) and 11 yours decisions seeded on its first 11 cycles and won 15
+// cycles later, then 4 border clusters seeded by row-0 hits of the slice above on its last 4
+// cycles and won 15 cycles later. The 30 requests have last cycles a + 30 to a + 44, two a cycle,
+// the border requests' the last four, and their spans lie in a + 22 to a + 44, so at least 7 wait
+// in the store (BURST_STORE_LEAST, whose count is given above check_burst_store). Each slice's
+// STORE_PEAK must reach it. The bursts lie 65 cycles apart, so that the border requests' last
+// cycles take six different values of their low three bits across the slices.
+task automatic test_store_border();
+  int base;
+  configure(16, 1100);
+  start_run();
+  wait_first_drain();
+  base = view_start(1) + 100;
+  for (int s = 1; s < 7; s++) begin
+    int at;
+    at = base + 64 * s + s;
+    stim.punctual(s, at, 15, -1, -1);
+    stim.late_requests(s, at, 11, 15, 0, -1);
+    stim.late_requests(s, at + 11, 4, 15, 4, -1);
+  end
+  progress($sformatf("bursts ending in border requests in slices 1 to 6 from cycle %0d", base + 65));
+  finish_views(1);
+  check_counters(COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'hFF, 8'hFF);
+  wait_drained(1);
+  check_store_peak(8'b0111_1110, BURST_STORE_LEAST, STORE_PEAK_LIMIT, "after the bursts ending in border requests");
+endtask
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "store_border") begin
+    test_store_border();
+    finish_run();
+  end
+end
+
 task automatic test_lane_cut();
   int cut;
 
@@ -593,7 +629,7 @@ task automatic next_case(string name);
   trim_fill(32'h0000_1000);
 endtask
 
-// The cases at the cut in one run, so that the sign-off bench keeps to its number of runs
+// The store's cases in one run, so that the sign-off bench keeps to its number of runs
 initial begin
   wait (bench_ready);
   if (test_name == "store") begin
@@ -602,6 +638,8 @@ initial begin
     test_store_last_write();
     next_case("store_same_word");
     test_store_same_word();
+    next_case("store_border");
+    test_store_border();
     finish_run();
   end
 end
