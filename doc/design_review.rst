@@ -243,8 +243,9 @@ layout flow are recorded in ``runs/``.
        ``+test=burst``, a listed miss (48 drops). ``make soak`` (0 drops per
        million hits at W = 16 and 8). Model: ``count_load``, ``count_loss``
        and the fix runs in ``model/count.m``. Stepping B: ``+test=burst``
-       passes with no count dropped (``make sim-b``, sign-off of
-       ``csc_slice_b`` and ``csc_die_b``).
+       passes with no count dropped and ``STORE_PEAK`` at least the 7
+       (slice 7: 3) that the spans of the burst's requests force (``make
+       sim-b``, sign-off of ``csc_slice_b`` and ``csc_die_b``).
    * - 18
      - A slice register read is on the ring when ``presetn`` is asserted
        for one ``pclk`` cycle. An access in the first cycle after it raises a
@@ -294,8 +295,10 @@ layout flow are recorded in ``runs/``.
        cut.
      - Bench: ``+test=store_cut`` (a burst in the old view meeting one in
        the new view at the cut, every count and the occupancy counter
-       checked), part of the sign-off run ``store``. Model: the variant that
-       serves the new view first at the cut must fail.
+       checked), part of the sign-off run ``store``; ``+test=store_border``
+       in the same run and ``+test=burst`` check that ``STORE_PEAK``
+       reaches the least that the spans of a burst's requests force. Model:
+       the variant that serves the new view first at the cut must fail.
    * - B3
      - The store does not fit the locked outline. Release 1.0 has almost no
        headroom at 53% utilization, 16 slots free about 147 um2 of cells,
@@ -330,6 +333,8 @@ layout flow are recorded in ``runs/``.
        as in the respin.
      - Bench: ``+test=store_saturate`` (stored increments to a count at
        65,535, with the sticky bit and ``PHOTONS`` checked against the
-       model), part of the sign-off run ``saturation``. A fault that drops
-       the sticky bit only for stored writes is not caught, because queued
-       writes of the same burst also find 65,535.
+       model), part of the sign-off run ``saturation``. A burst whose
+       late decisions for the saturated count are written from the store
+       alone must set STATUS bit 8; the fault ``sticky_stored_lost`` of
+       ``make store-mutants`` (a stored write at 65,535 sets no sticky
+       bit) fails it.

@@ -13,24 +13,26 @@ that loses 48 counts on 1.0 passes in stepping B's sign-off bench. It also
 carries the respin's tie toggle and sticky saturation bit in its logic.
 Release 1.0 is unchanged and rebuilds byte for byte from the same tree.
 
-The content is that of commit ``ad1ac0d``. Its figures come from the whole
-sign-off runs 29 (``csc_slice_b``) and 30 (``csc_die_b``) in the working
-checkout and from the own checks on the same builds (`run record
-<../runs/017-stepping-b-signoff.rst>`__). ``make signoff`` on a clean clone
-of ``c79cbde`` (run 31, `run record <../runs/019-clean-signoff.rst>`__)
-rebuilt all eight layouts byte for byte (release 1.0's six and those of
-runs 29 and 30), passed the six configurations of 1.0 and ended both of
-stepping B's in SIGNOFF OPEN with the same figures. Later commits add the
-bench run ``lane_cut`` to ``make sim-b`` and a seventh hand-written fault to
-``make store-mutants`` (`run record <../runs/018-lane-queue.rst>`__); the
-RTL, the layouts and the sign-off bench are unchanged.
+The content is that of commit ``16c59ee``. Its figures come from the whole
+sign-off runs 32 (``csc_slice_b``) and 33 (``csc_die_b``) at that commit in
+the working checkout (`run record <../runs/020-survivor-15.rst>`__), and
+from runs 29 and 30 and the own checks on the same layouts (`run record
+<../runs/017-stepping-b-signoff.rst>`__): the RTL and the layouts are those
+of runs 29 and 30, and commits since ``ad1ac0d`` change the bench only
+(``store_border`` in the run ``store``, a lower bound of ``STORE_PEAK`` in
+``burst``, stored saturating writes in ``store_saturate``). ``make
+signoff`` on a clean clone of ``c79cbde`` (run 31, `run record
+<../runs/019-clean-signoff.rst>`__) rebuilt all eight layouts byte for byte
+(release 1.0's six and those of runs 29 and 30) and passed the six
+configurations of 1.0; it ran stepping B's configurations on the bench
+before those changes.
 
 Stepping B is not signed off. Its outline does not fit the outline goals
 of 1.0 that its configurations include (slice 14,302 um2 against 13,575,
 die 132,283 um2 against 126,087), both goals stand in ``signoff/pending``,
-and its runs end in SIGNOFF OPEN. ``signoff run --release``, which allows
-nothing open, therefore fails on both of its configurations on the
-outline goal alone.
+and its runs end in SIGNOFF OPEN with every other check passed.
+``signoff run --release``, which allows nothing open, therefore fails on
+both of its configurations on the outline goal alone.
 
 What changes against 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -55,11 +57,11 @@ Figures of stepping B
    * - Figure
      - Slice
      - Die
-   * - Sign-off verdict (run 31)
-     - OPEN: mutants 25 of 30 (bar 26) and outline pending; 26 checks
-       passed
+   * - Sign-off verdict (runs 32 and 33)
+     - OPEN: outline pending; 27 checks passed, mutants 26 of 30 and 19
+       of 20 in control logic
      - OPEN: outline pending, levels open on the slice's OPEN; 27 checks
-       passed
+       passed, mutants 29 of 30 and 16 of 20 in control logic
    * - Setup at SS, hold at FF
      - +0.073 ns, +0.005 ns
      - +0.186 ns, +0.005 ns; flat +0.056 ns, +0.006 ns
@@ -77,8 +79,9 @@ What stays open
 ~~~~~~~~~~~~~~~
 
 - The outline goals of stepping B, above.
-- One slice mutant short of the bar, with the survivors listed in the
-  specification (Verification of stepping B).
+- The slice's mutant survivors 0 and 29 of stepping B, listed in the
+  specification (Verification of stepping B); the check passes without
+  them.
 - Whether the urgent queue can fill at W = 13 (specification, Store size,
   queue depths and drain start).
 

@@ -1502,8 +1502,12 @@ dropped and that ``STORE_PEAK`` stays within its bound.
      - Review finding
    * - ``burst``
      - The 1.0 run that drops 48 counts on release 1.0. It passes: no count
-       dropped, every drained count equal to the model, and the store used
-       in the slices that the burst loads
+       dropped, every drained count equal to the model, and ``STORE_PEAK``
+       at least what the spans of the burst's requests force: all 30
+       requests of slices 1, 3 and 5 have last cycles in 15 cycles, their
+       spans (9 cycles for a lane request, 5 for a yours decision) lie in 23
+       cycles, so at least 7 wait in the store; slice 7's 26 spans in the
+       same 23 cycles give 3. The bench reads 9, 9, 9 and 5
      - 17
    * - ``store`` (``store_cut``)
      - A burst in the old view meeting one in the new view at the cut, every
@@ -1520,9 +1524,20 @@ dropped and that ``STORE_PEAK`` stays within its bound.
      - A store entry and a queued request for the same word in consecutive
        cycles of the read-modify-write, seen by the probe
      - 
+   * - ``store`` (``store_border``)
+     - In slices 1 to 6 in turn, a burst whose last four requests are
+       border-lane requests: 15 own photons and 11 yours decisions, then 4
+       border clusters, 30 requests with last cycles in 15 cycles. The
+       spans (9 cycles for a lane request, 5 for a yours decision) lie in
+       23 cycles, so at least 7 wait in the store, and ``STORE_PEAK`` must
+       reach 7 in each slice. The bursts lie 65 cycles apart, so the border
+       requests' last cycles take six values of their low three bits. The
+       bench reads 9 in every slice
+     - B2
    * - ``saturation`` (``store_saturate``)
-     - Stored increments to a count at 65,535: the count stays, ``STATUS``
-       bit 8 is set and ``PHOTONS`` counts every write
+     - Stored increments to a count at 65,535: late decisions that only
+       the store writes must set ``STATUS`` bit 8, the count stays, and
+       ``PHOTONS`` counts every write
      - B5
    * - ``resets`` (``store_flush``)
      - A stop and start and a core reset with entries in the store, and an
@@ -1549,15 +1564,22 @@ old bank's last write comes 51 cycles after the cut, 5 before the drain,
 and the lane queue reaches 14 in ``lane_cut``. The soak (``make soak-b``, 32
 views of 4,096 cycles at each window) took 1,047,708 hits at W = 16 and
 1,047,722 at W = 8 with no drop (0 per million hits) and never used the
-store. ``make store-mutants`` plants seven hand-written faults of the count
+store. ``make store-mutants`` plants eight hand-written faults of the count
 unit and its registers (``tests/cases/store_mutants/``), and the bench
-catches each; the seventh is the sign-off survivor 15 below. A fault that drops the sticky bit only for stored writes is
-not caught, because queued writes of the same burst also find 65,535.
+catches each; the seventh is the sign-off survivor 15 below, and the
+eighth (``sticky_stored_lost``) a stored write at 65,535 that sets no
+sticky bit, which ``store_saturate`` catches: a burst there brings the
+saturated count nine late decisions that only the store writes, and STATUS
+bit 8 must be set after them.
 
 The sign-off mutant check draws its mutants from stepping B's RTL.
 In run 29 the slice's bench caught 25 of 30 mutants (83.3%, against the
-bar of 85%) and 19 of 20 in control logic, so the mutant check fails and
-stands in ``signoff/pending``. The survivors, and what is known of each:
+bar of 85%) and 19 of 20 in control logic. With ``store_border`` in the
+run ``store`` (and the lower bound of ``STORE_PEAK`` in ``burst``) it
+catches survivor 15 as well: in run 32 the slice's bench caught 26 of 30
+(86.7%) and 19 of 20 in control logic, which passes
+(runs/020-survivor-15.rst). The survivors of run 29, and what is known of
+each:
 
 .. list-table::
    :header-rows: 1
@@ -1589,14 +1611,15 @@ stands in ``signoff/pending``. The survivors, and what is known of each:
      - The ring node's addressed term (survivor 8 of 1.0)
      - Proved equal for slice 0 in its context (``make mutant-proofs``)
    * - 15
-     - A bit of a lane request's last cycle (survivor 14 of 1.0)
-     - Open in sign-off. In stepping B it changes the store's occupancy
-       and the writes' timing, and no count in any run. The probed bench
-       catches it: as ``lane_last_cycle_late`` in ``make store-mutants``
-       it moves the old bank's last write in ``lane_cut`` from X + 51 to
-       X + 55, past the derived X + 52, and the queue's order assertion
-       catches it in ``store`` and ``burst``. The sign-off bench has
-       neither the probe nor the assertions
+     - Bit 2 of a border-lane request's last cycle stuck at 1 (survivor
+       14 of 1.0)
+     - Caught in run 32 by ``store`` (``store_border``). In stepping B it
+       changes no count, only the store's occupancy and the writes' timing:
+       border-lane requests at the end of a burst go into the store up to
+       4 cycles late or not at all, and ``STORE_PEAK`` reads 5 or 6 where
+       the spans force at least 7. The probed bench also catches it (as
+       ``lane_last_cycle_late`` in ``make store-mutants``, the old bank's
+       last write at X + 55, past the derived X + 52)
    * - 102 (control)
      - The take gate's counter held
      - No legal traffic tells it apart: the old view's last write comes

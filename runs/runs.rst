@@ -382,3 +382,25 @@ every slack here is an estimate.
      - as runs 24, 29 and 30
      - as runs 24, 29 and 30
      - `019-clean-signoff.rst <019-clean-signoff.rst>`_
+   * - 32
+     - csc_slice, stepping B
+     - ``signoff run signoff/csc_slice_b.toml --record`` at ``16c59ee`` (bench: ``store_border`` in ``store``, ``STORE_PEAK`` lower bound in ``burst``, stored saturating writes in ``store_saturate``; RTL and layout as run 29): SIGNOFF OPEN, 27 checks passed, mutants 26 of 30 and 19 of 20, outline goal open (14,302 um2)
+     - +0.073
+     - 0
+     - +0.005
+     - 0
+     - 0 (deck)
+     - 30,318
+     - 4,918
+     - `020-survivor-15.rst <020-survivor-15.rst>`_
+   * - 33
+     - csc_die, stepping B
+     - ``signoff run signoff/csc_die_b.toml --record`` at ``16c59ee`` after run 32: SIGNOFF OPEN, 27 checks passed, levels open on run 32's OPEN, outline goal open (132,283 um2); mutants 29 of 30 and 16 of 20
+     - +0.186
+     - 0
+     - +0.005
+     - 0
+     - 0 (deck)
+     - 14,760
+     - 1,847
+     - `020-survivor-15.rst <020-survivor-15.rst>`_

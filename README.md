@@ -33,33 +33,32 @@ written before its bank drains (specification, Stepping B). Its bench runs
 `burst` in sign-off with no count dropped. It does not fit 1.0's outline at
 53% utilization: its slice needs 14,302 um2 against 13,575 and its die
 132,283 um2 against 126,087, so both outline goals stand in
-`signoff/pending`. Its slice's bench caught 25 of 30 mutants, one short of
-the bar, and that item stands in `signoff/pending` too. In `make signoff` on
-a clean checkout (run 31) both stepping B configurations ended in SIGNOFF
-OPEN: the slice with its mutants and outline open, the die with its outline
-open and its levels check open because it reads the slice's OPEN. Every
-other check of both levels passes. Stepping B is therefore not signed off.
-Release 1.1 holds stepping B beside release 1.0, which stays as released
-and rebuilds byte for byte ([release notes](doc/release_notes.rst)).
+`signoff/pending`. In the whole sign-off runs 32 (`csc_slice_b`) and 33
+(`csc_die_b`) at commit `16c59ee` both levels end in SIGNOFF OPEN: the slice
+with only its outline open (27 checks passed, mutants 26 of 30), the die
+with its outline open and its levels check open because it reads the
+slice's OPEN. Every other check of both levels passes. Stepping B is
+therefore not signed off. Release 1.1 holds stepping B beside release 1.0,
+which stays as released and rebuilds byte for byte
+([release notes](doc/release_notes.rst)).
 
 The figures of 1.0 come from the content of commit `691ea2a` (release
 1.0, runs 13 to 25, [runs/014-release-1.0.rst](runs/014-release-1.0.rst)).
-The figures of stepping B come from runs 29 (`csc_slice_b`, commit
-`df0d7b6`) and 30 (`csc_die_b`, commit `ad1ac0d`) in the working checkout
-and from the own checks on the same builds
-([runs/017-stepping-b-signoff.rst](runs/017-stepping-b-signoff.rst)).
-`make signoff` on a clean clone of commit `c79cbde` with an empty build
-and home folder (run 31,
+The figures of stepping B come from runs 32 and 33 at commit `16c59ee`
+([runs/020-survivor-15.rst](runs/020-survivor-15.rst)) and, for the layout
+and the own checks, from runs 29 (`csc_slice_b`, commit `df0d7b6`) and 30
+(`csc_die_b`, commit `ad1ac0d`) in the working checkout
+([runs/017-stepping-b-signoff.rst](runs/017-stepping-b-signoff.rst)); the
+RTL and layouts of runs 29 to 33 are the same, and the commits between
+change no RTL, flow, constraint or sign-off configuration (the bench, the
+pending list, CI and documents). `make signoff` on a clean clone of commit `c79cbde`
+with an empty build and home folder (run 31,
 [runs/019-clean-signoff.rst](runs/019-clean-signoff.rst)) built all eight
 layouts, byte for byte equal to release 1.0's six and to runs 29 and 30,
-repeated those figures, passed the six configurations of 1.0 with SIGNOFF
-PASS and ended both of stepping B's in SIGNOFF OPEN, and every own check
-passed, with the hand-off equal to its manifest. Later commits add the
-bench run `lane_cut` to `make sim-b` (it is not in the sign-off bench) and
-change CI and documents. CI (`.ci/run`) passed on a
-clean clone of commit `dc1b7c1` with an empty home folder in 908 s
-(`make test` 744 s), with the sign-off checks on every core and the early
-runs side by side, while run 31's last own checks were still running.
+passed the six configurations of 1.0 with SIGNOFF PASS, ran stepping B's
+two on the bench of that commit, and every own check passed, with the
+hand-off equal to its manifest. `make signoff` on a clean checkout has not
+run since the bench changes of runs 32 and 33. CI_TBD
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
@@ -87,9 +86,9 @@ are estimates.
 | Scan: every chain shifts | 8 slice chains, 69 die chains | the same, 56,138 scan flops | 8 slice chains (6,847 flops), 69 die chains (57,450 scan flops) | `make scan-shift`, `scan-shift-respin`, `scan-shift-b` |
 | No control output unknown after reset | none | none | none, on the RTL and the gate netlists | `make four-state-check`, `-respin`, `-b` |
 | Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8% | slice 97.5%, 97.1%; die 97.6%, 97.2% | sign-off |
-| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 15 of 15 | slice 25/30 (the bar is 26, pending), 19/20; die 29/30, 16/20; the store's own logic 7 of 7 | sign-off; `make respin-mutants`, `store-mutants` |
+| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 15 of 15 | slice 26/30, 19/20 (run 32); die 29/30, 16/20; the store's own logic 8 of 8 | sign-off; `make respin-mutants`, `store-mutants` |
 | Equivalence to the RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky and respin | sign-off equiv and rtl | sign-off |
-| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF OPEN (mutants and outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 24, 29, 30, 31 |
+| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 24, 31, 32, 33 |
 
 The ten worst setup and hold paths of each level and mode, and the global
 route's congestion, are in [runs/paths.rst](runs/paths.rst) for 1.0 and
@@ -123,16 +122,15 @@ Open:
 - Release 1.0's full-rate count loss (design review, finding 17), as
   above. The run `burst` drops 48 on both revisions of 1.0 and is listed as
   `sim-burst`.
-- Stepping B's slice mutants: 25 of 30 caught in runs 29 and 31, one short
-  of the bar, and listed in `signoff/pending`. The survivors are the lane
-  queue's sixteenth entry, which no traffic at W = 15 or 16 reaches (the
-  lane queue holds at most 14 at W = 16, which `lane_cut` reaches), a due
-  flag whose error changed no count, the store-enable survivor of 1.0, and
-  the last-cycle survivor of 1.0, which the probed bench of `make sim-b`
-  and an RTL assertion catch but the sign-off bench cannot (specification,
-  Verification of stepping B;
-  [runs/018-lane-queue.rst](runs/018-lane-queue.rst)). The 1.0 survivors that stay
-  in 1.0 are as before (runs/008-mutant-survivors.rst).
+- Stepping B's slice mutant survivors 0 and 29 (the check passes at 26
+  of 30 in run 32): the lane queue's sixteenth entry, which no traffic at
+  W = 15 or 16 reaches (the lane queue holds at most 14 at W = 16, which
+  `lane_cut` reaches), and an urgent-queue due flag whose error moves one
+  request into the store a cycle early or late and changed no count and no
+  `STORE_PEAK` in any run (specification, Verification of stepping B;
+  [runs/018-lane-queue.rst](runs/018-lane-queue.rst),
+  [runs/020-survivor-15.rst](runs/020-survivor-15.rst)). The store-enable
+  and ring-node survivors of 1.0 stay as before (runs/008-mutant-survivors.rst).
 - Stepping B's urgent queue at W = 13: the bounds derived give 17 entries
   there against 16 built. Neither the model nor the bench runs that window
   at full load; scratch trials reached 13 entries with no drop
@@ -140,8 +138,6 @@ Open:
 - The count model checks stepping B's store at a lateness of up to 7
   cycles (E up to 4); the W = 16 figures (store peak 15, queues, drain)
   rest on the derivation that those runs confirm (model/README.rst).
-- A fault that drops the sticky bit only for stored writes is not caught by
-  the bench, because queued writes of the same burst also find 65,535.
 - The respin die's `[frozen]` holds ports, netlist, logic and clock tree in
   sign-off, from the base die's netlist. The sign-off command refuses the
   base DEF as start because it equals the final layout ("frozen.start is
@@ -169,7 +165,7 @@ and bench checks. Other targets:
 | `make sim-b` | stepping B's bench (define `STEPPING_B`) on `rtl_b/` with the count unit's probes |
 | `make soak` | the random full-rate soak at W = 16 and W = 8, with its drop figures |
 | `make soak-b` | the same soak on stepping B, with the store's peak |
-| `make store-mutants` | seven faults of stepping B's count unit and registers, each of which its probed bench must catch |
+| `make store-mutants` | eight faults of stepping B's count unit and registers, each of which its probed bench must catch |
 | `make sim-four-state` | the base runs in the four-state simulator |
 | `make model` | the two protocol models and their seeded-bug variants (outside CI) |
 | `make ci-place` | the slice from RTL through global placement, with the floorplan and scan check |
