@@ -1557,9 +1557,9 @@ dropped and that ``STORE_PEAK`` stays within its bound.
        drops per million hits and the store's peak
      - 
 
-On the frozen RTL every run of ``make sim-b`` passes (thirteen runs, 119 s
-in all), with no count dropped anywhere. The store's peak is 13 in
-``store_cut``, ``store_last_write`` and ``lane_cut``, 9 in ``burst``, the
+On the frozen RTL every run of ``make sim-b`` passes (thirteen runs, 114 s
+in all at commit ``0d8ffc7``), with no count dropped anywhere. The store's peak is 13 in
+``store_cut``, ``store_last_write`` and ``lane_cut``, 9 in ``burst`` and ``store_border``, the
 old bank's last write comes 51 cycles after the cut, 5 before the drain,
 and the lane queue reaches 14 in ``lane_cut``. The soak (``make soak-b``, 32
 views of 4,096 cycles at each window) took 1,047,708 hits at W = 16 and

@@ -58,7 +58,10 @@ layouts, byte for byte equal to release 1.0's six and to runs 29 and 30,
 passed the six configurations of 1.0 with SIGNOFF PASS, ran stepping B's
 two on the bench of that commit, and every own check passed, with the
 hand-off equal to its manifest. `make signoff` on a clean checkout has not
-run since the bench changes of runs 32 and 33. CI_TBD
+run since the bench changes of runs 32 and 33. CI (`.ci/run`) passed on
+a clean clone of commit `9bc61be` with an empty build and home folder in
+1,385 s (`make test` 993 s), over the 20-minute aim; on commit `dc1b7c1`,
+in an earlier session on another machine, it had taken 908 s.
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
@@ -145,6 +148,9 @@ Open:
   run 31's record), and cannot read
   the base database. Placement, layers, pins, pin order and outline are
   held instead by `make die-respin-same`.
+- CI time: 1,385 s on `9bc61be` against the aim of about 20 minutes
+  (908 s on `dc1b7c1` in an earlier session); the cause of the
+  difference was not looked into.
 - `scan_out` is defined only in shift, and the four-state check does not
   judge it in functional mode.
 
