@@ -38,10 +38,17 @@ SIGNOFF_FLAGS ?=
 # 1.0 at both levels, the respin's bench on its patched RTL, and stepping B's
 # design descriptions and bench. Both stepping B levels share one bench, so
 # it runs once. The single-change revisions' benches run in make signoff.
-.PHONY: test
+# The 1.0 die's run, the longest, goes beside the others, which share no
+# output folder with it.
+.PHONY: test test-die test-others
 test:
-	signoff run signoff/csc_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.test
+	$(MAKE) -j 2 test-die test-others
+
+test-die:
 	signoff run signoff/csc_die.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.test
+
+test-others:
+	signoff run signoff/csc_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice.test
 	$(MAKE) eco-rtl-respin
 	signoff run signoff/csc_die_respin.toml --only design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_die_respin.test
 	signoff run signoff/csc_slice_b.toml --only design -j $(SIGNOFF_JOBS) --out build/signoff/csc_slice_b.test
