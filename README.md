@@ -60,8 +60,9 @@ two on the bench of that commit, and every own check passed, with the
 hand-off equal to its manifest. `make signoff` on a clean checkout has not
 run since the bench changes of runs 32 and 33. CI (`.ci/run`) passed on
 a clean clone of commit `9bc61be` with an empty build and home folder in
-1,385 s (`make test` 993 s), over the 20-minute aim; on commit `dc1b7c1`,
-in an earlier session on another machine, it had taken 908 s.
+1,385 s (`make test` 993 s); with the 1.0 die's checks beside the others in
+`make test` it passed on a clean clone of commit `544ea11` in 1,053 s
+(`make test` 639 s).
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
@@ -148,9 +149,6 @@ Open:
   run 31's record), and cannot read
   the base database. Placement, layers, pins, pin order and outline are
   held instead by `make die-respin-same`.
-- CI time: 1,385 s on `9bc61be` against the aim of about 20 minutes
-  (908 s on `dc1b7c1` in an earlier session); the cause of the
-  difference was not looked into.
 - `scan_out` is defined only in shift, and the four-state check does not
   judge it in functional mode.
 
@@ -162,7 +160,7 @@ The test command, which CI runs:
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks on both levels of 1.0, the respin's bench, and stepping B's design
-and bench checks. Other targets:
+and bench checks, in two streams (the 1.0 die's checks beside the rest). Other targets:
 
 | Target | What it does |
 | --- | --- |
