@@ -149,6 +149,10 @@ Open:
   run 31's record), and cannot read
   the base database. Placement, layers, pins, pin order and outline are
   held instead by `make die-respin-same`.
+- `make signoff` on a clean checkout has not run since the bench changes
+  of runs 32 and 33; the last is run 31 at `c79cbde`. Runs 32 and 33 ran
+  stepping B's two configurations on layouts rebuilt from an empty build
+  folder, with the SHA-256 of the manifest.
 - `scan_out` is defined only in shift, and the four-state check does not
   judge it in functional mode.
 
