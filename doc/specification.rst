@@ -1491,7 +1491,9 @@ twelve runs, so under ``STEPPING_B`` three runs go on with further cases
 after a core reset: ``ties`` with ``respin_ties``, ``saturation`` with
 ``respin_sticky`` and ``store_saturate``, and ``resets`` with
 ``store_flush``. Every run of stepping B ends by checking that no count was
-dropped and that ``STORE_PEAK`` stays within its bound.
+dropped and that ``STORE_PEAK`` stays within its bound. In ``make sim-b`` every run also
+checks, in every cycle, that each queue's late exits are exactly its
+entries whose last cycle is that cycle or earlier.
 
 .. list-table::
    :header-rows: 1
@@ -1552,25 +1554,40 @@ dropped and that ``STORE_PEAK`` stays within its bound.
        checks that peak and the old bank's last write against the derived
        X + 52
      - B1, B2
+   * - ``urgent_pairs`` (``make sim-b`` only)
+     - Held row-0 photons and yours decisions seeded on the same cycles, so
+       that the urgent queue holds pairs that share a last cycle: densely
+       at first, to fill the store, then on one cycle in two to four, in
+       four episodes in each of slices 1, 3, 5 and 7. While the store
+       empties, a pair comes due just after its last entry is taken, and
+       the urgent queue sends the pair to the store and its third entry to
+       the head register in one cycle. The probe must see that move by
+       three places at least once
+     - B2
    * - ``soak`` (``make soak-b``)
      - Charge-sharing traffic at W = 16 and W = 8 over 128 views, with the
        drops per million hits and the store's peak
      - 
 
-On the frozen RTL every run of ``make sim-b`` passes (thirteen runs, 114 s
-in all at commit ``0d8ffc7``), with no count dropped anywhere. The store's peak is 13 in
+On the frozen RTL every run of ``make sim-b`` passes (fourteen runs, 132 s
+in all with ``urgent_pairs``, runs/021-survivor-29.rst), with no count
+dropped anywhere and no late exit off the rule. The store's peak is 13 in
 ``store_cut``, ``store_last_write`` and ``lane_cut``, 9 in ``burst`` and ``store_border``, the
 old bank's last write comes 51 cycles after the cut, 5 before the drain,
 and the lane queue reaches 14 in ``lane_cut``. The soak (``make soak-b``, 32
 views of 4,096 cycles at each window) took 1,047,708 hits at W = 16 and
 1,047,722 at W = 8 with no drop (0 per million hits) and never used the
-store. ``make store-mutants`` plants eight hand-written faults of the count
+store. In ``urgent_pairs`` the urgent queue moves an entry three places
+to its head 5 times (store peaks 7, 5, 6 and 7 in slices 1, 3, 5 and 7).
+``make store-mutants`` plants nine hand-written faults of the count
 unit and its registers (``tests/cases/store_mutants/``), and the bench
-catches each; the seventh is the sign-off survivor 15 below, and the
+catches each; the seventh is the sign-off survivor 15 below, the
 eighth (``sticky_stored_lost``) a stored write at 65,535 that sets no
 sticky bit, which ``store_saturate`` catches: a burst there brings the
 saturated count nine late decisions that only the store writes, and STATUS
-bit 8 must be set after them.
+bit 8 must be set after them. The ninth (``urgent_due_after_shift``) is
+the sign-off survivor 29, which ``urgent_pairs`` catches through the check
+of the late exits.
 
 The sign-off mutant check draws its mutants from stepping B's RTL.
 In run 29 the slice's bench caught 25 of 30 mutants (83.3%, against the
@@ -1601,8 +1618,13 @@ each:
      - The urgent queue's due flag of the entry that moves to the head when
        two entries leave late and the third is taken in one cycle,
        inverted
-     - Open. The wrong flag moves one request into the store a cycle early
-       or late, which changes no count, only the store's occupancy
+     - Caught by the probed bench, not by the sign-off bench. The wrong flag
+       sends the entry at the head into the store a cycle early or a cycle
+       after its last cycle, which changes no count and, in every run
+       tried, no ``STORE_PEAK``. No run of the bench moved an entry three
+       places until ``urgent_pairs``, in which the check of the late exits
+       fails on it (``urgent_due_after_shift`` in ``make store-mutants``).
+       The sign-off bench has no probe, so the mutant survives there
    * - 4
      - An own slot's store enable (as survivor 4 of 1.0)
      - No die input can tell it apart: ``WINDOW`` changes only while

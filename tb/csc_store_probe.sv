@@ -37,7 +37,12 @@ module csc_count_probe #(
   input wire [1:0]  urgent_late,
   input wire [1:0]  lane_late,
   input wire [15:0] urgent_entries,
-  input wire [19:0] lane_entries
+  input wire [19:0] lane_entries,
+  input wire        flush,
+  input wire [5:0]  unit_cycle,
+  input wire [16*18-1:0] urgent_slots,
+  input wire [20*18-1:0] lane_slots,
+  input wire [1:0]  urgent_shift
 );
 
   // +probe_trace=N prints every busy cycle of slice N's count unit
@@ -84,6 +89,31 @@ module csc_count_probe #(
   // The write register's source, a cycle later, for the last-write stage
   bit last_stored = 0;
 
+  // Cycles in which a queue's late exits were not exactly its entries past their last cycle
+  int late_errors = 0;
+  int first_late_error = -1;
+  int shifts_by_three = 0;
+  int urgent_due;
+  int lane_due;
+  int urgent_gone;
+  int lane_gone;
+
+  // Count the entries from the head whose last cycle is this cycle or earlier. The last cycle is
+  // the top six bits of an entry, and entries lie within 32 cycles of the unit's cycle count.
+  function automatic int due_entries(input [19:0] valid, input [20*18-1:0] slots, input int depth);
+    int due;
+    bit [5:0] margin;
+    due = 0;
+    for (int i = 0; i < depth; i++) begin
+      margin = slots[i*18+12 +: 6] - unit_cycle;
+      if (valid[i] && (margin == 6'd0 || margin[5]))
+        due = due + 1;
+      else
+        break;
+    end
+    return due;
+  endfunction
+
   function automatic int figure(string name);
     case (name)
       "cut": return cut_cycle;
@@ -106,6 +136,9 @@ module csc_count_probe #(
       "head_drops": return head_drops;
       "refused": return refused;
       "first_drop": return first_drop;
+      "late_errors": return late_errors;
+      "first_late_error": return first_late_error;
+      "shifts_by_three": return shifts_by_three;
       default: begin
         $display("BENCH FAIL probe has no figure %s", name);
         return -1;
@@ -138,6 +171,24 @@ module csc_count_probe #(
         urgent_peak <= $countones(urgent_entries);
       if (running && !view_run)
         stop_entries <= occupancy;
+
+      // Late exits of each queue against its entries past their last cycle
+      if (!flush) begin
+        urgent_due = due_entries({4'd0, urgent_entries}, {72'd0, urgent_slots}, 16);
+        lane_due = due_entries(lane_entries, lane_slots, 20);
+        urgent_gone = urgent_late[0] + urgent_late[1];
+        lane_gone = lane_late[0] + lane_late[1];
+        if (urgent_gone != urgent_due || lane_gone != lane_due) begin
+          late_errors <= late_errors + 1;
+          if (first_late_error < 0) begin
+            first_late_error <= cycle;
+            $display("[%0d] probe slice %0d: late exits urgent %0d lane %0d, entries past their last cycle %0d and %0d",
+                     cycle, SLICE, urgent_gone, lane_gone, urgent_due, lane_due);
+          end
+        end
+        if (urgent_shift == 2'd3 && urgent_entries[3])
+          shifts_by_three <= shifts_by_three + 1;
+      end
 
       // Drops by cause
       urgent_full <= urgent_full + urgent_overflow;
@@ -220,7 +271,12 @@ module csc_store_probe;
     .urgent_late     (csc_die_tb.dut.u_slice``n.u_count.urgent_late), \
     .lane_late       (csc_die_tb.dut.u_slice``n.u_count.normal_late), \
     .urgent_entries  (csc_die_tb.dut.u_slice``n.u_count.u_urgent_queue.valid), \
-    .lane_entries    (csc_die_tb.dut.u_slice``n.u_count.u_normal_queue.valid) \
+    .lane_entries    (csc_die_tb.dut.u_slice``n.u_count.u_normal_queue.valid), \
+    .flush           (csc_die_tb.dut.u_slice``n.u_count.flush), \
+    .unit_cycle      (csc_die_tb.dut.u_slice``n.u_count.cycle), \
+    .urgent_slots    (csc_die_tb.dut.u_slice``n.u_count.u_urgent_queue.slots), \
+    .lane_slots      (csc_die_tb.dut.u_slice``n.u_count.u_normal_queue.slots), \
+    .urgent_shift    (csc_die_tb.dut.u_slice``n.u_count.u_urgent_queue.shift) \
   );
 
   `COUNT_PROBE(0)

@@ -107,7 +107,7 @@ SIM_DIR_B := $(SIM_DIR)/stepping_b
 SIM_DEFINES_B ?= STEPPING_B STORE_PROBE
 SIM_PROBE_B ?= tb/csc_store_probe.sv
 SIM_RTL_B ?= $(RTL_B_FILES)
-SIM_RUNS_B := workload band border window ties saturation period resets registers review burst store lane_cut
+SIM_RUNS_B := workload band border window ties saturation period resets registers review burst store lane_cut urgent_pairs
 
 .PHONY: sim-b sim-b-build soak-b
 
@@ -194,11 +194,12 @@ STORE_MUTANTS := \
 	store_head_drop_early \
 	stored_photon_lost \
 	lane_last_cycle_late \
-	sticky_stored_lost
+	sticky_stored_lost \
+	urgent_due_after_shift
 
 # Runs in the order tried. A mutant is caught by the first that fails, or by a run that is still
 # going after STORE_MUTANT_TIMEOUT seconds.
-STORE_MUTANT_RUNS := lane_cut store_same_word store_flush burst store_cut store_last_write registers store_saturate
+STORE_MUTANT_RUNS := lane_cut urgent_pairs store_same_word store_flush burst store_cut store_last_write registers store_saturate
 STORE_MUTANT_PARALLEL := 4
 STORE_MUTANT_TIMEOUT := 300
 STORE_MUTANT_RTL ?= $(SIM_RTL_B)

@@ -16,7 +16,7 @@ localparam int LANE_QUEUE_BOUND = 14;
 
 function automatic bit store_test(string name);
   return name == "store" || name == "store_cut" || name == "store_last_write" || name == "store_same_word" ||
-         name == "store_saturate" || name == "store_flush" || name == "store_border" || name == "lane_cut";
+         name == "store_saturate" || name == "store_flush" || name == "store_border" || name == "lane_cut" || name == "urgent_pairs";
 endfunction
 
 function automatic bit probe_built();
@@ -474,15 +474,6 @@ task automatic test_store_flush();
   check_store_peak(8'b0000_1000, 1, STORE_PEAK_LIMIT, "after the bursts around the APB reset");
 endtask
 
-// Old-view lane requests at the cut, with the lane queue filled to its bound. Slices 3 and 5 each take
-// three of the old view's longest bursts back to back (held row-0 photons and yours decisions, which go
-// to the urgent queue and the store), then, on the last 15 cycles of the old view, photons in rows 3
-// to 28, which their own lane counts, and border clusters seeded by the slice above on the last 4
-// cycles and won 15 cycles later, which their border lane counts. The store's backlog holds the read-
-// modify-write while these lane requests arrive, so the lane queue fills with the own requests of 10
-// seed cycles and 4 border requests, and they pass their last cycles in it. Eight yours decisions of
-// the new view follow at the cut. Every count must reach its bank; the probe checks the lane queue's
-// peak and the old bank's last write against the derived bound.
 // Late border requests at the end of a burst. Slices 1 to 6 in turn take a burst from cycle a:
 // 15 own photons (rows 3 to 28) and 11 yours decisions seeded on its first 11 cycles and won 15
 // cycles later, then 4 border clusters seeded by row-0 hits of the slice above on its last 4
@@ -519,6 +510,15 @@ initial begin
   end
 end
 
+// Old-view lane requests at the cut, with the lane queue filled to its bound. Slices 3 and 5 each take
+// three of the old view's longest bursts back to back (held row-0 photons and yours decisions, which go
+// to the urgent queue and the store), then, on the last 15 cycles of the old view, photons in rows 3
+// to 28, which their own lane counts, and border clusters seeded by the slice above on the last 4
+// cycles and won 15 cycles later, which their border lane counts. The store's backlog holds the read-
+// modify-write while these lane requests arrive, so the lane queue fills with the own requests of 10
+// seed cycles and 4 border requests, and they pass their last cycles in it. Eight yours decisions of
+// the new view follow at the cut. Every count must reach its bank; the probe checks the lane queue's
+// peak and the old bank's last write against the derived bound.
 task automatic test_lane_cut();
   int cut;
 
@@ -570,11 +570,97 @@ initial begin
   end
 end
 
+// Urgent pairs that come due while the store empties. Slices 1, 3, 5 and 7 each take four episodes
+// 200 cycles apart. An episode has held row-0 photons and yours decisions seeded on the same cycles,
+// every cycle for its first 6 to 15 cycles and then on about one cycle in two to four for 90
+// cycles, each yours decision won 8 to 15 cycles after its seed, and photons in rows 3 to 28 on
+// about a third of the cycles left free. The dense start fills the store. While it empties, a pair
+// can come due just after the store's last entry is taken, so that the urgent queue sends both to
+// the store and its third entry to the head register in one cycle, and its fourth entry moves to the
+// head with its due flag set a cycle ahead. The probed build must see that at least once, and checks
+// the late exits of every queue in every cycle.
+task automatic test_urgent_pairs();
+  int base;
+  configure(16, 1100);
+  start_run();
+  wait_first_drain();
+  base = view_start(1) + 100;
+  progress($sformatf("urgent pairs in slices 1, 3, 5 and 7 from cycle %0d", base));
+  for (int episode = 0; episode < 4; episode++) begin
+    for (int s = 1; s < 8; s += 2) begin
+      int first;
+      int dense;
+      int spacing;
+      first = base + 200 * episode;
+      dense = stim.rand_range(6, 15);
+      spacing = stim.rand_range(2, 4);
+      for (int c = first; c < first + 90; c++) begin
+        bit pair;
+        int lag;
+        pair = (c < first + dense) || (stim.rand_range(0, 99) < 100 / spacing);
+        lag = stim.rand_range(8, 15);
+        if (pair && !stim.busy(s, c) && !stim.busy(s - 1, c) && !stim.busy(s, c + lag)) begin
+          stim.punctual(s, c, 1, 0, -1);
+          stim.late_requests(s, c, 1, lag, 0, -1);
+        end else if (stim.rand_range(0, 99) < 30 && !stim.busy(s, c)) begin
+          stim.punctual(s, c, 1, -1, -1);
+        end
+      end
+    end
+  end
+
+  finish_views(1);
+  check_counters(COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'hFF, 8'hFF);
+  wait_drained(1);
+  note_probe("the urgent queue's move by three places");
+  if (probe_built()) begin
+    int shifts;
+    shifts = 0;
+    for (int s = 1; s < 8; s += 2) begin
+      progress($sformatf("slice %0d: store peak %0d, urgent queue peak %0d, %0d moves by three places", s,
+                         probe_figure(s, "highest"), probe_figure(s, "urgent_peak"), probe_figure(s, "shifts_by_three")));
+      shifts += probe_figure(s, "shifts_by_three");
+    end
+    $display("FIGURE urgent_pairs_moves_by_three %0d", shifts);
+    if (shifts == 0)
+      fail("no urgent queue moved an entry three places to its head, so the run missed its case");
+  end
+endtask
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "urgent_pairs") begin
+    test_urgent_pairs();
+    finish_run();
+  end
+end
+
+`ifdef STORE_PROBE
+// Every queue's late exits must be exactly its entries whose last cycle is this cycle or earlier
+// (specification, Overflow store), in every cycle of the run. Only the probed build reads them.
+function automatic void check_late_exits();
+  int shifts;
+  int errors;
+  shifts = 0;
+  for (int s = 0; s < 8; s++) begin
+    errors = probe_figure(s, "late_errors");
+    shifts += probe_figure(s, "shifts_by_three");
+    if (errors != 0)
+      fail($sformatf("slice %0d: in %0d cycles a queue's late exits were not its entries past their last cycle, first at cycle %0d",
+                     s, errors, probe_figure(s, "first_late_error")));
+  end
+  progress($sformatf("late exits checked in every cycle; the urgent queue moved an entry three places to its head %0d times", shifts));
+endfunction
+`endif
+
 // End of every run: no count dropped and no store above its bound, and the causes of any drop
 initial begin
   wait (end_checks_asked);
   if (failures == 0)
     check_lossless();
+`ifdef STORE_PROBE
+  check_late_exits();
+`endif
   for (int s = 0; s < 8; s++)
     explain_drops(s);
   end_checks_done = 1;

@@ -90,7 +90,7 @@ are estimates.
 | Scan: every chain shifts | 8 slice chains, 69 die chains | the same, 56,138 scan flops | 8 slice chains (6,847 flops), 69 die chains (57,450 scan flops) | `make scan-shift`, `scan-shift-respin`, `scan-shift-b` |
 | No control output unknown after reset | none | none | none, on the RTL and the gate netlists | `make four-state-check`, `-respin`, `-b` |
 | Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8% | slice 97.5%, 97.1%; die 97.6%, 97.2% | sign-off |
-| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 15 of 15 | slice 26/30, 19/20 (run 32); die 29/30, 16/20; the store's own logic 8 of 8 | sign-off; `make respin-mutants`, `store-mutants` |
+| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 15 of 15 | slice 26/30, 19/20 (run 32); die 29/30, 16/20; the store's own logic 9 of 9 | sign-off; `make respin-mutants`, `store-mutants` |
 | Equivalence to the RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky and respin | sign-off equiv and rtl | sign-off |
 | Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 24, 31, 32, 33 |
 
@@ -129,11 +129,14 @@ Open:
 - Stepping B's slice mutant survivors 0 and 29 (the check passes at 26
   of 30 in run 32): the lane queue's sixteenth entry, which no traffic at
   W = 15 or 16 reaches (the lane queue holds at most 14 at W = 16, which
-  `lane_cut` reaches), and an urgent-queue due flag whose error moves one
-  request into the store a cycle early or late and changed no count and no
-  `STORE_PEAK` in any run (specification, Verification of stepping B;
+  `lane_cut` reaches), and an urgent-queue due flag whose error sends one
+  request into the store a cycle early or late. Survivor 29 is caught by
+  the probed bench (run `urgent_pairs` and the check of every queue's late
+  exits, `make store-mutants`), but the sign-off bench has no probe and
+  it changed no count and no `STORE_PEAK` in any run (specification,
+  Verification of stepping B;
   [runs/018-lane-queue.rst](runs/018-lane-queue.rst),
-  [runs/020-survivor-15.rst](runs/020-survivor-15.rst)). The store-enable
+  [runs/021-survivor-29.rst](runs/021-survivor-29.rst)). The store-enable
   and ring-node survivors of 1.0 stay as before (runs/008-mutant-survivors.rst).
 - Stepping B's urgent queue at W = 13: the bounds derived give 17 entries
   there against 16 built. Neither the model nor the bench runs that window
@@ -173,7 +176,7 @@ and bench checks, in two streams (the 1.0 die's checks beside the rest). Other t
 | `make sim-b` | stepping B's bench (define `STEPPING_B`) on `rtl_b/` with the count unit's probes |
 | `make soak` | the random full-rate soak at W = 16 and W = 8, with its drop figures |
 | `make soak-b` | the same soak on stepping B, with the store's peak |
-| `make store-mutants` | eight faults of stepping B's count unit and registers, each of which its probed bench must catch |
+| `make store-mutants` | nine faults of stepping B's count unit and registers, each of which its probed bench must catch |
 | `make sim-four-state` | the base runs in the four-state simulator |
 | `make model` | the two protocol models and their seeded-bug variants (outside CI) |
 | `make ci-place` | the slice from RTL through global placement, with the floorplan and scan check |
