@@ -1627,8 +1627,13 @@ each:
        The sign-off bench has no probe, so the mutant survives there
    * - 4
      - An own slot's store enable (as survivor 4 of 1.0)
-     - No die input can tell it apart: ``WINDOW`` changes only while
-       acquisition is stopped, and the slots close long before
+     - Proved masked on the whole cluster (``make mutant-proof-window``,
+       runs/022-survivor-4.rst): no input sequence changes the cluster's
+       outputs, while ``WINDOW`` changes only with no own slot open and the
+       cycle count steps by one. A change of ``WINDOW`` while an own slot is
+       open does tell it apart; the interface refuses the write while
+       ``CTRL.run`` is 1, and that the slots have closed by the time a
+       write after a stop arrives rests on simulation
    * - 9
      - The ring node's addressed term (survivor 8 of 1.0)
      - Proved equal for slice 0 in its context (``make mutant-proofs``)

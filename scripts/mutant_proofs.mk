@@ -27,7 +27,18 @@ winner_equality_CONTEXT := rtl/csc_tie_high.v
 winner_equality_CLOCKS :=
 winner_equality_CONSTANTS :=
 
-.PHONY: mutant-proofs mutant-proofs-selftest
+.PHONY: mutant-proofs mutant-proofs-selftest mutant-proof-window
+
+# Stepping B's slice mutant 4 (own slot 5 loads position 5 on any own join
+# while the position is empty), proved masked on the whole cluster window
+# with its close lanes, and a paired change of the same enable found to
+# differ. The proof runs in a copy of its sources under the build folder.
+WINDOW_PROOF_DIR := $(PROOF_DIR)/window
+
+mutant-proof-window:
+	@rm -rf $(WINDOW_PROOF_DIR) && mkdir -p $(WINDOW_PROOF_DIR)
+	cp -r $(PROOF_CASES)/window/. scripts/window_proof/. $(WINDOW_PROOF_DIR)/
+	RTL_ROOT=$(CURDIR) $(WINDOW_PROOF_DIR)/run.sh $(WINDOW_PROOF_FLAGS)
 
 # Patch a copy of the file and prove it against the RTL
 #   $(call mutant_proof,NAME,PATCH,FOLDER)
@@ -41,7 +52,7 @@ define mutant_proof
 endef
 
 # Every masked mutant must be proved equal
-mutant-proofs:
+mutant-proofs: mutant-proof-window
 	@mkdir -p $(PROOF_DIR)
 	$(foreach name,$(MUTANT_PROOFS),$(call mutant_proof,$(name),$(PROOF_CASES)/$(name).patch,$(PROOF_DIR)/$(name)))
 	@failed=""; \

@@ -136,8 +136,14 @@ Open:
   it changed no count and no `STORE_PEAK` in any run (specification,
   Verification of stepping B;
   [runs/018-lane-queue.rst](runs/018-lane-queue.rst),
-  [runs/021-survivor-29.rst](runs/021-survivor-29.rst)). The store-enable
-  and ring-node survivors of 1.0 stay as before (runs/008-mutant-survivors.rst).
+  [runs/021-survivor-29.rst](runs/021-survivor-29.rst)). Stepping B's
+  survivor 4 (an own slot's store enable, as 1.0's) is proved masked on
+  stepping B's whole cluster by `make mutant-proof-window`, provided
+  `WINDOW` changes only while no own slot is open, which rests on the
+  interface's refusal while running and on simulation
+  ([runs/022-survivor-4.rst](runs/022-survivor-4.rst)); survivor 9 is
+  proved equal as in 1.0. On 1.0's RTL, survivors 4 and 97 stay as before
+  (runs/008-mutant-survivors.rst).
 - Stepping B's urgent queue at W = 13: the bounds derived give 17 entries
   there against 16 built. Neither the model nor the bench runs that window
   at full load; scratch trials reached 13 entries with no drop
@@ -191,7 +197,7 @@ and bench checks, in two streams (the 1.0 die's checks beside the rest). Other t
 | `make own-checks` | layout, flat timing, clock report, scan shift and four-state checks of base, respin and stepping B, respin mutants, layer XOR, respin die against base, spare usage of 1.0 and stepping B, hand-off and manifest |
 | `make selftest` | each own check on bad inputs, where it must fail |
 | `make respin-mutants` | 15 faults of the respin's logic, each of which the respin bench must catch |
-| `make mutant-proofs` | the mutants that the design masks, each proved equal to the RTL in its context |
+| `make mutant-proofs` | the mutants that the design masks, each proved equal to the RTL in its context; `mutant-proof-window` proves stepping B's slice mutant 4 masked on the whole cluster (`WINDOW_PROOF_FLAGS=--all` adds the checks of its assumptions) |
 | `make xor` | the layer XOR below M1 of base and respin GDS at both levels (`xor-slice`, `xor-die`) |
 | `make spare-usage` | spares taken per change and level, flops' clock leaf and chain place, spares left and their reach |
 | `make handoff` | database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of base, respin and stepping B at both levels, under `build/handoff/` |
