@@ -93,3 +93,13 @@ would be a ``STORE_PEAK`` one higher or lower, and only where the store's
 peak falls in the cycle of the move; no run was built to force that, and
 the expected peak would need a cycle-exact reference of the queues that
 the bench does not have.
+
+The urgent queue at W = 13
+--------------------------
+
+The same kind of traffic (dense pairs for 10 to 40 cycles, then pairs on
+half the cycles, won W - 4 to W - 1 cycles after their seeds) was tried in
+a scratch copy at W = 13, 14 and 16, two seeds each. The urgent queue
+peaked at 9, 10 and 10 and the store at 3, 6 and 8, with no count dropped,
+well below the 13 of the directed trials of runs/018-lane-queue.rst. The
+question whether the urgent queue can fill at W = 13 stays open.
