@@ -25,7 +25,12 @@ signoff`` on a clean clone of ``c79cbde`` (run 31, `run record
 <../runs/019-clean-signoff.rst>`__) rebuilt all eight layouts byte for byte
 (release 1.0's six and those of runs 29 and 30) and passed the six
 configurations of 1.0; it ran stepping B's configurations on the bench
-before those changes.
+before those changes. ``make signoff`` on a clean clone of ``00b8a4a``
+(run 34, `run record <../runs/023-clean-signoff-b.rst>`__), whose sign-off
+bench is that of ``16c59ee``, repeated it with that bench: the six
+configurations of 1.0 in SIGNOFF PASS, stepping B's two in SIGNOFF OPEN on
+their pending rows with every figure equal to runs 32 and 33, every own
+check passed, and the hand-off equal to its manifest.
 
 Stepping B is not signed off. Its outline does not fit the outline goals
 of 1.0 that its configurations include (slice 14,302 um2 against 13,575,

@@ -404,3 +404,14 @@ every slack here is an estimate.
      - 14,760
      - 1,847
      - `020-survivor-15.rst <020-survivor-15.rst>`_
+   * - 34
+     - all, 1.0 and stepping B
+     - ``make signoff`` on a clean clone of ``00b8a4a`` (bench of runs 32 and 33): all eight layouts built, stepping B's byte for byte those of runs 32 and 33; the six 1.0 configurations SIGNOFF PASS, ``csc_slice_b`` and ``csc_die_b`` SIGNOFF OPEN (outline, levels; all pending), every record check passed; every own check passed, hand-off equal to its manifest
+     - as runs 24, 32 and 33
+     - 0
+     - as runs 24, 32 and 33
+     - 0
+     - 0 (deck)
+     - as runs 24, 32 and 33
+     - as runs 24, 32 and 33
+     - `023-clean-signoff-b.rst <023-clean-signoff-b.rst>`_

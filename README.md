@@ -51,18 +51,19 @@ and the own checks, from runs 29 (`csc_slice_b`, commit `df0d7b6`) and 30
 ([runs/017-stepping-b-signoff.rst](runs/017-stepping-b-signoff.rst)); the
 RTL and layouts of runs 29 to 33 are the same, and the commits between
 change no RTL, flow, constraint or sign-off configuration (the bench, the
-pending list, CI and documents). `make signoff` on a clean clone of commit `c79cbde`
-with an empty build and home folder (run 31,
-[runs/019-clean-signoff.rst](runs/019-clean-signoff.rst)) built all eight
-layouts, byte for byte equal to release 1.0's six and to runs 29 and 30,
-passed the six configurations of 1.0 with SIGNOFF PASS, ran stepping B's
-two on the bench of that commit, and every own check passed, with the
-hand-off equal to its manifest. `make signoff` on a clean checkout has not
-run since the bench changes of runs 32 and 33. CI (`.ci/run`) passed on
-a clean clone of commit `9bc61be` with an empty build and home folder in
-1,385 s (`make test` 993 s); with the 1.0 die's checks beside the others in
-`make test` it passed on a clean clone of commit `544ea11` in 1,053 s
-(`make test` 639 s).
+pending list, CI and documents). `make signoff` on a clean clone of commit
+`00b8a4a` with an empty build and home folder (run 34,
+[runs/023-clean-signoff-b.rst](runs/023-clean-signoff-b.rst)) built all
+eight layouts, passed the six configurations of 1.0 with SIGNOFF PASS,
+ended stepping B's two in SIGNOFF OPEN on their pending rows alone with
+every figure equal to runs 32 and 33, and every own check passed, with
+the hand-off equal to its manifest. The commits
+after `00b8a4a` add a bench run and a check that only the probed build of
+`make sim-b` takes, a store mutant, a mutant proof and documents; the
+sign-off bench's runs are unchanged. CI (`.ci/run`) passed on a clean clone
+of commit `2eaf3f5` with an empty build and home folder in 1,966 s, held to
+6 of the 15 cores beside run 34 (`make test` 1,550 s); on all cores and
+alone, commit `544ea11` passed in 1,053 s (`make test` 639 s).
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
@@ -92,7 +93,7 @@ are estimates.
 | Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8% | slice 97.5%, 97.1%; die 97.6%, 97.2% | sign-off |
 | Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 15 of 15 | slice 26/30, 19/20 (run 32); die 29/30, 16/20; the store's own logic 9 of 9 | sign-off; `make respin-mutants`, `store-mutants` |
 | Equivalence to the RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky and respin | sign-off equiv and rtl | sign-off |
-| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 24, 31, 32, 33 |
+| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 24, 31, 32, 33, 34 |
 
 The ten worst setup and hold paths of each level and mode, and the global
 route's congestion, are in [runs/paths.rst](runs/paths.rst) for 1.0 and
@@ -154,14 +155,10 @@ Open:
 - The respin die's `[frozen]` holds ports, netlist, logic and clock tree in
   sign-off, from the base die's netlist. The sign-off command refuses the
   base DEF as start because it equals the final layout ("frozen.start is
-  the final layout itself", seen again with version 1.6d on 2026-12-21,
-  run 31's record), and cannot read
+  the final layout itself", seen again with version 1.6d on 2026-12-21
+  in runs 31 and 34), and cannot read
   the base database. Placement, layers, pins, pin order and outline are
   held instead by `make die-respin-same`.
-- `make signoff` on a clean checkout has not run since the bench changes
-  of runs 32 and 33; the last is run 31 at `c79cbde`. Runs 32 and 33 ran
-  stepping B's two configurations on layouts rebuilt from an empty build
-  folder, with the SHA-256 of the manifest.
 - `scan_out` is defined only in shift, and the four-state check does not
   judge it in functional mode.
 
