@@ -61,9 +61,9 @@ the hand-off equal to its manifest. The commits
 after `00b8a4a` add a bench run and a check that only the probed build of
 `make sim-b` takes, a store mutant, a mutant proof and documents; the
 sign-off bench's runs are unchanged. CI (`.ci/run`) passed on a clean clone
-of commit `2eaf3f5` with an empty build and home folder in 1,966 s, held to
-6 of the 15 cores beside run 34 (`make test` 1,550 s); on all cores and
-alone, commit `544ea11` passed in 1,053 s (`make test` 639 s).
+of commit `b7b9350` with an empty build and home folder, alone on all 15
+cores, in 967 s; on a clean clone of `2eaf3f5`, held to 6 cores beside run
+34, it took 1,966 s.
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
