@@ -11,7 +11,7 @@
     "rtl_b/csc_close_lane.v",
     "rtl/csc_close_select.v",
     "rtl_b/csc_cluster.v",
-    "rtl/csc_core_regs.v",
+    "rtl_b/csc_core_regs.v",
     "rtl_b/csc_count.v",
     "rtl_b/csc_count_queue.v",
     "rtl_b/csc_count_store.v",

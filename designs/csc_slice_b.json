@@ -50,7 +50,7 @@
       "rtl_b/csc_sequencer.v",
       "rtl/csc_packer.v",
       "rtl/csc_apb_completer.v",
-      "rtl/csc_core_regs.v",
+      "rtl_b/csc_core_regs.v",
       "rtl/csc_reset_sync.v",
       "rtl/csc_sync.v",
       "model/csc_model.sv",

@@ -3,27 +3,31 @@ Tie toggle
 A per-slice toggle flop, 0 after the core reset and after a clear, decides
 ties in the winner compare of both close lanes. While it is 0 a tie goes to the lowest tied module
 pixel address, and while it is 1 to the highest. A cluster takes the
-toggle's value from the cycle of its first winner rounds, and a copy of the
-toggle carries that value to its last rounds. The toggle flips in every
+toggle's value in the cycle of its last winner rounds, in which it closes,
+so that ties in consecutive cycles alternate. The toggle flips in every
 cycle in which either lane closes a cluster whose winning key is held by two
-or more occupied pixels. The tie is found node by node along the winning
-path, and the flags of the first rounds are carried to the last on spare
-flops.
+or more occupied pixels. The first rounds compare under the toggle of their
+own cycle and also carry each quad's winner under the opposite rule; a copy
+of the toggle tells the last rounds whether it has flipped since, in which
+case they take those winners. The tie is found node by node along the
+winning path, and the flags and opposite-rule winners of the first rounds
+are carried to the last on spare flops.
 
 --- a/rtl/csc_close_lane.v
 +++ b/rtl/csc_close_lane.v
-@@ -7,6 +7,10 @@
+@@ -7,6 +7,11 @@
    input  wire                      scan_en,
    input  wire [127:0]              cfg_thresh,
  
 +  // Tie rule of each compare stage
 +  input  wire                      tie_break,
 +  input  wire                      middle_tie_break,
++  input  wire                      middle_other_rule,
 +
    // Closing slot
    input  wire                      start,
    input  wire [14*POSITIONS-1:0]   amp,
-@@ -23,7 +27,8 @@
+@@ -23,7 +28,8 @@
  
    // Record
    output reg                       record_valid,
@@ -33,7 +37,7 @@ flops.
  );
  
    // Stage 1: hold the closing slot
-@@ -125,41 +130,62 @@
+@@ -125,41 +131,79 @@
    wire [3:0]  quad0_position;
    wire [14:0] quad1_key;
    wire [3:0]  quad1_position;
@@ -42,6 +46,11 @@ flops.
 +  wire        pair45_tie;
 +  wire        quad0_tie;
 +  wire        quad1_tie;
++  wire [3:0]  pair01_other;
++  wire [3:0]  pair23_other;
++  wire [3:0]  pair45_other;
++  wire [3:0]  quad0_other;
++  wire [3:0]  quad1_other;
  
    csc_winner_node u_node01 (
 +    .tie_break      (tie_break),
@@ -51,10 +60,13 @@ flops.
      .upper_key      (candidate_key[29:15]),
      .upper_position (candidate_position[7:4]),
 +    .upper_tie      (1'b0),
++    .lower_other    (candidate_position[3:0]),
++    .upper_other    (candidate_position[7:4]),
      .key            (pair01_key),
 -    .position       (pair01_position)
 +    .position       (pair01_position),
-+    .tie            (pair01_tie)
++    .tie            (pair01_tie),
++    .other          (pair01_other)
    );
  
    csc_winner_node u_node23 (
@@ -65,10 +77,13 @@ flops.
      .upper_key      (candidate_key[59:45]),
      .upper_position (candidate_position[15:12]),
 +    .upper_tie      (1'b0),
++    .lower_other    (candidate_position[11:8]),
++    .upper_other    (candidate_position[15:12]),
      .key            (pair23_key),
 -    .position       (pair23_position)
 +    .position       (pair23_position),
-+    .tie            (pair23_tie)
++    .tie            (pair23_tie),
++    .other          (pair23_other)
    );
  
    csc_winner_node u_node45 (
@@ -79,10 +94,13 @@ flops.
      .upper_key      (candidate_key[89:75]),
      .upper_position (candidate_position[23:20]),
 +    .upper_tie      (1'b0),
++    .lower_other    (candidate_position[19:16]),
++    .upper_other    (candidate_position[23:20]),
      .key            (pair45_key),
 -    .position       (pair45_position)
 +    .position       (pair45_position),
-+    .tie            (pair45_tie)
++    .tie            (pair45_tie),
++    .other          (pair45_other)
    );
  
    csc_winner_node u_node0123 (
@@ -93,18 +111,22 @@ flops.
      .upper_key      (pair23_key),
      .upper_position (pair23_position),
 +    .upper_tie      (pair23_tie),
++    .lower_other    (pair01_other),
++    .upper_other    (pair23_other),
      .key            (quad0_key),
 -    .position       (quad0_position)
 +    .position       (quad0_position),
-+    .tie            (quad0_tie)
++    .tie            (quad0_tie),
++    .other          (quad0_other)
    );
  
    // Rows 31 and 32 of a border slot have six candidates, so its tree is smaller
-@@ -167,27 +193,37 @@
+@@ -167,27 +211,45 @@
      if (POSITIONS == 9) begin : top_row_nodes
        wire [14:0] pair67_key;
        wire [3:0]  pair67_position;
 +      wire        pair67_tie;
++      wire [3:0]  pair67_other;
  
        csc_winner_node u_node67 (
 +        .tie_break      (tie_break),
@@ -114,10 +136,13 @@ flops.
          .upper_key      (candidate_key[119:105]),
          .upper_position (candidate_position[31:28]),
 +        .upper_tie      (1'b0),
++        .lower_other    (candidate_position[27:24]),
++        .upper_other    (candidate_position[31:28]),
          .key            (pair67_key),
 -        .position       (pair67_position)
 +        .position       (pair67_position),
-+        .tie            (pair67_tie)
++        .tie            (pair67_tie),
++        .other          (pair67_other)
        );
  
        csc_winner_node u_node4567 (
@@ -128,28 +153,34 @@ flops.
          .upper_key      (pair67_key),
          .upper_position (pair67_position),
 +        .upper_tie      (pair67_tie),
++        .lower_other    (pair45_other),
++        .upper_other    (pair67_other),
          .key            (quad1_key),
 -        .position       (quad1_position)
 +        .position       (quad1_position),
-+        .tie            (quad1_tie)
++        .tie            (quad1_tie),
++        .other          (quad1_other)
        );
      end else begin : no_top_row
        assign quad1_key = pair45_key;
        assign quad1_position = pair45_position;
 +      assign quad1_tie = pair45_tie;
++      assign quad1_other = pair45_other;
      end
    endgenerate
  
-@@ -198,6 +234,8 @@
+@@ -198,6 +260,10 @@
    reg [3:0]  middle_quad0_position;
    reg [14:0] middle_quad1_key;
    reg [3:0]  middle_quad1_position;
 +  reg        middle_quad0_tie;
 +  reg        middle_quad1_tie;
++  reg [3:0]  middle_quad0_other;
++  reg [3:0]  middle_quad1_other;
    reg [5:0]  middle_row;
    reg [2:0]  middle_col;
    reg        middle_view;
-@@ -241,6 +279,14 @@
+@@ -241,6 +307,25 @@
      middle_row0_key <= select_row0_key;
    end
  
@@ -161,10 +192,21 @@ flops.
 +    middle_quad1_tie <= quad1_tie;
 +  end
 +
++  // Carry each quad's winner under the opposite tie rule the same way. The
++  // last rounds take it when the toggle has flipped since the first rounds,
++  // so that the whole cluster follows the toggle of its last rounds.
++  always @(posedge clk) begin
++    middle_quad0_other <= quad0_other;
++    middle_quad1_other <= quad1_other;
++  end
++
++  wire [3:0] last_quad0_position = middle_other_rule ? middle_quad0_other : middle_quad0_position;
++  wire [3:0] last_quad1_position = middle_other_rule ? middle_quad1_other : middle_quad1_position;
++
    // Stage 3: bin, result and the last winner rounds
    wire [7:0]  above_threshold;
    wire [2:0]  bin;
-@@ -248,6 +294,7 @@
+@@ -248,6 +333,7 @@
    wire [3:0]  winner_position;
    wire [5:0]  winner_row;
    wire [2:0]  winner_col;
@@ -172,7 +214,7 @@ flops.
  
    genvar level;
    generate
-@@ -272,6 +319,7 @@
+@@ -272,6 +358,7 @@
        reg [3:0]   middle_single8_position;
        wire [14:0] final_key;
        wire [3:0]  final_position;
@@ -180,21 +222,26 @@ flops.
        wire [14:0] unused_key;
  
        always @(posedge middle_clock) begin
-@@ -280,32 +328,44 @@
+@@ -280,32 +367,53 @@
        end
  
        csc_winner_node u_node0_7 (
 +        .tie_break      (middle_tie_break),
          .lower_key      (middle_quad0_key),
-         .lower_position (middle_quad0_position),
+-        .lower_position (middle_quad0_position),
++        .lower_position (last_quad0_position),
 +        .lower_tie      (middle_quad0_tie),
          .upper_key      (middle_quad1_key),
-         .upper_position (middle_quad1_position),
+-        .upper_position (middle_quad1_position),
++        .upper_position (last_quad1_position),
 +        .upper_tie      (middle_quad1_tie),
++        .lower_other    (last_quad0_position),
++        .upper_other    (last_quad1_position),
          .key            (final_key),
 -        .position       (final_position)
 +        .position       (final_position),
-+        .tie            (final_tie)
++        .tie            (final_tie),
++        .other          ()
        );
  
        csc_winner_node u_node0_8 (
@@ -205,10 +252,13 @@ flops.
          .upper_key      (middle_single8_key),
          .upper_position (middle_single8_position),
 +        .upper_tie      (1'b0),
++        .lower_other    (final_position),
++        .upper_other    (middle_single8_position),
          .key            (unused_key),
 -        .position       (winner_position)
 +        .position       (winner_position),
-+        .tie            (root_tie)
++        .tie            (root_tie),
++        .other          ()
        );
      end else begin : no_top_row_final
        wire [14:0] unused_key;
@@ -216,19 +266,24 @@ flops.
        csc_winner_node u_node0_5 (
 +        .tie_break      (middle_tie_break),
          .lower_key      (middle_quad0_key),
-         .lower_position (middle_quad0_position),
+-        .lower_position (middle_quad0_position),
++        .lower_position (last_quad0_position),
 +        .lower_tie      (middle_quad0_tie),
          .upper_key      (middle_quad1_key),
-         .upper_position (middle_quad1_position),
+-        .upper_position (middle_quad1_position),
++        .upper_position (last_quad1_position),
 +        .upper_tie      (middle_quad1_tie),
++        .lower_other    (last_quad0_position),
++        .upper_other    (last_quad1_position),
          .key            (unused_key),
 -        .position       (winner_position)
 +        .position       (winner_position),
-+        .tie            (root_tie)
++        .tie            (root_tie),
++        .other          ()
        );
      end
    endgenerate
-@@ -355,6 +415,10 @@
+@@ -355,6 +463,10 @@
      record_row0_key <= middle_row0_key;
    end
  
@@ -241,14 +296,17 @@ flops.
  endmodule
 --- a/rtl/csc_cluster.v
 +++ b/rtl/csc_cluster.v
-@@ -85,12 +85,34 @@
+@@ -85,12 +85,38 @@
      .border_close_cycle   (border_close_cycle)
    );
  
-+  // Tie toggle. A cluster takes the toggle's value from the cycle of its
-+  // first winner rounds, and the copy carries that value to its last
-+  // rounds a cycle later. The toggle flips in every cycle in which either
-+  // lane closes a cluster with a tie.
++  // Tie toggle. A cluster takes the toggle's value in the cycle of its last
++  // winner rounds, in which it closes, so that ties in consecutive cycles
++  // alternate. The toggle flips in every cycle in which either lane closes
++  // a cluster with a tie. The first rounds compare under the toggle of
++  // their own cycle and also carry each quad's winner under the opposite
++  // rule; the copy tells the last rounds whether the toggle has flipped
++  // since, in which case they take those winners.
 +  reg  tie_toggle;
 +  reg  middle_tie_toggle;
 +  wire own_close_tie;
@@ -272,11 +330,12 @@ flops.
      .scan_en      (scan_en),
      .cfg_thresh   (cfg_thresh),
 +    .tie_break    (~tie_toggle),
-+    .middle_tie_break (~middle_tie_toggle),
++    .middle_tie_break (~tie_toggle),
++    .middle_other_rule (tie_toggle ^ middle_tie_toggle),
      .start        (own_close_start),
      .amp          (own_close_amp),
      .mask         (own_close_mask),
-@@ -104,7 +126,8 @@
+@@ -104,7 +130,8 @@
      .all_row0     (own_close_all_row0),
      .row0_key     ({own_close_cycle, own_close_col}),
      .record_valid (close_valid[0]),
@@ -286,16 +345,17 @@ flops.
    );
  
    // Border lane, seeded in row 32, whose first halo hit is the seed
-@@ -113,6 +136,8 @@
+@@ -113,6 +140,9 @@
      .rst          (rst),
      .scan_en      (scan_en),
      .cfg_thresh   (cfg_thresh),
 +    .tie_break    (~tie_toggle),
-+    .middle_tie_break (~middle_tie_toggle),
++    .middle_tie_break (~tie_toggle),
++    .middle_other_rule (tie_toggle ^ middle_tie_toggle),
      .start        (border_close_start),
      .amp          (border_close_amp),
      .mask         (border_close_mask),
-@@ -126,7 +151,8 @@
+@@ -126,7 +156,8 @@
      .all_row0     (1'b0),
      .row0_key     (9'd0),
      .record_valid (close_valid[1]),
@@ -307,7 +367,7 @@ flops.
  endmodule
 --- a/rtl/csc_winner_node.v
 +++ b/rtl/csc_winner_node.v
-@@ -1,25 +1,26 @@
+@@ -1,25 +1,33 @@
  // Winner compare node
  module csc_winner_node (
 +  input  wire        tie_break,
@@ -317,10 +377,13 @@ flops.
    input  wire [14:0] upper_key,
    input  wire [3:0]  upper_position,
 +  input  wire        upper_tie,
++  input  wire [3:0]  lower_other,
++  input  wire [3:0]  upper_other,
    output wire [14:0] key,
 -  output wire [3:0]  position
 +  output wire [3:0]  position,
-+  output wire        tie
++  output wire        tie,
++  output wire [3:0]  other
  );
  
 -  // Drive the tie net from a tie cell, so that the respin can reconnect it
@@ -342,5 +405,9 @@ flops.
  
 +  // A tie at the winner, found at this node or in the winning subtree
 +  assign tie = keys_equal | (upper_wins ? upper_tie : lower_tie);
++
++  // The winner under the opposite tie rule, from each side's winner under
++  // that rule: the other side where the keys tie, else the same side
++  assign other = (upper_wins ^ keys_equal) ? upper_other : lower_other;
 +
  endmodule

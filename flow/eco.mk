@@ -5,7 +5,7 @@ ECO_REVISIONS := tie sticky respin
 
 ECO_PATCHES_tie := eco/tie_toggle.patch
 ECO_PATCHES_sticky := eco/sticky_saturation.patch
-ECO_PATCHES_respin := eco/tie_toggle.patch eco/sticky_saturation.patch
+ECO_PATCHES_respin := eco/tie_toggle.patch eco/sticky_saturation.patch eco/view_cut.patch eco/apb_core_reset.patch
 
 ECO_CHANGES_tie := tie_toggle
 ECO_CHANGES_sticky := sticky_saturation

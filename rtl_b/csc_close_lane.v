@@ -10,6 +10,7 @@ module csc_close_lane #(
   // Tie rule of each compare stage
   input  wire                      tie_break,
   input  wire                      middle_tie_break,
+  input  wire                      middle_other_rule,
 
   // Closing slot
   input  wire                      start,
@@ -135,6 +136,11 @@ module csc_close_lane #(
   wire        pair45_tie;
   wire        quad0_tie;
   wire        quad1_tie;
+  wire [3:0]  pair01_other;
+  wire [3:0]  pair23_other;
+  wire [3:0]  pair45_other;
+  wire [3:0]  quad0_other;
+  wire [3:0]  quad1_other;
 
   csc_winner_node u_node01 (
     .tie_break      (tie_break),
@@ -144,9 +150,12 @@ module csc_close_lane #(
     .upper_key      (candidate_key[29:15]),
     .upper_position (candidate_position[7:4]),
     .upper_tie      (1'b0),
+    .lower_other    (candidate_position[3:0]),
+    .upper_other    (candidate_position[7:4]),
     .key            (pair01_key),
     .position       (pair01_position),
-    .tie            (pair01_tie)
+    .tie            (pair01_tie),
+    .other          (pair01_other)
   );
 
   csc_winner_node u_node23 (
@@ -157,9 +166,12 @@ module csc_close_lane #(
     .upper_key      (candidate_key[59:45]),
     .upper_position (candidate_position[15:12]),
     .upper_tie      (1'b0),
+    .lower_other    (candidate_position[11:8]),
+    .upper_other    (candidate_position[15:12]),
     .key            (pair23_key),
     .position       (pair23_position),
-    .tie            (pair23_tie)
+    .tie            (pair23_tie),
+    .other          (pair23_other)
   );
 
   csc_winner_node u_node45 (
@@ -170,9 +182,12 @@ module csc_close_lane #(
     .upper_key      (candidate_key[89:75]),
     .upper_position (candidate_position[23:20]),
     .upper_tie      (1'b0),
+    .lower_other    (candidate_position[19:16]),
+    .upper_other    (candidate_position[23:20]),
     .key            (pair45_key),
     .position       (pair45_position),
-    .tie            (pair45_tie)
+    .tie            (pair45_tie),
+    .other          (pair45_other)
   );
 
   csc_winner_node u_node0123 (
@@ -183,9 +198,12 @@ module csc_close_lane #(
     .upper_key      (pair23_key),
     .upper_position (pair23_position),
     .upper_tie      (pair23_tie),
+    .lower_other    (pair01_other),
+    .upper_other    (pair23_other),
     .key            (quad0_key),
     .position       (quad0_position),
-    .tie            (quad0_tie)
+    .tie            (quad0_tie),
+    .other          (quad0_other)
   );
 
   // Rows 31 and 32 of a border slot have six candidates, so its tree is smaller
@@ -194,6 +212,7 @@ module csc_close_lane #(
       wire [14:0] pair67_key;
       wire [3:0]  pair67_position;
       wire        pair67_tie;
+      wire [3:0]  pair67_other;
 
       csc_winner_node u_node67 (
         .tie_break      (tie_break),
@@ -203,9 +222,12 @@ module csc_close_lane #(
         .upper_key      (candidate_key[119:105]),
         .upper_position (candidate_position[31:28]),
         .upper_tie      (1'b0),
+        .lower_other    (candidate_position[27:24]),
+        .upper_other    (candidate_position[31:28]),
         .key            (pair67_key),
         .position       (pair67_position),
-        .tie            (pair67_tie)
+        .tie            (pair67_tie),
+        .other          (pair67_other)
       );
 
       csc_winner_node u_node4567 (
@@ -216,14 +238,18 @@ module csc_close_lane #(
         .upper_key      (pair67_key),
         .upper_position (pair67_position),
         .upper_tie      (pair67_tie),
+        .lower_other    (pair45_other),
+        .upper_other    (pair67_other),
         .key            (quad1_key),
         .position       (quad1_position),
-        .tie            (quad1_tie)
+        .tie            (quad1_tie),
+        .other          (quad1_other)
       );
     end else begin : no_top_row
       assign quad1_key = pair45_key;
       assign quad1_position = pair45_position;
       assign quad1_tie = pair45_tie;
+      assign quad1_other = pair45_other;
     end
   endgenerate
 
@@ -236,6 +262,8 @@ module csc_close_lane #(
   reg [3:0]  middle_quad1_position;
   reg        middle_quad0_tie;
   reg        middle_quad1_tie;
+  reg [3:0]  middle_quad0_other;
+  reg [3:0]  middle_quad1_other;
   reg [5:0]  middle_row;
   reg [2:0]  middle_col;
   reg        middle_view;
@@ -287,6 +315,17 @@ module csc_close_lane #(
     middle_quad1_tie <= quad1_tie;
   end
 
+  // Carry each quad's winner under the opposite tie rule the same way. The
+  // last rounds take it when the toggle has flipped since the first rounds,
+  // so that the whole cluster follows the toggle of its last rounds.
+  always @(posedge clk) begin
+    middle_quad0_other <= quad0_other;
+    middle_quad1_other <= quad1_other;
+  end
+
+  wire [3:0] last_quad0_position = middle_other_rule ? middle_quad0_other : middle_quad0_position;
+  wire [3:0] last_quad1_position = middle_other_rule ? middle_quad1_other : middle_quad1_position;
+
   // Stage 3: bin, result and the last winner rounds
   wire [7:0]  above_threshold;
   wire [2:0]  bin;
@@ -330,14 +369,17 @@ module csc_close_lane #(
       csc_winner_node u_node0_7 (
         .tie_break      (middle_tie_break),
         .lower_key      (middle_quad0_key),
-        .lower_position (middle_quad0_position),
+        .lower_position (last_quad0_position),
         .lower_tie      (middle_quad0_tie),
         .upper_key      (middle_quad1_key),
-        .upper_position (middle_quad1_position),
+        .upper_position (last_quad1_position),
         .upper_tie      (middle_quad1_tie),
+        .lower_other    (last_quad0_position),
+        .upper_other    (last_quad1_position),
         .key            (final_key),
         .position       (final_position),
-        .tie            (final_tie)
+        .tie            (final_tie),
+        .other          ()
       );
 
       csc_winner_node u_node0_8 (
@@ -348,9 +390,12 @@ module csc_close_lane #(
         .upper_key      (middle_single8_key),
         .upper_position (middle_single8_position),
         .upper_tie      (1'b0),
+        .lower_other    (final_position),
+        .upper_other    (middle_single8_position),
         .key            (unused_key),
         .position       (winner_position),
-        .tie            (root_tie)
+        .tie            (root_tie),
+        .other          ()
       );
     end else begin : no_top_row_final
       wire [14:0] unused_key;
@@ -358,14 +403,17 @@ module csc_close_lane #(
       csc_winner_node u_node0_5 (
         .tie_break      (middle_tie_break),
         .lower_key      (middle_quad0_key),
-        .lower_position (middle_quad0_position),
+        .lower_position (last_quad0_position),
         .lower_tie      (middle_quad0_tie),
         .upper_key      (middle_quad1_key),
-        .upper_position (middle_quad1_position),
+        .upper_position (last_quad1_position),
         .upper_tie      (middle_quad1_tie),
+        .lower_other    (last_quad0_position),
+        .upper_other    (last_quad1_position),
         .key            (unused_key),
         .position       (winner_position),
-        .tie            (root_tie)
+        .tie            (root_tie),
+        .other          ()
       );
     end
   endgenerate

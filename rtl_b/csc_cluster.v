@@ -85,10 +85,13 @@ module csc_cluster #(
     .border_close_cycle   (border_close_cycle)
   );
 
-  // Tie toggle. A cluster takes the toggle's value from the cycle of its
-  // first winner rounds, and the copy carries that value to its last
-  // rounds a cycle later. The toggle flips in every cycle in which either
-  // lane closes a cluster with a tie.
+  // Tie toggle. A cluster takes the toggle's value in the cycle of its last
+  // winner rounds, in which it closes, so that ties in consecutive cycles
+  // alternate. The toggle flips in every cycle in which either lane closes
+  // a cluster with a tie. The first rounds compare under the toggle of
+  // their own cycle and also carry each quad's winner under the opposite
+  // rule; the copy tells the last rounds whether the toggle has flipped
+  // since, in which case they take those winners.
   reg  tie_toggle;
   reg  middle_tie_toggle;
   wire own_close_tie;
@@ -112,7 +115,8 @@ module csc_cluster #(
     .scan_en      (scan_en),
     .cfg_thresh   (cfg_thresh),
     .tie_break    (~tie_toggle),
-    .middle_tie_break (~middle_tie_toggle),
+    .middle_tie_break (~tie_toggle),
+    .middle_other_rule (tie_toggle ^ middle_tie_toggle),
     .start        (own_close_start),
     .amp          (own_close_amp),
     .mask         (own_close_mask),
@@ -137,7 +141,8 @@ module csc_cluster #(
     .scan_en      (scan_en),
     .cfg_thresh   (cfg_thresh),
     .tie_break    (~tie_toggle),
-    .middle_tie_break (~middle_tie_toggle),
+    .middle_tie_break (~tie_toggle),
+    .middle_other_rule (tie_toggle ^ middle_tie_toggle),
     .start        (border_close_start),
     .amp          (border_close_amp),
     .mask         (border_close_mask),
