@@ -46,6 +46,13 @@ $(foreach revision,$(HANDOFF_REVISIONS),\
   $(eval HANDOFF_MODELS_$(revision)_csc_die := \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(revision)/csc_slice/csc_slice_$(corner).lib)))
 
+# Abstracts that the constraints are read back with, the die's with its own
+# revision's slice
+$(foreach revision,$(HANDOFF_REVISIONS),\
+  $(eval HANDOFF_LEFS_$(revision)_csc_slice := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))\
+  $(eval HANDOFF_LEFS_$(revision)_csc_die := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+    $(HANDOFF_DIR)/$(revision)/csc_slice/csc_slice.lef))
+
 # Run a session with its log in the hand-off's logs folder
 #   $(call handoff_run,REVISION,LEVEL,STEP,COMMAND)
 define handoff_run
@@ -56,11 +63,14 @@ define handoff_run
 	  echo "handoff $(1) $(2) $(3) failed, see $(HANDOFF_WORK)/logs/$(1)_$(2)_$(3).log" >&2; exit 1; fi
 endef
 
-# Check a level's views against its routed DEF
+# Check a level's views against its routed DEF. The constraints are read
+# back by the open timer alone, as a receiver without the sign-off command
+# would read them.
 #   $(call handoff_check,REVISION,LEVEL,FOLDER,WORK)
+HANDOFF_READER := openroad -no_splash -threads 1 -exit
 handoff_check = $(HANDOFF_CHECK) --level $(2) --dir $(3) --def $(HANDOFF_RESULTS_$(1)_$(2))/8_final.def \
-  --libs $(HANDOFF_LIBS_$(1)_$(2)_slow) --session "$(PNR)" --work $(4) \
-  $(if $(filter respin,$(1)),--xor --spares)
+  --libs $(HANDOFF_LIBS_$(1)_$(2)_slow) --lefs $(HANDOFF_LEFS_$(1)_$(2)) --session "$(PNR)" \
+  --reader "$(HANDOFF_READER)" --work $(4) $(if $(filter respin,$(1)),--xor --spares)
 
 # Constraints that the timing models are written with: the flow's own, as
 # for the slice's views in the die's flow, which leave the scan pins free.
@@ -95,16 +105,6 @@ define handoff_level
 HANDOFF_VIEWS_$(1)_$(2) := $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.odb .gds .lef .v .spef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
   $(if $(filter respin,$(1)),_xor.txt _spares.txt))
-
-# Write each mode's constraints as one file
-$(HANDOFF_WORK)/stamps/$(1)/$(2)/constraints: FORCE
-	$$(call stamp,$(sort $(wildcard constraints/$(2)*.sdc)) $(FLOW_DIR)/common/views.tcl \
-	  $(FLOW_DIR)/common/constraints.tcl,$(HANDOFF_MODES))
-
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(mode).sdc) &: $(HANDOFF_WORK)/stamps/$(1)/$(2)/constraints
-	$$(call handoff_run,$(1),$(2),constraints,env $$(call handoff_env,$(1),$(2)) \
-	  VIEW_MODE_SDCS="$(foreach mode,$(HANDOFF_MODES),$(mode) $(CURDIR)/constraints/$(2)_$(mode).sdc)" \
-	  $$(PNR) $(FLOW_DIR)/common/views.tcl)
 
 # Timing models, one corner a session, and the abstract from the slow one
 $(HANDOFF_WORK)/stamps/$(1)/$(2)/timing: $(HANDOFF_RESULTS_$(1)_$(2))/8_final.odb \
@@ -144,6 +144,28 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_level,$(revision),$(level)))))
+
+# Constraints of one mode as one file, each port budget written with the
+# register that it counts from on the routed level. The session loads every
+# corner of the hand-off, the die's with its own revision's slice models.
+#   $(call handoff_mode,REVISION,LEVEL,MODE)
+define handoff_mode
+$(HANDOFF_WORK)/stamps/$(1)/$(2)/constraints_$(3): $(HANDOFF_RESULTS_$(1)_$(2))/8_final.odb \
+  $(HANDOFF_RESULTS_$(1)_$(2))/8_final.spef $(HANDOFF_MODELS_$(1)_$(2)) FORCE
+	$$(call stamp,$(HANDOFF_RESULTS_$(1)_$(2))/8_final.odb $(HANDOFF_RESULTS_$(1)_$(2))/8_final.spef \
+	  $(sort $(wildcard constraints/$(2)*.sdc)) $(HANDOFF_MODELS_$(1)_$(2)) $(FLOW_DIR)/common/views.tcl \
+	  $(FLOW_DIR)/common/constraints.tcl $(FLOW_DIR)/common/setup.tcl,\
+	  $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_LIBS_$(1)_$(2)_$(corner))))
+
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: $(HANDOFF_WORK)/stamps/$(1)/$(2)/constraints_$(3)
+	$$(call handoff_run,$(1),$(2),constraints_$(3),env $$(call handoff_env,$(1),$(2)) VIEW_MODE=$(3) \
+	  VIEW_MODE_SDC=$(CURDIR)/constraints/$(2)_$(3).sdc VIEW_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),VIEW_LIBS_$(corner)="$(HANDOFF_LIBS_$(1)_$(2)_$(corner))") \
+	  $$(PNR) $(FLOW_DIR)/common/views.tcl)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_mode,$(revision),$(level),$(mode))))))
 
 # Copy the database, the layout, the netlist and the extracted wires. The
 # kit has one set of extraction rules, so one SPEF serves every corner.
@@ -234,6 +256,9 @@ handoff-selftest: handoff-base-csc_slice handoff-base-csc_die handoff-respin-csc
 	$(call handoff_case,odb_level,base,$(call handoff_break,base,csc_slice.odb,cat $(HANDOFF_DIR)/base/csc_die/csc_die.odb),csc_slice.odb holds block csc_die)
 	$(call handoff_case,sdc_port,base,$(call handoff_break,base,csc_slice_func.sdc,sed 's/get_ports {view_run /get_ports {view_runs /' $(call handoff_source,base)/csc_slice_func.sdc),names port view_runs)
 	$(call handoff_case,sdc_read,base,$(call handoff_break,base,csc_slice_shift.sdc,sed 's/get_ports {view_run /get_ports {view_runs /' $(call handoff_source,base)/csc_slice_shift.sdc),csc_slice_shift.sdc read back with)
+	$(call handoff_case,sdc_helper,base,$(call handoff_break,base,csc_slice_func.sdc,sed 's|^set outside \[list .*|source /opt/signoff/sdc.tcl\nset outside [at_mean_arrival clk]|' $(call handoff_source,base)/csc_slice_func.sdc),csc_slice_func.sdc read back with: .*sources /opt/signoff/sdc.tcl)
+	$(call handoff_case,sdc_unknown,base,$(call handoff_break,base,csc_slice_shift.sdc,sed 's|^set outside \[list .*|set outside [at_mean_arrival clk]|' $(call handoff_source,base)/csc_slice_shift.sdc),csc_slice_shift.sdc read back with: .*at_mean_arrival)
+	$(call handoff_case,sdc_budget,base,$(call handoff_break,base,csc_slice_func.sdc,sed '/drain_valid drain_data/d' $(call handoff_source,base)/csc_slice_func.sdc),csc_slice_func.sdc has 33 output ports missing set_output_delay)
 	$(call handoff_case,xor_difference,respin,$(call handoff_break,respin,csc_slice_xor.txt,awk '/^1\/0 /{$$5 = 3} {print}' $(call handoff_source,respin)/csc_slice_xor.txt),csc_slice_xor.txt shows 3 differences on layer 1/0)
 	$(call handoff_case,spares_fail,respin,$(call handoff_break,respin,csc_slice_spares.txt,sed 's/^spare usage: PASS$$/spare usage: FAIL: flop/' $(call handoff_source,respin)/csc_slice_spares.txt),csc_slice_spares.txt does not end in a pass)
 	$(call handoff_case,spares_missing,respin,rm csc_slice_spares.txt && grep -v csc_slice_spares.txt $(call handoff_source,respin)/manifest.sha256 > manifest.new && mv manifest.new manifest.sha256,manifest does not list csc_slice_spares.txt)

@@ -2,16 +2,19 @@
 # Hand-off view check
 
 import argparse
+import concurrent.futures
 import hashlib
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 SESSION_SECONDS = 900
+MARK = "handoff check:"
 
 
 class Check:
@@ -410,55 +413,97 @@ def check_sdc_ports(check, path, ports):
     print(f"  {len(patterns) - len(unmatched)} of {len(patterns)} port patterns match", flush=True)
 
 
-def read_back_sdc(check, arguments, path, level):
-    folder = os.path.abspath(arguments.dir)
-    name = os.path.basename(path)
-    begin = f"handoff check: reading {name}"
-    end = f"handoff check: read {name}"
-    resolved = f"handoff check: references of {name} resolved"
-    spef = os.path.join(folder, level + ".spef")
-    if not os.path.isfile(spef):
-        spef = os.path.join(folder, f"{level}_slow.spef")
-
-    # Read the constraints with ideal clocks, which must give no warning.
-    # Then have the port budgets find their reference register on the
-    # extracted tree, as sign-off does. The timer's own warnings of that
-    # step are left in the log.
-    lines = [f"read_liberty {{{os.path.abspath(lib)}}}" for lib in arguments.libs]
+def read_alone(arguments, level, mode):
+    # Copy the file into a folder of its own and read it there after the
+    # netlist, with a bare environment. Any file that it sources would be
+    # missing at the receiver, so the session refuses source.
+    name = f"{level}_{mode}.sdc"
+    log = os.path.join(arguments.work, f"read_{mode}.log")
+    if not os.path.isfile(os.path.join(arguments.dir, name)):
+        return None, ["it is missing"], log
+    work = os.path.abspath(os.path.join(arguments.work, f"sdc_{mode}"))
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    shutil.copy(os.path.join(arguments.dir, name), work)
+    script = os.path.join(arguments.work, f"read_{mode}.tcl")
+    lines = [f"read_lef {{{os.path.abspath(lef)}}}" for lef in arguments.lefs]
+    lines += [f"read_liberty {{{os.path.abspath(lib)}}}" for lib in arguments.libs]
     lines += [
-        f"read_verilog {{{os.path.join(folder, level + '.v')}}}",
+        f"read_verilog {{{os.path.abspath(os.path.join(arguments.dir, level + '.v'))}}}",
         f"link_design {level}",
-        f"read_spef {{{spef}}}",
-        "set ::clock_tree_built 0",
-        f"puts {{{begin}}}",
-        f"read_sdc {{{os.path.abspath(path)}}}",
-        f"puts {{{end}}}",
-        "set ::clock_tree_built 1",
-        "foreach clock [all_clocks] {",
-        "  set words [at_mean_arrival [get_name $clock]]",
-        "  set reference [lsearch -exact $words -reference_pin]",
-        "  if {$reference >= 0} {",
-        "    lset words [expr {$reference + 1}] [get_full_name [lindex $words [expr {$reference + 1}]]]",
-        "  }",
-        "  puts \"handoff check: $words\"",
-        "}",
-        f"puts {{{resolved}}}",
+        "rename source {}",
+        "proc source {args} { error \"sources [join $args], which the receiver does not have\" }",
+        f"puts {{{MARK} reading}}",
+        f"if {{[catch {{read_sdc {name}}} message]}} {{ puts \"{MARK} read error: $message\" }}",
+        f"puts {{{MARK} read}}",
+        "check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints",
+        f"puts {{{MARK} checked}}",
     ]
-    status, printed, log = run_session(check, arguments, name, lines)
-    if status is None:
-        return
-    if any(marker not in printed for marker in (begin, end, resolved)) or status != 0:
-        check.fault(f"{name} did not read back (exit {status}), see {log}")
-        return
-    inside = printed[printed.index(begin) + 1:printed.index(end)]
-    warnings = [line for line in inside if re.search(r"\[(WARNING|ERROR)\b|^(Warning|Error)\b", line)]
-    for line in warnings[:5]:
-        check.fault(f"{name} read back with: {line.strip()}")
-    if not warnings:
-        print(f"  {name} read back without warnings", flush=True)
-    for line in printed[printed.index(end) + 1:printed.index(resolved)]:
-        if line.startswith("handoff check: "):
-            print(f"  port budgets {line[len('handoff check: '):]}", flush=True)
+    os.makedirs(os.path.dirname(script), exist_ok=True)
+    with open(script, "w", encoding="utf-8") as handle:
+        handle.write("\n".join(lines) + "\n")
+    command = shlex.split(arguments.reader)
+    program = shutil.which(command[0])
+    if program is None:
+        return None, [f"the reader {command[0]} is not installed"], log
+    environment = {"PATH": "/usr/bin:/bin", "HOME": work, "LC_ALL": "C"}
+    try:
+        result = subprocess.run([program] + command[1:] + [script], capture_output=True, text=True,
+                                timeout=SESSION_SECONDS, cwd=work, env=environment)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, [str(error)], log
+    output = result.stdout + result.stderr
+    with open(log, "w", encoding="utf-8") as handle:
+        handle.write(output)
+    return result.returncode, output.splitlines(), log
+
+
+def check_sdc_alone(check, arguments, level):
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(MODES)) as pool:
+        sessions = {mode: pool.submit(read_alone, arguments, level, mode) for mode in MODES}
+    for mode in MODES:
+        name = f"{level}_{mode}.sdc"
+        check.step(f"constraints {name} read alone")
+        status, printed, log = sessions[mode].result()
+        if status is None:
+            check.fault(f"{name} was not read: {printed[0]}")
+            continue
+        markers = [f"{MARK} {word}" for word in ("reading", "read", "checked")]
+        if status != 0 or any(marker not in printed for marker in markers):
+            check.fault(f"{name} did not read back (exit {status}), see {log}")
+            continue
+        begin, end, checked = (printed.index(marker) for marker in markers)
+
+        # Anything that the read prints is a fault, an unknown command first
+        said = [line.strip() for line in printed[begin + 1:end] if line.strip()]
+        for line in said[:5]:
+            check.fault(f"{name} read back with: {line}")
+        if not said:
+            print("  read without a message", flush=True)
+
+        # Every port must have its delay. The timer leaves out the clocks and
+        # the inputs that case analysis holds.
+        findings = [line for line in printed[end + 1:checked] if line.strip()]
+        headers = 0
+        for index, line in enumerate(findings):
+            match = re.fullmatch(r"Warning: There (?:are|is) (\d+) (.*?)\.?", line.strip())
+            if match:
+                headers += 1
+                names = []
+                for other in findings[index + 1:]:
+                    if not other.startswith("  "):
+                        break
+                    names.append(other.strip())
+                check.fault(f"{name} has {match.group(1)} {match.group(2)}: {' '.join(names[:4])}")
+            elif not line.startswith("  ") or not headers:
+                check.fault(f"{name}: the port check printed {line.strip()!r}")
+        if not findings:
+            print("  every input and output but the clocks has its delay", flush=True)
+
+        # Show the registers that the budgets count from
+        text = read_text(check, os.path.join(arguments.dir, name)) or ""
+        for clock, pin in re.findall(r"-clock (\S+) -reference_pin \[get_pins \{([^}]*)\}\]", text):
+            print(f"  budgets on {clock} count from {pin}", flush=True)
 
 
 def main():
@@ -467,7 +512,9 @@ def main():
     parser.add_argument("--dir", required=True, help="folder of the views and manifest.sha256")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
     parser.add_argument("--libs", nargs="+", required=True, help="slow Liberty to read the constraints back with")
+    parser.add_argument("--lefs", nargs="+", required=True, help="LEF files to read the constraints back with")
     parser.add_argument("--session", required=True, help="layout tool command that runs a Tcl script")
+    parser.add_argument("--reader", required=True, help="timer command that reads the constraints alone")
     parser.add_argument("--work", required=True, help="folder for the read-back scripts and logs")
     parser.add_argument("--xor", action="store_true", help="require LEVEL_xor.txt with no difference")
     parser.add_argument("--spares", action="store_true", help="require LEVEL_spares.txt that ends in a pass")
@@ -496,8 +543,7 @@ def main():
         path = os.path.join(folder, f"{level}_{mode}.sdc")
         check.step(f"constraints {os.path.basename(path)}")
         check_sdc_ports(check, path, ports)
-        if os.path.isfile(path):
-            read_back_sdc(check, arguments, path, level)
+    check_sdc_alone(check, arguments, level)
 
     if check.faults:
         count = len(check.faults)

@@ -49,7 +49,11 @@ Files of a level
        file serves every corner.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Constraints of the functional and the scan shift mode, each as one
-       file
+       file that needs no other file. Every port budget counts from the
+       mean clock arrival at the level's registers. For each clock the file
+       names the register whose arrival on the routed layout is nearest that
+       mean at every corner (``-reference_pin``), so time it with propagated
+       clocks.
    * - ``LEVEL_xor.txt``
      - Respin only. Layer XOR of the base and respin GDS below M1, with the
        shape counts and the differences of each layer.
@@ -83,7 +87,10 @@ are already built, run::
 check compares every file with ``manifest.sha256``, the netlist's ports with
 the pins of the abstract and of each timing model, the abstract, the GDS and
 the database with the outline of the routed DEF, and reads each mode's
-constraints on the netlist and parasitics with no warning. For the respin it
+constraints alone in the open timer, after the netlist and libraries and
+without the sign-off command's helper. The read must print nothing, and
+every port but the clocks and the inputs held by case analysis must have its
+delay. For the respin it
 also requires a layer XOR with no difference on any layer and a spare-usage
 report that names the level and ends in a pass. Both
 reports are taken as they were built, and a missing one stops the hand-off
