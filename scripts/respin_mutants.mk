@@ -10,7 +10,9 @@ RESPIN_MUTANTS := \
 	tie_toggle_stuck \
 	tie_toggle_every_close \
 	tie_toggle_not_cleared \
-	tie_last_rounds_live \
+	tie_last_rounds_copy \
+	tie_other_not_taken \
+	tie_other_same_side \
 	tie_border_lane_base \
 	tie_break_inverted \
 	tie_flag_losing_side \

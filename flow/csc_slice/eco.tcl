@@ -340,13 +340,61 @@ proc tie_flag {label node m} {
   }
 }
 
+# Whether a load is on the scan path: an SI pin, or a buffer that leads only
+# to SI pins
+proc scan_load {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && ![scan_load $load]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Move the logic loads of a net to the output of a spare, which leaves the
+# scan path on the net
+proc take_loads {name label} {
+  set from [eco_net $name]
+  set to [eco_net $label]
+  set spare ""
+  foreach iterm [$to getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set spare [$iterm getInst]
+    }
+  }
+  set moved 0
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $spare && ![scan_load $iterm]} {
+      move_pin $iterm $to
+      incr moved
+    }
+  }
+  if {!$moved} {
+    error "ECO: $name has no logic load for $label"
+  }
+}
+
 # Tie toggle
 #
-# The tie flags of the first rounds go through spare flops to the last
-# rounds. The toggle and its copy are spare flops, and their inverted
-# outputs drive the tie-break nets.
+# The first rounds compare under the toggle, and spare flops carry each
+# quad's tie flag and its winner under the opposite rule to the last rounds.
+# The last rounds compare under the toggle of their own cycle, and take the
+# opposite-rule winners where the toggle has flipped since. The toggle and
+# its copy are spare flops, whose inverted outputs drive the tie-break nets.
 proc eco_tie_toggle {} {
-  global eco_terms
+  global eco_terms block
   source $::env(ECO_NETS)
 
   # First rounds: the flag of a quad is eq | (upper wins ? upper flag : lower flag)
@@ -364,6 +412,61 @@ proc eco_tie_toggle {} {
 
   # The border lane's quad 1 is pair 45 alone
   eco_flop border_q1 {u_cluster.u_border_lane.middle_quad1_tie$_DFF_P_} [list D [term border.eq45 1]]
+
+  # Opposite-rule selects. A node takes the other side where its keys tie,
+  # so its select is uw ^ eq. The quads' selects come last in the cycle, so
+  # they take the nearest spares first.
+  eco_cell own_select0123 xor2 [list A [term own.uw0123 1] B [term own.eq0123 1]]
+  eco_cell own_select0123_n inv {A own_select0123}
+  eco_cell own_select4567 xor2 [list A [term own.uw4567 1] B [term own.eq4567 1]]
+  eco_cell own_select4567_n inv {A own_select4567}
+  eco_cell border_select0123 xor2 [list A [term border.uw0123 1] B [term border.eq0123 1]]
+  eco_cell border_select0123_n inv {A border_select0123}
+  eco_cell own_select01_n xor2 [list A [term own.uw01 0] B [term own.eq01 1]]
+  eco_cell own_select23 xor2 [list A [term own.uw23 1] B [term own.eq23 1]]
+  eco_cell own_select23_n inv {A own_select23}
+  eco_cell own_select45_n xor2 [list A [term own.uw45 0] B [term own.eq45 1]]
+  eco_cell own_select67 xor2 [list A [term own.uw67 1] B [term own.eq67 1]]
+  eco_cell border_select01_n xor2 [list A [term border.uw01 0] B [term border.eq01 1]]
+  eco_cell border_select23 xor2 [list A [term border.uw23 1] B [term border.eq23 1]]
+  eco_cell border_select23_n inv {A border_select23}
+  eco_cell border_select45 xor2 [list A [term border.uw45 1] B [term border.eq45 1]]
+  eco_cell border_select45_n inv {A border_select45}
+
+  # Opposite-rule winner of the own lane's quad 1, whose candidates 4 to 7
+  # hold the positions 5, 6, 8 and 9. Its bits 3 to 0 are s4567, ~s4567,
+  # ~s4567 & s45 and (s4567 ? s67 : ~s45).
+  eco_cell own_next1_0 ao22 {A1 own_select4567 A2 own_select67 B1 own_select4567_n B2 own_select45_n}
+  eco_cell own_next1_1 nor2 {A own_select4567 B own_select45_n}
+  eco_flop own_other1_0 {u_cluster.u_own_lane.middle_quad1_other[0]$_DFF_P_} {D own_next1_0}
+  eco_flop own_other1_1 {u_cluster.u_own_lane.middle_quad1_other[1]$_DFF_P_} {D own_next1_1}
+  eco_flop own_other1_2 {u_cluster.u_own_lane.middle_quad1_other[2]$_DFF_P_} {D own_select4567_n}
+  eco_flop own_other1_3 {u_cluster.u_own_lane.middle_quad1_other[3]$_DFF_P_} {D own_select4567}
+
+  # Opposite-rule winner of quad 0, whose candidates 0 to 3 hold the
+  # positions 0, 1, 2 and 4. Its bits 3 to 0 are 0, s0123 & s23,
+  # s0123 & ~s23 and ~s0123 & s01.
+  foreach lane {own border} {
+    eco_cell ${lane}_next0_0 nor2 [list A ${lane}_select0123 B ${lane}_select01_n]
+    eco_cell ${lane}_next0_1 nor2 [list A ${lane}_select0123_n B ${lane}_select23]
+    eco_cell ${lane}_next0_2 nor2 [list A ${lane}_select0123_n B ${lane}_select23_n]
+    foreach bit {0 1 2} {
+      eco_flop ${lane}_other0_$bit "u_cluster.u_${lane}_lane.middle_quad0_other\[$bit\]\$_DFF_P_" [list D ${lane}_next0_$bit]
+    }
+  }
+
+  # The border lane's quad 1 is pair 45 alone, with the positions 5 and 6.
+  # Its bits 3 to 0 are 0, 1, s45 and ~s45.
+  eco_flop border_other1_0 {u_cluster.u_border_lane.middle_quad1_other[0]$_DFF_P_} {D border_select45_n}
+  eco_flop border_other1_1 {u_cluster.u_border_lane.middle_quad1_other[1]$_DFF_P_} {D border_select45}
+
+  # Constant bits take the tie cell of the position register's bit, and
+  # their flops come last, so that they leave the nearest ones to timed logic
+  foreach {lane quad bit} {own 0 3 border 0 3 border 1 2 border 1 3} {
+    set position [$block findInst "u_cluster.u_${lane}_lane.middle_quad${quad}_position\[$bit\]\$_DFF_P_"]
+    eco_flop ${lane}_other${quad}_$bit "u_cluster.u_${lane}_lane.middle_quad${quad}_other\[$bit\]\$_DFF_P_" \
+      [list D [[[$position findITerm D] getNet] getName]]
+  }
 
   # Last rounds. The flops hold the flags, so their outputs and the mux
   # give the inverted flags.
@@ -386,7 +489,7 @@ proc eco_tie_toggle {} {
   eco_flop toggle {u_cluster.tie_toggle$_DFF_P_} {D toggle_next}
   eco_join toggle_step A toggle
 
-  # First rounds of both lanes take the inverted toggle
+  # Both rounds of both lanes take the inverted toggle
   eco_cell own_tie_break buf {A toggle} {
     u_cluster.u_own_lane.u_node01.tie_break
     u_cluster.u_own_lane.u_node23.tie_break
@@ -401,16 +504,32 @@ proc eco_tie_toggle {} {
     u_cluster.u_border_lane.u_node45.tie_break
     u_cluster.u_border_lane.u_node0123.tie_break
   }
-
-  # The copy gives the last rounds the value of the cycle before
-  eco_cell toggle_value inv {A toggle}
-  eco_flop middle_toggle {u_cluster.middle_tie_toggle$_DFF_P_} {D toggle_value}
-  eco_cell own_middle_tie_break buf {A middle_toggle} {
+  eco_cell own_middle_tie_break buf {A toggle} {
     u_cluster.u_own_lane.top_row_final.u_node0_7.tie_break
     u_cluster.u_own_lane.top_row_final.u_node0_8.tie_break
   }
-  eco_cell border_middle_tie_break buf {A middle_toggle} {
+  eco_cell border_middle_tie_break buf {A toggle} {
     u_cluster.u_border_lane.no_top_row_final.u_node0_5.tie_break
+  }
+
+  # The copy holds the toggle of the first rounds
+  eco_cell toggle_value inv {A toggle}
+  eco_flop middle_toggle {u_cluster.middle_tie_toggle$_DFF_P_} {D toggle_value}
+
+  # Where the toggle has flipped since the first rounds, the last rounds
+  # take the opposite-rule winners. The outputs are inverted, as the
+  # position registers' are.
+  foreach lane {own border} near {own_m07 border_m05} {
+    eco_cell ${lane}_rule xor2 {A toggle B middle_toggle} {} $near
+    eco_cell ${lane}_rule_n inv [list A ${lane}_rule] {} $near
+    foreach quad {0 1} {
+      foreach bit {0 1 2 3} {
+        set position [register_output "u_cluster.u_${lane}_lane.middle_quad${quad}_position\[$bit\]\$_DFF_P_"]
+        eco_cell ${lane}_last${quad}_$bit ao22 [list A1 ${lane}_rule A2 ${lane}_other${quad}_$bit \
+          B1 ${lane}_rule_n B2 $position] {} [list $position]
+        take_loads $position ${lane}_last${quad}_$bit
+      }
+    }
   }
 }
 
