@@ -23,7 +23,10 @@ endef
 #   $(call equivalence,FOLDER,TOP,NETLIST,RTL,LIBS,CLOCKS,STAGES)
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs one level below. The netlist
-# comes without scan outputs, and the reference drops them too.
+# comes without scan outputs, and the reference drops them too. The exit
+# status is also left in FOLDER/status (1: the designs differ). With more
+# than one clock the guard against pulses on clocks and resets is turned
+# off, so glitches and crossings are left to the sign-off's crossing check.
 define equivalence
 	@rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top $(2) $(foreach lib,$(5),--lib $(lib)) --remove-port scan_out \
@@ -41,13 +44,14 @@ define equivalence
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(space),$(comma)$(space),$(strip $(6)))]" \
+	  $(if $(word 2,$(6)),"control_rule: off") \
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: 1800" \
 	  "threads: $(TOOL_THREADS)" \
 	  "report_json: equivalence.json" \
 	  "log_file: equivalence.log" > $(1)/job.yaml
-	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; echo $$status > status; \
 	  grep -E 'Verdict' $(1)/run.log; exit $$status
 endef
 
