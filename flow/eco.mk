@@ -1,4 +1,4 @@
-# Metal-only revisions of the slice
+# Metal-only revisions of the slice and the die
 
 # Revisions, their patches and changes
 ECO_REVISIONS := tie sticky respin
@@ -93,7 +93,7 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 # Every revision, with its proof
 .PHONY: eco
-eco: $(foreach revision,$(ECO_REVISIONS),eco-$(revision) eco-equiv-$(revision)) die-respin
+eco: $(foreach revision,$(ECO_REVISIONS),eco-$(revision) eco-equiv-$(revision)) die-respin die-equiv-respin
 
 # Views of the respin slice for the respin die, one corner a session, as
 # the base slice's are written
@@ -120,28 +120,57 @@ $(ECO_VIEWS)/csc_slice_fast.lib: $(BUILD_DIR)/csc_slice_respin/stamps/views
 $(ECO_VIEWS)/csc_slice_typical.lib: $(BUILD_DIR)/csc_slice_respin/stamps/views
 	$(call eco_view,typical,$(TYPICAL_LIBS))
 
-# Respin die: the routed base top with the respin slice in its eight places.
-# The top's logic has no change, so the stage holds the slice's abstract to
-# the base's and times the top against the new models.
+# Respin die: the routed base top with the respin slice in its eight places,
+# and the top's own changes made from its spare cells. The stage holds the
+# slice's abstract to the base's and times the unchanged top against the new
+# models before it takes any spare.
 DIE_RESPIN := $(BUILD_DIR)/csc_die_respin
 DIE_RESPIN_LIBS := $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_VIEWS)/csc_slice_slow.lib
 DIE_RESPIN_FAST_LIBS := $(FAST_LIBS) $(MACRO_LIBS) $(ECO_VIEWS)/csc_slice_fast.lib
+DIE_RESPIN_LEFS := $(MACRO_LEFS) $(ECO_VIEWS)/csc_slice.lef
+
+# The answer registers' change goes first, so that its twelve pins held high
+# share the spare inverter of the group beside them
+DIE_RESPIN_CHANGES := apb_core_reset view_cut
 die_respin_env = $(call flow_env,csc_die) RESULTS_DIR=$(DIE_RESPIN) REPORTS_DIR=$(DIE_RESPIN)/reports \
-  SLOW_LIBS="$(DIE_RESPIN_LIBS)" FAST_LIBS="$(DIE_RESPIN_FAST_LIBS)" MACRO_LEFS="$(MACRO_LEFS) $(ECO_VIEWS)/csc_slice.lef"
+  SLOW_LIBS="$(DIE_RESPIN_LIBS)" FAST_LIBS="$(DIE_RESPIN_FAST_LIBS)" MACRO_LEFS="$(DIE_RESPIN_LEFS)"
 
-.PHONY: die-respin
-die-respin: $(DIE_RESPIN)/8_final.gds $(ECO_VIEWS)/csc_slice_typical.lib
+.PHONY: die-respin die-respin-synth die-equiv-respin die-equiv-respin-selftest
+die-respin: $(DIE_RESPIN)/8_final.gds $(DIE_RESPIN)/reports/eco_paths.rpt $(DIE_RESPIN)/1_synth.v \
+  $(ECO_VIEWS)/csc_slice_typical.lib
+die-respin-synth: $(DIE_RESPIN)/1_synth.v
 
-$(DIE_RESPIN)/stamps/eco: $(DIE)/8_final.odb $(DIE)/8_final.spef $(ECO_VIEWS)/csc_slice_slow.lib \
-  $(ECO_VIEWS)/csc_slice_fast.lib $(ECO_VIEWS)/csc_slice.lef FORCE
-	$(call stamp,$(DIE)/8_final.odb $(DIE)/8_final.spef $(SLICE_VIEWS)/csc_slice.lef $(ECO_VIEWS)/csc_slice.lef \
-	  $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice_fast.lib $(DIE_SETTINGS) $(DIE_SDC) \
-	  $(FLOW_DIR)/csc_die/eco.tcl $(LAYOUT_HOOKS),$(FAST_LIBS))
+# Synthesis of the patched top, with the base top's settings. It is the
+# reference of the equivalence check and the netlist that sign-off reads.
+$(DIE_RESPIN)/stamps/synth: $(ECO_DIR_respin)/stamps/patched $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice.lef FORCE
+	$(call stamp,$(ECO_RTL_respin) tools/synth.tcl $(DIE_SDC) $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice.lef,\
+	  $(DIE_RESPIN_LIBS) $(DONT_USE_CELLS) $(KEEP_NETS))
+
+$(DIE_RESPIN)/1_synth.v: $(DIE_RESPIN)/stamps/synth
+	$(call run_stage,csc_die_respin,synth,env SYNTH_TOP=csc_die SYNTH_OUT=$(DIE_RESPIN)/synth \
+	  SYNTH_RTL="$(ECO_RTL_respin)" SYNTH_SDC=$(DIE_SDC) SYNTH_LIBS="$(DIE_RESPIN_LIBS)" \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(DIE_RESPIN_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	  SYNTH_KEEP_NETS="$(KEEP_NETS)" SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH))
+	$(call synth_log_check,$(DIE_RESPIN)/logs/synth.log)
+	cp $(DIE_RESPIN)/synth/csc_die.v $@
+
+# Pins and nets of the routed base top that the changes reconnect, found by
+# simulating the base netlist
+$(DIE_RESPIN)/eco_nets.tcl: $(DIE)/8_final.v scripts/eco_nets_die.py scripts/eco_nets.py
+	$(call run_stage,csc_die_respin,eco_nets,$(PYTHON_EXE) scripts/eco_nets_die.py --netlist $(DIE)/8_final.v \
+	  --lib $(SLOW_LIBS) --out $@)
+
+$(DIE_RESPIN)/stamps/eco: $(DIE)/8_final.odb $(DIE)/8_final.spef $(DIE_RESPIN)/eco_nets.tcl \
+  $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice_fast.lib $(ECO_VIEWS)/csc_slice.lef FORCE
+	$(call stamp,$(DIE)/8_final.odb $(DIE)/8_final.spef $(DIE_RESPIN)/eco_nets.tcl $(SLICE_VIEWS)/csc_slice.lef \
+	  $(ECO_VIEWS)/csc_slice.lef $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice_fast.lib $(DIE_SETTINGS) \
+	  $(DIE_SDC) $(FLOW_DIR)/csc_die/eco.tcl $(LAYOUT_HOOKS),$(DIE_RESPIN_CHANGES) $(FAST_LIBS))
 
 $(DIE_RESPIN)/7_route.odb: $(DIE_RESPIN)/stamps/eco
 	$(call run_stage,csc_die_respin,eco,env $(die_respin_env) ECO_BASE=$(DIE)/8_final.odb \
 	  ECO_BASE_SPEF=$(DIE)/8_final.spef ECO_BASE_LEF=$(SLICE_VIEWS)/csc_slice.lef \
-	  ECO_SLICE_LEF=$(ECO_VIEWS)/csc_slice.lef $(PNR) $(FLOW_DIR)/csc_die/eco.tcl)
+	  ECO_SLICE_LEF=$(ECO_VIEWS)/csc_slice.lef ECO_NETS=$(DIE_RESPIN)/eco_nets.tcl \
+	  ECO_CHANGES="$(DIE_RESPIN_CHANGES)" $(PNR) $(FLOW_DIR)/csc_die/eco.tcl)
 
 $(DIE_RESPIN)/8_final.odb $(DIE_RESPIN)/8_final.def $(DIE_RESPIN)/8_final.v $(DIE_RESPIN)/8_final.spef &: $(DIE_RESPIN)/7_route.odb $(FLOW_DIR)/common/final.tcl
 	$(call run_stage,csc_die_respin,final,env $(die_respin_env) $(PNR) $(FLOW_DIR)/common/final.tcl)
@@ -149,42 +178,48 @@ $(DIE_RESPIN)/8_final.odb $(DIE_RESPIN)/8_final.def $(DIE_RESPIN)/8_final.v $(DI
 # GDS, with the respin slice's GDS merged
 $(DIE_RESPIN)/8_final.gds: $(DIE_RESPIN)/8_final.def $(BUILD_DIR)/csc_slice_respin/8_final.gds $(FLOW_DIR)/common/gds.py
 	$(call run_stage,csc_die_respin,gds,$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $(DIE_RESPIN)/8_final.def --top csc_die \
-	  --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO_VIEWS)/csc_slice.lef --gds $(CELL_GDS) \
+	  --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(DIE_RESPIN_LEFS) --gds $(CELL_GDS) \
 	  $(BUILD_DIR)/csc_slice_respin/8_final.gds --allow-empty 'fake.*' --out $@)
 
-# The respin die's top must be the base's: its routed DEF, netlist and
-# parasitics equal the base die's byte for byte. This holds what the frozen
-# check cannot take from a start equal to the final layout.
-DIE_SAME_FILES := 8_final.def 8_final.v 8_final.spef
+# Paths through the spares and the changed gates at both corners, and a
+# netlist without scan outputs, named as the patched synthesis names its
+# registers, for the equivalence check
+$(DIE_RESPIN)/reports/eco_paths.rpt $(DIE_RESPIN)/8_final_equiv.v &: $(DIE_RESPIN)/8_final.odb $(DIE_RESPIN)/1_synth.v \
+  $(FLOW_DIR)/csc_die/eco_report.tcl
+	$(call run_stage,csc_die_respin,eco_report,env $(die_respin_env) ECO_NETS=$(DIE_RESPIN)/eco_nets.tcl \
+	  ECO_REGISTERS=$(DIE_RESPIN)/synth/registers.tsv $(PNR) $(FLOW_DIR)/csc_die/eco_report.tcl)
 
-#   $(call die_same,BASE_FOLDER,CHANGED_FOLDER)
-define die_same
-	@echo "== respin die against the base die"
-	@status=0; for file in $(DIE_SAME_FILES); do \
-	  if [ ! -f $(1)/$$file ] || [ ! -f $(2)/$$file ]; then echo "  $$file: missing"; status=1; \
-	  elif cmp -s $(1)/$$file $(2)/$$file; then echo "  $$file: same, $$(stat -c %s $(2)/$$file) bytes"; \
-	  else echo "  $$file: DIFFERS, $$(cmp $(1)/$$file $(2)/$$file | head -1)"; status=1; fi; done; \
-	  if [ $$status -eq 0 ]; then echo "respin die: PASS, the top is the base's"; else echo "respin die: FAIL" >&2; fi; \
-	  exit $$status
-endef
+# Prove the changed top equal to the patched RTL, with the slices compared
+# at their pins
+DIE_EQUIV_LIBS := $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_VIEWS)/csc_slice_slow.lib
+die-equiv-respin: $(DIE_RESPIN)/8_final_equiv.v $(DIE_RESPIN)/1_synth.v
+	$(call equivalence,$(DIE_RESPIN)/equiv,csc_die,$(DIE_RESPIN)/8_final_equiv.v,$(ECO_RTL_respin),$(DIE_EQUIV_LIBS),clk pclk,$(DIE_RESPIN)/synth/stages)
 
-.PHONY: die-respin-same die-respin-same-selftest
-die-respin-same:
-	$(call die_same,$(DIE),$(DIE_RESPIN))
+# The proof must fail on the changed top with one connection of the change
+# undone: the ready flop's gate takes the base's net again. The layouts are
+# taken as built, so that the self-test never starts a layout run.
+DIE_EQUIV_SELFTEST := $(BUILD_DIR)/eco_selftest/die_equiv
+netlist_pin_net = if (/\s\Q$$ENV{GATE}\E \((.*?)\);/s) { my $$pins = $$1; print $$1 if $$pins =~ /\.\Q$$ENV{PIN}\E\((\S+?)\)/ }
+die-equiv-respin-selftest:
+	@for file in $(DIE)/8_final.v $(DIE_RESPIN)/8_final_equiv.v $(DIE_RESPIN)/eco_nets.tcl $(DIE_RESPIN)/synth/stages \
+	  $(ECO_RTL_respin); do [ -e $$file ] || { echo "die-equiv-respin selftest: missing $$file" >&2; exit 1; }; done
+	@rm -rf $(DIE_EQUIV_SELFTEST) && mkdir -p $(DIE_EQUIV_SELFTEST)
+	@gate=$$(sed -n 's/^set eco_ready {gate \([^ ]*\) pin \([^ ]*\) .*/\1/p' $(DIE_RESPIN)/eco_nets.tcl); \
+	  pin=$$(sed -n 's/^set eco_ready {gate \([^ ]*\) pin \([^ ]*\) .*/\2/p' $(DIE_RESPIN)/eco_nets.tcl); \
+	  base=$$(GATE=$$gate PIN=$$pin perl -0777 -ne '$(netlist_pin_net)' $(DIE)/8_final.v); \
+	  test -n "$$gate" && test -n "$$base" || { echo "die-equiv-respin selftest: no ready gate in eco_nets.tcl" >&2; exit 1; }; \
+	  echo "die-equiv-respin selftest: $$gate/$$pin back on $$base"; \
+	  GATE=$$gate PIN=$$pin NET=$$base perl -0777 -pe 's/(\s\Q$$ENV{GATE}\E \(.*?\.\Q$$ENV{PIN}\E\()(\S+?)(\))/$$1$$ENV{NET}$$3/s' \
+	  $(DIE_RESPIN)/8_final_equiv.v > $(DIE_EQUIV_SELFTEST)/undone.v
+	@! cmp -s $(DIE_RESPIN)/8_final_equiv.v $(DIE_EQUIV_SELFTEST)/undone.v
+	@if $(MAKE) --no-print-directory die-equiv-respin-run DIE_EQUIV_FOLDER=$(DIE_EQUIV_SELFTEST)/equiv \
+	  DIE_EQUIV_NETLIST=$(DIE_EQUIV_SELFTEST)/undone.v; then \
+	  echo "die-equiv-respin selftest: the undone connection passed" >&2; exit 1; fi
+	@test "$$(cat $(DIE_EQUIV_SELFTEST)/equiv/status)" = 1 || \
+	  { echo "die-equiv-respin selftest: the proof ended without finding the difference" >&2; exit 1; }
+	@echo "die-equiv-respin selftest: PASS, the proof fails with one connection undone"
 
-# A copy of the respin die with one component moved by a site, and one
-# with its parasitics missing, must each fail
-DIE_SAME_SELFTEST := $(BUILD_DIR)/eco_selftest/die_same
-die-respin-same-selftest:
-	@rm -rf $(DIE_SAME_SELFTEST) && mkdir -p $(DIE_SAME_SELFTEST)/moved $(DIE_SAME_SELFTEST)/missing
-	@cp $(addprefix $(DIE_RESPIN)/,$(DIE_SAME_FILES)) $(DIE_SAME_SELFTEST)/moved/
-	@cp $(addprefix $(DIE_RESPIN)/,8_final.def 8_final.v) $(DIE_SAME_SELFTEST)/missing/
-	@perl -pe 'if (!$$moved && s/PLACED \( (\d+) /"PLACED ( " . ($$1 + 54) . " "/e) { $$moved = 1 }' \
-	  $(DIE_RESPIN)/8_final.def > $(DIE_SAME_SELFTEST)/moved/8_final.def
-	@echo "die-respin-same selftest: moved component"
-	@if $(MAKE) --no-print-directory die-respin-same DIE_RESPIN=$(DIE_SAME_SELFTEST)/moved; then \
-	  echo "die-respin-same selftest: a moved component passed" >&2; exit 1; fi
-	@echo "die-respin-same selftest: missing parasitics"
-	@if $(MAKE) --no-print-directory die-respin-same DIE_RESPIN=$(DIE_SAME_SELFTEST)/missing; then \
-	  echo "die-respin-same selftest: missing parasitics passed" >&2; exit 1; fi
-	@echo "die-respin-same selftest: PASS, both bad copies fail"
+# One proof of a given netlist, for the self-test
+.PHONY: die-equiv-respin-run
+die-equiv-respin-run:
+	$(call equivalence,$(DIE_EQUIV_FOLDER),csc_die,$(DIE_EQUIV_NETLIST),$(ECO_RTL_respin),$(DIE_EQUIV_LIBS),clk pclk,$(DIE_RESPIN)/synth/stages)

@@ -17,7 +17,6 @@ SPARE_LEVELS := $(addprefix csc_slice_,$(ECO_REVISIONS)) csc_die_respin
 
 SPARE_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
 SPARE_DIE_LEFS := $(SPARE_LEFS) $(SPARE_BUILD)/csc_slice/views/csc_slice.lef
-SPARE_DIE_CHANGED ?= $(SPARE_BUILD)/csc_die_respin/8_final.def
 
 # Command of one slice revision, writing OUTPUT.txt and OUTPUT.line
 #   $(call spare_slice,REVISION,CHANGED_DEF,SPARE_RECORD,OUTPUT)
@@ -27,10 +26,14 @@ spare_slice = $(spare_usage) level --design csc_slice --revision $(1) \
   $(foreach change,$(ECO_CHANGES_$(1)),--change $(change)=$(SPARE_BUILD)/csc_slice_$(SPARE_ALONE_$(change))/reports/eco_spares.rpt) \
   --report $(4).txt --line $(4).line
 
-# The die's top takes no spare in the respin, so it has no record
+# The die's top makes both of its changes in one revision, whose stage
+# writes a record of each change beside the whole one
+#   $(call spare_die,CHANGED_DEF,SPARE_RECORD,OUTPUT)
 spare_die = $(spare_usage) level --design csc_die --revision respin \
-  --base $(SPARE_BUILD)/csc_die/8_final.def --changed $(SPARE_DIE_CHANGED) --lef $(SPARE_DIE_LEFS) \
-  --report $(SPARE_DIR)/csc_die_respin.txt --line $(SPARE_DIR)/csc_die_respin.line
+  --base $(SPARE_BUILD)/csc_die/8_final.def --changed $(1) --lef $(SPARE_DIE_LEFS) \
+  --spares $(2) --paths $(SPARE_BUILD)/csc_die_respin/reports/eco_paths.rpt \
+  $(foreach change,$(DIE_RESPIN_CHANGES),--change $(change)=$(SPARE_BUILD)/csc_die_respin/reports/eco_spares_$(change).rpt) \
+  --report $(3).txt --line $(3).line
 
 # Every level runs even after a miss, then the summary holds them together.
 # Nothing here starts a layout run, so a missing layout fails the report.
@@ -42,17 +45,21 @@ spare-usage:
 	  $(call spare_slice,$(revision),$(SPARE_BUILD)/csc_slice_$(revision)/8_final.def,\
 	  $(SPARE_BUILD)/csc_slice_$(revision)/reports/eco_spares.rpt,$(SPARE_DIR)/csc_slice_$(revision)) \
 	  || echo csc_slice_$(revision) >> $(SPARE_DIR)/failed;)
-	@echo "== spare usage of csc_die_respin"; $(spare_die) || echo csc_die_respin >> $(SPARE_DIR)/failed
+	@echo "== spare usage of csc_die_respin"; \
+	  $(call spare_die,$(SPARE_BUILD)/csc_die_respin/8_final.def,$(SPARE_BUILD)/csc_die_respin/reports/eco_spares.rpt,\
+	  $(SPARE_DIR)/csc_die_respin) || echo csc_die_respin >> $(SPARE_DIR)/failed
 	$(spare_usage) summary --out $(SPARE_DIR)/summary.txt $(foreach level,$(SPARE_LEVELS),$(SPARE_DIR)/$(level).line)
 	@if [ -s $(SPARE_DIR)/failed ]; then echo "spare usage: FAIL: $$(tr '\n' ' ' < $(SPARE_DIR)/failed)"; exit 1; fi
 
 # Self-test on the tie revision: one spare flop moved east by a site, the
 # clock pin of a flop that the change took moved onto its group's tie net,
-# a missing record, a cut layout, and the revision as built
+# a missing record, a cut layout, and the revision as built. On the respin
+# die, a record that leaves out one spare that the layout took.
 SPARE_SELFTEST := $(SPARE_DIR)/selftest
 SPARE_SELFTEST_DEF := $(SPARE_BUILD)/csc_slice_tie/8_final.def
 SPARE_SELFTEST_RECORD := $(SPARE_BUILD)/csc_slice_tie/reports/eco_spares.rpt
 SPARE_SITE_DBU := 54
+SPARE_SELFTEST_DIE_RECORD := $(SPARE_BUILD)/csc_die_respin/reports/eco_spares.rpt
 
 # Run one case, then hold it to an exit status and a line of its output
 #   $(call spare_expect,NAME,STATUS,PATTERN,CHANGED_DEF,SPARE_RECORD)
@@ -83,6 +90,13 @@ spare-usage-selftest:
 	$(call spare_expect,missing,2,cannot run: no spare record,$(SPARE_SELFTEST_DEF),$(SPARE_SELFTEST)/absent.rpt)
 	$(call spare_expect,cut,2,cannot run: .* has no complete COMPONENTS section,$(SPARE_SELFTEST)/cut.def,$(SPARE_SELFTEST_RECORD))
 	$(call spare_expect,same,0,spare usage: PASS,$(SPARE_SELFTEST_DEF),$(SPARE_SELFTEST_RECORD))
+	head -n -1 $(SPARE_SELFTEST_DIE_RECORD) > $(SPARE_SELFTEST)/die_short.rpt
+	test $$(wc -l < $(SPARE_SELFTEST)/die_short.rpt) -ge 2
+	@echo "spare usage selftest: die_unlisted"
+	@set -o pipefail; $(call spare_die,$(SPARE_BUILD)/csc_die_respin/8_final.def,$(SPARE_SELFTEST)/die_short.rpt,\
+	  $(SPARE_SELFTEST)/die_unlisted) 2>&1 | tee $(SPARE_SELFTEST)/die_unlisted.log; status=$$?; \
+	  echo "spare usage selftest: die_unlisted exits $$status, expected 1"; \
+	  test $$status -eq 1 && grep -q 'FAIL 1 spares taken in the layout and not in the record' $(SPARE_SELFTEST)/die_unlisted.log
 	@echo "spare usage selftest: PASS, the report fails on every bad input and passes the tie revision as built"
 
 # Stepping B takes no spare: each level is read against itself, so that

@@ -285,8 +285,8 @@ def read_paths_record(path):
         except ValueError:
             raise CannotRun(f"{path}: cannot read '{line.strip()}'") from None
         paths[label] = {"instance": instance, "setup": setup, "hold": hold, "endpoint": endpoint}
-    if not paths or len(closing) != 4:
-        raise CannotRun(f"{path} lacks its rows or its four closing lines")
+    if not paths or len(closing) not in (4, 8):
+        raise CannotRun(f"{path} lacks its rows or its four or eight closing lines")
     return paths, closing
 
 
@@ -428,8 +428,9 @@ def level(options):
         lines += ["  " + line for line in table(
             ["change", "label", "instance", "master", "role", "group", "from_um", "setup_ps", "hold_ps"], rows)]
         lines.append("  from_um is the distance to the nearest base cell that the spare joins, as the change recorded")
-        lines.append("  it. Setup (slow) and hold (fast) are the worst paths through the cell, and for a flop the")
-        lines.append("  worse of the paths into its D pin and out of it.")
+        lines.append("  it. Setup and hold are the worst paths through the cell at the corners of the path record's")
+        lines.append("  closing lines, and for a flop the worse of the paths into its D pin and out of it. A cell")
+        lines.append("  that holds a level has no path.")
         lines.append("")
         for change in sorted({row["change"] for row in records}):
             mine = [row for row in records if row["change"] == change]

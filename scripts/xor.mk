@@ -15,13 +15,17 @@ XOR_BASE_die := $(BUILD_DIR)/csc_die/8_final.gds
 XOR_CHANGED_die := $(BUILD_DIR)/csc_die_respin/8_final.gds
 
 # The layouts are taken as built, so that a missing one fails the check
-# instead of starting a rebuild.
+# instead of starting a rebuild. Both levels change their metal in the
+# respin, so a changed layout that is the base's file byte for byte is
+# stale and fails.
 #   $(call xor_level,LEVEL)
 define xor_level
 .PHONY: xor-$(1)
 xor-$(1):
 	@mkdir -p $(XOR_DIR)
 	@echo "== layer XOR of $(XOR_DESIGN_$(1))"
+	@if cmp -s $(XOR_BASE_$(1)) $(XOR_CHANGED_$(1)); then \
+	  echo "layer XOR: FAIL: $(XOR_CHANGED_$(1)) is the base layout byte for byte, not the revision" >&2; exit 1; fi
 	$(layer_xor) --base $(XOR_BASE_$(1)) --changed $(XOR_CHANGED_$(1)) --report $(XOR_DIR)/$(XOR_DESIGN_$(1)).txt
 endef
 
@@ -31,7 +35,8 @@ $(foreach level,$(XOR_LEVELS),$(eval $(call xor_level,$(level))))
 xor: $(foreach level,$(XOR_LEVELS),xor-$(level))
 
 # Self-test on the base slice: a missing file, a cut copy, one logic cell
-# moved east by a site, one layer deleted, and the base against itself
+# moved east by a site, one layer deleted, and the base against itself.
+# Then the base die given as its own revision.
 XOR_SELFTEST := $(XOR_DIR)/selftest
 XOR_SELFTEST_BASE := $(XOR_BASE_slice)
 
@@ -60,4 +65,8 @@ xor-selftest:
 	$(call xor_expect,moved,1,FAIL: differences on [0-9]* layers: [0-9],$(XOR_SELFTEST)/moved.gds)
 	$(call xor_expect,dropped,1,FAIL: layers in one layout only: 97/0,$(XOR_SELFTEST)/dropped.gds)
 	$(call xor_expect,same,0,PASS,$(XOR_SELFTEST_BASE))
+	@echo "xor selftest: die_unchanged"
+	@if $(MAKE) --no-print-directory xor-die XOR_CHANGED_die=$(XOR_BASE_die) XOR_DIR=$(XOR_SELFTEST) \
+	  > $(XOR_SELFTEST)/die_unchanged.log 2>&1; then echo "xor selftest: the base die passed as the revision" >&2; exit 1; fi
+	@grep -q 'is the base layout byte for byte' $(XOR_SELFTEST)/die_unchanged.log
 	@echo "xor selftest: PASS, the XOR fails on every bad input and passes the base against itself"

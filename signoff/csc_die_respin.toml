@@ -1,14 +1,14 @@
-# csc_die_respin sign-off: the base top with the respin slice in its eight places
+# csc_die_respin sign-off: the base top with the respin slice in its eight places and its own changes in metal
 include = "signoff/csc_die.limits.toml"
 design = "designs/csc_die_respin.json"
 
 [vars]
 slice_views = "build/csc_slice_respin/views"
 
-# The patches change no module of the top, so its synthesized netlist is
-# the base's
+# The patches change the top's sequencer and core registers, so the
+# patched top is synthesized again for the comparison
 [files]
-synth = "build/csc_die/synth/csc_die.v"
+synth = "build/csc_die_respin/synth/csc_die.v"
 def = "build/csc_die_respin/8_final.def"
 gds = "build/csc_die_respin/8_final.gds"
 
@@ -90,12 +90,10 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "with test_mode at 1 the reset bypass drives each domain's flops from the pin, which the tester sets as a control input of the scan test; its paths keep the constraints' bound of one shift period"
 
-# No change in the top at all: the respin slice keeps the base's abstract,
-# and the die's routed DEF, netlist and parasitics are the base's byte for
-# byte. The frozen check refuses a start that equals the final layout
-# ("frozen.start is the final layout itself"), so it holds the top's
-# netlist here, and make die-respin-same holds the DEF (placement, every
-# layer, pins, pin order and outline) to the base's.
+# Metal only. The top's spares are connected on the routed base die and no
+# cell is added, moved or removed, which base_layers holds for the layers
+# below M1. The changed nets are rerouted on every layer from M2 to M7, so
+# no metal layer is listed.
 [frozen]
-start = "build/csc_die/8_final.v"
-keep = ["ports", "netlist", "logic", "clock_tree"]
+start = "build/csc_die/8_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
