@@ -65,7 +65,7 @@ SIGNOFF_CONFIGS := csc_slice csc_slice_b csc_slice_respin csc_die csc_die_b csc_
 SIGNOFF_PARALLEL ?= 2
 OWN_CHECKS := layout-checks flat-timing flat-timing-respin clock-report scan-shift scan-shift-respin four-state-check \
   four-state-check-respin respin-mutants \
-  xor die-respin-same spare-usage \
+  xor spare-usage \
   layout-checks-b flat-timing-b clock-report-b scan-shift-b four-state-check-b spare-usage-b \
   handoff handoff-compare
 
@@ -115,8 +115,8 @@ own-checks:
 # Each own check against bad inputs, where it must fail
 .PHONY: selftest
 selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest handoff-compare-selftest \
-  mutant-proofs-selftest xor-selftest die-respin-same-selftest spare-usage-selftest respin-mutants-selftest \
-  band-selftest
+  mutant-proofs-selftest xor-selftest die-equiv-respin-selftest spare-usage-selftest respin-mutants-selftest \
+  band-selftest sim-judge-selftest
 
 # Pictures of both routed levels for the documents, drawn from the final
 # DEFs. The die's slices are drawn as their abstracts.

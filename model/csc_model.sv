@@ -288,6 +288,10 @@ package csc_model_pkg;
     bit tie_toggle[SLICES];
     int toggle_flips[SLICES][$];
     int unsigned tie_closes[SLICES];
+
+    // Ties closed in the cycle after another tie of their slice
+    int unsigned tie_follows[SLICES];
+    int last_tie_close[SLICES];
 `endif
 `ifdef RESPIN_STICKY
 
@@ -333,6 +337,8 @@ package csc_model_pkg;
         tie_toggle[s] = 0;
         toggle_flips[s].delete();
         tie_closes[s] = 0;
+        tie_follows[s] = 0;
+        last_tie_close[s] = -2;
       end
 `endif
 `ifdef RESPIN_STICKY
@@ -516,8 +522,8 @@ package csc_model_pkg;
     endfunction
 
 `ifdef RESPIN_TIE
-    // A cluster decides its ties by the toggle as it stands in its first compare cycle, which
-    // holds the flips of the ties closed two or more cycles before
+    // A cluster decides its ties by the toggle as it stands in the cycle in which it closes,
+    // which holds the flips of every tie closed in an earlier cycle
     function void take_toggle(csc_cluster cluster);
       int s;
       int closed;
@@ -530,16 +536,21 @@ package csc_model_pkg;
       cluster.tie_high = tie_toggle[s];
     endfunction
 
-    // Ties of both lanes in one cycle flip the toggle once
+    // Ties of both lanes in one cycle flip the toggle once, and a tie closed in the next cycle
+    // sees the flip
     function void note_tie(csc_cluster cluster);
       int s;
-      int shows;
+      int closed;
       s = cluster.slice;
-      shows = cluster.seed_cycle + window[s] + 2;
-      if (cluster.tie)
-        tie_closes[s] += 1;
-      if (cluster.tie && (toggle_flips[s].size() == 0 || toggle_flips[s][toggle_flips[s].size() - 1] != shows))
-        toggle_flips[s].push_back(shows);
+      closed = cluster.seed_cycle + window[s];
+      if (!cluster.tie)
+        return;
+      tie_closes[s] += 1;
+      if (closed == last_tie_close[s] + 1)
+        tie_follows[s] += 1;
+      last_tie_close[s] = closed;
+      if (toggle_flips[s].size() == 0 || toggle_flips[s][toggle_flips[s].size() - 1] != closed + 1)
+        toggle_flips[s].push_back(closed + 1);
     endfunction
 
 `endif

@@ -44,6 +44,7 @@ module csc_die_tb;
   reg pclk = 1'b0;
   reg rst_n = 1'b0;
   reg presetn = 1'b0;
+  real pclk_stretch_ns = 0.0;
 
   // Hit streams
   reg  [7:0]   hit_valid;
@@ -170,6 +171,19 @@ module csc_die_tb;
   // Count core clock cycles
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // Note the time of the latest core clock edge and the cycle that it begins, so that an APB
+  // access can be placed in a given core cycle
+  real clock_edge_ns = 0.0;
+  real clock_period_ns = 1.111;
+  int clock_edge_cycle = 0;
+
+  always @(posedge clk) begin
+    if (clock_edge_cycle > 0)
+      clock_period_ns = $realtime - clock_edge_ns;
+    clock_edge_ns = $realtime;
+    clock_edge_cycle = cycle + 1;
+  end
 
   // Check the drain port for the cycle just settled
   task automatic check_drain();
@@ -385,12 +399,19 @@ module csc_die_tb;
     stim = new(seed);
     finished = 0;
 
-    // Start both clocks, pclk with an unrelated phase
+    // Start both clocks, pclk with an unrelated phase. A run may stretch one low phase of pclk to
+    // move its edges against clk, as an asynchronous clock may.
     fork
       forever #(period_ns * 0.5 * 1ns) clk = ~clk;
       begin
         #(3.27ns);
-        forever #(5ns) pclk = ~pclk;
+        forever begin
+          #(5ns) pclk = ~pclk;
+          if (!pclk && pclk_stretch_ns > 0.0) begin
+            #(pclk_stretch_ns * 1ns);
+            pclk_stretch_ns = 0.0;
+          end
+        end
       end
     join_none
 
@@ -398,7 +419,8 @@ module csc_die_tb;
     power_up();
     if (test_name != "workload" && test_name != "band" && test_name != "border" && test_name != "window" &&
         test_name != "ties" && test_name != "saturation" && test_name != "period" && test_name != "resets" &&
-        test_name != "registers" && test_name != "review" && test_name != "burst" && test_name != "soak"
+        test_name != "registers" && test_name != "review" && test_name != "burst" && test_name != "soak" &&
+        test_name != "view_cut" && test_name != "reset_access"
 `ifdef RESPIN_TIE
         && test_name != "respin_ties"
 `endif

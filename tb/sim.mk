@@ -2,6 +2,10 @@
 
 SIM_DIR := build/tb
 SIM_RUNS := workload band border window ties saturation period resets registers review burst
+
+# Runs of changes that the respin and stepping B make, which 1.0 fails. Their checks join the runs
+# period and resets of those builds, so that the sign-off bench keeps to its number of runs.
+SIM_RUNS_MENDED := view_cut reset_access
 SIM_PERIOD_NS := 1.111
 SIM_SEED := 1
 SIM_JOBS ?= 4
@@ -16,23 +20,19 @@ SIM_VERDICT = grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -
 SIM_TROUBLE = grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log
 
 # Known misses stand in the pending list as the project's own rows, keyed sim-NAME (sim-b-NAME for
-# stepping B). A listed run that fails is reported as a miss and leaves the target passing, as an
-# open item does in sign-off. A listed run that passes fails the target, until its row is removed.
+# stepping B), and each row's reason ends in the run's figures, "Figures: NAME=VALUE ...". The
+# bench prints each figure as a line "BENCH FIGURE NAME=VALUE", and a failure that rests on a
+# figure begins with "figure NAME=VALUE: ". A listed run is a miss, which leaves the target passing
+# as an open item does in sign-off, only when the simulator ran it to its verdict, every failure
+# rests on a figure, and the figures are exactly the row's. A listed run that passes fails the
+# target, until its row is removed.
 SIM_PENDING := signoff/pending
-SIM_LISTED = awk -v key="$$prefix-$$run" '$$1 == key { sub(/^[^ \t]+[ \t]+/, ""); print }' $(SIM_PENDING) 2> /dev/null
+SIM_PYTHON ?= python3
 
-# Tell pass, miss and failure apart, and count them
-SIM_JUDGE = listed="$$($(SIM_LISTED))"; \
-	  first_fail="$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
-	  if [ "$$verdict" = "BENCH PASS" ] && [ -z "$$listed" ]; then \
-	    passed=$$((passed + 1)); printf "%-12s pass  %6.1f s\n" $$run $$seconds; \
-	  elif [ "$$verdict" = "BENCH PASS" ]; then \
-	    failed=$$((failed + 1)); printf "%-12s FAIL  %6.1f s  passes, but $(SIM_PENDING) still lists it\n" $$run $$seconds; \
-	  elif [ -n "$$listed" ]; then \
-	    missed=$$((missed + 1)); printf "%-12s miss  %6.1f s  %s\n%-12s              listed: %s\n" $$run $$seconds "$$first_fail" "" "$$listed"; \
-	  else \
-	    failed=$$((failed + 1)); printf "%-12s FAIL  %6.1f s  %s\n" $$run $$seconds "$$first_fail"; \
-	  fi
+# Judge a run as pass, miss or failure, and count it
+SIM_JUDGE = $(SIM_PYTHON) scripts/judge_run.py --run $$run --key $$prefix-$$run --pending $(SIM_PENDING) \
+	  --log $$log --status $$status --seconds $$seconds; \
+	  case $$? in 0) passed=$$((passed + 1)) ;; 3) missed=$$((missed + 1)) ;; *) failed=$$((failed + 1)) ;; esac
 
 .PHONY: sim sim-build sim-four-state soak
 
@@ -51,16 +51,15 @@ $(SIM_DIR)/verilator/Vtb: $(SIM_DEPENDS)
 sim-build: $(SIM_DIR)/verilator/Vtb
 
 #   $(call sim_runs,BENCH_DIR,RUNS[,PENDING_KEY]), every run from the project's root, judged on its
-#   last line; the pending rows are keyed PENDING_KEY-NAME, sim-NAME by default
+#   log and its row in the pending list; the rows are keyed PENDING_KEY-NAME, sim-NAME by default
 define sim_runs
 	@passed=0; missed=0; failed=0; total_start=$$(date +%s.%N); prefix=$(or $(3),sim); \
 	for run in $(2); do \
 	  log=$(1)/$$run.log; \
 	  start=$$(date +%s.%N); \
 	  $(1)/verilator/Vtb +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
 	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) "BEGIN { print b - a }"); \
-	  verdict="$$($(SIM_VERDICT))"; \
-	  if $(SIM_TROUBLE); then verdict=; fi; \
 	  $(SIM_JUDGE); \
 	done; \
 	printf "all runs %6.1f s\n" $$(awk -v a=$$total_start -v b=$$(date +%s.%N) "BEGIN { print b - a }"); \
@@ -69,7 +68,7 @@ define sim_runs
 endef
 
 sim: $(SIM_DIR)/verilator/Vtb
-	$(call sim_runs,$(SIM_DIR),$(SIM_RUNS))
+	$(call sim_runs,$(SIM_DIR),$(SIM_RUNS) $(filter-out $(SIM_RUNS),$(SIM_RUNS_MENDED)))
 
 # Bench of each metal-only revision on its patched copy of the RTL, with the define of its
 # changes and their own runs ahead of the others
@@ -133,12 +132,54 @@ sim-four-state: $(SIM_DIR)/sources.f
 	    +test=$$run +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) "BEGIN { print b - a }"); \
-	  verdict="$$($(SIM_VERDICT))"; \
-	  if [ $$status -ne 0 ] || $(SIM_TROUBLE); then verdict=; fi; \
 	  $(SIM_JUDGE); \
 	done; \
 	echo "$$passed passed, $$missed listed as missed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Self-test of the judge on a real burst run of 1.0, which is a miss against its row as listed. It
+# must fail against a row with a changed figure and one without figures, and on copies of the log
+# that stop on %Error or carry one figure more.
+SIM_JUDGE_SELFTEST := $(SIM_DIR)/judge_selftest
+
+.PHONY: sim-judge-selftest
+
+#   $(call judge_expect,CASE,LOG,PENDING,miss or FAIL)
+define judge_expect
+	@echo "sim judge selftest: $(1), expecting $(4)"
+	@$(SIM_PYTHON) scripts/judge_run.py --run burst --key sim-burst --pending $(3) --log $(2) --status 0 \
+	  > $(SIM_JUDGE_SELFTEST)/$(1).txt; \
+	  status=$$?; cat $(SIM_JUDGE_SELFTEST)/$(1).txt; \
+	  if ! grep -q '^burst  *$(4) ' $(SIM_JUDGE_SELFTEST)/$(1).txt || [ $$status -ne $(if $(filter miss,$(4)),3,1) ]; then \
+	    echo "sim judge selftest: FAIL, $(1) exits $$status without the verdict $(4)" >&2; exit 1; fi
+endef
+
+sim-judge-selftest: $(SIM_DIR)/verilator/Vtb
+	@rm -rf $(SIM_JUDGE_SELFTEST) && mkdir -p $(SIM_JUDGE_SELFTEST)
+	@echo "sim judge selftest: running burst"
+	@$(SIM_DIR)/verilator/Vtb +test=burst +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_JUDGE_SELFTEST)/burst.log 2>&1 || \
+	  { tail -n 20 $(SIM_JUDGE_SELFTEST)/burst.log; exit 1; }
+
+# Derive the bad rows and logs, each of which must differ from its source
+	@sed -E '/^sim-burst[[:space:]]/s/=([0-9]+)$$/=1\1/' $(SIM_PENDING) > $(SIM_JUDGE_SELFTEST)/changed_figure.pending
+	@! cmp -s $(SIM_PENDING) $(SIM_JUDGE_SELFTEST)/changed_figure.pending || \
+	  { echo "sim judge selftest: FAIL, no figure of sim-burst to change" >&2; exit 1; }
+	@sed -E '/^sim-burst[[:space:]]/s/ Figures:.*$$//' $(SIM_PENDING) > $(SIM_JUDGE_SELFTEST)/no_figures.pending
+	@! cmp -s $(SIM_PENDING) $(SIM_JUDGE_SELFTEST)/no_figures.pending || \
+	  { echo "sim judge selftest: FAIL, no figures of sim-burst to remove" >&2; exit 1; }
+	@{ sed '/^BENCH FIGURE COUNT_DROPS=/q' $(SIM_JUDGE_SELFTEST)/burst.log; \
+	  echo '%Error: tb/tb_tests.svh:1000: Verilog $$stop'; echo 'Aborting...'; } > $(SIM_JUDGE_SELFTEST)/error_stop.log
+	@sed '/^BENCH FIGURE COUNT_DROPS=/a BENCH FIGURE slice8.COUNT_DROPS=0' $(SIM_JUDGE_SELFTEST)/burst.log \
+	  > $(SIM_JUDGE_SELFTEST)/extra_figure.log
+	@! cmp -s $(SIM_JUDGE_SELFTEST)/burst.log $(SIM_JUDGE_SELFTEST)/extra_figure.log || \
+	  { echo "sim judge selftest: FAIL, the run printed no figure COUNT_DROPS" >&2; exit 1; }
+
+	$(call judge_expect,as_listed,$(SIM_JUDGE_SELFTEST)/burst.log,$(SIM_PENDING),miss)
+	$(call judge_expect,changed_figure,$(SIM_JUDGE_SELFTEST)/burst.log,$(SIM_JUDGE_SELFTEST)/changed_figure.pending,FAIL)
+	$(call judge_expect,no_figures,$(SIM_JUDGE_SELFTEST)/burst.log,$(SIM_JUDGE_SELFTEST)/no_figures.pending,FAIL)
+	$(call judge_expect,error_stop,$(SIM_JUDGE_SELFTEST)/error_stop.log,$(SIM_PENDING),FAIL)
+	$(call judge_expect,extra_figure,$(SIM_JUDGE_SELFTEST)/extra_figure.log,$(SIM_PENDING),FAIL)
+	@echo "sim judge selftest: PASS, the judge fails on every bad row and log"
 
 # Random full-rate soak at both windows, outside the sign-off runs, one process a window. It
 # fails on a count that differs from the model beyond the drops, and on any drop. The logs are

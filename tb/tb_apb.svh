@@ -44,6 +44,10 @@ int apb_phase = 0;
 int apb_waited = 0;
 int apb_access_cycle = 0;
 
+// Core cycles of the last transfer's access edge and completing edge
+int apb_access_edge = 0;
+int apb_done_edge = 0;
+
 initial begin
   apb_request = 0;
   apb_phase = 0;
@@ -100,11 +104,14 @@ end
 // Sample the completer on the edge that ends the access phase
 always @(posedge pclk) begin
   if (apb_phase == 2 && presetn) begin
+    if (apb_waited == 0)
+      apb_access_edge = cycle;
     if ($isunknown(apb_pready)) begin
       fail($sformatf("PREADY unknown during an access to %h", apb_paddr));
     end else if (apb_pready) begin
       apb_answer_data = apb_prdata;
       apb_answer_error = apb_pslverr;
+      apb_done_edge = cycle;
       if ($isunknown(apb_pslverr) || (!apb_pwrite && !apb_pslverr && $isunknown(apb_prdata)))
         fail($sformatf("PSLVERR or PRDATA unknown at the end of an access to %h", apb_paddr));
       apb_phase = 3;
@@ -154,6 +161,36 @@ task automatic apb_xfer_now(input bit write, input bit [15:0] addr, input bit [3
   rdata = apb_answer_data;
   error = apb_answer_error;
   aborted = apb_answer_aborted;
+endtask
+
+// Time the next transfer so that its access edge falls in the core cycle given. The pclk low
+// phase before its setup edge is stretched by up to one pclk period to meet that cycle.
+task automatic apb_xfer_placed(input bit write, input bit [15:0] addr, input bit [31:0] wdata, input int access_cycle,
+                               output bit [31:0] rdata, output bit error, output bit aborted);
+  real target_ns;
+  real stretch_ns;
+  while (1) begin
+    @(negedge pclk);
+    #(1ns);
+
+    // Aim 40% into the core cycle, clear of both clock edges. Unstretched, the access edge comes
+    // 25 ns after the falling edge just passed.
+    target_ns = clock_edge_ns + (real'(access_cycle - clock_edge_cycle) + 0.4) * clock_period_ns;
+    stretch_ns = target_ns - ($realtime - 1.0 + 25.0);
+    if (stretch_ns < 0.0) begin
+      fail($sformatf("stimulus: access edge for core cycle %0d asked for too late, in cycle %0d", access_cycle, cycle));
+      stretch_ns = 0.0;
+      break;
+    end
+    if (stretch_ns < 10.0)
+      break;
+  end
+
+  // Drive the setup phase at the next falling edge, after the stretched low phase
+  pclk_stretch_ns = stretch_ns;
+  apb_xfer(write, addr, wdata, write ? 4'hF : 4'h0, rdata, error, aborted);
+  if (apb_access_edge != access_cycle)
+    fail($sformatf("stimulus: access edge in core cycle %0d, placed for cycle %0d", apb_access_edge, access_cycle));
 endtask
 
 task automatic apb_read(input bit [15:0] addr, output bit [31:0] data);

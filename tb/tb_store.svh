@@ -706,15 +706,6 @@ initial begin
   end
 end
 
-// Start the next case of a joined run from a core reset, as after power-up
-task automatic next_case(string name);
-  core_reset(40);
-  wait_ready();
-  progress($sformatf("next case: %s", name));
-  forget_hand();
-  trim_fill(32'h0000_1000);
-endtask
-
 // The store's cases in one run, so that the sign-off bench keeps to its number of runs
 initial begin
   wait (bench_ready);

@@ -962,6 +962,19 @@ task automatic judge_losses(input int last_view, input bit read_photons, output 
   end
 endtask
 
+// Print COUNT_DROPS of every slice and their sum as the run's figures, which a listed miss of
+// the run must match
+task automatic print_burst_figures(output longint total);
+  bit [31:0] value;
+  total = 0;
+  for (int s = 0; s < 8; s++) begin
+    apb_read(slice_reg(s, SLICE_COUNT_DROPS), value);
+    $display("BENCH FIGURE slice%0d.COUNT_DROPS=%0d", s, value);
+    total += value;
+  end
+  $display("BENCH FIGURE COUNT_DROPS=%0d", total);
+endtask
+
 // Burst at one hit a cycle whose border and yours counts are timed up to W - 1 cycles before
 // their own hits, inside full-rate traffic on every slice
 task automatic test_burst();
@@ -969,6 +982,7 @@ task automatic test_burst();
   longint drops;
   longint written;
   longint unexplained;
+  longint figure_drops;
   string by_slice;
   string mismatched;
 
@@ -980,7 +994,12 @@ task automatic test_burst();
   stim.workload(cycle + 4, at + 130, 0, 16);
   progress($sformatf("burst in cycles %0d to %0d, full-rate traffic from cycle %0d to %0d", at, at + 29, cycle + 4, at + 129));
   finish_views(0);
-  judge_losses(0, 0, drops, written, unexplained, by_slice, mismatched);
+  judge_losses(0, 1, drops, written, unexplained, by_slice, mismatched);
+
+  // Figures first, so that they are printed whatever the verdict
+  print_burst_figures(figure_drops);
+  if (figure_drops != drops)
+    fail($sformatf("COUNT_DROPS of the slices sums to %0d on a second read and to %0d on the first", figure_drops, drops));
 `ifdef STEPPING_B
   check_burst_store();
 `endif
@@ -991,11 +1010,14 @@ task automatic test_burst();
     if (model.halo_drops[s] != 0 || model.unmatched[s] != 0 || (s > 0 && model.alone[s] != 0))
       fail($sformatf("stimulus: slice %0d has %0d halo drops, %0d unmatched and %0d alone in the model",
                      s, model.halo_drops[s], model.unmatched[s], model.alone[s]));
+  if (mismatched != "")
+    fail(mismatched);
+  if (unexplained > 0)
+    fail($sformatf("%0d counts differ from the model beyond the %0d dropped", unexplained, drops));
+
+  // Fail a drop on its figure, so that the judge of a listed miss can tell it from other failures
   if (drops > 0)
-    fail($sformatf("%0d count requests dropped: %s", drops, by_slice));
-  for (int s = 0; s < 8; s++)
-    if (counts_short[s] > 0 || counts_over[s] > 0)
-      fail($sformatf("slice %0d drained %0d counts fewer and %0d more than the model", s, counts_short[s], counts_over[s]));
+    fail($sformatf("figure COUNT_DROPS=%0d: count requests dropped: %s", drops, by_slice));
 endtask
 
 // Random soak outside the sign-off runs: every slice one hit a cycle for several views of 4,096
@@ -1090,6 +1112,18 @@ function automatic void forget_hand();
   stim.hand_value.delete();
 endfunction
 
+`ifdef RESPIN
+// Start the next case of a joined run from a core reset, as after power-up
+task automatic next_case(string name);
+  core_reset(40);
+  wait_ready();
+  progress($sformatf("next case: %s", name));
+  forget_hand();
+  trim_fill(32'h0000_1000);
+endtask
+
+`endif
+
 // Two hits of 1,500 side by side in one row, the given column first
 function automatic void tie_pair(int slice, int first_at, int second_at, int row, int first_col, int second_col, int stamp);
   stim.put_hit(slice, first_at, row, first_col, stamp, 1500);
@@ -1110,14 +1144,15 @@ function automatic string tie_tally();
   return text;
 endfunction
 
-// Tie toggle: each lane, both lanes in one cycle, a flip between the winner rounds, a restart,
-// a core reset, and traffic over a cut
+// Tie toggle: ties in consecutive cycles, each lane, both lanes in one cycle, a flip between the
+// winner rounds, a restart, a core reset, and traffic over a cut
 task automatic test_respin_ties();
   int at;
   int first;
   int last;
 
   configure(16, 1100);
+  consecutive_ties();
   start_run();
   at = cycle + 20;
 
@@ -1131,15 +1166,15 @@ task automatic test_respin_ties();
     stim.expect_hand(0, 0, 4 + 4 * i, (i % 2 == 0) ? 2 : 3, 1, 1);
   end
 
-  // Own lane of slice 1: ties closing in consecutive cycles. A flip shows two cycles after its
-  // close, so the first two go low, the third high, and the fourth sees all three flips.
+  // Own lane of slice 1: ties closing in consecutive cycles. A flip shows in the next cycle, so
+  // the first three alternate from low, and the fourth sees all three flips.
   tie_pair(1, at, at + 3, 4, 2, 3, 20);
   tie_pair(1, at + 1, at + 4, 10, 5, 6, 20);
   tie_pair(1, at + 2, at + 5, 16, 2, 3, 20);
   tie_pair(1, at + 6, at + 7, 22, 2, 3, 20);
   stim.expect_hand(0, 1, 4, 2, 1, 1);
-  stim.expect_hand(0, 1, 10, 5, 1, 1);
-  stim.expect_hand(0, 1, 16, 3, 1, 1);
+  stim.expect_hand(0, 1, 10, 6, 1, 1);
+  stim.expect_hand(0, 1, 16, 2, 1, 1);
   stim.expect_hand(0, 1, 22, 3, 1, 1);
 
   // Border lane of slice 2: row 31 against row 32. A high tie goes to the halo pixel, so the
@@ -1166,15 +1201,15 @@ task automatic test_respin_ties();
   stim.expect_hand(0, 5, 0, 6, 1, 0);
   stim.expect_hand(0, 5, 0, 1, 1, 0);
 
-  // Slice 5: the second cluster's tie lies across both halves of the winner tree, so its last
-  // rounds decide it, in the cycle in which the first cluster's tie flips the toggle. They must
-  // keep the value of its first rounds and give it to the lowest address.
+  // Slice 5: the second cluster's tie lies across both halves of the winner tree, and its first
+  // rounds compare in the cycle in which the first cluster's tie flips the toggle. Its last rounds
+  // see the flip and must give the whole cluster to the highest address.
   stim.put_hit(5, at + 12, 10, 2, 70, 1500);
   stim.put_hit(5, at + 13, 20, 6, 70, 1500);
   stim.put_hit(5, at + 14, 10, 3, 70, 1500);
   stim.put_hit(5, at + 15, 20, 5, 70, 1500);
   stim.expect_hand(0, 5, 10, 2, 1, 1);
-  stim.expect_hand(0, 5, 20, 5, 1, 1);
+  stim.expect_hand(0, 5, 20, 6, 1, 1);
 
   // Two halo hits tie in the border lane of slice 6, whose cluster is free, and in the own
   // lane of slice 7, which holds it; both toggles flip
@@ -1224,9 +1259,146 @@ task automatic test_respin_ties();
   finish_views(1);
   wait_drained(1);
   progress($sformatf("ties closed per slice over two views:%s", tie_tally()));
+  progress($sformatf("of which in the cycle after another tie:%s", tie_follow_tally()));
   for (int s = 0; s < 8; s++)
     if (model.tie_closes[s] < 20)
       fail($sformatf("slice %0d closed only %0d ties in the traffic", s, model.tie_closes[s]));
+endtask
+
+function automatic string tie_follow_tally();
+  string text;
+  text = "";
+  for (int s = 0; s < 8; s++)
+    text = {text, $sformatf(" %0d", model.tie_follows[s])};
+  return text;
+endfunction
+
+// Groups of four two-pixel clusters in a slice, seeded in four consecutive cycles and completed in
+// the next four, so that they close in four consecutive cycles. The second pixel lies right of,
+// below or diagonal to the first, either may arrive first, and most pairs tie.
+function automatic void tied_pairs(int slice, int at, int groups);
+  for (int g = 0; g < groups; g++) begin
+    for (int i = 0; i < 4; i++) begin
+      int row;
+      int col;
+      int second_row;
+      int second_col;
+      int stamp;
+      int first_amplitude;
+      int second_amplitude;
+      int shape;
+      row = stim.rand_range(10, 27);
+      col = stim.rand_range(1, 6);
+      shape = stim.rand_range(0, 3);
+      second_row = (shape == 0) ? row : row + 1;
+      second_col = (shape == 1) ? col : (shape == 3) ? col - 1 : col + 1;
+      stamp = (2000 + 16 * (4 * g + i)) & 4095;
+      first_amplitude = stim.rand_range(1100, 3000);
+      second_amplitude = (stim.rand_range(0, 3) == 0) ? stim.rand_range(1100, 3000) : first_amplitude;
+      if (stim.rand_range(0, 1) == 0) begin
+        stim.put_hit(slice, at + 8 * g + i, row, col, stamp, first_amplitude);
+        stim.put_hit(slice, at + 8 * g + 4 + i, second_row, second_col, stamp, second_amplitude);
+      end else begin
+        stim.put_hit(slice, at + 8 * g + i, second_row, second_col, stamp, second_amplitude);
+        stim.put_hit(slice, at + 8 * g + 4 + i, row, col, stamp, first_amplitude);
+      end
+    end
+  end
+endfunction
+
+// Ties that close in consecutive cycles alternate, and both lanes in one cycle take the same value.
+// Slice 0 has the thresholds T[k] = 500 x (k + 1), so that its two clusters fall in bins 3 and 4.
+// The other own-lane cases lie in rows 10 and above, so that the drain reaches slice 0's pixels
+// before theirs.
+task automatic consecutive_ties();
+  int at;
+
+  progress("ties in consecutive cycles at W = 8");
+  set_window(8);
+  for (int k = 0; k < 8; k++)
+    set_threshold(0, k, 500 * (k + 1));
+  start_run();
+  at = cycle + 20;
+
+  // Slice 0: A = (5,2) and (5,3), B = (9,2) and (9,3), closing one cycle apart
+  stim.put_hit(0, at, 5, 2, 100, 1200);
+  stim.put_hit(0, at + 1, 9, 2, 100, 1300);
+  stim.put_hit(0, at + 2, 5, 3, 100, 1200);
+  stim.put_hit(0, at + 3, 9, 3, 100, 1300);
+  stim.expect_hand(0, 0, 5, 2, 3, 1);
+  stim.expect_hand(0, 0, 5, 3, 3, 0);
+  stim.expect_hand(0, 0, 9, 3, 4, 1);
+  stim.expect_hand(0, 0, 9, 2, 4, 0);
+
+  // Slice 1: six ties of the own lane closing in six consecutive cycles
+  for (int i = 0; i < 6; i++) begin
+    if (i % 3 == 1)
+      tie_pair(1, at + i, at + 6 + i, 10 + 3 * i, 3, 2, 110 + 10 * i);
+    else
+      tie_pair(1, at + i, at + 6 + i, 10 + 3 * i, 2, 3, 110 + 10 * i);
+    stim.expect_hand(0, 1, 10 + 3 * i, (i % 2 == 0) ? 2 : 3, 1, 1);
+  end
+
+  // Slice 2: both lanes tie in one cycle and take the low value, both lanes tie in the next cycle
+  // and take the high one, and the own lane ties once more in the cycle after
+  stim.put_hit(3, at, 0, 1, 300, 1500);
+  stim.put_hit(3, at + 1, 0, 5, 310, 1500);
+  stim.put_hit(2, at, 10, 2, 320, 1500);
+  stim.put_hit(2, at + 1, 16, 2, 330, 1500);
+  stim.put_hit(2, at + 2, 22, 2, 340, 1500);
+  stim.put_hit(2, at + 3, 31, 1, 300, 1500);
+  stim.put_hit(2, at + 4, 31, 5, 310, 1500);
+  stim.put_hit(2, at + 5, 10, 3, 320, 1500);
+  stim.put_hit(2, at + 6, 16, 3, 330, 1500);
+  stim.put_hit(2, at + 7, 22, 3, 340, 1500);
+  stim.expect_hand(0, 2, 10, 2, 1, 1);
+  stim.expect_hand(0, 2, 31, 1, 1, 1);
+  stim.expect_hand(0, 3, 0, 1, 1, 0);
+  stim.expect_hand(0, 2, 16, 3, 1, 1);
+  stim.expect_hand(0, 3, 0, 5, 1, 1);
+  stim.expect_hand(0, 2, 31, 5, 1, 0);
+  stim.expect_hand(0, 2, 22, 2, 1, 1);
+
+  // Slice 4: ties closing 2, 1 and 3 cycles apart
+  tie_pair(4, at, at + 4, 10, 2, 3, 400);
+  tie_pair(4, at + 2, at + 5, 14, 3, 2, 410);
+  tie_pair(4, at + 3, at + 7, 18, 2, 3, 420);
+  tie_pair(4, at + 6, at + 8, 22, 2, 3, 430);
+  stim.expect_hand(0, 4, 10, 2, 1, 1);
+  stim.expect_hand(0, 4, 14, 3, 1, 1);
+  stim.expect_hand(0, 4, 18, 2, 1, 1);
+  stim.expect_hand(0, 4, 22, 3, 1, 1);
+
+  // Slice 6: three ties of the border lane closing in consecutive cycles; the middle one goes to
+  // the halo pixel, which slice 7 counts
+  for (int i = 0; i < 3; i++) begin
+    stim.put_hit(7, at + i, 0, 1 + 2 * i, 600 + 10 * i, 1500);
+    stim.put_hit(6, at + 2 + i, 31, 1 + 2 * i, 600 + 10 * i, 1500);
+  end
+  stim.expect_hand(0, 6, 31, 1, 1, 1);
+  stim.expect_hand(0, 6, 31, 3, 1, 0);
+  stim.expect_hand(0, 7, 0, 3, 1, 1);
+  stim.expect_hand(0, 6, 31, 5, 1, 1);
+  stim.expect_hand(0, 7, 0, 1, 1, 0);
+  stim.expect_hand(0, 7, 0, 5, 1, 0);
+
+  // Slices 3 and 5: random pairs in groups of four that close in four consecutive cycles, three
+  // in four of them tied, against the model
+  tied_pairs(3, at + 20, 40);
+  tied_pairs(5, at + 20, 40);
+
+  finish_views(0);
+  wait_drained(0);
+  progress($sformatf("ties closed per slice:%s, of which in the cycle after another tie:%s", tie_tally(), tie_follow_tally()));
+  for (int s = 3; s <= 5; s += 2)
+    if (model.tie_follows[s] < 40)
+      fail($sformatf("stimulus: slice %0d closed only %0d ties in the cycle after another tie", s, model.tie_follows[s]));
+  forget_hand();
+
+  // Restore the window and the thresholds of slice 0
+  set_window(16);
+  for (int k = 0; k < 8; k++)
+    set_threshold(0, k, 1024 * (k + 1));
 endtask
 
 `endif
@@ -1323,6 +1495,315 @@ task automatic check_sticky(int slice, int first, int cut, int from, string when
 endtask
 
 `endif
+// Photons of one hit on cycles [first, last) of slice 0, each with a stamp of its own
+function automatic void single_hits(int first, int last);
+  for (int at = first; at < last; at++)
+    stim.put_hit(0, at, stim.rand_range(3, 28), stim.rand_range(0, 7), at & 4095, stim.rand_range(1100, 4000));
+endfunction
+
+// Stop around the cut of view 1 at W = 1, while slice 0 takes a photon in every cycle. The first
+// hit not taken lies in the last cycle of view 1, which loses that view, or in the first or second
+// cycle of view 2, after which view 1 is still drained on schedule. The stop in the first cycle of
+// view 2 goes last, so that a build that loses view 1 there has run the other two.
+task automatic test_view_cut();
+  int delay;
+  int offsets[3];
+
+  set_window(1);
+  set_view_period(1100);
+  stop_delay(delay);
+  offsets = '{-1, 1, 0};
+  foreach (offsets[i])
+    stop_around_cut(offsets[i], delay);
+endtask
+
+// Measure the cycles from the access edge of a stop to the first hit not taken, from HITS
+task automatic stop_delay(output int delay);
+  int first;
+  int access;
+  bit [31:0] hits;
+  bit [31:0] unused;
+  bit error;
+  bit aborted;
+
+  start_run();
+  first = cycle + 4;
+  single_hits(first, first + 400);
+  access = first + 200;
+  apb_xfer_placed(1, REG_CTRL, 0, access, unused, error, aborted);
+  if (error || aborted)
+    fail("stop refused");
+  wait_until(first + 420);
+  taking = 0;
+  expecting = EXPECT_NONE;
+  model.flush();
+  apb_read(slice_reg(0, SLICE_HITS), hits);
+  delay = first + int'(hits) - access;
+  progress($sformatf("the first hit not taken comes %0d cycles after the access edge of a stop", delay));
+endtask
+
+// One run stopped so that its first hit not taken lies the given number of cycles after the cut
+// of view 1. Hits are fed to the model from before the start, because those before view 0 are
+// ignored by the die and their clusters lie outside every view that the model collects.
+task automatic stop_around_cut(int offset, int delay);
+  string name;
+  int stop_at;
+  int views;
+  bit [31:0] hits;
+  bit [31:0] photons;
+  bit [31:0] status;
+  bit [31:0] unused;
+  bit error;
+  bit aborted;
+
+  name = (offset < 0) ? "stop_in_view1_last" : (offset == 0) ? "stop_in_view2_first" : "stop_in_view2_second";
+  progress($sformatf("%s: the first hit not taken planned in cycle V + %0d", name, 2200 + offset));
+  single_hits(cycle + 4, cycle + 2800);
+  taking = 1;
+  start_run();
+  wait_first_drain();
+  if (model.counted != 1100)
+    fail($sformatf("view 0 drains %0d counts, not the 1100 photons of its cycles", model.counted));
+
+  // Place the stop, and stop feeding the model at its first hit not taken
+  stop_at = view_start(2) + offset;
+  fork
+    begin
+      apb_xfer_placed(1, REG_CTRL, 0, stop_at - delay, unused, error, aborted);
+      if (error || aborted)
+        fail("stop refused");
+    end
+    begin
+      wait_until(stop_at - 1);
+      @(posedge clk);
+      taking = 0;
+      if (offset < 0)
+        expecting = EXPECT_NONE;
+    end
+  join
+
+  // A view cut before the stop drains DRAIN_LAG cycles after the cut. The bench expects no drain
+  // from the next cycle on, so that a missing one is judged here on its figure.
+  wait_until(view_start(2) + DRAIN_LAG);
+  @(posedge clk);
+  expecting = EXPECT_NONE;
+  views = (drain_active && drain_view == 1) ? 2 : 1;
+  if (views == 2 && model.counted != 1100)
+    fail($sformatf("view 1 drains %0d counts, not the 1100 photons of its cycles", model.counted));
+  stim.plan.delete();
+
+  // The counters tell where the stop fell and that every photon taken was counted
+  apb_read(slice_reg(0, SLICE_HITS), hits);
+  apb_read(slice_reg(0, SLICE_PHOTONS), photons);
+  apb_read(REG_STATUS, status);
+  $display("BENCH FIGURE %s.views_drained=%0d", name, views);
+  $display("BENCH FIGURE %s.view_number=%0d", name, status[31:16]);
+  progress($sformatf("%s: HITS %0d, PHOTONS %0d, STATUS %h, views drained %0d", name, hits, photons, status, views));
+  if (hits != 2200 + offset)
+    fail($sformatf("stimulus: slice 0 took %0d hits, so the first hit not taken is not in cycle V + %0d", hits, 2200 + offset));
+  if (photons != hits)
+    fail($sformatf("slice 0 PHOTONS %0d after %0d photons of one hit each", photons, hits));
+  if (offset >= 0 && views != 2)
+    fail($sformatf("figure %s.views_drained=%0d: view 1 was cut before the stop and not drained in cycle %0d, so its 1100 counts are lost",
+                   name, views, view_start(2) + DRAIN_LAG));
+  if (status[31:16] != ((offset < 0) ? 1 : 2))
+    fail($sformatf("figure %s.view_number=%0d: STATUS reads view number %0d after a stop whose first hit not taken is in cycle V + %0d, expected %0d",
+                   name, status[31:16], status[31:16], 2200 + offset, (offset < 0) ? 1 : 2));
+  if (views == 2)
+    wait_drained(1);
+endtask
+
+// Make an access and drop rst_n the given number of core cycles after its setup edge, for the
+// cycles given. The core cycles of the setup edge and of the fall are returned.
+task automatic access_with_reset(input bit write, input bit [15:0] addr, input bit [31:0] wdata, input int offset,
+                                 input int length, output bit [31:0] rdata, output bit error, output int setup,
+                                 output int fall);
+  bit aborted;
+  @(negedge pclk);
+  #(1ns);
+  fork
+    apb_xfer_now(write, addr, wdata, write ? 4'hF : 4'h0, rdata, error, aborted);
+    begin
+      @(posedge pclk);
+      setup = cycle;
+      do
+        @(negedge clk);
+      while (cycle < setup + offset);
+      fall = cycle;
+      core_reset_now();
+      wait_cycles(length);
+      rst_n = 1;
+    end
+  join
+  if (aborted)
+    fail($sformatf("access to %h abandoned", addr));
+endtask
+
+// APB accesses that meet a core reset. A write must never take effect after the reset, so its
+// register reads the reset value afterwards, whether the write completes with PSLVERR or, having
+// been answered by the core before its reset, with OKAY. Where rst_n fell before the access phase
+// began, the core cannot have answered, and only PSLVERR is right. A read must complete with
+// PSLVERR or with the register's value.
+task automatic test_reset_access();
+  int writes_refused;
+  int writes_okay;
+  int writes_refused_effect;
+  int writes_okay_effect;
+  int writes_okay_waiting;
+  int reads_refused;
+  int reads_okay;
+  int reads_wrong;
+  string refused_effect;
+  string okay_effect;
+  string okay_waiting;
+  string read_wrong;
+
+  writes_refused = 0;
+  writes_okay = 0;
+  writes_refused_effect = 0;
+  writes_okay_effect = 0;
+  writes_okay_waiting = 0;
+  reads_refused = 0;
+  reads_okay = 0;
+  reads_wrong = 0;
+
+  // Writes of 7,000 to THRESH0 of a slice that holds 5,000, and of 1 to CTRL while stopped, the
+  // reset falling 0 to 19 cycles after the setup edge for 3 cycles
+  for (int i = 0; i < 40; i++) begin
+    bit ctrl;
+    int slice;
+    int setup;
+    int fall;
+    int access;
+    bit effect;
+    bit error;
+    bit [31:0] unused;
+    bit [31:0] value;
+    bit [31:0] status;
+    string what;
+    string outcome;
+
+    ctrl = i % 2;
+    slice = (i / 2) % 8;
+    if (!ctrl)
+      apb_write(slice_reg(slice, SLICE_THRESH), 5000);
+    if (ctrl)
+      access_with_reset(1, REG_CTRL, 1, i / 2, 3, unused, error, setup, fall);
+    else
+      access_with_reset(1, slice_reg(slice, SLICE_THRESH), 7000, i / 2, 3, unused, error, setup, fall);
+    access = apb_access_edge;
+    if (apb_done_edge < fall)
+      fail($sformatf("stimulus: write completed in cycle %0d, before the reset fell in cycle %0d", apb_done_edge, fall));
+    wait_ready();
+    if (ctrl) begin
+      apb_read(REG_CTRL, value);
+      apb_read(REG_STATUS, status);
+      effect = value[0] || status[0];
+      what = $sformatf("CTRL %h and STATUS %h after the reset", value, status);
+      if (value[0])
+        apb_write(REG_CTRL, 0);
+    end else begin
+      apb_read(slice_reg(slice, SLICE_THRESH), value);
+      effect = (value != 1024);
+      what = $sformatf("THRESH0 %0d after the reset", value);
+    end
+    outcome = error ? "PSLVERR" : "OKAY";
+    if (ctrl)
+      what = $sformatf("write of 1 to CTRL: rst_n fell %0d cycles from the setup edge and %0d from the access edge, %s, %s",
+                       fall - setup, fall - access, outcome, what);
+    else
+      what = $sformatf("write of 7000 to THRESH0 of slice %0d: rst_n fell %0d cycles from the setup edge and %0d from the access edge, %s, %s",
+                       slice, fall - setup, fall - access, outcome, what);
+    progress(what);
+
+    if (effect && error) begin
+      writes_refused_effect += 1;
+      refused_effect = what;
+    end else if (effect) begin
+      writes_okay_effect += 1;
+      okay_effect = what;
+    end else if (error) begin
+      writes_refused += 1;
+    end else if (fall < access) begin
+      writes_okay_waiting += 1;
+      okay_waiting = what;
+    end else begin
+      writes_okay += 1;
+    end
+  end
+
+  // Reads of ID, of VIEW_PERIOD after a write of 1,191, and of a slice's THRESH after a write
+  // above 9,000, the reset falling later for a slice register, whose answer takes the ring
+  for (int i = 0; i < 48; i++) begin
+    int kind;
+    int step;
+    int offset;
+    int setup;
+    int fall;
+    bit error;
+    bit [15:0] addr;
+    bit [31:0] expected;
+    bit [31:0] data;
+    string what;
+    string outcome;
+
+    kind = i % 3;
+    step = i / 3;
+    if (kind == 0) begin
+      addr = REG_ID;
+      expected = ID_VALUE;
+      offset = 25 + 4 * step / 3;
+    end else if (kind == 1) begin
+      set_view_period(1191);
+      addr = REG_VIEW_PERIOD;
+      expected = 1191;
+      offset = 25 + 4 * step / 3;
+    end else begin
+      addr = slice_reg(step % 8, SLICE_THRESH + 12'(4 * (step % 8)));
+      expected = 9001 + 257 * step;
+      apb_write(addr, expected);
+      offset = 30 + 3 * step;
+    end
+    access_with_reset(0, addr, 0, offset, 3 + i % 5, data, error, setup, fall);
+    wait_ready();
+    outcome = error ? "PSLVERR" : "OKAY";
+    what = $sformatf("read of %h: rst_n fell %0d cycles from the setup edge for %0d cycles, %s with %h", addr, fall - setup,
+                     3 + i % 5, outcome, data);
+    progress(what);
+    if (error) begin
+      reads_refused += 1;
+    end else if (data == expected) begin
+      reads_okay += 1;
+    end else begin
+      reads_wrong += 1;
+      read_wrong = $sformatf("%s, expected PSLVERR or %h", what, expected);
+    end
+  end
+
+  $display("BENCH FIGURE writes.pslverr=%0d", writes_refused);
+  $display("BENCH FIGURE writes.okay=%0d", writes_okay);
+  $display("BENCH FIGURE writes.pslverr_with_effect=%0d", writes_refused_effect);
+  $display("BENCH FIGURE writes.okay_with_effect=%0d", writes_okay_effect);
+  $display("BENCH FIGURE writes.okay_before_access_phase=%0d", writes_okay_waiting);
+  $display("BENCH FIGURE reads.pslverr=%0d", reads_refused);
+  $display("BENCH FIGURE reads.okay=%0d", reads_okay);
+  $display("BENCH FIGURE reads.okay_wrong_data=%0d", reads_wrong);
+
+  // One failure for each wrong outcome, with its last access
+  if (writes_refused_effect > 0)
+    fail($sformatf("figure writes.pslverr_with_effect=%0d: writes completed with PSLVERR and took effect after the reset, the last %s",
+                   writes_refused_effect, refused_effect));
+  if (writes_okay_effect > 0)
+    fail($sformatf("figure writes.okay_with_effect=%0d: writes completed with OKAY and took effect after the reset, the last %s",
+                   writes_okay_effect, okay_effect));
+  if (writes_okay_waiting > 0)
+    fail($sformatf("figure writes.okay_before_access_phase=%0d: writes completed with OKAY although rst_n fell before their access phase, the last %s",
+                   writes_okay_waiting, okay_waiting));
+  if (reads_wrong > 0)
+    fail($sformatf("figure reads.okay_wrong_data=%0d: reads completed with OKAY and data other than the register's value, the last %s",
+                   reads_wrong, read_wrong));
+endtask
+
 function automatic longint model_requests();
   longint total;
   total = 0;
@@ -1394,6 +1875,10 @@ initial begin
   wait (bench_ready);
   if (test_name == "period") begin
     test_period();
+`ifdef RESPIN
+    next_case("view_cut");
+    test_view_cut();
+`endif
     finish_run();
   end
 end
@@ -1405,6 +1890,10 @@ initial begin
 `ifdef STEPPING_B
     next_case("store_flush");
     test_store_flush();
+`endif
+`ifdef RESPIN
+    next_case("reset_access");
+    test_reset_access();
 `endif
     finish_run();
   end
@@ -1438,6 +1927,23 @@ initial begin
   wait (bench_ready);
   if (test_name == "soak") begin
     test_soak();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "view_cut") begin
+    trim_fill(32'h0000_1000);
+    test_view_cut();
+    finish_run();
+  end
+end
+
+initial begin
+  wait (bench_ready);
+  if (test_name == "reset_access") begin
+    test_reset_access();
     finish_run();
   end
 end

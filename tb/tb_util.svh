@@ -76,6 +76,11 @@ endtask
 // Assert the core reset; the bench forgets acquisition and the model returns to reset values
 task automatic core_reset_assert(int length);
   @(negedge clk);
+  core_reset_now();
+  progress($sformatf("core reset for %0d cycles", length));
+endtask
+
+function automatic void core_reset_now();
   rst_n = 0;
   taking = 0;
   drain_active = 0;
@@ -84,8 +89,7 @@ task automatic core_reset_assert(int length);
   model.reset_registers();
   model.clear();
   view_period = 4096;
-  progress($sformatf("core reset for %0d cycles", length));
-endtask
+endfunction
 
 // Poll until an access is answered without PSLVERR
 task automatic wait_ready();
