@@ -8,8 +8,11 @@ written. Findings 11 and 12 came later from the protocol models, finding
 13 from working the slice's timing as built, and findings 14 to 18 from a
 second review of the plan against the requirements. Findings B1 to B5 came
 from the review of stepping B's plan, whose first draft added the store's
-old-view entries to the words that the drain reads. A change to the
-architecture gets the same review and is added here.
+old-view entries to the words that the drain reads. Findings 19 to 21 are
+faults of release 1.0's laid-out logic and of the respin found after
+release, each with the input that shows it; release 1.0 keeps them, and the
+respin and stepping B mend them. A change to the architecture gets the same
+review and is added here.
 
 Severity is high where a photon is miscounted or an access goes wrong in
 normal operation, and medium where that happens only after a reset, across a
@@ -259,6 +262,45 @@ layout flow are recorded in ``runs/``.
      - Bench: ``+test=resets`` (``presetn`` for 4 cycles) and
        ``+test=review`` (``presetn`` for one cycle in a ring read, then a
        read of another slice register in the first cycle after it).
+   * - 19
+     - In the respin's first form the first winner rounds took the toggle
+       of their own cycle, and a close's tie reached the toggle a cycle
+       later. Two tied clusters closing in consecutive cycles were given
+       the same side: at W = 8 the second of (5,2)/(5,3) and (9,2)/(9,3)
+       was counted at (9,2).
+     - High
+     - A cluster follows the toggle of its close cycle. The first rounds
+       also carry each quad's winner under the opposite rule, which the
+       last rounds take when the toggle has flipped since (Prepared
+       changes).
+     - Bench: ``+test=respin_ties`` (the W = 8 case, consecutive ties in
+       one lane and in both, random tied pairs closing in runs of four),
+       in ``make sim-tie``, ``sim-respin`` and, inside ``ties``,
+       ``sim-b``; ``make respin-mutants`` (``tie_last_rounds_copy``).
+   * - 20
+     - A stop first seen in a view's first cycle at the hit pins removed
+       the cut of the view before it, whose hits had all been taken, so
+       that view was never drained.
+     - High
+     - The view is cut at its end also when the stop is seen in that
+       cycle. A stop seen in a view's last cycle still loses that view.
+     - Bench: ``+test=view_cut`` (the stop's first untaken hit in the last
+       cycle of a view and in the first and second of the next), in the
+       respin's and stepping B's ``period``; on 1.0 a listed miss
+       (``sim-view_cut``).
+   * - 21
+     - A core reset shorter than a ``pclk`` cycle left ready low too
+       briefly for the APB side to see, so an access refused with PSLVERR
+       could still be carried out after the reset, and a read answered
+       just before a core reset completed without error and with data 0,
+       because the reset cleared the answer registers.
+     - High
+     - Ready rises no earlier than 64 core cycles after the core reset,
+       and the answer registers are out of the core reset (interface,
+       Where requests meet).
+     - Bench: ``+test=reset_access`` (a 3-cycle core reset swept over 40
+       writes and 48 reads), in the respin's and stepping B's ``resets``;
+       on 1.0 a listed miss (``sim-reset_access``).
    * - B1
      - A store entry of the old view that the read-modify-write takes at
        X + 46 has its write refused at X + 48, the drain's first cycle. The
@@ -312,8 +354,8 @@ layout flow are recorded in ``runs/``.
        is fixed at its RTL freeze.
      - Trial synthesis of the store (``runs/015-store-trial.rst``).
        Outline and utilization in sign-off and ``make layout-checks-b``.
-       Stepping B does not fit: its slice needs 14,302 um2 and its die
-       132,283 um2, and both goals stand in ``signoff/pending``.
+       Stepping B does not fit: its slice needs 14,338 um2 and its die
+       132,593 um2, and both goals stand in ``signoff/pending``.
    * - B4
      - The count model cannot reach the store's peak. The first late
        request needs 9 requests at W = 16, a backlog of 12 entries about

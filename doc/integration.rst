@@ -162,8 +162,10 @@ What stays the same for the chip:
    * - Pins and outline
      - The same LEF, byte for byte, at both levels
    * - Die top
-     - The same routed DEF, netlist and SPEF, byte for byte
-       (``make die-respin-same``)
+     - The same placement and layers below M1. Three spare cells of the top
+       are connected in metal for the view cut at a stop and the APB
+       crossing across a core reset, so the netlist, routing and SPEF are
+       new
    * - Timing views
      - New Liberty files, to be swapped in. The die's port timing and the
        budgets are unchanged: the die's setup and hold slack through the
@@ -183,11 +185,19 @@ What changes for firmware:
 - Ties in the winner compare alternate. A per-slice toggle, 0 after the core
   reset and cleared at a start, gives a tie to the lowest tied pixel while
   it is 0 and to the highest while it is 1, and flips after every close that
-  found a tie in either lane. A sum of counts over both tied pixels is the
+  found a tie in either lane, so that ties closed in consecutive cycles
+  alternate. A sum of counts over both tied pixels is the
   same as in the base, and a reconstruction that assumed the lower pixel
   must not.
+- A stop whose first untaken hit is in the first cycle of a view no longer
+  loses the view before it. That view is drained on schedule.
+- After a core reset, APB accesses complete with PSLVERR for at least 64
+  core cycles, until the core side is ready. An access that meets a core
+  reset completes with PSLVERR and no effect, or with the core's answer
+  (interface, Where requests meet). Release 1.0's base can instead carry
+  out an access that it refused, or answer a read with 0.
 
-Either change can ship alone. ``make eco-tie`` and ``make eco-sticky``
+Either slice change can ship alone. ``make eco-tie`` and ``make eco-sticky``
 build the slice with one change, and each is signed off at slice level, as
 the README shows.
 
@@ -208,8 +218,8 @@ What changes for the chip:
    * - Item
      - Stepping B against 1.0
    * - Outline and pins
-     - A new LEF at both levels. The slice is 169.776 x 84.240 um and the die
-       184.464 x 717.120 um, wider than 1.0 because the overflow store does not fit
+     - A new LEF at both levels. The slice is 170.208 x 84.240 um and the die
+       184.896 x 717.120 um, wider than 1.0 because the overflow store does not fit
        1.0's slice at 53% utilization. The pins keep their edges and their
        order.
    * - Drain start
@@ -232,5 +242,6 @@ What changes for firmware:
 - The slice register ``STORE_PEAK`` (0x0A4) gives the highest occupancy of
   the slice's overflow store since the counters were last cleared. Legal
   traffic keeps it at or below 15, against a store of 16 entries.
-- ``STATUS`` bit 8 is the sticky saturation bit and ties alternate, as in
-  the respin (above).
+- ``STATUS`` bit 8 is the sticky saturation bit, ties alternate, the stop in
+  a view's first cycle keeps the view before it, and APB accesses that meet
+  a core reset behave, as in the respin (above).

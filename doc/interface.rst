@@ -151,8 +151,10 @@ Registers
 The registers are reached over APB4. Addresses are byte addresses of 32-bit
 words. ``apb_paddr[15:12]`` selects the block: 0 is the top, 1 to 8 are
 slices 0 to 7, and 9 to 15 are not used. Every access is a full, aligned
-word. ``apb_pprot`` is not used. The accesses that complete with PSLVERR are
-listed under Refused accesses, and none of them has an effect.
+word. ``apb_pprot`` is not used. Bits outside a register's fields read as 0
+and are ignored on a write, except that ``WINDOW`` takes the whole word as its
+value. The accesses that complete with PSLVERR are listed under Refused
+accesses.
 
 Acquisition is said to run from the write of 1 to ``CTRL.run`` until the
 write of 0, including the clear that begins it. The rules below that refuse
@@ -182,8 +184,10 @@ Top registers
      - Bit 0 ``run``. Writing 1 while stopped starts acquisition. The
        start waits while ``STATUS.draining`` is 1, then the top runs a
        clear of 160 cycles, in which both banks of every slice are
-       cleared, and view 0 begins when it ends. Writing 0 stops
-       acquisition at once and loses the current view.
+       cleared, and view 0 begins when it ends. A start written while the
+       clear after a core reset runs joins that clear, and view 0 begins
+       when it ends. Writing 0 stops acquisition at once and loses the
+       current view.
    * - 0x008
      - ``STATUS``
      - RO
@@ -228,7 +232,8 @@ Slice s is at 0x1000 x (s + 1).
      - ``SLICE_CTRL``
      - RW
      - 1
-     - Bit 0 ``hit_enable``: 1 takes the slice's hit stream, 0 ignores it
+     - Bit 0 ``hit_enable``: 1 takes the slice's hit stream, 0 ignores it.
+       Halo hits from the north neighbor are still taken and decided.
    * - 0x004
      - ``WINDOW``
      - RW
@@ -337,7 +342,10 @@ A photon whose charge is below T[0] is not counted.
 Refused accesses
 ~~~~~~~~~~~~~~~~
 
-The accesses below complete with PSLVERR and have no effect. A slice
+The accesses below complete with PSLVERR and have no effect, except that a
+trim write or ``TRIM_FILL`` that meets a core reset may have taken effect, in
+whole or in part, because the trim memory keeps its contents; write it
+again. A slice
 refuses its settings and trim accesses while ``view_run`` is 1 as well,
 which matters only for a word that is already on the ring when a start is
 written.
@@ -374,16 +382,39 @@ APB and the clock-domain crossing
 ---------------------------------
 
 One access is served at a time. The completer holds ``apb_pready`` low while
-the access crosses to the core domain and back, for about 10 ``pclk``
-cycles for a top register and longer for a slice register or a trim fill.
+the access crosses to the core domain and back. At 900 MHz and 100 MHz the
+access phase lasts at most the ``pclk`` cycles below, counted from the
+cycle in which ``apb_penable`` rises to the one with ``apb_pready`` high.
+Each figure is the bench's (runs ``registers`` and ``workload``) with one
+cycle added for a synchronizer that resolves a cycle late. The first access
+after ``presetn`` can take 3 cycles more, while the APB side waits for the
+acknowledge to fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Longest access phase (``pclk`` cycles)
+   * - Top register other than ``TRIM_FILL``
+     - 6
+   * - Slice register or trim word
+     - 9
+   * - ``TRIM_FILL``
+     - 236
+
 ``apb_prdata`` is valid, and ``apb_pslverr`` is meaningful, only in the
 cycle with ``apb_psel``, ``apb_penable`` and ``apb_pready`` all 1.
 
 The crossing is a four-phase handshake of levels, request and acknowledge,
 each through a two-flop synchronizer. The core side raises a ready level
-once it has seen the request low after its reset. While the APB side sees
-ready low (the core is in reset or has not yet seen the request low), every
-access completes with PSLVERR and no effect.
+once it has seen the request low after its reset, and in the respin and
+stepping B not before 64 core cycles after the reset has ended. Ready then
+stays low for at least 67 core cycles, longer than the three ``pclk``
+cycles that the APB side needs to see it low at 100 MHz. While the APB side
+sees ready low (the core is in reset or has not yet seen the request low),
+every access completes with PSLVERR and no effect. The core's answer
+registers are not reset by ``rst_n`` in the respin and stepping B, so they
+hold the answer whose acknowledge is crossing when a core reset begins.
 
 Reset of one domain alone
 -------------------------
@@ -399,8 +430,11 @@ Reset of one domain alone
        ring return to their reset values, and the top runs the clear of a
        start (``STATUS.clearing`` set), with ``CTRL.run`` at 0. An APB
        access that was waiting for the core completes with PSLVERR and no
-       effect, and accesses complete with PSLVERR until the core is ready
-       again.
+       effect, except that a trim write or ``TRIM_FILL`` that meets a core
+       reset may have taken effect, in whole or in part, because the trim
+       memory keeps its contents; write it again. Accesses complete with
+       PSLVERR until the core is ready again. Where requests meet gives the
+       outcome of an access that the core had answered.
    * - ``presetn`` alone
      - Resets the APB side only. An access that the core side had taken is
        finished there, and its answer is dropped. After ``presetn`` ends the
@@ -417,7 +451,21 @@ Where requests meet
    * - Requests
      - Outcome
    * - APB access and a core reset
-     - PSLVERR, no effect. No access is replayed when the reset ends.
+     - An access that the core has not answered when the reset begins,
+       including one set up so shortly before the reset that the core sees
+       its request only afterwards, completes with PSLVERR and no effect. An
+       access that the core has answered completes with that answer (for a
+       read, the register's value) or with PSLVERR, as the acknowledge or
+       the low ready reaches the APB side first. A write so answered took
+       effect before the reset, which then returns the register to its reset
+       value. No access is replayed when the reset ends. A trim write or
+       ``TRIM_FILL`` that meets a core reset may have taken effect, in whole
+       or in part, because the trim memory keeps its contents; write it
+       again. Release 1.0's base does not hold ready low for 64 cycles and
+       resets its answer registers: an access set up in the few cycles
+       before a short core reset can complete with PSLVERR and still be
+       carried out after the reset, and a read answered before the reset can
+       complete without error and with data 0.
    * - APB access and an APB reset
      - The access is abandoned on the APB side. A write may or may not have
        taken effect, and no later access is affected.
@@ -441,7 +489,10 @@ Where requests meet
        drain of a view cut before the stop.
    * - A stop and the view cut
      - A stop that takes effect in the last cycle of a view wins. No cut
-       is made, and that view is lost and not drained.
+       is made, and that view is lost and not drained. A stop whose first
+       untaken hit is in the first cycle of the next view leaves the view
+       before it whole, and that view is cut and drained on schedule.
+       Release 1.0's base loses that view as well.
    * - A border decision and a held entry
      - Every decision for a key is in the north slice when the key
        resolves, W + 8 cycles after its arrival in the window. Mine drops

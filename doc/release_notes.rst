@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 mends three faults of laid-out logic and the hand-off's
+constraints (design review, findings 19 to 21). Release 1.0 keeps its RTL
+and layouts, and the respin carries the mends in metal only:
+
+- Ties closed in consecutive cycles alternate in the respin and the tie
+  revision. The first form gave them the same side.
+- A stop whose first untaken hit is in the first cycle of a view no longer
+  loses the view before it, in the respin die.
+- An APB access that meets a core reset completes with PSLVERR and no
+  effect or with the core's answer, in the respin die. Ready stays low for
+  at least 64 core cycles after a core reset.
+- Every hand-off SDC reads alone, with its port budgets resolved on the
+  routed layout.
+
+The respin slice takes 105 spare cells (1.0's respin took 45), and the
+respin die's top now takes 3 spare cells of its own. Stepping B's RTL takes
+the same mends at commit ``7c7358c`` and is laid out again, 0.432 um wider
+at both levels: slice 170.208 x 84.240 um (14,338 um2), die
+184.896 x 717.120 um (132,593 um2). On release 1.0's base the bench runs
+``view_cut`` and ``reset_access`` fail, and they stand in
+``signoff/pending`` with their figures, as ``burst`` does.
+
+Its RTL, patches and layout scripts are those of commit ``48297a9``.
+Release 1.2 is not signed off. Sign-off run 38 at ``48297a9`` with
+``--record`` ended when its machine was shut down: the runs of
+``csc_slice_respin`` and ``csc_slice_b`` wrote their figures to
+``runs/signoff.csv`` (respin slice setup +0.0495 ns at SS, hold +0.0060 ns
+at FF, 34.9 mW; stepping B's slice setup +0.0468 ns, hold +0.0056 ns,
+33.1 mW, 14,338 um2), but their verdicts were lost with the build folder;
+``csc_slice`` stopped in its routing check (the router killed, out of
+memory with other runs beside it); the three dies were not run. Until a
+whole ``make signoff`` passes, the figures of the respin die and of
+stepping B's die are those of the flow and of the partial runs in the
+`run record <../runs/024-tie-cut-reset.rst>`__ (top setup +0.217 ns,
+hold +0.006 ns for the respin die; +0.213 ns and +0.005 ns for stepping
+B's die).
+
 Release 1.1
 -----------
 

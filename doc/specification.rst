@@ -168,7 +168,7 @@ compared with every open slot, and the following rules decide where it goes:
    ordered by the arrival cycle of their seed, and of an own slot and a
    border slot opened in the same cycle the own slot is the older.
 2. A hit that joins a slot in which its pixel is already occupied sets the
-   slot's pile-up flag.
+   slot's pile-up flag and leaves the pixel's first amplitude in place.
 3. An own hit that matches no slot opens a free own slot as its seed. A halo
    hit that matches no slot opens a free border slot. A halo hit that finds
    no free border slot is dropped, flagged in the next cycle and counted in
@@ -231,7 +231,8 @@ bin. The charge of a cluster that fits is at most 4 x 16,383 = 65,532 and
 fits 16 bits.
 
 A cluster that is piled up, or whose charge is below ``T[0]``, is rejected
-and adds one to ``PILEUP`` or ``BELOW``. Any other cluster is counted, with
+and adds one to ``PILEUP`` or ``BELOW``. A cluster that is both adds to
+``PILEUP`` only. Any other cluster is counted, with
 one count request for its winner's pixel, in its bin, in the bank of its
 view. Which slice issues the request for a cluster at a border is set by the
 border rules below. ``PILEUP`` and ``BELOW`` count the records of both lanes,
@@ -1111,8 +1112,10 @@ GDS.
      - A per-slice toggle flop, 0 after reset, decides ties in the winner
        compare. While it is 0 a tie goes to the lowest tied module pixel
        address and while it is 1 to the highest. It flips in every cycle in
-       which either lane closes a cluster whose winner compare found a tie,
-       and both lanes use the same value in that cycle.
+       which either lane closes a cluster whose winner compare found a tie.
+       A cluster takes the value of the cycle in which it closes, so ties
+       closed in consecutive cycles alternate, and both lanes use the same
+       value in that cycle.
      - The winner compare has a pipeline stage of its own, with a
        tie-break net per compare node, tied to 1 (the lower address wins)
        and kept through synthesis. The layout keeps at least 120 ps of setup
@@ -1136,10 +1139,14 @@ gates that they feed.
 Both changes were first made as a trial on the routed base (`respin trial
 <../runs/010-respin-trial.rst>`__), which fixed the respin's rules:
 
-- A cluster's compare spans two cycles of the close stage. Its last rounds
-  take the toggle's value of its first compare cycle, from a second spare
-  flop one cycle behind the toggle, so that a cluster whose rounds straddle
-  a flip is given the lowest or the highest tied pixel and never one between.
+- A cluster's compare spans two cycles of the close stage, and the cluster
+  follows the toggle of its last rounds, in which it closes. The first
+  rounds compare under the toggle of their own cycle and also give each
+  quad's winner under the opposite rule. A second spare flop, one cycle
+  behind the toggle, tells the last rounds whether the toggle has flipped
+  since, and if it has they take the opposite-rule winners. A cluster is
+  therefore given the lowest or the highest tied pixel and never one
+  between, and no path runs from a close's tie into the first rounds.
 - A tie is found node by node along the winning path: a node's tie flag is
   its keys' equality, or else the flag of the side that wins. The flags of
   the first rounds reach the last rounds on spare flops.
@@ -1159,11 +1166,14 @@ Respin
 Each change is a patch to the RTL under ``eco/``, which the build applies
 to a copy. The scripted ECO stage (``flow/csc_slice/eco.tcl``) connects
 spare cells on the final routed base slice and reroutes only the nets that
-it touches. Three slice revisions are built, so that either change can ship
-alone. The respin die (``flow/csc_die/eco.tcl``) is the base die's routed
-top with the respin slice in its eight places. Its stage holds the respin
-slice's abstract to the base's, which is the same file, and times the top
-against the respin slice's models.
+it touches. Three slice revisions are built, so that either slice change
+can ship alone. The respin die (``flow/csc_die/eco.tcl``) is the base
+die's routed top with the respin slice in its eight places and two changes
+of the top's own in its spare cells: the view cut at a stop
+(``eco/view_cut.patch``) and the APB crossing across a core reset
+(``eco/apb_core_reset.patch``). Its stage holds the respin slice's abstract
+to the base's, which is the same file, times the top against the respin
+slice's models, then connects the spares and reroutes.
 
 .. list-table::
    :header-rows: 1
@@ -1179,42 +1189,53 @@ against the respin slice's models.
      - ``eco/sticky_saturation.patch``
      - ``make eco-sticky``
    * - ``csc_slice_respin``
-     - both
+     - the tie toggle and the sticky bit
      - ``make eco-respin``
    * - ``csc_die_respin``
-     - both, in the slice only
+     - all four: the slice's two in the slice, ``eco/view_cut.patch`` and
+       ``eco/apb_core_reset.patch`` in the top
      - ``make die-respin``
 
-The tie change takes 41 spare cells (6 flops) from 16 groups, none farther
-than 6.0 um from the logic that it joins. The sticky change takes 4 cells
-(one flop) from 2 groups. Its NOR2 sits beside the sticky flop, about 49 um
-from the driver of the view cut. The respin takes both sets, 45 cells. Every
-flop taken keeps its clock leaf and its place in the scan chain, and the
-die's top takes no spare. After the respin the slice keeps 73 of its 91
-groups whole, 1.98% of its cell area in spares, and a free spare of every
-role within 13.7 um of every logic cell (`spare usage
-<../runs/012-spare-usage.rst>`__).
+The tie change takes 101 spare cells (22 flops) from 27 groups: the tie
+flags, the toggle and its copy, 16 flops for the quads' opposite-rule
+winners and an AO22 on each of the 16 ``middle_quad`` position bits'
+loads. The sticky change takes 4 cells (one flop) from 2 groups. Its NOR2
+sits beside the sticky flop, about 49 um from the driver of the view cut.
+The respin slice takes both sets, 105 cells. At the top, the two changes
+take 3 cells of one group (``spare_0_10``): a NOR2 that lets ``core_ready``
+rise only with the request low and ``time_base[6]`` set, an inverter whose
+high output and the group's tie take the core reset off the 19 gates
+where it enters the answer registers, and a NAND2 that holds the cut
+gate's ``run`` input high. Every flop taken keeps its clock leaf and its
+place in the scan chain. After the respin the slice keeps 62 of its 91
+groups whole (1.73% of its cell area in spares) and the top 86 of 87
+(3.80%). A free spare of every role then lies within 25.4 um of every
+slice logic cell and 23.8 um of every top logic cell, against 9.9 and
+17.5 um before the respin: the tie change empties the groups around the
+close lanes.
 
-The paths through the spares, from the ECO stage's own report at SS and FF
-in the functional mode, have at least 125.3 ps of setup slack (the tie flag
-of the own lane's quad 1) and 19.2 ps of hold slack. The slice's worst
-paths are the base's. Each revision is proved equivalent to its patched RTL
-(``make eco-equiv-REV``), and signed off in a configuration of its own
+The paths through the spares, from the ECO stages' own reports in the
+functional mode, have at least 48.2 ps of setup slack at SS (the own lane's
+quad 1 select into ``middle_quad1_other``) and 16.0 ps of hold slack at FF
+in the slice, and 264.1 ps and 31.6 ps at the top. Each revision is proved
+equivalent to its patched RTL (``make eco-equiv-REV``, ``make
+die-equiv-respin``), and signed off in a configuration of its own
 (``signoff/csc_slice_REV.toml``, ``signoff/csc_die_respin.toml``) with the
-same locked limits and ``[frozen]`` against the base: ports, clock tree,
-placement, base layers, pins, pin order and outline at slice level, and at
-die level the ports, netlist, logic and clock tree, with the whole routed
-top held to the base's byte for byte by ``make die-respin-same``. The layer
-XOR (``make xor``) finds no difference on the 17 layers below M1 at either
-level. The run records are in ``runs/``, and the README gives the figures.
+same locked limits and ``[frozen]`` against the base DEF: ports, clock
+tree, placement, base layers, pins, pin order and outline at both levels.
+The layer XOR (``make xor``) finds no difference on the 17 layers below M1
+at either level. The run records are in ``runs/``, and the README gives the
+figures.
 
 The reference model and the testbench take each change behind its own
 define, so that either change is verified alone: ``RESPIN_TIE`` adds the
 tie toggle and the run ``respin_ties``, ``RESPIN_STICKY`` the sticky bit and
-the run ``respin_sticky``, and ``RESPIN`` both. A respin run asked for
-without its define fails at once, and each fails on the base RTL and on the
-copy of the other change. The base bench is unchanged and passes on the base
-RTL.
+the run ``respin_sticky``, and ``RESPIN`` both and the top's two changes,
+which the runs ``view_cut`` and ``reset_access`` check. A respin run asked
+for without its define fails at once, and each fails on the base RTL and on
+the copy of the other change. On the base RTL ``view_cut`` and
+``reset_access`` fail, and they stand in ``signoff/pending`` with their
+figures as release 1.0's known faults.
 
 .. list-table::
    :header-rows: 1
@@ -1226,25 +1247,33 @@ RTL.
    * - tie
      - ``RESPIN_TIE``
      - ``make sim-tie``
-     - ``respin_ties`` and the ten base runs
+     - ``respin_ties`` and the eleven base runs
    * - sticky
      - ``RESPIN_STICKY``
      - ``make sim-sticky``
-     - ``respin_sticky`` and the ten base runs
+     - ``respin_sticky`` and the eleven base runs
    * - respin
      - ``RESPIN``
      - ``make sim-respin``
-     - both, and the ten base runs
+     - both, and the eleven base runs, in which ``period`` and ``resets``
+       also run ``view_cut`` and ``reset_access``
 
-``respin_ties`` covers ties in each lane, in both lanes in one cycle, a tie
-across a core reset, a restart with the toggle left at 1, a tie across both
-halves of the winner tree in the cycle in which the previous tie flips the
-toggle, and the alternation over a view against the model.
-``respin_sticky`` covers a saturation, a view cut, both in one cycle, a core
-reset and the read over APB. ``make respin-mutants`` plants 15 hand-written
-faults of the respin's logic (``tests/cases/respin_mutants/``) in the
-patched copy, and the respin bench must fail on each: the ten tie faults are
-caught by ``respin_ties`` and the five sticky faults by ``respin_sticky``.
+``respin_ties`` covers two tied clusters closing in consecutive cycles
+(W = 8, checked pixel by pixel), six tied closes in consecutive cycles in
+one lane, ties in both lanes in one cycle and in the next, ties 1, 2 and 3
+cycles apart, three consecutive border-lane ties, random tied pairs closing
+in runs of four cycles against the model, a tie across a core reset, a
+restart with the toggle left at 1, a tie across both halves of the winner
+tree in the cycle in which the previous tie flips the toggle, and the
+alternation over a view. ``respin_sticky`` covers a saturation, a view cut,
+both in one cycle, a core reset and the read over APB. ``view_cut`` places
+a stop's first untaken hit in the last cycle of a view, the first and the
+second of the next, and ``reset_access`` sweeps a short core reset over 40
+writes and 48 reads. ``make respin-mutants`` plants 17 hand-written faults
+of the respin slice's logic (``tests/cases/respin_mutants/``) in the
+patched copy, and the respin bench must fail on each: the twelve tie faults
+are caught by ``respin_ties`` and the five sticky faults by
+``respin_sticky``.
 
 Stepping B
 ----------
@@ -1283,7 +1312,10 @@ behind ``RESPIN``.
    * - ``csc_count_store.v``
      - New: the overflow store
    * - ``csc_sequencer.v``
-     - The drain starts 8 cycles later
+     - The drain starts 8 cycles later, and the respin's view cut at a stop
+   * - ``csc_core_regs.v``
+     - The respin's APB crossing across a core reset, as
+       ``eco/apb_core_reset.patch`` makes it
    * - ``csc_slice.v``
      - Drain delay of the take gate, store occupancy to the registers (and the respin's wiring)
    * - ``csc_slice_regs.v``
@@ -1471,8 +1503,9 @@ reaches more than the derived peak above.
 Respin function in the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tie toggle and the sticky saturation bit are in stepping B's RTL as the
-respin's patches make them (Respin), with the rules of Prepared changes:
+The tie toggle, the sticky saturation bit, the view cut at a stop and the
+APB crossing across a core reset are in stepping B's RTL as the respin's
+patches make them (Respin), with the rules of Prepared changes:
 ``STATUS`` bit 8 is the sticky bit, and ties alternate between the tied
 pixels with a toggle per slice. ``WINDOW_SLOTS`` is 16, the planned value
 and the least that W = 16 allows.
@@ -1727,12 +1760,14 @@ count loss (Count queue and bin counter) was judged against the freeze and
 left the RTL as it is.
 
 Stepping B's RTL (``rtl_b/`` with the units that it takes from ``rtl/``) is
-frozen at commit ``2cec6c8``, the RTL of the first whole sign-off runs of
-both levels (runs 29 and 30, whose layout differs from that commit's only by
-a slew repair step in the flow). Its outline is fixed there:
-169.776 x 84.240 um for the slice and 184.464 x 717.120 um for the die. A
-later change to stepping B's RTL needs a reason from a report, a review or
-a failing test.
+frozen at commit ``7c7358c``. That commit changed the RTL frozen at
+``2cec6c8`` (runs 29 to 34) for three faults that bench runs found: the tie
+toggle of consecutive tied closes, the view cut at a stop seen in a view's
+first cycle, and APB accesses that meet a core reset (Respin). The slice's
+synthesized cells grew past one width step of the floorplan, so the outline
+is now 170.208 x 84.240 um for the slice and 184.896 x 717.120 um for the
+die, 0.432 um wider than at ``2cec6c8``. A later change to stepping B's RTL
+needs a reason from a report, a review or a failing test.
 
 At the freeze all bench runs together cover 98.3% of the die's RTL lines
 (817 of 831) and 97.8% of its branches (350 of 358), against 90%

@@ -415,3 +415,47 @@ every slack here is an estimate.
      - as runs 24, 32 and 33
      - as runs 24, 32 and 33
      - `023-clean-signoff-b.rst <023-clean-signoff-b.rst>`_
+   * - 35
+     - csc_slice and csc_die, stepping B
+     - stepping B laid out again from the RTL frozen at ``7c7358c`` (the three mends): slice 170.208 x 84.240 um, die 184.896 x 717.120 um; flow's final slack, and partial sign-off (timing) slice +0.047 / +0.0056 ns, die +0.213 / +0.005 ns
+     - +0.032 (slice), +0.206 (top)
+     - 0
+     - +0.006 (slice), +0.005 (top)
+     - 0
+     - 0
+     - see record
+     - see record
+     - `024-tie-cut-reset.rst <024-tie-cut-reset.rst>`_
+   * - 36
+     - csc_slice, respin and tie
+     - ECO of the tie toggle's new form in spare cells on the routed base slice (tie 101 cells, respin 105); EQUIVALENT; 17 of 17 respin mutants; through the spares setup +48.2 ps at SS, hold +16.0 ps at FF
+     - +0.0495 (partial sign-off)
+     - 0
+     - +0.0060
+     - 0
+     - 0
+     - as base, 105 spares connected
+     - as base
+     - `024-tie-cut-reset.rst <024-tie-cut-reset.rst>`_
+   * - 37
+     - csc_die, respin
+     - ECO of the view cut and the APB crossing in 3 spare cells of the top; 10 nets rerouted, 0 DRC and antenna markers; EQUIVALENT; through the change +264.1 / +31.6 ps
+     - +0.202 (top)
+     - 0
+     - +0.0054 (top)
+     - 0
+     - 0
+     - as base
+     - as base
+     - `024-tie-cut-reset.rst <024-tie-cut-reset.rst>`_
+   * - 38
+     - all eight configurations
+     - ``make -j 3 signoff-runs SIGNOFF_FLAGS=--record`` at ``48297a9``, ended with its machine: ``csc_slice_respin`` and ``csc_slice_b`` wrote their figures, verdicts lost; ``csc_slice`` failed routing (router killed, -9); the dies not run
+     - +0.0495 (respin), +0.0468 (B)
+     - 0
+     - +0.0060 (respin), +0.0056 (B)
+     - 0
+     - not known
+     - 22,773 and 25,223 after synthesis
+     - see record
+     - `024-tie-cut-reset.rst <024-tie-cut-reset.rst>`_

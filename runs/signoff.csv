@@ -70,40 +70,40 @@ csc_slice,setup_slack_ns,0.04942
 csc_slice,synth_cells,22005
 csc_slice,timed_endpoints,36612
 csc_slice,wire_length_um,161368
-csc_slice_b,bench_cycles,10821
+csc_slice_b,bench_cycles,10857
 csc_slice_b,bench_ghits_per_s,7.2007
 csc_slice_b,bench_hits_per_cycle,1
-csc_slice_b,bench_sustained_from_ns,3045.3
-csc_slice_b,bench_sustained_to_ns,6590.5
-csc_slice_b,cell_area_um2,4918.3
-csc_slice_b,core_area_um2,13793.4
-csc_slice_b,die_area_um2,14301.9
+csc_slice_b,bench_sustained_from_ns,3085.2
+csc_slice_b,bench_sustained_to_ns,6630.4
+csc_slice_b,cell_area_um2,4929.59
+csc_slice_b,core_area_um2,13828.8
+csc_slice_b,die_area_um2,14338.3
 csc_slice_b,excepted_endpoints,0
 csc_slice_b,exceptions,2
-csc_slice_b,hold_slack_ns,0.005261
+csc_slice_b,hold_slack_ns,0.005634
 csc_slice_b,period_ns,1.111
-csc_slice_b,power_mw,33.4448
-csc_slice_b,setup_slack_ns,0.072835
-csc_slice_b,synth_cells,24982
-csc_slice_b,timed_endpoints,37350
-csc_slice_b,wire_length_um,176236
-csc_slice_respin,bench_cycles,9382
+csc_slice_b,power_mw,33.0906
+csc_slice_b,setup_slack_ns,0.046816
+csc_slice_b,synth_cells,25223
+csc_slice_b,timed_endpoints,37422
+csc_slice_b,wire_length_um,176578
+csc_slice_respin,bench_cycles,9418
 csc_slice_respin,bench_ghits_per_s,7.2007
 csc_slice_respin,bench_hits_per_cycle,1
-csc_slice_respin,bench_sustained_from_ns,3045.3
-csc_slice_respin,bench_sustained_to_ns,6590.5
+csc_slice_respin,bench_sustained_from_ns,3085.2
+csc_slice_respin,bench_sustained_to_ns,6630.4
 csc_slice_respin,cell_area_um2,4537.81
 csc_slice_respin,core_area_um2,13084.2
 csc_slice_respin,die_area_um2,13574.1
 csc_slice_respin,excepted_endpoints,0
 csc_slice_respin,exceptions,2
-csc_slice_respin,hold_slack_ns,0.006026
+csc_slice_respin,hold_slack_ns,0.006043
 csc_slice_respin,period_ns,1.111
-csc_slice_respin,power_mw,34.923
-csc_slice_respin,setup_slack_ns,0.049495
-csc_slice_respin,synth_cells,22709
-csc_slice_respin,timed_endpoints,36626
-csc_slice_respin,wire_length_um,162235
+csc_slice_respin,power_mw,34.8722
+csc_slice_respin,setup_slack_ns,0.049497
+csc_slice_respin,synth_cells,22773
+csc_slice_respin,timed_endpoints,36650
+csc_slice_respin,wire_length_um,163740
 csc_slice_sticky,bench_cycles,9382
 csc_slice_sticky,bench_ghits_per_s,7.2007
 csc_slice_sticky,bench_hits_per_cycle,1

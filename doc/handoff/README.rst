@@ -68,10 +68,10 @@ corner's libraries loaded. With several corners loaded, the fast model takes
 the slow clock-to-output, which would hide hold violations at the next
 level.
 
-The respin leaves the die's top logic and routing as they are. The respin
-die's database, netlist, parasitics, abstract and constraints are therefore
-equal to the base die's, bit for bit. Its GDS and its timing models differ,
-because they contain the respin slice.
+The respin die's top keeps the base's placement, layers below M1, pins and
+abstract. Three of its spare cells are connected in metal, so its database,
+netlist, parasitics and GDS are new, and its timing models differ because
+they contain the respin slice. Its constraints equal the base die's.
 
 Building and checking
 ---------------------

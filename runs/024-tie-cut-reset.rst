@@ -1,0 +1,198 @@
+Runs 35 to 38: tie toggle, view cut at a stop and APB access across a core reset
+=================================================================================
+
+Three faults of laid-out logic were found by bench inputs after release 1.1
+(design review, findings 19 to 21), and a fault of the hand-off flow: its
+SDC sourced the sign-off command's helper, so no other timer could read
+it. Release 1.0's RTL (``rtl/``) is taped out and stays as it is; the
+mends reach 1.0's silicon as metal changes of the respin, and stepping B's
+RTL takes them for its next layout.
+
+Causes and mends
+----------------
+
+- Tie toggle (respin, tie revision, stepping B). The first winner rounds
+  took the tie rule from the toggle of their own cycle, but a close's tie
+  is found in its last rounds, in the same cycle as the next cluster's
+  first rounds, and reached the toggle a cycle later. Two tied clusters
+  closing in consecutive cycles got the same side. Passing the flip of
+  that cycle into the first rounds would have put both halves of the
+  compare on one path. Instead each first-round node also gives the winner
+  under the opposite rule, the lanes carry the quads' opposite-rule
+  winners on free-running flops, and the last rounds take them when the
+  toggle has flipped since the first rounds; the last rounds' rule comes
+  from the toggle itself.
+- View cut (all builds). ``cut = view_end && run`` removed the cut of a
+  view whose last hit had been taken when the stop was first seen in the
+  next view's first cycle. The cut is now ``view_end``.
+- APB across a core reset (all builds). A reset of a few core cycles held
+  ``core_ready`` low for less than a ``pclk`` period, so the APB side could
+  raise a request on a ready whose fall it had not seen; the core took it,
+  and the APB side then answered PSLVERR. The core also reset its answer
+  registers while an acknowledge was crossing. Ready now rises no earlier
+  than 64 core cycles after the reset (``time_base[6]``), and the answer
+  registers are out of the core reset.
+
+Bench runs, before and after
+----------------------------
+
+Each run fails on the build without its mend: the tie revision and the
+respin with the first tie patch (``eco/retired/``), stepping B with the
+files of ``b0be97f``, and release 1.0 for the view cut and the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Without the mend
+     - With it (respin, stepping B)
+   * - ``respin_ties``, W = 8 case
+     - ``view 0 slice 0 pixel 74 (row 9 col 2) bins 4,5: got 1,0
+       expected 0,0``: the second tied cluster counted at (9,2)
+     - passes, counted at (9,3)
+   * - ``view_cut``, first untaken hit in view 2's first cycle
+     - views drained 1, STATUS view number 1: view 1 lost
+     - view 1 drained with 1,100 counts
+   * - ``reset_access``, 40 writes
+     - 28 PSLVERR and 4 OKAY with no effect, 4 PSLVERR with effect, 4 OKAY
+       with effect
+     - 36 PSLVERR and 4 OKAY (answered before the reset) with no effect
+   * - ``reset_access``, 48 reads
+     - 5 PSLVERR, 23 OKAY with the value, 20 OKAY with data 0
+     - 5 PSLVERR, 43 OKAY with the value
+
+On release 1.0 ``view_cut`` and ``reset_access`` stay in as listed misses
+with these figures (``signoff/pending``), and the judge of listed runs
+(``scripts/judge_run.py``) fails them on any other figure. In the respin
+and stepping B the sign-off runs ``period`` and ``resets`` carry them, so
+the sign-off benches keep their run counts. The bench's runs take longer:
+96 to 170 s per configuration in sign-off, against 52 to 57 s for the base.
+
+Stepping B layout (run 35)
+--------------------------
+
+Both levels from commit ``7c7358c``. The slice's synthesized cells grew
+past one width step of the floorplan (8 sites), so the slice is 0.432 um
+wider: 170.208 x 84.240 um (14,338 um2) and the die 184.896 x 717.120 um
+(132,593 um2). The flow's final timing in sign-off mode func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+     - Worst setup path
+   * - ``csc_slice_b``
+     - +32.4 ps
+     - +6.2 ps
+     - ``middle_quad0_key[1]`` to ``record_row[5]`` through the last rounds
+   * - ``csc_die_b``
+     - +205.8 ps
+     - +4.7 ps
+     - ``u_packer`` word to ``scan_out[67]``
+
+The sign-off timing (``--only slack,electrical``) gave +0.047 ns and
++0.006 ns for the slice and +0.213 ns and +0.005 ns for the die, against
++0.073 and +0.186 ns at ``2cec6c8``: the opposite-rule mux in the last
+rounds lengthens the slice's worst path.
+
+Respin slice (run 36)
+---------------------
+
+The tie change on the routed base slice takes 101 spare cells (22 flops)
+from 27 groups in the tie revision and, with the sticky bit, 105 cells (23
+flops) in the respin. No cell is added, moved or removed, the router
+leaves 0 markers and 0 antenna faults, and both are EQUIVALENT to their
+patched RTL (the old layout against the new patch is not). Through the
+spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup at SS
+     - Hold at FF
+   * - tie
+     - +48.5 ps
+     - +16.0 ps
+   * - respin
+     - +48.2 ps
+     - +16.0 ps
+
+After the respin a free spare of every role lies within 25.4 um of every
+slice logic cell, against 9.9 um before: the change empties the groups
+around the close lanes. ``make respin-mutants`` catches 17 of 17 faults.
+
+Respin die (run 37)
+-------------------
+
+The top takes 3 cells of group ``spare_0_10`` (NOR2, inverter, NAND2) and
+the group's tie: the NOR2 gates ``core_ready``'s rise, the inverter's high
+output and the tie take the core reset off the 19 gates where it enters
+the answer registers, and the NAND2 holds the cut gate's ``run`` input
+high. 10 nets are rerouted, with 0 markers and 0 antenna faults. Through
+the change setup is +264.1 ps at SS and hold +31.6 ps at FF; the top's
+worst stays +202.0 ps and +5.4 ps. ``make die-equiv-respin`` ends
+EQUIVALENT once the answer registers carry the patched synthesis's names
+(with the base's names it ended undecided), and NOT-EQUIVALENT with one
+connection undone. The spares left reach every top logic cell within
+23.8 um, against 17.5 um before.
+
+Sign-off (run 38)
+-----------------
+
+Run 38 is ``make -j 3 signoff-runs SIGNOFF_RUN_JOBS=5 SIGNOFF_FLAGS=--record``
+at commit ``48297a9``, with ``csc_slice_tie`` and ``csc_slice_sticky`` in
+a second ``make`` beside it. The machine was shut down before it ended,
+and the build folder went with it. What is known:
+
+- ``csc_slice_respin`` and ``csc_slice_b`` reached their record step and
+  wrote their figures to ``runs/signoff.csv``: respin slice setup
+  +0.049497 ns at SS, hold +0.006043 ns at FF, 34.87 mW, 22,773 synthesis
+  cells; stepping B's slice setup +0.046816 ns, hold +0.005634 ns,
+  33.09 mW, 25,223 cells, 14,338.3 um2. Their verdict lines were lost.
+- ``csc_slice_tie`` and ``csc_slice_sticky`` had passed every check that
+  had ended when the log was last read; no verdict was kept.
+- ``csc_slice`` failed its routing check: ``openroad exited with -9``, the
+  router killed with about 25 threads asked of 15 cores and memory shared
+  by five runs. It is a failure of the run, not of the layout, and stands
+  until the run is repeated with fewer runs beside it.
+- ``csc_die``, ``csc_die_respin`` and ``csc_die_b`` were not run.
+
+In the next session every layout was rebuilt from the committed files
+(``make slice-final``, ``slice-abstract die-final``, ``eco``,
+``slice-b-final``, ``slice-b-abstract die-b-final``, 8 threads, two chains
+side by side); ``make die-equiv-respin`` ended EQUIVALENT again. The
+sign-off runs were not repeated for time: the whole sign-off of the mended
+revisions is open.
+
+Hand-off SDC
+------------
+
+The view step now reads each mode on the routed database and writes the
+constraints with the helper's source line and calls replaced by the
+register whose clock arrival is nearest the mean at every corner
+(``-reference_pin``). The hand-off check reads each file alone in the open
+timer; the old text fails with 8 faults a level (the source line, 168 slice
+inputs and 160 outputs without a delay in func).
+
+APB access phase
+----------------
+
+The interface's longest access phases come from a scratch copy of the
+bench at ``b0be97f`` (release 1.0's RTL) that printed the wait states of
+every access, in the runs ``registers`` and ``workload``: 4 for a top
+register, 7 for a slice register and 234 for ``TRIM_FILL``, and 7 for the
+first access after ``presetn``. The bench's clocks keep one phase, so no
+run saw a synchronizer resolve a cycle late; the interface adds that cycle.
+
+Not checked
+-----------
+
+- After the respin, the spares left no longer reach every logic cell
+  within the 20 um that the requirements give for the base's spares
+  (25.4 um in the slice, 23.8 um at the top).
+- The hold-off of 64 core cycles covers ``pclk`` down to about 54 MHz (four
+  ``pclk`` cycles for the APB side to see ready low and drop a request).
+  The bench runs ``pclk`` at 100 MHz only.

@@ -65,13 +65,35 @@ of commit `b7b9350` with an empty build and home folder, alone on all 15
 cores, in 967 s; on a clean clone of `2eaf3f5`, held to 6 cores beside run
 34, it took 1,966 s.
 
+Release 1.2 (not signed off) mends three faults in the laid-out logic
+and the hand-off SDC ([release notes](doc/release_notes.rst)): tied closes
+in consecutive cycles now alternate (the respin slice and the tie revision
+in spare cells, stepping B in its RTL), a stop first seen in a view's first
+cycle keeps the cut of the view before it, and an APB access that meets a
+core reset either completes with PSLVERR and no effect or is answered from
+before the reset (the respin die in 3 spare cells of its top, stepping B in
+its RTL, frozen again at `7c7358c` and laid out again). Release 1.0's base
+keeps the three faults as errata: its bench runs `view_cut` and
+`reset_access` fail and stand in `signoff/pending` with their figures, as
+`burst` does, and each listed run fails unless its figures equal its row's.
+The hand-off SDC is written with every port budget resolved to numbers.
+The figures of this work come from runs 35 to 38 at commits `7c7358c` to
+`48297a9` ([runs/024-tie-cut-reset.rst](runs/024-tie-cut-reset.rst)).
+Its whole sign-off is open: run 38 ended with its machine, after
+`csc_slice_respin` and `csc_slice_b` had written their figures, and the
+three dies and the base slice were not signed off again; every layout was
+rebuilt from the committed files in the next session and the four ECO
+equivalence proofs ended EQUIVALENT, but no sign-off run was repeated. The
+table below still gives release 1.1's figures except where it names
+run 35 to 38.
+
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
 
 | Target (from the requirements) | 1.0 base | 1.0 respin | Stepping B | Runs |
 | --- | --- | --- | --- | --- |
-| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns; through the spares at least +125.3 ps | slice +0.073 ns (run 29), die top +0.186 ns (run 30), flat +0.056 ns | 13, 14, 19 to 22, 29, 30; `make flat-timing`, `flat-timing-respin`, `flat-timing-b` |
-| Hold at SS and FF, 8 ps uncertainty | slice +0.006 ns, die top +0.006 ns, flat +0.006 ns | the same; through the spares at least +19.2 ps | slice +0.005 ns, die top +0.005 ns, flat +0.006 ns | as above |
+| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns; through the slice's spares +48.2 ps (run 36), through the top's +264.1 ps (run 37) | slice +0.047 ns (run 38), die top +0.206 ns in the flow (run 35), flat not rerun | 13, 14, 19 to 22, 29, 30; `make flat-timing`, `flat-timing-respin`, `flat-timing-b` |
+| Hold at SS and FF, 8 ps uncertainty | slice +0.006 ns, die top +0.006 ns, flat +0.006 ns | the same; through the slice's spares +16.0 ps (run 36), the top's +31.6 ps (run 37) | slice +0.0056 ns (run 38), die top +0.005 ns in the flow (run 35) | as above |
 | Scan shift at 100 MHz, scan enable timed | slice setup +3.6 ns, die +3.4 ns | the same | timed in sign-off mode shift, passed | sign-off |
 | One hit per cycle per slice sustained, 7.2 Ghit/s per die | 1.0 hit per cycle, 7.20 Ghit/s | the same | 1.0 hit per cycle, 7.20 Ghit/s | bench `+test=workload` |
 | Full rate for every legal traffic at W = 16 (no count lost) | not met: `burst` drops 48 | not met, the same | met in the bench: `burst` and the store runs drop none, and the count model finds no loss at its sizes | `make sim`, `make sim-b`, `make model` |
@@ -79,19 +101,19 @@ are estimates.
 | Drops per million hits, charge-sharing soak at W = 16 and W = 8 | 0 and 0 (128 views) | the same | 0 and 0 (32 views, store peak 0) | `make soak`, `make soak-b` |
 | About 24,000 cells per slice | 22,005 after synthesis, 27,044 routed | the same 27,044 cells, 45 spares connected | 24,982 after synthesis, 30,318 routed | 13, 19, 29 |
 | About 13,000 cells at the top | 5,819 after synthesis, 14,437 routed | the same top, byte for byte | 5,821 after synthesis, 14,760 routed; 205,590 cells at both levels | 14, 20, 30 |
-| Outline: slice at most 13,575 um2, die at most 126,087 um2 | slice 13,574 um2, die 126,087 um2 | the same LEF | not met: slice 14,302 um2 (169.776 x 84.240 um), die 132,283 um2 (184.464 x 717.120 um), pending | sign-off goals |
+| Outline: slice at most 13,575 um2, die at most 126,087 um2 | slice 13,574 um2, die 126,087 um2 | the same LEF | not met: slice 14,338 um2 (170.208 x 84.240 um), die 132,593 um2 (184.896 x 717.120 um), pending (run 35) | sign-off goals |
 | Slice utilization 53% | 52.93% | the same | 52.91% | `make layout-checks`, `layout-checks-b` |
 | Channels at most 12 um | 4.32 um | the same | 4.32 um | as above |
 | SLVT at most 35% of cells | slice 1.3%, die top 4.8% | the same | slice 4.9%, die top 4.9% | as above |
 | Static IR drop 3% per rail (1% slice, 2% die) | slice 0.60%, die 1.23% (VDD) | the same | slice 0.55% VDD, 0.58% VSS; die 1.18% VDD, 1.21% VSS (sums 1.73%, 1.79%) | sign-off |
-| Spare cells about 2%, a flop and a gate group within 20 um | slice 91 groups, 2.11%; top 87 groups, 3.8% | slice 73 groups whole, 1.98% left; top none taken | slice 91 groups, 1.94%, every point within 14.5 um; top 87 groups, 3.78%, 17.5 um | `make layout-checks`, `spare-usage`, `spare-usage-b` |
+| Spare cells about 2%, a flop and a gate group within 20 um | slice 91 groups, 2.11%; top 87 groups, 3.8% | slice 62 groups whole, 1.73% left, reach 25.4 um; top 86 groups whole, 3.80% left, reach 23.8 um (runs 36, 37) | slice 91 groups, 1.94%, within 13.9 um; top 87 groups, 3.94%, 17.8 um (run 35) | `make layout-checks`, `spare-usage`, `spare-usage-b` |
 | Every layer below M1 equal to the base (respin) | | no difference on 17 layers at either level | not applicable, every mask is new | `make xor` |
-| Power on the sustained workload | slice 34.9 mW, die 284.4 mW | the same | slice 33.4 mW, die 272.7 mW | sign-off |
+| Power on the sustained workload | slice 34.9 mW, die 284.4 mW | the same | slice 33.1 mW (run 38), die 272.7 mW (run 30) | sign-off |
 | Layers: slice M1-M6, top M1-M7, M8-M9 power | as required | the same | as required | sign-off routing check |
 | Scan: every chain shifts | 8 slice chains, 69 die chains | the same, 56,138 scan flops | 8 slice chains (6,847 flops), 69 die chains (57,450 scan flops) | `make scan-shift`, `scan-shift-respin`, `scan-shift-b` |
 | No control output unknown after reset | none | none | none, on the RTL and the gate netlists | `make four-state-check`, `-respin`, `-b` |
 | Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8% | slice 97.5%, 97.1%; die 97.6%, 97.2% | sign-off |
-| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 15 of 15 | slice 26/30, 19/20 (run 32); die 29/30, 16/20; the store's own logic 9 of 9 | sign-off; `make respin-mutants`, `store-mutants` |
+| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 17 of 17 (run 36) | slice 26/30, 19/20 (run 32); die 29/30, 16/20; the store's own logic 9 of 9 | sign-off; `make respin-mutants`, `store-mutants` |
 | Equivalence to the RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky and respin | sign-off equiv and rtl | sign-off |
 | Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 24, 31, 32, 33, 34 |
 
@@ -114,6 +136,18 @@ project's own checks (each seen to fail on a bad input by `make
 selftest`), and the CI checks.
 
 Open:
+
+- The whole sign-off of release 1.2's mended revisions and of stepping B
+  at `7c7358c` (runs 35 to 38 above): no run since the mends passed all
+  eight configurations, and the hand-off built from the mended layouts has
+  not been compared with `doc/handoff/MANIFEST.tsv`, whose rows were
+  written before the respin die's ECO.
+- The spares left after the respin reach every slice logic cell within
+  25.4 um and every top logic cell within 23.8 um, against the 20 um of
+  the requirements (run 37, `make spare-usage`).
+- `core_ready` is held low for 64 core cycles after a core reset, which
+  the APB side sees for pclk above about 54 MHz; the bench runs pclk at
+  100 MHz only (interface, APB and the clock-domain crossing).
 
 - Stepping B's outline goals. The slice needs 14,302 um2 and the die
   132,283 um2, against the outlines of 1.0 (13,575 and 126,087 um2) that
@@ -157,8 +191,10 @@ Open:
   base DEF as start because it equals the final layout ("frozen.start is
   the final layout itself", seen again with version 1.6d on 2026-12-21
   in runs 31 and 34), and cannot read
-  the base database. Placement, layers, pins, pin order and outline are
-  held instead by `make die-respin-same`.
+  the base database. The respin die's top now takes spare cells, so its
+  configuration starts `[frozen]` from the base die's routed DEF and keeps
+  ports, clock tree, placement, base layers, pins, pin order and outline;
+  no sign-off run has judged that configuration yet.
 - `scan_out` is defined only in shift, and the four-state check does not
   judge it in functional mode.
 
@@ -193,7 +229,9 @@ and bench checks, in two streams (the 1.0 die's checks beside the rest). Other t
 | `make signoff` | every level and revision of 1.0 and stepping B from a clean checkout to GDS, the sign-off command on all eight configurations, and the own checks (outside CI); each run's verdict is PASS, OPEN or FAIL |
 | `make own-checks` | layout, flat timing, clock report, scan shift and four-state checks of base, respin and stepping B, respin mutants, layer XOR, respin die against base, spare usage of 1.0 and stepping B, hand-off and manifest |
 | `make selftest` | each own check on bad inputs, where it must fail |
-| `make respin-mutants` | 15 faults of the respin's logic, each of which the respin bench must catch |
+| `make respin-mutants` | 17 faults of the respin's logic, each of which the respin bench must catch |
+| `make die-equiv-respin` | the respin die's routed top proved equal to its patched synthesis |
+| `make sim-judge-selftest` | the listed-miss judge against a row whose figures differ from the run's, where it must fail |
 | `make mutant-proofs` | the mutants that the design masks, each proved equal to the RTL in its context; `mutant-proof-window` proves stepping B's slice mutant 4 masked on the whole cluster (`WINDOW_PROOF_FLAGS=--all` adds the checks of its assumptions) |
 | `make xor` | the layer XOR below M1 of base and respin GDS at both levels (`xor-slice`, `xor-die`) |
 | `make spare-usage` | spares taken per change and level, flops' clock leaf and chain place, spares left and their reach |
