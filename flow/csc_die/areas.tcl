@@ -192,7 +192,7 @@ proc snap_units {} {
 # Move every unit flop that legalization left wholly outside its area back
 # inside, as snap_units does, and return how many moved. A flop that still
 # touches its area stays where it is.
-proc return_stray_flops {} {
+proc return_stray_flops {{clearance 1.0}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set areas [logic_areas]
@@ -210,7 +210,7 @@ proc return_stray_flops {} {
     if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
       continue
     }
-    set inset [expr {min($dbu, ($x1 - $x0) / 4, ($y1 - $y0) / 4)}]
+    set inset [expr {min(round($clearance * $dbu), ($x1 - $x0) / 4, ($y1 - $y0) / 4)}]
     set x [expr {min(max([$box xMin], $x0 + $inset), $x1 - $inset - [$box getDX])}]
     set y [expr {min(max([$box yMin], $y0 + $inset), $y1 - $inset - [$box getDY])}]
     $inst setLocation $x $y

@@ -39,8 +39,10 @@ repair_design
 detailed_placement
 
 # Return the unit flops that legalization pushed out of their area, and
-# legalize again
-for {set round 0} {$round < 3 && [return_stray_flops]} {incr round} {
+# legalize again. Each round puts them further inside (1, 3 and 5 um from
+# the edge), since a flop returned 1 um inside a full edge was pushed out
+# again in every round
+for {set round 0} {$round < 3 && [return_stray_flops [expr {1.0 + 2 * $round}]]} {incr round} {
   detailed_placement
 }
 check_placement -verbose
