@@ -3,8 +3,9 @@
 RESPIN_MUTANT_DIR := build/respin_mutants
 RESPIN_MUTANT_CASES := tests/cases/respin_mutants
 
-# Hand-written faults in the tie toggle and the sticky saturation bit, each a
-# patch on the respin's patched copy of the RTL
+# Hand-written faults in the tie toggle, the sticky saturation bit and the
+# core's ready after a core reset, each a patch on the respin's patched copy
+# of the RTL
 RESPIN_MUTANTS := \
 	tie_toggle_reset_high \
 	tie_toggle_stuck \
@@ -22,10 +23,11 @@ RESPIN_MUTANTS := \
 	sticky_kept_at_cut \
 	sticky_clear_wins \
 	sticky_no_core_reset \
-	sticky_wrong_bit
+	sticky_wrong_bit \
+	apb_ready_ignores_request
 
 # Runs in the order tried. A mutant is caught by the first that fails.
-RESPIN_MUTANT_RUNS := respin_ties respin_sticky ties registers resets
+RESPIN_MUTANT_RUNS := respin_ties respin_sticky ties registers resets reset_slow_pclk
 
 # Mutants built and run at once, each build on one thread, which keeps the
 # whole check at 8 threads

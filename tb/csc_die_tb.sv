@@ -45,6 +45,8 @@ module csc_die_tb;
   reg rst_n = 1'b0;
   reg presetn = 1'b0;
   real pclk_stretch_ns = 0.0;
+  // Half period of pclk: 5 ns gives the 100 MHz of the requirements, and a run may slow it
+  real pclk_half_ns = 5.0;
 
   // Hit streams
   reg  [7:0]   hit_valid;
@@ -406,7 +408,7 @@ module csc_die_tb;
       begin
         #(3.27ns);
         forever begin
-          #(5ns) pclk = ~pclk;
+          #(pclk_half_ns * 1ns) pclk = ~pclk;
           if (!pclk && pclk_stretch_ns > 0.0) begin
             #(pclk_stretch_ns * 1ns);
             pclk_stretch_ns = 0.0;
@@ -421,6 +423,9 @@ module csc_die_tb;
         test_name != "ties" && test_name != "saturation" && test_name != "period" && test_name != "resets" &&
         test_name != "registers" && test_name != "review" && test_name != "burst" && test_name != "soak" &&
         test_name != "view_cut" && test_name != "reset_access"
+`ifdef RESPIN
+        && test_name != "reset_slow_pclk"
+`endif
 `ifdef RESPIN_TIE
         && test_name != "respin_ties"
 `endif
@@ -435,6 +440,8 @@ module csc_die_tb;
         fail("run respin_ties is not built in without the define RESPIN_TIE or RESPIN");
       else if (test_name == "respin_sticky")
         fail("run respin_sticky is not built in without the define RESPIN_STICKY or RESPIN");
+      else if (test_name == "reset_slow_pclk")
+        fail("run reset_slow_pclk is not built in without the define RESPIN");
       else if (test_name.substr(0, 5) == "store_")
         fail($sformatf("run %s is not built in without the define STEPPING_B", test_name));
       else

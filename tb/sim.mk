@@ -80,7 +80,7 @@ SIM_DEFINES_respin := RESPIN
 
 SIM_RUNS_tie := respin_ties $(SIM_RUNS)
 SIM_RUNS_sticky := respin_sticky $(SIM_RUNS)
-SIM_RUNS_respin := respin_ties respin_sticky $(SIM_RUNS)
+SIM_RUNS_respin := respin_ties respin_sticky $(SIM_RUNS) reset_slow_pclk
 
 #   $(call sim_revision,REVISION)
 define sim_revision
@@ -106,7 +106,8 @@ SIM_DIR_B := $(SIM_DIR)/stepping_b
 SIM_DEFINES_B ?= STEPPING_B STORE_PROBE
 SIM_PROBE_B ?= tb/csc_store_probe.sv
 SIM_RTL_B ?= $(RTL_B_FILES)
-SIM_RUNS_B := workload band border window ties saturation period resets registers review burst store lane_cut urgent_pairs
+SIM_RUNS_B := workload band border window ties saturation period resets registers review burst store lane_cut urgent_pairs \
+  reset_slow_pclk
 
 .PHONY: sim-b sim-b-build soak-b
 
@@ -236,11 +237,13 @@ STORE_MUTANTS := \
 	stored_photon_lost \
 	lane_last_cycle_late \
 	sticky_stored_lost \
-	urgent_due_after_shift
+	urgent_due_after_shift \
+	apb_ready_ignores_request
 
 # Runs in the order tried. A mutant is caught by the first that fails, or by a run that is still
 # going after STORE_MUTANT_TIMEOUT seconds.
-STORE_MUTANT_RUNS := lane_cut urgent_pairs store_same_word store_flush burst store_cut store_last_write registers store_saturate
+STORE_MUTANT_RUNS := lane_cut urgent_pairs store_same_word store_flush burst store_cut store_last_write registers store_saturate \
+  reset_slow_pclk
 STORE_MUTANT_PARALLEL := 4
 STORE_MUTANT_TIMEOUT := 300
 STORE_MUTANT_RTL ?= $(SIM_RTL_B)

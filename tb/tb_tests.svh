@@ -1804,6 +1804,120 @@ task automatic test_reset_access();
                    reads_wrong, read_wrong));
 endtask
 
+`ifdef RESPIN
+// APB writes that wait for the core across a core reset, with pclk at 10 MHz (outside the
+// requirements' 100 MHz), so that the APB side sees the core's ready low only after the 64-cycle
+// hold-off has ended. The core must still hold ready low while the request is high, and so take no
+// access that the APB side refuses. rst_n falls 35 to 180 core cycles after the setup edge, when the
+// request is high or about to rise; the access edge comes 90 core cycles after it. No write may take
+// effect after the reset, and one whose reset fell before its access phase must complete with
+// PSLVERR. A reset that falls earlier than 27 cycles after the setup edge, which the 64-cycle
+// hold-off does not cover at this pclk, is not placed (interface, APB and the clock-domain crossing).
+task automatic test_reset_slow_pclk();
+  int writes_refused;
+  int writes_okay;
+  int writes_refused_effect;
+  int writes_okay_effect;
+  int writes_okay_waiting;
+  string refused_effect;
+  string okay_effect;
+  string okay_waiting;
+  int offsets[10] = '{35, 50, 65, 80, 95, 110, 125, 140, 160, 180};
+
+  writes_refused = 0;
+  writes_okay = 0;
+  writes_refused_effect = 0;
+  writes_okay_effect = 0;
+  writes_okay_waiting = 0;
+  pclk_half_ns = 50.0;
+  @(posedge pclk);
+  @(posedge pclk);
+
+  for (int i = 0; i < 20; i++) begin
+    bit ctrl;
+    int slice;
+    int setup;
+    int fall;
+    int access;
+    bit effect;
+    bit error;
+    bit [31:0] unused;
+    bit [31:0] value;
+    bit [31:0] status;
+    string what;
+    string outcome;
+
+    ctrl = i % 2;
+    slice = (i / 2) % 8;
+    if (!ctrl)
+      apb_write(slice_reg(slice, SLICE_THRESH), 5000);
+    if (ctrl)
+      access_with_reset(1, REG_CTRL, 1, offsets[i / 2], 3, unused, error, setup, fall);
+    else
+      access_with_reset(1, slice_reg(slice, SLICE_THRESH), 7000, offsets[i / 2], 3, unused, error, setup, fall);
+    access = apb_access_edge;
+    if (apb_done_edge < fall)
+      fail($sformatf("stimulus: write completed in cycle %0d, before the reset fell in cycle %0d", apb_done_edge, fall));
+    wait_ready();
+    if (ctrl) begin
+      apb_read(REG_CTRL, value);
+      apb_read(REG_STATUS, status);
+      effect = value[0] || status[0];
+      what = $sformatf("CTRL %h and STATUS %h after the reset", value, status);
+      if (value[0])
+        apb_write(REG_CTRL, 0);
+    end else begin
+      apb_read(slice_reg(slice, SLICE_THRESH), value);
+      effect = (value != 1024);
+      what = $sformatf("THRESH0 %0d after the reset", value);
+    end
+    outcome = error ? "PSLVERR" : "OKAY";
+    if (ctrl)
+      what = $sformatf("write of 1 to CTRL at pclk 10 MHz: rst_n fell %0d cycles from the setup edge and %0d from the access edge, %s, %s",
+                       fall - setup, fall - access, outcome, what);
+    else
+      what = $sformatf("write of 7000 to THRESH0 of slice %0d at pclk 10 MHz: rst_n fell %0d cycles from the setup edge and %0d from the access edge, %s, %s",
+                       slice, fall - setup, fall - access, outcome, what);
+    progress(what);
+
+    if (effect && error) begin
+      writes_refused_effect += 1;
+      refused_effect = what;
+    end else if (effect) begin
+      writes_okay_effect += 1;
+      okay_effect = what;
+    end else if (error) begin
+      writes_refused += 1;
+    end else if (fall < access) begin
+      writes_okay_waiting += 1;
+      okay_waiting = what;
+    end else begin
+      writes_okay += 1;
+    end
+  end
+
+  pclk_half_ns = 5.0;
+  @(posedge pclk);
+  @(posedge pclk);
+
+  $display("BENCH FIGURE writes.pslverr=%0d", writes_refused);
+  $display("BENCH FIGURE writes.okay=%0d", writes_okay);
+  $display("BENCH FIGURE writes.pslverr_with_effect=%0d", writes_refused_effect);
+  $display("BENCH FIGURE writes.okay_with_effect=%0d", writes_okay_effect);
+  $display("BENCH FIGURE writes.okay_before_access_phase=%0d", writes_okay_waiting);
+
+  if (writes_refused_effect > 0)
+    fail($sformatf("figure writes.pslverr_with_effect=%0d: writes completed with PSLVERR and took effect after the reset, the last %s",
+                   writes_refused_effect, refused_effect));
+  if (writes_okay_effect > 0)
+    fail($sformatf("figure writes.okay_with_effect=%0d: writes completed with OKAY and took effect after the reset, the last %s",
+                   writes_okay_effect, okay_effect));
+  if (writes_okay_waiting > 0)
+    fail($sformatf("figure writes.okay_before_access_phase=%0d: writes completed with OKAY although rst_n fell before their access phase, the last %s",
+                   writes_okay_waiting, okay_waiting));
+endtask
+`endif
+
 function automatic longint model_requests();
   longint total;
   total = 0;
@@ -1947,6 +2061,16 @@ initial begin
     finish_run();
   end
 end
+
+`ifdef RESPIN
+initial begin
+  wait (bench_ready);
+  if (test_name == "reset_slow_pclk") begin
+    test_reset_slow_pclk();
+    finish_run();
+  end
+end
+`endif
 
 `ifdef RESPIN_TIE
 initial begin
