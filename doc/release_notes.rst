@@ -26,20 +26,25 @@ at both levels: slice 170.208 x 84.240 um (14,338 um2), die
 ``view_cut`` and ``reset_access`` fail, and they stand in
 ``signoff/pending`` with their figures, as ``burst`` does.
 
-Its RTL, patches and layout scripts are those of commit ``48297a9``.
-Release 1.2 is not signed off. Sign-off run 38 at ``48297a9`` with
-``--record`` ended when its machine was shut down: the runs of
-``csc_slice_respin`` and ``csc_slice_b`` wrote their figures to
-``runs/signoff.csv`` (respin slice setup +0.0495 ns at SS, hold +0.0060 ns
-at FF, 34.9 mW; stepping B's slice setup +0.0468 ns, hold +0.0056 ns,
-33.1 mW, 14,338 um2), but their verdicts were lost with the build folder;
-``csc_slice`` stopped in its routing check (the router killed, out of
-memory with other runs beside it); the three dies were not run. Until a
-whole ``make signoff`` passes, the figures of the respin die and of
-stepping B's die are those of the flow and of the partial runs in the
-`run record <../runs/024-tie-cut-reset.rst>`__ (top setup +0.217 ns,
-hold +0.006 ns for the respin die; +0.213 ns and +0.005 ns for stepping
-B's die).
+Its RTL, patches and layout scripts are those of commit ``d5eda1c``
+(``48297a9`` with a placement fix for stepping B's die on placed slice
+views, which changes no routed layout). Sign-off run 39 built every layout
+again from an empty build folder at ``d5eda1c`` and ran the sign-off
+command with ``--record`` on all eight configurations (`run record
+<../runs/024-tie-cut-reset.rst>`__): ``csc_slice``, ``csc_slice_tie``,
+``csc_slice_sticky``, ``csc_slice_respin``, ``csc_die`` and
+``csc_die_respin`` end in SIGNOFF PASS, the respin die's ``[frozen]``
+check included (respin slice setup +0.0495 ns at SS, hold +0.0060 ns at
+FF, 34.9 mW; respin die top +0.217 ns, +0.006 ns, 284.0 mW). Stepping B's
+two end in SIGNOFF OPEN on the outline goal alone, as in release 1.1
+(slice +0.047 ns, +0.0056 ns, 33.1 mW; die top +0.213 ns, +0.005 ns,
+269.8 mW). Every own check passed on the same layouts, and the hand-off
+manifest was written from them: release 1.0's GDS, LEF, netlist, SPEF and
+Liberty are unchanged, and every SDC changed with its resolved budgets.
+The run ``reset_slow_pclk`` (run 40) was added after run 39 for a mutant
+of the ready mend that run 39's draw left: it runs outside the sign-off
+bench, and the sign-off bench's runs are unchanged. ``signoff run
+--release`` has not been run on release 1.2's configurations.
 
 Release 1.1
 -----------

@@ -1255,8 +1255,8 @@ figures as release 1.0's known faults.
    * - respin
      - ``RESPIN``
      - ``make sim-respin``
-     - both, and the eleven base runs, in which ``period`` and ``resets``
-       also run ``view_cut`` and ``reset_access``
+     - both, the eleven base runs, in which ``period`` and ``resets``
+       also run ``view_cut`` and ``reset_access``, and ``reset_slow_pclk``
 
 ``respin_ties`` covers two tied clusters closing in consecutive cycles
 (W = 8, checked pixel by pixel), six tied closes in consecutive cycles in
@@ -1269,11 +1269,17 @@ alternation over a view. ``respin_sticky`` covers a saturation, a view cut,
 both in one cycle, a core reset and the read over APB. ``view_cut`` places
 a stop's first untaken hit in the last cycle of a view, the first and the
 second of the next, and ``reset_access`` sweeps a short core reset over 40
-writes and 48 reads. ``make respin-mutants`` plants 17 hand-written faults
-of the respin slice's logic (``tests/cases/respin_mutants/``) in the
+writes and 48 reads. ``reset_slow_pclk`` (respin and stepping B, outside
+the sign-off bench) runs ``pclk`` at 10 MHz and places a short core reset
+in 20 writes while their request is high or about to rise, which at the
+required 100 MHz the hold-off alone covers: the core must hold ready low
+until the request falls. ``make respin-mutants`` plants 18 hand-written
+faults of the respin's logic (``tests/cases/respin_mutants/``) in the
 patched copy, and the respin bench must fail on each: the twelve tie faults
-are caught by ``respin_ties`` and the five sticky faults by
-``respin_sticky``.
+are caught by ``respin_ties``, the five sticky faults by
+``respin_sticky``, and a ready that ignores the request after the hold-off
+by ``reset_slow_pclk``; ``make store-mutants`` plants the same ready fault
+in stepping B.
 
 Stepping B
 ----------
@@ -1597,13 +1603,20 @@ entries whose last cycle is that cycle or earlier.
        the head register in one cycle. The probe must see that move by
        three places at least once
      - B2
+   * - ``reset_slow_pclk`` (``make sim-b`` and ``make sim-respin``)
+     - 20 writes to CTRL and THRESH0 with ``pclk`` at 10 MHz and a 3-cycle
+       core reset 35 to 180 core cycles after the setup edge, while the
+       request is high or about to rise: none may take effect, and one
+       whose reset fell before its access phase must end with PSLVERR
+     - 
    * - ``soak`` (``make soak-b``)
      - Charge-sharing traffic at W = 16 and W = 8 over 128 views, with the
        drops per million hits and the store's peak
      - 
 
 On the frozen RTL every run of ``make sim-b`` passes (fourteen runs, 132 s
-in all with ``urgent_pairs``, runs/021-survivor-29.rst), with no count
+in all with ``urgent_pairs``, runs/021-survivor-29.rst; fifteen with
+``reset_slow_pclk``, 136 s, at ``7c7358c``'s RTL in run 40), with no count
 dropped anywhere and no late exit off the rule. The store's peak is 13 in
 ``store_cut``, ``store_last_write`` and ``lane_cut``, 9 in ``burst`` and ``store_border``, the
 old bank's last write comes 51 cycles after the cut, 5 before the drain,
@@ -1612,7 +1625,7 @@ views of 4,096 cycles at each window) took 1,047,708 hits at W = 16 and
 1,047,722 at W = 8 with no drop (0 per million hits) and never used the
 store. In ``urgent_pairs`` the urgent queue moves an entry three places
 to its head 5 times (store peaks 7, 5, 6 and 7 in slices 1, 3, 5 and 7).
-``make store-mutants`` plants nine hand-written faults of the count
+``make store-mutants`` plants ten hand-written faults of the count
 unit and its registers (``tests/cases/store_mutants/``), and the bench
 catches each; the seventh is the sign-off survivor 15 below, the
 eighth (``sticky_stored_lost``) a stored write at 65,535 that sets no
@@ -1620,7 +1633,10 @@ sticky bit, which ``store_saturate`` catches: a burst there brings the
 saturated count nine late decisions that only the store writes, and STATUS
 bit 8 must be set after them. The ninth (``urgent_due_after_shift``) is
 the sign-off survivor 29, which ``urgent_pairs`` catches through the check
-of the late exits.
+of the late exits. The tenth (``apb_ready_ignores_request``) lets the
+core's ready rise after the hold-off of a core reset while the request
+from before it is still high, which ``reset_slow_pclk`` catches (the die's
+survivor 109 of run 39, below).
 
 The sign-off mutant check draws its mutants from stepping B's RTL.
 In run 29 the slice's bench caught 25 of 30 mutants (83.3%, against the
@@ -1692,6 +1708,15 @@ store position of slice 0, whose store no run fills because slice 0 has no
 south neighbour to send it yours decisions, the drain term of
 ``write_stale`` and the bank clock enable held on (both as in 1.0, below),
 and the take gate's counter held open.
+In run 39, on the RTL with the tie, view cut and core reset mends, the
+die's bench caught 29 of 30 mutants and 15 of 20 in control logic, which
+passes. Its survivors are those above, another store position of slice 0
+and, in the core reset mend, ``'!request_sync' stuck at 1`` in
+``core_ready`` (survivor 109; 106 in the respin die's run). That mutant
+changes nothing at a ``pclk`` of 100 MHz, since the APB side drops its
+request before the hold-off ends; ``reset_slow_pclk`` catches it at
+10 MHz, in ``make store-mutants`` and ``make respin-mutants``
+(runs/024-tie-cut-reset.rst).
 
 Of 1.0's other survivors, slice mutant 97 (an own slot's store enable) was
 caught by ``workload`` in a mutant check on a copy of the configuration

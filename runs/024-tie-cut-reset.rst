@@ -1,4 +1,4 @@
-Runs 35 to 38: tie toggle, view cut at a stop and APB access across a core reset
+Runs 35 to 40: tie toggle, view cut at a stop and APB access across a core reset
 =================================================================================
 
 Three faults of laid-out logic were found by bench inputs after release 1.1
@@ -160,12 +160,136 @@ and the build folder went with it. What is known:
   until the run is repeated with fewer runs beside it.
 - ``csc_die``, ``csc_die_respin`` and ``csc_die_b`` were not run.
 
-In the next session every layout was rebuilt from the committed files
-(``make slice-final``, ``slice-abstract die-final``, ``eco``,
+Run 39 below repeats the whole sign-off.
+
+Sign-off (run 39)
+-----------------
+
+Every layout was built again from an empty build folder at commit
+``d5eda1c`` (``make slice-final``, ``slice-abstract die-final``, ``eco``,
 ``slice-b-final``, ``slice-b-abstract die-b-final``, 8 threads, two chains
-side by side); ``make die-equiv-respin`` ended EQUIVALENT again. The
-sign-off runs were not repeated for time: the whole sign-off of the mended
-revisions is open.
+side by side); the four ECO proofs ended EQUIVALENT, and the base GDS of
+both levels have the SHA-256 of the hand-off manifest. Run 39 is then
+``make -j 2 signoff-runs SIGNOFF_RUN_JOBS=7 SIGNOFF_FLAGS=--record`` on
+those layouts, alone on the machine, in 97 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS (ns)
+     - Hold at FF (ns)
+     - Power (mW)
+     - Mutants, all and control
+     - Lines and branches (%)
+   * - ``csc_slice``
+     - PASS, 28 checks
+     - +0.0494
+     - +0.0060
+     - 34.92
+     - 27/30, 19/20
+     - 98.6, 97.9
+   * - ``csc_slice_tie``
+     - PASS, 29 checks
+     - +0.0496
+     - +0.0060
+     - 34.93
+     - 27/30, 20/20
+     - 98.6, 98.0
+   * - ``csc_slice_sticky``
+     - PASS, 29 checks
+     - +0.0494
+     - +0.0060
+     - 34.92
+     - 27/30, 19/20
+     - 98.6, 98.0
+   * - ``csc_slice_respin``
+     - PASS, 29 checks
+     - +0.0495
+     - +0.0060
+     - 34.87
+     - 27/30, 20/20
+     - 98.6, 98.0
+   * - ``csc_die``
+     - PASS, 29 checks
+     - +0.2180
+     - +0.0062
+     - 284.42
+     - 30/30, 17/20
+     - 98.3, 97.8
+   * - ``csc_die_respin``
+     - PASS, 30 checks (``frozen`` included)
+     - +0.2168
+     - +0.0062
+     - 284.03
+     - 30/30, 17/20
+     - 98.3, 97.8
+   * - ``csc_slice_b``
+     - OPEN, 27 checks passed, open: ``goals`` (outline, pending)
+     - +0.0468
+     - +0.0056
+     - 33.09
+     - 26/30, 19/20
+     - 97.6, 97.2
+   * - ``csc_die_b``
+     - OPEN, 27 checks passed, open: ``goals`` (outline, pending) and
+       ``levels`` (the slice's OPEN)
+     - +0.2133
+     - +0.0050
+     - 269.77
+     - 29/30, 15/20
+     - 97.6, 97.2
+
+The respin die's ``[frozen]`` section, which starts from the base die's
+routed DEF and keeps ports, clock tree, placement, base layers, pins, pin
+order and outline, passed its 7 items: the first sign-off run to judge it
+since the top took spare cells.
+
+The mutant draws left one survivor in logic that these mends added: in
+both the respin die (survivor 106) and stepping B's die (survivor 109),
+``'!request_sync' stuck at 1`` in ``u_core_regs.core_ready``, which lets
+ready rise after the hold-off while a request from before the reset is
+still high. Run 40 below gives it a run that catches it. The other
+survivors are those of earlier runs (``csc_count`` ``write_stale`` and
+``bank_enable`` at both dies, stepping B's store and queue survivors).
+
+The own checks on the same layouts passed: ``make layout-checks``,
+``layout-checks-b``, ``flat-timing`` (func at SS +42.8 ps setup, hold at
+FF +6.2 ps), ``flat-timing-respin`` (+42.5, +6.3 ps), ``flat-timing-b``
+(+32.4, +6.0 ps), ``clock-report``, ``clock-report-b``, ``scan-shift``,
+``scan-shift-respin``, ``scan-shift-b``, ``four-state-check`` with its
+respin and stepping B forms, ``respin-mutants`` (17 of 17, before run
+40), ``xor`` (17 layers below M1 equal at both levels), ``spare-usage``
+and ``spare-usage-b``, ``handoff`` and ``handoff-compare``. The hand-off
+manifest (``doc/handoff/MANIFEST.tsv``) was written again from this build
+by ``make handoff-manifest``: the base GDS, LEF, netlist, SPEF and Liberty
+rows are unchanged, the SDC rows of every level changed with the resolved
+budgets, and the respin and stepping B rows changed with their layouts.
+The reports in ``runs/reports/`` and the worst paths in ``runs/paths.rst``
+and ``runs/paths_b.rst`` come from this build, and the pictures of
+stepping B were drawn again from it.
+
+Core ready at a slow pclk (run 40)
+----------------------------------
+
+Commit ``2e9d144``. Survivor 106 of run 39 changes nothing at the 100 MHz ``pclk`` of the
+requirements: the APB side sees ready low and drops its request within
+about 30 core cycles, before the 64-cycle hold-off ends, so the request is
+low whenever the hold-off lets ready rise. The mutant shows only where the
+APB side sees ready low after the hold-off. The bench run
+``reset_slow_pclk`` (respin and stepping B) runs ``pclk`` at 10 MHz and
+places a 3-cycle core reset 35 to 180 core cycles after the setup edge of
+20 writes (CTRL and THRESH0 of each slice), while the request is high or
+about to rise. On the respin and stepping B it passes: 18 PSLVERR and 2
+OKAY (answered before the reset), none with effect. With the mutant it
+fails: 14 PSLVERR and 6 OKAY, all 20 with effect. The mutant joins
+``make respin-mutants`` (``apb_ready_ignores_request``, caught by
+``reset_slow_pclk`` after the other runs pass) and ``make store-mutants``
+for stepping B (caught by the same run). Resets that fall earlier than
+about 27 core cycles after the setup edge are not placed at 10 MHz: there
+the hold-off ends before the APB side has seen ready low, which is the
+limit stated under Not checked.
 
 Hand-off SDC
 ------------
@@ -195,4 +319,6 @@ Not checked
   (25.4 um in the slice, 23.8 um at the top).
 - The hold-off of 64 core cycles covers ``pclk`` down to about 54 MHz (four
   ``pclk`` cycles for the APB side to see ready low and drop a request).
-  The bench runs ``pclk`` at 100 MHz only.
+  The bench runs ``pclk`` at 100 MHz, the requirements' frequency, except
+  in ``reset_slow_pclk`` (10 MHz), which places its resets only where the
+  request is high or about to rise.

@@ -459,3 +459,25 @@ every slack here is an estimate.
      - 22,773 and 25,223 after synthesis
      - see record
      - `024-tie-cut-reset.rst <024-tie-cut-reset.rst>`_
+   * - 39
+     - all eight configurations
+     - every layout built again from an empty build folder at ``d5eda1c``, then ``make -j 2 signoff-runs SIGNOFF_RUN_JOBS=7 SIGNOFF_FLAGS=--record``, 97 minutes: csc_slice, csc_slice_tie, csc_slice_sticky, csc_slice_respin, csc_die, csc_die_respin SIGNOFF PASS (the respin die's ``[frozen]`` judged and passed); csc_slice_b and csc_die_b SIGNOFF OPEN on the outline goal (and levels at the die); every own check passed; hand-off manifest written again
+     - +0.0494 (slice), +0.0495 (respin), +0.0468 (B); tops +0.218, +0.217, +0.213
+     - 0
+     - +0.0060 (slices), +0.0056 (B); tops +0.0062, +0.0062, +0.0050
+     - 0
+     - 0
+     - 22,005, 22,773 and 25,223 after synthesis
+     - see record
+     - `024-tie-cut-reset.rst <024-tie-cut-reset.rst>`_
+   * - 40
+     - respin and stepping B, bench
+     - at ``2e9d144``: run ``reset_slow_pclk`` (pclk at 10 MHz, 20 writes with a core reset while the request is high): passes on both; the run-39 survivor ``'!request_sync' stuck at 1`` fails it with 20 writes in effect; ``make respin-mutants`` 18 of 18, ``make store-mutants`` with it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `024-tie-cut-reset.rst <024-tie-cut-reset.rst>`_

@@ -17,42 +17,42 @@ csc_die,setup_slack_ns,0.217951
 csc_die,synth_cells,5819
 csc_die,timed_endpoints,16382
 csc_die,wire_length_um,113286
-csc_die_b,bench_cycles,10821
+csc_die_b,bench_cycles,10857
 csc_die_b,bench_ghits_per_s,7.2007
 csc_die_b,bench_hits_per_cycle,1
-csc_die_b,bench_sustained_from_ns,3045.3
-csc_die_b,bench_sustained_to_ns,6590.5
-csc_die_b,cell_area_um2,1846.66
-csc_die_b,core_area_um2,130254
-csc_die_b,die_area_um2,132283
-csc_die_b,excepted_endpoints,6176
+csc_die_b,bench_sustained_from_ns,3085.2
+csc_die_b,bench_sustained_to_ns,6630.4
+csc_die_b,cell_area_um2,1771.88
+csc_die_b,core_area_um2,130562
+csc_die_b,die_area_um2,132593
+csc_die_b,excepted_endpoints,6110
 csc_die_b,exceptions,10
-csc_die_b,hold_slack_ns,0.005114
+csc_die_b,hold_slack_ns,0.00495
 csc_die_b,max_delays_ns,11.111
 csc_die_b,period_ns,1.111
-csc_die_b,power_mw,272.713
-csc_die_b,setup_slack_ns,0.18596
-csc_die_b,synth_cells,5821
+csc_die_b,power_mw,269.768
+csc_die_b,setup_slack_ns,0.213322
+csc_die_b,synth_cells,5795
 csc_die_b,timed_endpoints,16382
-csc_die_b,wire_length_um,119606
-csc_die_respin,bench_cycles,9382
+csc_die_b,wire_length_um,117481
+csc_die_respin,bench_cycles,9418
 csc_die_respin,bench_ghits_per_s,7.2007
 csc_die_respin,bench_hits_per_cycle,1
-csc_die_respin,bench_sustained_from_ns,3045.3
-csc_die_respin,bench_sustained_to_ns,6590.5
+csc_die_respin,bench_sustained_from_ns,3085.2
+csc_die_respin,bench_sustained_to_ns,6630.4
 csc_die_respin,cell_area_um2,1830.65
 csc_die_respin,core_area_um2,124096
 csc_die_respin,die_area_um2,126087
-csc_die_respin,excepted_endpoints,6176
+csc_die_respin,excepted_endpoints,6110
 csc_die_respin,exceptions,10
 csc_die_respin,hold_slack_ns,0.006229
 csc_die_respin,max_delays_ns,11.111
 csc_die_respin,period_ns,1.111
-csc_die_respin,power_mw,284.44
-csc_die_respin,setup_slack_ns,0.217951
-csc_die_respin,synth_cells,5819
+csc_die_respin,power_mw,284.035
+csc_die_respin,setup_slack_ns,0.216836
+csc_die_respin,synth_cells,5799
 csc_die_respin,timed_endpoints,16382
-csc_die_respin,wire_length_um,113286
+csc_die_respin,wire_length_um,113335
 csc_slice,bench_cycles,9382
 csc_slice,bench_ghits_per_s,7.2007
 csc_slice,bench_hits_per_cycle,1
@@ -131,10 +131,10 @@ csc_slice_tie,core_area_um2,13084.2
 csc_slice_tie,die_area_um2,13574.1
 csc_slice_tie,excepted_endpoints,0
 csc_slice_tie,exceptions,2
-csc_slice_tie,hold_slack_ns,0.00605
+csc_slice_tie,hold_slack_ns,0.006001
 csc_slice_tie,period_ns,1.111
-csc_slice_tie,power_mw,34.9227
-csc_slice_tie,setup_slack_ns,0.049481
-csc_slice_tie,synth_cells,21994
-csc_slice_tie,timed_endpoints,36624
-csc_slice_tie,wire_length_um,161968
+csc_slice_tie,power_mw,34.9259
+csc_slice_tie,setup_slack_ns,0.049581
+csc_slice_tie,synth_cells,22110
+csc_slice_tie,timed_endpoints,36648
+csc_slice_tie,wire_length_um,163474

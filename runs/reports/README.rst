@@ -4,7 +4,7 @@ Reports of the respin
 These files are generated. They are copies of the reports that ``make xor``
 (``scripts/layer_xor.py``) and ``make spare-usage``
 (``scripts/spare_usage.py``) wrote into ``build/xor/`` and ``build/spares/``
-in run 24, with the checkout's folder cut from each path.
+in run 39, with the checkout's folder cut from each path.
 
 .. list-table::
    :header-rows: 1

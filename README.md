@@ -27,130 +27,99 @@ bench run `burst` drops 48). The six configurations of 1.0 pass the
 sign-off command with a sign-off bench that leaves `burst` out, and the run
 stands in `signoff/pending` as a listed miss.
 
+Release 1.2 mends three faults in the laid-out logic and the hand-off SDC
+([release notes](doc/release_notes.rst)): tied closes in consecutive
+cycles now alternate (the respin slice and the tie revision in spare
+cells, stepping B in its RTL), a stop first seen in a view's first cycle
+keeps the cut of the view before it, and an APB access that meets a core
+reset either completes with PSLVERR and no effect or is answered from
+before the reset (the respin die in 3 spare cells of its top, stepping B
+in its RTL, frozen again at `7c7358c` and laid out again). Release 1.0's
+base keeps the three faults as errata: its bench runs `view_cut` and
+`reset_access` fail and stand in `signoff/pending` with their figures, as
+`burst` does, and each listed run fails unless its figures equal its row's.
+The hand-off SDC is written with every port budget resolved to numbers.
+
+Sign-off run 39 built every layout again from an empty build folder at
+commit `d5eda1c` and ran the sign-off command with `--record` on all eight
+configurations ([runs/024-tie-cut-reset.rst](runs/024-tie-cut-reset.rst)):
+`csc_slice`, `csc_slice_tie`, `csc_slice_sticky`, `csc_slice_respin`,
+`csc_die` and `csc_die_respin` end in SIGNOFF PASS, the respin die's
+`[frozen]` check included; `csc_slice_b` and `csc_die_b` end in SIGNOFF
+OPEN on the outline goal alone (the die's levels check is open because it
+reads the slice's OPEN). Every own check passed on the same layouts, and
+the hand-off manifest was written again from them. Run 40 adds the bench
+run `reset_slow_pclk` and a mutant for a survivor of run 39 (commit
+`2e9d144`, bench and mutant lists only; the sign-off bench is unchanged in
+what it runs).
+
 Stepping B, the next full-layer stepping, removes the loss: a count request
 whose last cycle passes waits in an overflow store of registers and is
 written before its bank drains (specification, Stepping B). Its bench runs
 `burst` in sign-off with no count dropped. It does not fit 1.0's outline at
-53% utilization: its slice needs 14,302 um2 against 13,575 and its die
-132,283 um2 against 126,087, so both outline goals stand in
-`signoff/pending`. In the whole sign-off runs 32 (`csc_slice_b`) and 33
-(`csc_die_b`) at commit `16c59ee` both levels end in SIGNOFF OPEN: the slice
-with only its outline open (27 checks passed, mutants 26 of 30), the die
-with its outline open and its levels check open because it reads the
-slice's OPEN. Every other check of both levels passes. Stepping B is
-therefore not signed off. Release 1.1 holds stepping B beside release 1.0,
-which stays as released and rebuilds byte for byte
-([release notes](doc/release_notes.rst)).
+53% utilization: its slice needs 14,338 um2 against 13,575 and its die
+132,593 um2 against 126,087, so both outline goals stand in
+`signoff/pending`, and stepping B is not signed off.
 
-The figures of 1.0 come from the content of commit `691ea2a` (release
-1.0, runs 13 to 25, [runs/014-release-1.0.rst](runs/014-release-1.0.rst)).
-The figures of stepping B come from runs 32 and 33 at commit `16c59ee`
-([runs/020-survivor-15.rst](runs/020-survivor-15.rst)) and, for the layout
-and the own checks, from runs 29 (`csc_slice_b`, commit `df0d7b6`) and 30
-(`csc_die_b`, commit `ad1ac0d`) in the working checkout
-([runs/017-stepping-b-signoff.rst](runs/017-stepping-b-signoff.rst)); the
-RTL and layouts of runs 29 to 33 are the same, and the commits between
-change no RTL, flow, constraint or sign-off configuration (the bench, the
-pending list, CI and documents). `make signoff` on a clean clone of commit
-`00b8a4a` with an empty build and home folder (run 34,
-[runs/023-clean-signoff-b.rst](runs/023-clean-signoff-b.rst)) built all
-eight layouts, passed the six configurations of 1.0 with SIGNOFF PASS,
-ended stepping B's two in SIGNOFF OPEN on their pending rows alone with
-every figure equal to runs 32 and 33, and every own check passed, with
-the hand-off equal to its manifest. The commits
-after `00b8a4a` add a bench run and a check that only the probed build of
-`make sim-b` takes, a store mutant, a mutant proof and documents; the
-sign-off bench's runs are unchanged. CI (`.ci/run`) passed on a clean clone
-of commit `b7b9350` with an empty build and home folder, alone on all 15
-cores, in 967 s; on a clean clone of `2eaf3f5`, held to 6 cores beside run
-34, it took 1,966 s.
-
-Release 1.2 (not signed off) mends three faults in the laid-out logic
-and the hand-off SDC ([release notes](doc/release_notes.rst)): tied closes
-in consecutive cycles now alternate (the respin slice and the tie revision
-in spare cells, stepping B in its RTL), a stop first seen in a view's first
-cycle keeps the cut of the view before it, and an APB access that meets a
-core reset either completes with PSLVERR and no effect or is answered from
-before the reset (the respin die in 3 spare cells of its top, stepping B in
-its RTL, frozen again at `7c7358c` and laid out again). Release 1.0's base
-keeps the three faults as errata: its bench runs `view_cut` and
-`reset_access` fail and stand in `signoff/pending` with their figures, as
-`burst` does, and each listed run fails unless its figures equal its row's.
-The hand-off SDC is written with every port budget resolved to numbers.
-The figures of this work come from runs 35 to 38 at commits `7c7358c` to
-`48297a9` ([runs/024-tie-cut-reset.rst](runs/024-tie-cut-reset.rst)).
-Its whole sign-off is open: run 38 ended with its machine, after
-`csc_slice_respin` and `csc_slice_b` had written their figures, and the
-three dies and the base slice were not signed off again; every layout was
-rebuilt from the committed files in the next session and the four ECO
-equivalence proofs ended EQUIVALENT, but no sign-off run was repeated. The
-table below still gives release 1.1's figures except where it names
-run 35 to 38.
+The table's figures come from run 39 at commit `d5eda1c` unless a cell
+names another run. The figures of 1.0 that run 39 repeats are equal to
+those of release 1.0 (commit `691ea2a`, runs 13 to 25,
+[runs/014-release-1.0.rst](runs/014-release-1.0.rst)), and the base GDS of
+both levels have the SHA-256 of the hand-off manifest. CI (`.ci/run`)
+passed at the landing of commit `d5eda1c`, in 1,063 s.
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
 
 | Target (from the requirements) | 1.0 base | 1.0 respin | Stepping B | Runs |
 | --- | --- | --- | --- | --- |
-| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns; through the slice's spares +48.2 ps (run 36), through the top's +264.1 ps (run 37) | slice +0.047 ns (run 38), die top +0.206 ns in the flow (run 35), flat not rerun | 13, 14, 19 to 22, 29, 30; `make flat-timing`, `flat-timing-respin`, `flat-timing-b` |
-| Hold at SS and FF, 8 ps uncertainty | slice +0.006 ns, die top +0.006 ns, flat +0.006 ns | the same; through the slice's spares +16.0 ps (run 36), the top's +31.6 ps (run 37) | slice +0.0056 ns (run 38), die top +0.005 ns in the flow (run 35) | as above |
-| Scan shift at 100 MHz, scan enable timed | slice setup +3.6 ns, die +3.4 ns | the same | timed in sign-off mode shift, passed | sign-off |
+| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV, 35 ps uncertainty | slice +0.049 ns, die top +0.218 ns, flat +0.043 ns | slice +0.049 ns (tie +0.050, sticky +0.049), die top +0.217 ns, flat +0.043 ns; through the slice's spares +48.2 ps (run 36), through the top's +264.1 ps (run 37) | slice +0.047 ns, die top +0.213 ns, flat +0.032 ns | 39; `make flat-timing`, `flat-timing-respin`, `flat-timing-b` |
+| Hold at SS and FF, 8 ps uncertainty | slice +0.006 ns, die top +0.006 ns, flat +0.006 ns | the same; through the slice's spares +16.0 ps (run 36), the top's +31.6 ps (run 37) | slice +0.0056 ns, die top +0.0050 ns, flat +0.006 ns | as above |
+| Scan shift at 100 MHz, scan enable timed | slice setup +3.6 ns, die +3.4 ns | the same | die +3.7 ns flat | sign-off mode shift, `make flat-timing-b` |
 | One hit per cycle per slice sustained, 7.2 Ghit/s per die | 1.0 hit per cycle, 7.20 Ghit/s | the same | 1.0 hit per cycle, 7.20 Ghit/s | bench `+test=workload` |
 | Full rate for every legal traffic at W = 16 (no count lost) | not met: `burst` drops 48 | not met, the same | met in the bench: `burst` and the store runs drop none, and the count model finds no loss at its sizes | `make sim`, `make sim-b`, `make model` |
 | Hit to count write at most 44 cycles | 44 cycles by construction | the same | 44 cycles to the write or to the store | specification, Latency and Stepping B |
 | Drops per million hits, charge-sharing soak at W = 16 and W = 8 | 0 and 0 (128 views) | the same | 0 and 0 (32 views, store peak 0) | `make soak`, `make soak-b` |
-| About 24,000 cells per slice | 22,005 after synthesis, 27,044 routed | the same 27,044 cells, 45 spares connected | 24,982 after synthesis, 30,318 routed | 13, 19, 29 |
-| About 13,000 cells at the top | 5,819 after synthesis, 14,437 routed | the same top, byte for byte | 5,821 after synthesis, 14,760 routed; 205,590 cells at both levels | 14, 20, 30 |
-| Outline: slice at most 13,575 um2, die at most 126,087 um2 | slice 13,574 um2, die 126,087 um2 | the same LEF | not met: slice 14,338 um2 (170.208 x 84.240 um), die 132,593 um2 (184.896 x 717.120 um), pending (run 35) | sign-off goals |
+| About 24,000 cells per slice | 22,005 after synthesis, 27,044 routed | 22,773 after synthesis of the patched RTL; the base's 27,044 cells, 105 spares connected | 25,223 after synthesis, 30,614 routed | 13, 19, 39 |
+| About 13,000 cells at the top | 5,819 after synthesis, 14,437 routed | 5,799 after synthesis of the patched top; the base's cells, 3 spares connected | 5,795 after synthesis, 13,676 routed | 14, 20, 39 |
+| Outline: slice at most 13,575 um2, die at most 126,087 um2 | slice 13,574 um2, die 126,087 um2 | the same LEF | not met: slice 14,338 um2 (170.208 x 84.240 um), die 132,593 um2 (184.896 x 717.120 um), pending | sign-off goals |
 | Slice utilization 53% | 52.93% | the same | 52.91% | `make layout-checks`, `layout-checks-b` |
 | Channels at most 12 um | 4.32 um | the same | 4.32 um | as above |
-| SLVT at most 35% of cells | slice 1.3%, die top 4.8% | the same | slice 4.9%, die top 4.9% | as above |
-| Static IR drop 3% per rail (1% slice, 2% die) | slice 0.60%, die 1.23% (VDD) | the same | slice 0.55% VDD, 0.58% VSS; die 1.18% VDD, 1.21% VSS (sums 1.73%, 1.79%) | sign-off |
-| Spare cells about 2%, a flop and a gate group within 20 um | slice 91 groups, 2.11%; top 87 groups, 3.8% | slice 62 groups whole, 1.73% left, reach 25.4 um; top 86 groups whole, 3.80% left, reach 23.8 um (runs 36, 37) | slice 91 groups, 1.94%, within 13.9 um; top 87 groups, 3.94%, 17.8 um (run 35) | `make layout-checks`, `spare-usage`, `spare-usage-b` |
+| SLVT at most 35% of cells | slice 1.3%, die top 4.8% | the same | slice 2.5%, die top 5.0% | as above |
+| Static IR drop 3% per rail (1% slice, 2% die) | slice 0.60%, die 1.23% | slice 0.60%, die 1.23% | slice 0.42%, die 1.19% | sign-off |
+| Spare cells about 2%, a flop and a gate group within 20 um | slice 91 groups, 2.11%; top 87 groups, 3.8% | slice 62 groups whole, 1.73% left, reach 25.4 um; top 86 groups whole, 3.80% left, reach 23.8 um | slice 91 groups, 1.94%, within 11.9 um; top 87 groups, 3.94%, 17.5 um | `make layout-checks`, `spare-usage`, `spare-usage-b` |
 | Every layer below M1 equal to the base (respin) | | no difference on 17 layers at either level | not applicable, every mask is new | `make xor` |
-| Power on the sustained workload | slice 34.9 mW, die 284.4 mW | the same | slice 33.1 mW (run 38), die 272.7 mW (run 30) | sign-off |
+| Power on the sustained workload | slice 34.9 mW, die 284.4 mW | slice 34.9 mW, die 284.0 mW | slice 33.1 mW, die 269.8 mW | sign-off |
 | Layers: slice M1-M6, top M1-M7, M8-M9 power | as required | the same | as required | sign-off routing check |
 | Scan: every chain shifts | 8 slice chains, 69 die chains | the same, 56,138 scan flops | 8 slice chains (6,847 flops), 69 die chains (57,450 scan flops) | `make scan-shift`, `scan-shift-respin`, `scan-shift-b` |
 | No control output unknown after reset | none | none | none, on the RTL and the gate netlists | `make four-state-check`, `-respin`, `-b` |
-| Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8% | slice 97.5%, 97.1%; die 97.6%, 97.2% | sign-off |
-| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 19/20; die 30/30, 18/20; the respin's logic 17 of 17 (run 36) | slice 26/30, 19/20 (run 32); die 29/30, 16/20; the store's own logic 9 of 9 | sign-off; `make respin-mutants`, `store-mutants` |
-| Equivalence to the RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky and respin | sign-off equiv and rtl | sign-off |
-| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 24, 31, 32, 33, 34 |
+| Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8%; slice 98.6%, 98.0% | slice 97.6%, 97.2%; die 97.6%, 97.2% | sign-off |
+| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 20/20; die 30/30, 17/20; the respin's logic 18 of 18 (run 40) | slice 26/30, 19/20; die 29/30, 15/20; the store's own logic and the ready mend 10 of 10 (run 40) | sign-off; `make respin-mutants`, `store-mutants` |
+| Equivalence to the RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky, respin and the respin die | sign-off equiv and rtl | sign-off |
+| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 39 |
 
 The ten worst setup and hold paths of each level and mode, and the global
 route's congestion, are in [runs/paths.rst](runs/paths.rst) for 1.0 and
-[runs/paths_b.rst](runs/paths_b.rst) for stepping B. The layer XOR reports
-and the spare usage of the respin are in [runs/reports/](runs/reports/).
-The routed stepping B slice is drawn in
+[runs/paths_b.rst](runs/paths_b.rst) for stepping B, both from run 39's
+layouts. The layer XOR reports and the spare usage of the respin are in
+[runs/reports/](runs/reports/). The routed stepping B slice is drawn in
 [doc/images/csc_slice_b_routed.png](doc/images/csc_slice_b_routed.png) and
 its die in [doc/images/csc_die_b_routed.png](doc/images/csc_die_b_routed.png).
 
-Closed: the specification and interface, the design review table (18
+Closed: the specification and interface, the design review table (21
 findings and B1 to B5), the protocol models, the 1.0 RTL (frozen) and
-stepping B's RTL (frozen at `2cec6c8`), the testbench with its reference
-model for 1.0, the respin and stepping B, constraints by mode, the flow of
-both levels of both steppings to GDS with a scripted ECO stage for 1.0, the
-three 1.0 slice revisions and the respin die in sign-off, the layer XOR,
-the spare usage, the hand-off of 1.0 and stepping B with its manifest, the
-project's own checks (each seen to fail on a bad input by `make
-selftest`), and the CI checks.
+stepping B's RTL (frozen again at `7c7358c`), the testbench with its
+reference model for 1.0, the respin and stepping B, constraints by mode,
+the flow of both levels of both steppings to GDS with a scripted ECO stage
+for 1.0, the three 1.0 slice revisions and the respin die in sign-off
+(run 39), the layer XOR, the spare usage, the hand-off of 1.0, the respin
+and stepping B with its manifest, the project's own checks (each seen to
+fail on a bad input by `make selftest`), and the CI checks.
 
 Open:
 
-- The whole sign-off of release 1.2's mended revisions and of stepping B
-  at `7c7358c` (runs 35 to 38 above): no run since the mends passed all
-  eight configurations, and the hand-off built from the mended layouts has
-  not been compared with `doc/handoff/MANIFEST.tsv`, whose rows were
-  written before the respin die's ECO.
-- The spares left after the respin reach every slice logic cell within
-  25.4 um and every top logic cell within 23.8 um, against the 20 um of
-  the requirements (run 37, `make spare-usage`).
-- `core_ready` is held low for 64 core cycles after a core reset, which
-  the APB side sees for pclk above about 54 MHz; the bench runs pclk at
-  100 MHz only (interface, APB and the clock-domain crossing).
-
-- Stepping B's outline goals. The slice needs 14,302 um2 and the die
-  132,283 um2, against the outlines of 1.0 (13,575 and 126,087 um2) that
+- Stepping B's outline goals. The slice needs 14,338 um2 and the die
+  132,593 um2, against the outlines of 1.0 (13,575 and 126,087 um2) that
   its configurations include. The rows stand in `signoff/pending`, so
   stepping B is SIGNOFF OPEN and cannot pass `--release` until its outline
   is the limit. The overflow store (16 entries) and the deeper queues
@@ -160,9 +129,20 @@ Open:
   [runs/016-stepping-b-count.rst](runs/016-stepping-b-count.rst)).
 - Release 1.0's full-rate count loss (design review, finding 17), as
   above. The run `burst` drops 48 on both revisions of 1.0 and is listed as
-  `sim-burst`.
+  `sim-burst`; `view_cut` and `reset_access` are 1.0's errata, listed as
+  `sim-view_cut` and `sim-reset_access`.
+- The spares left after the respin reach every slice logic cell within
+  25.4 um and every top logic cell within 23.8 um, against the 20 um of
+  the requirements (run 39, `make spare-usage`).
+- `core_ready` is held low for 64 core cycles after a core reset, which
+  the APB side sees for pclk above about 54 MHz. The bench runs pclk at
+  the required 100 MHz, and at 10 MHz only in `reset_slow_pclk`, which
+  places its resets where the request is high or about to rise (interface,
+  APB and the clock-domain crossing).
+- `signoff run --release` has not been run on the configurations of
+  release 1.2; run 39 used `--record` only.
 - Stepping B's slice mutant survivors 0 and 29 (the check passes at 26
-  of 30 in run 32): the lane queue's sixteenth entry, which no traffic at
+  of 30): the lane queue's sixteenth entry, which no traffic at
   W = 15 or 16 reaches (the lane queue holds at most 14 at W = 16, which
   `lane_cut` reaches), and an urgent-queue due flag whose error sends one
   request into the store a cycle early or late. Survivor 29 is caught by
@@ -178,7 +158,9 @@ Open:
   interface's refusal while running and on simulation
   ([runs/022-survivor-4.rst](runs/022-survivor-4.rst)); survivor 9 is
   proved equal as in 1.0. On 1.0's RTL, survivors 4 and 97 stay as before
-  (runs/008-mutant-survivors.rst).
+  (runs/008-mutant-survivors.rst). The dies' survivor `'!request_sync'
+  stuck at 1` (run 39) is caught by `reset_slow_pclk` only, outside the
+  sign-off bench (run 40).
 - Stepping B's urgent queue at W = 13: the bounds derived give 17 entries
   there against 16 built. Neither the model nor the bench runs that window
   at full load; scratch trials reached 13 entries with no drop
@@ -186,15 +168,6 @@ Open:
 - The count model checks stepping B's store at a lateness of up to 7
   cycles (E up to 4); the W = 16 figures (store peak 15, queues, drain)
   rest on the derivation that those runs confirm (model/README.rst).
-- The respin die's `[frozen]` holds ports, netlist, logic and clock tree in
-  sign-off, from the base die's netlist. The sign-off command refuses the
-  base DEF as start because it equals the final layout ("frozen.start is
-  the final layout itself", seen again with version 1.6d on 2026-12-21
-  in runs 31 and 34), and cannot read
-  the base database. The respin die's top now takes spare cells, so its
-  configuration starts `[frozen]` from the base die's routed DEF and keeps
-  ports, clock tree, placement, base layers, pins, pin order and outline;
-  no sign-off run has judged that configuration yet.
 - `scan_out` is defined only in shift, and the four-state check does not
   judge it in functional mode.
 
@@ -215,7 +188,7 @@ and bench checks, in two streams (the 1.0 die's checks beside the rest). Other t
 | `make sim-b` | stepping B's bench (define `STEPPING_B`) on `rtl_b/` with the count unit's probes |
 | `make soak` | the random full-rate soak at W = 16 and W = 8, with its drop figures |
 | `make soak-b` | the same soak on stepping B, with the store's peak |
-| `make store-mutants` | nine faults of stepping B's count unit and registers, each of which its probed bench must catch |
+| `make store-mutants` | ten faults of stepping B's count unit and registers, each of which its probed bench must catch |
 | `make sim-four-state` | the base runs in the four-state simulator |
 | `make model` | the two protocol models and their seeded-bug variants (outside CI) |
 | `make ci-place` | the slice from RTL through global placement, with the floorplan and scan check |
@@ -229,7 +202,7 @@ and bench checks, in two streams (the 1.0 die's checks beside the rest). Other t
 | `make signoff` | every level and revision of 1.0 and stepping B from a clean checkout to GDS, the sign-off command on all eight configurations, and the own checks (outside CI); each run's verdict is PASS, OPEN or FAIL |
 | `make own-checks` | layout, flat timing, clock report, scan shift and four-state checks of base, respin and stepping B, respin mutants, layer XOR, respin die against base, spare usage of 1.0 and stepping B, hand-off and manifest |
 | `make selftest` | each own check on bad inputs, where it must fail |
-| `make respin-mutants` | 17 faults of the respin's logic, each of which the respin bench must catch |
+| `make respin-mutants` | 18 faults of the respin's logic, each of which the respin bench must catch |
 | `make die-equiv-respin` | the respin die's routed top proved equal to its patched synthesis |
 | `make sim-judge-selftest` | the listed-miss judge against a row whose figures differ from the run's, where it must fail |
 | `make mutant-proofs` | the mutants that the design masks, each proved equal to the RTL in its context; `mutant-proof-window` proves stepping B's slice mutant 4 masked on the whole cluster (`WINDOW_PROOF_FLAGS=--all` adds the checks of its assumptions) |
