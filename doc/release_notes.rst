@@ -43,8 +43,10 @@ manifest was written from them: release 1.0's GDS, LEF, netlist, SPEF and
 Liberty are unchanged, and every SDC changed with its resolved budgets.
 The run ``reset_slow_pclk`` (run 40) was added after run 39 for a mutant
 of the ready mend that run 39's draw left: it runs outside the sign-off
-bench, and the sign-off bench's runs are unchanged. ``signoff run
---release`` has not been run on release 1.2's configurations.
+bench, and the sign-off bench's runs are unchanged. With the release bars
+(``signoff run --release``, run 41 at ``731307e`` on run 39's layouts),
+``csc_slice_respin``, ``csc_slice_tie``, ``csc_slice_sticky`` and
+``csc_die_respin`` end in SIGNOFF PASS.
 
 Release 1.1
 -----------

@@ -1,4 +1,4 @@
-Runs 35 to 40: tie toggle, view cut at a stop and APB access across a core reset
+Runs 35 to 41: tie toggle, view cut at a stop and APB access across a core reset
 =================================================================================
 
 Three faults of laid-out logic were found by bench inputs after release 1.1
@@ -310,6 +310,21 @@ every access, in the runs ``registers`` and ``workload``: 4 for a top
 register, 7 for a slice register and 234 for ``TRIM_FILL``, and 7 for the
 first access after ``presetn``. The bench's clocks keep one phase, so no
 run saw a synchronizer resolve a cycle late; the interface adds that cycle.
+
+Release bars (run 41)
+---------------------
+
+At commit ``731307e``, on run 39's layouts: ``signoff run --release`` on
+``csc_slice_respin``, ``csc_slice_tie`` and ``csc_slice_sticky`` (4 to 6
+threads each, beside CI and each other) and on ``csc_die_respin`` (after
+the respin slice's run 39 report). All four end in SIGNOFF PASS (30
+checks at each slice, 31 at the die, with ``record`` equal to run 39's
+figures in ``runs/signoff.csv``). Each went to its own folder under
+``build/signoff/release/``. The die's mutant draw is run 39's, with
+survivor 106, which run 40's bench run catches outside the sign-off
+bench. Release 1.0's ``csc_slice`` and ``csc_die``, whose layouts are
+unchanged byte for byte, were not run again with ``--release``; stepping
+B's two cannot pass it while their outline rows are pending.
 
 Not checked
 -----------

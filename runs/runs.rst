@@ -481,3 +481,14 @@ every slack here is an estimate.
      - 
      - 
      - `024-tie-cut-reset.rst <024-tie-cut-reset.rst>`_
+   * - 41
+     - release 1.2 configurations
+     - ``signoff run --release`` at ``731307e`` on run 39's layouts: csc_slice_respin, csc_slice_tie, csc_slice_sticky, csc_die_respin SIGNOFF PASS, record equal to run 39's
+     - as run 39
+     - 0
+     - as run 39
+     - 0
+     - 0
+     - as run 39
+     - see record
+     - `024-tie-cut-reset.rst <024-tie-cut-reset.rst>`_

@@ -48,7 +48,10 @@ configurations ([runs/024-tie-cut-reset.rst](runs/024-tie-cut-reset.rst)):
 `[frozen]` check included; `csc_slice_b` and `csc_die_b` end in SIGNOFF
 OPEN on the outline goal alone (the die's levels check is open because it
 reads the slice's OPEN). Every own check passed on the same layouts, and
-the hand-off manifest was written again from them. Run 40 adds the bench
+the hand-off manifest was written again from them. With the release bars
+(`--release`, run 41 at `731307e` on the same layouts), `csc_slice_respin`,
+`csc_slice_tie`, `csc_slice_sticky` and `csc_die_respin` end in SIGNOFF
+PASS, their `record` checks equal to run 39's figures. Run 40 adds the bench
 run `reset_slow_pclk` and a mutant for a survivor of run 39 (commit
 `2e9d144`, bench and mutant lists only; the sign-off bench is unchanged in
 what it runs).
@@ -96,7 +99,7 @@ are estimates.
 | Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8%; slice 98.6%, 98.0% | slice 97.6%, 97.2%; die 97.6%, 97.2% | sign-off |
 | Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 17/20 | slice 27/30, 20/20; die 30/30, 17/20; the respin's logic 18 of 18 (run 40) | slice 26/30, 19/20; die 29/30, 15/20; the store's own logic and the ready mend 10 of 10 (run 40) | sign-off; `make respin-mutants`, `store-mutants` |
 | Equivalence to the RTL | sign-off equiv and rtl | sign-off, and EQUIVALENT for tie, sticky, respin and the respin die | sign-off equiv and rtl | sign-off |
-| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 39 |
+| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_tie, csc_slice_sticky SIGNOFF PASS, also with `--release` (run 41) | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 39 |
 
 The ten worst setup and hold paths of each level and mode, and the global
 route's congestion, are in [runs/paths.rst](runs/paths.rst) for 1.0 and
@@ -112,7 +115,7 @@ stepping B's RTL (frozen again at `7c7358c`), the testbench with its
 reference model for 1.0, the respin and stepping B, constraints by mode,
 the flow of both levels of both steppings to GDS with a scripted ECO stage
 for 1.0, the three 1.0 slice revisions and the respin die in sign-off
-(run 39), the layer XOR, the spare usage, the hand-off of 1.0, the respin
+(run 39, and with the release bars in run 41), the layer XOR, the spare usage, the hand-off of 1.0, the respin
 and stepping B with its manifest, the project's own checks (each seen to
 fail on a bad input by `make selftest`), and the CI checks.
 
@@ -139,8 +142,6 @@ Open:
   the required 100 MHz, and at 10 MHz only in `reset_slow_pclk`, which
   places its resets where the request is high or about to rise (interface,
   APB and the clock-domain crossing).
-- `signoff run --release` has not been run on the configurations of
-  release 1.2; run 39 used `--record` only.
 - Stepping B's slice mutant survivors 0 and 29 (the check passes at 26
   of 30): the lane queue's sixteenth entry, which no traffic at
   W = 15 or 16 reaches (the lane queue holds at most 14 at W = 16, which
