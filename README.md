@@ -69,7 +69,9 @@ names another run. The figures of 1.0 that run 39 repeats are equal to
 those of release 1.0 (commit `691ea2a`, runs 13 to 25,
 [runs/014-release-1.0.rst](runs/014-release-1.0.rst)), and the base GDS of
 both levels have the SHA-256 of the hand-off manifest. CI (`.ci/run`)
-passed at the landing of commit `d5eda1c`, in 1,063 s.
+passed on a clean clone of commit `731307e` with an empty build and home
+folder under `env -i`, beside two sign-off runs of 4 threads each, in
+878 s.
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
