@@ -35,16 +35,18 @@ SIGNOFF_RUN_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 
 # CI test command: lock, design description, bench, mutants and coverage of
-# 1.0 at both levels, the respin's bench on its patched RTL, and stepping B's
-# design descriptions and bench. Both stepping B levels share one bench, so
-# it runs once. The single-change revisions' benches run in make signoff.
-# The 1.0 die's run, the longest, goes beside the others, which share no
-# output folder with it.
+# the base at both levels (release 1.0's slice, and its die with the top's
+# two changes on their patched RTL), the respin's bench on its patched RTL,
+# and stepping B's design descriptions and bench. Both stepping B levels
+# share one bench, so it runs once. The single-change revisions' benches
+# run in make signoff. The die's run, the longest, goes beside the others,
+# which share no output folder with it.
 .PHONY: test test-die test-others
 test:
 	$(MAKE) -j 2 test-die test-others
 
 test-die:
+	$(MAKE) die-mend-rtl
 	signoff run signoff/csc_die.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/csc_die.test
 
 test-others:
@@ -121,14 +123,14 @@ selftest: checks-selftest flat-timing-selftest scan-selftest handoff-selftest ha
 # Pictures of both routed levels for the documents, drawn from the final
 # DEFs. The die's slices are drawn as their abstracts.
 .PHONY: pictures
-pictures: build/csc_slice/8_final.def build/csc_die/8_final.def
+pictures: build/csc_slice/8_final.def build/csc_die_mend/8_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/csc_slice/8_final.def PICTURE_PNG=doc/images/csc_slice_routed.png \
 	  PICTURE_WIDTH=720 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > build/csc_slice/logs/picture_routed.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/csc_die/8_final.def PICTURE_PNG=doc/images/csc_die_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/csc_die_mend/8_final.def PICTURE_PNG=doc/images/csc_die_routed.png \
 	  PICTURE_WIDTH=240 TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
 	  MACRO_LEFS="$(MACRO_LEFS) $(SLICE_VIEWS)/csc_slice.lef" \
-	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > build/csc_die/logs/picture_routed.log 2>&1
+	  openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > build/csc_die_mend/logs/picture_routed.log 2>&1
 
 # Pictures of both routed levels of stepping B
 .PHONY: pictures-b

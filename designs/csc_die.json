@@ -1,7 +1,7 @@
 {
   "top": "csc_die",
   "files": [
-    "rtl/*.v"
+    "build/csc_die_mend/rtl/*.v"
   ],
   "inc": [],
   "clocks": [
@@ -52,6 +52,9 @@
       "+test=resets",
       "+test=registers",
       "+test=review"
+    ],
+    "defines": [
+      "TOP_MENDS"
     ]
   },
   "spec": "doc/specification.rst",

@@ -93,7 +93,7 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 # Every revision, with its proof
 .PHONY: eco
-eco: $(foreach revision,$(ECO_REVISIONS),eco-$(revision) eco-equiv-$(revision)) die-respin die-equiv-respin
+eco: $(foreach revision,$(ECO_REVISIONS),eco-$(revision) eco-equiv-$(revision)) die-mend die-equiv-mend die-respin die-equiv-respin
 
 # Views of the respin slice for the respin die, one corner a session, as
 # the base slice's are written
@@ -120,80 +120,133 @@ $(ECO_VIEWS)/csc_slice_fast.lib: $(BUILD_DIR)/csc_slice_respin/stamps/views
 $(ECO_VIEWS)/csc_slice_typical.lib: $(BUILD_DIR)/csc_slice_respin/stamps/views
 	$(call eco_view,typical,$(TYPICAL_LIBS))
 
-# Respin die: the routed base top with the respin slice in its eight places,
-# and the top's own changes made from its spare cells. The stage holds the
-# slice's abstract to the base's and times the unchanged top against the new
-# models before it takes any spare.
-DIE_RESPIN := $(BUILD_DIR)/csc_die_respin
-DIE_RESPIN_LIBS := $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_VIEWS)/csc_slice_slow.lib
-DIE_RESPIN_FAST_LIBS := $(FAST_LIBS) $(MACRO_LIBS) $(ECO_VIEWS)/csc_slice_fast.lib
-DIE_RESPIN_LEFS := $(MACRO_LEFS) $(ECO_VIEWS)/csc_slice.lef
+# Metal-only revisions of the die's top: the routed base top with a slice
+# in its eight places and the top's own changes made from its spare cells.
+# The mended base keeps release 1.0's slice and takes the top's two
+# changes; the respin takes them with the respin slice. Each stage holds
+# the slice's abstract to the base's and times the unchanged top against
+# the slice's models before it takes any spare.
+DIE_ECO_REVISIONS := mend respin
+
+# The top's changes, and the patched copy of the RTL that each revision is
+# proved and simulated against. The mended base patches its own copy; the
+# respin's is the respin slice's, which holds all four changes.
+DIE_MEND_PATCHES := eco/view_cut.patch eco/apb_core_reset.patch
+DIE_ECO_DIR_mend := $(BUILD_DIR)/csc_die_mend
+DIE_ECO_RTL_mend := $(addprefix $(DIE_ECO_DIR_mend)/,$(RTL_FILES))
+DIE_ECO_PATCHED_mend := $(DIE_ECO_DIR_mend)/stamps/patched
+DIE_ECO_DIR_respin := $(BUILD_DIR)/csc_die_respin
+DIE_ECO_RTL_respin := $(ECO_RTL_respin)
+DIE_ECO_PATCHED_respin := $(ECO_DIR_respin)/stamps/patched
+
+# The slice's layout and views
+DIE_ECO_SLICE_mend := $(SLICE)
+DIE_ECO_VIEWS_mend := $(SLICE_VIEWS)
+DIE_ECO_SLICE_respin := $(BUILD_DIR)/csc_slice_respin
+DIE_ECO_VIEWS_respin := $(ECO_VIEWS)
 
 # The answer registers' change goes first, so that its twelve pins held high
 # share the spare inverter of the group beside them
-DIE_RESPIN_CHANGES := apb_core_reset view_cut
-die_respin_env = $(call flow_env,csc_die) RESULTS_DIR=$(DIE_RESPIN) REPORTS_DIR=$(DIE_RESPIN)/reports \
-  SLOW_LIBS="$(DIE_RESPIN_LIBS)" FAST_LIBS="$(DIE_RESPIN_FAST_LIBS)" MACRO_LEFS="$(DIE_RESPIN_LEFS)"
+DIE_ECO_CHANGES := apb_core_reset view_cut
+DIE_RESPIN_CHANGES := $(DIE_ECO_CHANGES)
+DIE_RESPIN := $(DIE_ECO_DIR_respin)
+DIE_MEND := $(DIE_ECO_DIR_mend)
 
-.PHONY: die-respin die-respin-synth die-equiv-respin die-equiv-respin-selftest
-die-respin: $(DIE_RESPIN)/8_final.gds $(DIE_RESPIN)/reports/eco_paths.rpt $(DIE_RESPIN)/1_synth.v \
-  $(ECO_VIEWS)/csc_slice_typical.lib
-die-respin-synth: $(DIE_RESPIN)/1_synth.v
+# Patched copy of the mended base's RTL
+$(DIE_MEND)/stamps/rtl: FORCE
+	$(call stamp,$(RTL_FILES) $(DIE_MEND_PATCHES),)
+
+$(DIE_MEND)/stamps/patched: $(DIE_MEND)/stamps/rtl
+	@rm -rf $(DIE_MEND)/rtl && mkdir -p $(DIE_MEND)/rtl
+	cp $(RTL_FILES) $(DIE_MEND)/rtl/
+	@for patch in $(DIE_MEND_PATCHES); do \
+	  echo "patch $$patch"; patch -s -p1 -d $(DIE_MEND) < $$patch || exit 1; done
+	@touch $@
+
+$(DIE_ECO_RTL_mend): $(DIE_MEND)/stamps/patched
+
+.PHONY: die-mend-rtl
+die-mend-rtl: $(DIE_MEND)/stamps/patched
+
+#   $(call die_eco,REVISION)
+define die_eco
+DIE_$(1) := $(DIE_ECO_DIR_$(1))
+DIE_$(1)_VIEWS := $(DIE_ECO_VIEWS_$(1))
+DIE_$(1)_LIBS := $$(SLOW_LIBS) $$(MACRO_LIBS) $(DIE_ECO_VIEWS_$(1))/csc_slice_slow.lib
+DIE_$(1)_FAST_LIBS := $$(FAST_LIBS) $$(MACRO_LIBS) $(DIE_ECO_VIEWS_$(1))/csc_slice_fast.lib
+DIE_$(1)_LEFS := $(MACRO_LEFS) $(DIE_ECO_VIEWS_$(1))/csc_slice.lef
+die_$(1)_env = $$(call flow_env,csc_die) RESULTS_DIR=$(DIE_ECO_DIR_$(1)) REPORTS_DIR=$(DIE_ECO_DIR_$(1))/reports \
+  SLOW_LIBS="$$(DIE_$(1)_LIBS)" FAST_LIBS="$$(DIE_$(1)_FAST_LIBS)" MACRO_LEFS="$$(DIE_$(1)_LEFS)"
+
+.PHONY: die-$(1) die-$(1)-synth die-equiv-$(1)
+die-$(1): $(DIE_ECO_DIR_$(1))/8_final.gds $(DIE_ECO_DIR_$(1))/reports/eco_paths.rpt $(DIE_ECO_DIR_$(1))/1_synth.v \
+  $(DIE_ECO_VIEWS_$(1))/csc_slice_typical.lib
+die-$(1)-synth: $(DIE_ECO_DIR_$(1))/1_synth.v
 
 # Synthesis of the patched top, with the base top's settings. It is the
 # reference of the equivalence check and the netlist that sign-off reads.
-$(DIE_RESPIN)/stamps/synth: $(ECO_DIR_respin)/stamps/patched $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice.lef FORCE
-	$(call stamp,$(ECO_RTL_respin) tools/synth.tcl $(DIE_SDC) $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice.lef,\
-	  $(DIE_RESPIN_LIBS) $(DONT_USE_CELLS) $(KEEP_NETS))
+$(DIE_ECO_DIR_$(1))/stamps/synth: $(DIE_ECO_PATCHED_$(1)) $(DIE_ECO_VIEWS_$(1))/csc_slice_slow.lib \
+  $(DIE_ECO_VIEWS_$(1))/csc_slice.lef FORCE
+	$$(call stamp,$$(DIE_ECO_RTL_$(1)) tools/synth.tcl $(DIE_SDC) $(DIE_ECO_VIEWS_$(1))/csc_slice_slow.lib \
+	  $(DIE_ECO_VIEWS_$(1))/csc_slice.lef, $$(DIE_$(1)_LIBS) $(DONT_USE_CELLS) $(KEEP_NETS))
 
-$(DIE_RESPIN)/1_synth.v: $(DIE_RESPIN)/stamps/synth
-	$(call run_stage,csc_die_respin,synth,env SYNTH_TOP=csc_die SYNTH_OUT=$(DIE_RESPIN)/synth \
-	  SYNTH_RTL="$(ECO_RTL_respin)" SYNTH_SDC=$(DIE_SDC) SYNTH_LIBS="$(DIE_RESPIN_LIBS)" \
-	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(DIE_RESPIN_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+$(DIE_ECO_DIR_$(1))/1_synth.v: $(DIE_ECO_DIR_$(1))/stamps/synth
+	$$(call run_stage,csc_die_$(1),synth,env SYNTH_TOP=csc_die SYNTH_OUT=$(DIE_ECO_DIR_$(1))/synth \
+	  SYNTH_RTL="$$(DIE_ECO_RTL_$(1))" SYNTH_SDC=$(DIE_SDC) SYNTH_LIBS="$$(DIE_$(1)_LIBS)" \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $$(DIE_$(1)_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
 	  SYNTH_KEEP_NETS="$(KEEP_NETS)" SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH))
-	$(call synth_log_check,$(DIE_RESPIN)/logs/synth.log)
-	cp $(DIE_RESPIN)/synth/csc_die.v $@
+	$$(call synth_log_check,$(DIE_ECO_DIR_$(1))/logs/synth.log)
+	cp $(DIE_ECO_DIR_$(1))/synth/csc_die.v $$@
 
 # Pins and nets of the routed base top that the changes reconnect, found by
 # simulating the base netlist
-$(DIE_RESPIN)/eco_nets.tcl: $(DIE)/8_final.v scripts/eco_nets_die.py scripts/eco_nets.py
-	$(call run_stage,csc_die_respin,eco_nets,$(PYTHON_EXE) scripts/eco_nets_die.py --netlist $(DIE)/8_final.v \
-	  --lib $(SLOW_LIBS) --out $@)
+$(DIE_ECO_DIR_$(1))/eco_nets.tcl: $(DIE)/8_final.v scripts/eco_nets_die.py scripts/eco_nets.py
+	$$(call run_stage,csc_die_$(1),eco_nets,$(PYTHON_EXE) scripts/eco_nets_die.py --netlist $(DIE)/8_final.v \
+	  --lib $(SLOW_LIBS) --out $$@)
 
-$(DIE_RESPIN)/stamps/eco: $(DIE)/8_final.odb $(DIE)/8_final.spef $(DIE_RESPIN)/eco_nets.tcl \
-  $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice_fast.lib $(ECO_VIEWS)/csc_slice.lef FORCE
-	$(call stamp,$(DIE)/8_final.odb $(DIE)/8_final.spef $(DIE_RESPIN)/eco_nets.tcl $(SLICE_VIEWS)/csc_slice.lef \
-	  $(ECO_VIEWS)/csc_slice.lef $(ECO_VIEWS)/csc_slice_slow.lib $(ECO_VIEWS)/csc_slice_fast.lib $(DIE_SETTINGS) \
-	  $(DIE_SDC) $(FLOW_DIR)/csc_die/eco.tcl $(LAYOUT_HOOKS),$(DIE_RESPIN_CHANGES) $(FAST_LIBS))
+$(DIE_ECO_DIR_$(1))/stamps/eco: $(DIE)/8_final.odb $(DIE)/8_final.spef $(DIE_ECO_DIR_$(1))/eco_nets.tcl \
+  $(DIE_ECO_VIEWS_$(1))/csc_slice_slow.lib $(DIE_ECO_VIEWS_$(1))/csc_slice_fast.lib $(DIE_ECO_VIEWS_$(1))/csc_slice.lef FORCE
+	$$(call stamp,$(DIE)/8_final.odb $(DIE)/8_final.spef $(DIE_ECO_DIR_$(1))/eco_nets.tcl $(SLICE_VIEWS)/csc_slice.lef \
+	  $(DIE_ECO_VIEWS_$(1))/csc_slice.lef $(DIE_ECO_VIEWS_$(1))/csc_slice_slow.lib $(DIE_ECO_VIEWS_$(1))/csc_slice_fast.lib \
+	  $(DIE_SETTINGS) $(DIE_SDC) $(FLOW_DIR)/csc_die/eco.tcl $$(LAYOUT_HOOKS),$(DIE_ECO_CHANGES) $(FAST_LIBS))
 
-$(DIE_RESPIN)/7_route.odb: $(DIE_RESPIN)/stamps/eco
-	$(call run_stage,csc_die_respin,eco,env $(die_respin_env) ECO_BASE=$(DIE)/8_final.odb \
+$(DIE_ECO_DIR_$(1))/7_route.odb: $(DIE_ECO_DIR_$(1))/stamps/eco
+	$$(call run_stage,csc_die_$(1),eco,env $$(die_$(1)_env) ECO_BASE=$(DIE)/8_final.odb \
 	  ECO_BASE_SPEF=$(DIE)/8_final.spef ECO_BASE_LEF=$(SLICE_VIEWS)/csc_slice.lef \
-	  ECO_SLICE_LEF=$(ECO_VIEWS)/csc_slice.lef ECO_NETS=$(DIE_RESPIN)/eco_nets.tcl \
-	  ECO_CHANGES="$(DIE_RESPIN_CHANGES)" $(PNR) $(FLOW_DIR)/csc_die/eco.tcl)
+	  ECO_SLICE_LEF=$(DIE_ECO_VIEWS_$(1))/csc_slice.lef ECO_NETS=$(DIE_ECO_DIR_$(1))/eco_nets.tcl \
+	  ECO_CHANGES="$(DIE_ECO_CHANGES)" $(PNR) $(FLOW_DIR)/csc_die/eco.tcl)
 
-$(DIE_RESPIN)/8_final.odb $(DIE_RESPIN)/8_final.def $(DIE_RESPIN)/8_final.v $(DIE_RESPIN)/8_final.spef &: $(DIE_RESPIN)/7_route.odb $(FLOW_DIR)/common/final.tcl
-	$(call run_stage,csc_die_respin,final,env $(die_respin_env) $(PNR) $(FLOW_DIR)/common/final.tcl)
+$(DIE_ECO_DIR_$(1))/8_final.odb $(DIE_ECO_DIR_$(1))/8_final.def $(DIE_ECO_DIR_$(1))/8_final.v \
+  $(DIE_ECO_DIR_$(1))/8_final.spef &: $(DIE_ECO_DIR_$(1))/7_route.odb $(FLOW_DIR)/common/final.tcl
+	$$(call run_stage,csc_die_$(1),final,env $$(die_$(1)_env) $(PNR) $(FLOW_DIR)/common/final.tcl)
 
-# GDS, with the respin slice's GDS merged
-$(DIE_RESPIN)/8_final.gds: $(DIE_RESPIN)/8_final.def $(BUILD_DIR)/csc_slice_respin/8_final.gds $(FLOW_DIR)/common/gds.py
-	$(call run_stage,csc_die_respin,gds,$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $(DIE_RESPIN)/8_final.def --top csc_die \
-	  --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(DIE_RESPIN_LEFS) --gds $(CELL_GDS) \
-	  $(BUILD_DIR)/csc_slice_respin/8_final.gds --allow-empty 'fake.*' --out $@)
+# GDS, with the slice's GDS merged
+$(DIE_ECO_DIR_$(1))/8_final.gds: $(DIE_ECO_DIR_$(1))/8_final.def $(DIE_ECO_SLICE_$(1))/8_final.gds $(FLOW_DIR)/common/gds.py
+	$$(call run_stage,csc_die_$(1),gds,$(PYTHON_EXE) $(FLOW_DIR)/common/gds.py --def $(DIE_ECO_DIR_$(1))/8_final.def \
+	  --top csc_die --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $$(DIE_$(1)_LEFS) --gds $(CELL_GDS) \
+	  $(DIE_ECO_SLICE_$(1))/8_final.gds --allow-empty 'fake.*' --out $$@)
 
 # Paths through the spares and the changed gates at both corners, and a
 # netlist without scan outputs, named as the patched synthesis names its
 # registers, for the equivalence check
-$(DIE_RESPIN)/reports/eco_paths.rpt $(DIE_RESPIN)/8_final_equiv.v &: $(DIE_RESPIN)/8_final.odb $(DIE_RESPIN)/1_synth.v \
-  $(FLOW_DIR)/csc_die/eco_report.tcl
-	$(call run_stage,csc_die_respin,eco_report,env $(die_respin_env) ECO_NETS=$(DIE_RESPIN)/eco_nets.tcl \
-	  ECO_REGISTERS=$(DIE_RESPIN)/synth/registers.tsv $(PNR) $(FLOW_DIR)/csc_die/eco_report.tcl)
+$(DIE_ECO_DIR_$(1))/reports/eco_paths.rpt $(DIE_ECO_DIR_$(1))/8_final_equiv.v &: $(DIE_ECO_DIR_$(1))/8_final.odb \
+  $(DIE_ECO_DIR_$(1))/1_synth.v $(FLOW_DIR)/csc_die/eco_report.tcl
+	$$(call run_stage,csc_die_$(1),eco_report,env $$(die_$(1)_env) ECO_NETS=$(DIE_ECO_DIR_$(1))/eco_nets.tcl \
+	  ECO_REGISTERS=$(DIE_ECO_DIR_$(1))/synth/registers.tsv $(PNR) $(FLOW_DIR)/csc_die/eco_report.tcl)
 
 # Prove the changed top equal to the patched RTL, with the slices compared
 # at their pins
-DIE_EQUIV_LIBS := $(SLOW_LIBS) $(MACRO_LIBS) $(ECO_VIEWS)/csc_slice_slow.lib
-die-equiv-respin: $(DIE_RESPIN)/8_final_equiv.v $(DIE_RESPIN)/1_synth.v
-	$(call equivalence,$(DIE_RESPIN)/equiv,csc_die,$(DIE_RESPIN)/8_final_equiv.v,$(ECO_RTL_respin),$(DIE_EQUIV_LIBS),clk pclk,$(DIE_RESPIN)/synth/stages)
+die-equiv-$(1): $(DIE_ECO_DIR_$(1))/8_final_equiv.v $(DIE_ECO_DIR_$(1))/1_synth.v
+	$$(call equivalence,$(DIE_ECO_DIR_$(1))/equiv,csc_die,$(DIE_ECO_DIR_$(1))/8_final_equiv.v,$$(DIE_ECO_RTL_$(1)),$$(DIE_$(1)_LIBS),clk pclk,$(DIE_ECO_DIR_$(1))/synth/stages)
+endef
+
+$(foreach revision,$(DIE_ECO_REVISIONS),$(eval $(call die_eco,$(revision))))
+
+# The names that the respin's other targets use
+DIE_RESPIN_LIBS := $(DIE_respin_LIBS)
+DIE_RESPIN_FAST_LIBS := $(DIE_respin_FAST_LIBS)
+DIE_RESPIN_LEFS := $(DIE_respin_LEFS)
+DIE_EQUIV_LIBS := $(DIE_respin_LIBS)
 
 # The proof must fail on the changed top with one connection of the change
 # undone: the ready flop's gate takes the base's net again. The layouts are

@@ -1,5 +1,6 @@
-# Hand-off views of each revision and level: release 1.0 (base and respin)
-# and stepping B
+# Hand-off views of each revision and level: the base (release 1.0's slice
+# and its die with the top's two changes in metal), the respin and
+# stepping B
 
 # The delivered files, and the logs, stamps and scratch files of their
 # sessions, kept apart so that build/handoff holds nothing else
@@ -13,21 +14,25 @@ HANDOFF_CHECK := $(PYTHON_EXE) scripts/check_handoff.py
 
 # Routed results of each revision and level
 HANDOFF_RESULTS_base_csc_slice ?= $(BUILD_DIR)/csc_slice
-HANDOFF_RESULTS_base_csc_die ?= $(BUILD_DIR)/csc_die
+HANDOFF_RESULTS_base_csc_die ?= $(BUILD_DIR)/csc_die_mend
 HANDOFF_RESULTS_respin_csc_slice ?= $(BUILD_DIR)/csc_slice_respin
 HANDOFF_RESULTS_respin_csc_die ?= $(BUILD_DIR)/csc_die_respin
 HANDOFF_RESULTS_b_csc_slice ?= $(BUILD_DIR)/csc_slice_b
 HANDOFF_RESULTS_b_csc_die ?= $(BUILD_DIR)/csc_die_b
 
-# Reports delivered with the respin, and the goals that write them. They are
-# taken as built, so that a missing one stops the hand-off instead of
-# starting a layout run.
-HANDOFF_XOR_csc_slice ?= $(BUILD_DIR)/xor/csc_slice.txt
-HANDOFF_XOR_csc_die ?= $(BUILD_DIR)/xor/csc_die.txt
-HANDOFF_XOR_GOAL_csc_slice := xor-slice
-HANDOFF_XOR_GOAL_csc_die := xor-die
-HANDOFF_SPARES_csc_slice ?= $(BUILD_DIR)/spares/csc_slice_respin.txt
-HANDOFF_SPARES_csc_die ?= $(BUILD_DIR)/spares/csc_die_respin.txt
+# Reports delivered with each level changed in metal only, as
+# REVISION_LEVEL, and the goals that write them. They are taken as built, so
+# that a missing one stops the hand-off instead of starting a layout run.
+HANDOFF_METAL := respin_csc_slice respin_csc_die base_csc_die
+HANDOFF_XOR_respin_csc_slice ?= $(BUILD_DIR)/xor/csc_slice.txt
+HANDOFF_XOR_respin_csc_die ?= $(BUILD_DIR)/xor/csc_die.txt
+HANDOFF_XOR_base_csc_die ?= $(BUILD_DIR)/xor/csc_die_mend.txt
+HANDOFF_XOR_GOAL_respin_csc_slice := xor-slice
+HANDOFF_XOR_GOAL_respin_csc_die := xor-die
+HANDOFF_XOR_GOAL_base_csc_die := xor-mend
+HANDOFF_SPARES_respin_csc_slice ?= $(BUILD_DIR)/spares/csc_slice_respin.txt
+HANDOFF_SPARES_respin_csc_die ?= $(BUILD_DIR)/spares/csc_die_respin.txt
+HANDOFF_SPARES_base_csc_die ?= $(BUILD_DIR)/spares/csc_die_mend.txt
 HANDOFF_SPARES_GOAL := spare-usage
 
 # Kit Liberty of each corner
@@ -70,7 +75,7 @@ endef
 HANDOFF_READER := openroad -no_splash -threads 1 -exit
 handoff_check = $(HANDOFF_CHECK) --level $(2) --dir $(3) --def $(HANDOFF_RESULTS_$(1)_$(2))/8_final.def \
   --libs $(HANDOFF_LIBS_$(1)_$(2)_slow) --lefs $(HANDOFF_LEFS_$(1)_$(2)) --session "$(PNR)" \
-  --reader "$(HANDOFF_READER)" --work $(4) $(if $(filter respin,$(1)),--xor --spares)
+  --reader "$(HANDOFF_READER)" --work $(4) $(if $(filter $(1)_$(2),$(HANDOFF_METAL)),--xor --spares)
 
 # Constraints that the timing models are written with: the flow's own, as
 # for the slice's views in the die's flow, which leave the scan pins free.
@@ -104,7 +109,7 @@ endef
 define handoff_level
 HANDOFF_VIEWS_$(1)_$(2) := $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.odb .gds .lef .v .spef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) \
-  $(if $(filter respin,$(1)),_xor.txt _spares.txt))
+  $(if $(filter $(1)_$(2),$(HANDOFF_METAL)),_xor.txt _spares.txt))
 
 # Timing models, one corner a session, and the abstract from the slow one
 $(HANDOFF_WORK)/stamps/$(1)/$(2)/timing: $(HANDOFF_RESULTS_$(1)_$(2))/8_final.odb \
@@ -174,12 +179,16 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(fore
     $(HANDOFF_RESULTS_$(revision)_$(level))/8_final.$(suffix),$(HANDOFF_DIR)/$(revision)/$(level)/$(level).$(suffix),\
     $(HANDOFF_RESULTS_$(revision)_$(level))/8_final.$(suffix),)))))
 
-# Copy the layer XOR and the spare usage of the respin
-$(foreach level,$(HANDOFF_LEVELS),\
-  $(eval $(call handoff_copy,$(HANDOFF_WORK)/stamps/respin/$(level)/xor,$(HANDOFF_XOR_$(level)),\
-    $(HANDOFF_DIR)/respin/$(level)/$(level)_xor.txt,,$(HANDOFF_XOR_GOAL_$(level))))\
-  $(eval $(call handoff_copy,$(HANDOFF_WORK)/stamps/respin/$(level)/spares,$(HANDOFF_SPARES_$(level)),\
-    $(HANDOFF_DIR)/respin/$(level)/$(level)_spares.txt,,$(HANDOFF_SPARES_GOAL))))
+# Copy the layer XOR and the spare usage of each level changed in metal
+handoff_revision = $(firstword $(subst _, ,$(1)))
+handoff_level_of = $(patsubst $(call handoff_revision,$(1))_%,%,$(1))
+$(foreach pair,$(HANDOFF_METAL),\
+  $(eval $(call handoff_copy,$(HANDOFF_WORK)/stamps/$(call handoff_revision,$(pair))/$(call handoff_level_of,$(pair))/xor,\
+    $(HANDOFF_XOR_$(pair)),$(HANDOFF_DIR)/$(call handoff_revision,$(pair))/$(call handoff_level_of,$(pair))/$(call handoff_level_of,$(pair))_xor.txt,,\
+    $(HANDOFF_XOR_GOAL_$(pair))))\
+  $(eval $(call handoff_copy,$(HANDOFF_WORK)/stamps/$(call handoff_revision,$(pair))/$(call handoff_level_of,$(pair))/spares,\
+    $(HANDOFF_SPARES_$(pair)),$(HANDOFF_DIR)/$(call handoff_revision,$(pair))/$(call handoff_level_of,$(pair))/$(call handoff_level_of,$(pair))_spares.txt,,\
+    $(HANDOFF_SPARES_GOAL))))
 
 .PHONY: handoff handoff-base handoff-respin handoff-b slice-handoff die-handoff slice-respin-handoff die-respin-handoff
 .PHONY: slice-b-handoff die-b-handoff
@@ -260,7 +269,7 @@ handoff-selftest: handoff-base-csc_slice handoff-base-csc_die handoff-respin-csc
 	$(call handoff_case,sdc_unknown,base,$(call handoff_break,base,csc_slice_shift.sdc,sed 's|^set outside \[list .*|set outside [at_mean_arrival clk]|' $(call handoff_source,base)/csc_slice_shift.sdc),csc_slice_shift.sdc read back with: .*at_mean_arrival)
 	$(call handoff_case,sdc_budget,base,$(call handoff_break,base,csc_slice_func.sdc,sed '/drain_valid drain_data/d' $(call handoff_source,base)/csc_slice_func.sdc),csc_slice_func.sdc has 33 output ports missing set_output_delay)
 	$(call handoff_case,xor_difference,respin,$(call handoff_break,respin,csc_slice_xor.txt,awk '/^1\/0 /{$$5 = 3} {print}' $(call handoff_source,respin)/csc_slice_xor.txt),csc_slice_xor.txt shows 3 differences on layer 1/0)
-	$(call handoff_case,spares_fail,respin,$(call handoff_break,respin,csc_slice_spares.txt,sed 's/^spare usage: PASS$$/spare usage: FAIL: flop/' $(call handoff_source,respin)/csc_slice_spares.txt),csc_slice_spares.txt does not end in a pass)
+	$(call handoff_case,spares_fail,respin,$(call handoff_break,respin,csc_slice_spares.txt,sed 's/^spare usage: .*$$/spare usage: FAIL: flop/' $(call handoff_source,respin)/csc_slice_spares.txt),csc_slice_spares.txt does not end in a pass or a miss listed)
 	$(call handoff_case,spares_missing,respin,rm csc_slice_spares.txt && grep -v csc_slice_spares.txt $(call handoff_source,respin)/manifest.sha256 > manifest.new && mv manifest.new manifest.sha256,manifest does not list csc_slice_spares.txt)
 	@echo "   every broken copy failed"
 

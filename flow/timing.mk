@@ -1,7 +1,7 @@
 # Flat timing of the die and clock reports at the port registers
 
 TIMING_DIR = $(BUILD_DIR)/timing
-TIMING_DIE_DIR ?= $(BUILD_DIR)/csc_die
+TIMING_DIE_DIR ?= $(BUILD_DIR)/csc_die_mend
 TIMING_SLICE_DIR ?= $(BUILD_DIR)/csc_slice
 TIMING_DIE_SPEF ?= $(TIMING_DIE_DIR)/8_final.spef
 TIMING_SLICE_SPEF ?= $(TIMING_SLICE_DIR)/8_final.spef
@@ -119,6 +119,8 @@ record_libs_csc_slice_b_slow = $(record_libs_csc_slice_slow)
 record_libs_csc_slice_b_fast = $(record_libs_csc_slice_fast)
 record_libs_csc_die_b_slow = $(SLOW_LIBS) $(MACRO_LIBS) $(BUILD_DIR)/csc_slice_b/views/csc_slice_slow.lib
 record_libs_csc_die_b_fast = $(FAST_LIBS) $(MACRO_LIBS) $(BUILD_DIR)/csc_slice_b/views/csc_slice_fast.lib
+# The base die is signed off on its top changed in metal
+record_db_csc_die = $(BUILD_DIR)/csc_die_mend/8_final.odb
 record_side_slow := max
 record_side_fast := min
 
@@ -128,7 +130,7 @@ define record_run
 	@mkdir -p $(RECORD_DIR)
 	@env RECORD_SIDE=$(record_side_$(3)) RECORD_OUT=$(RECORD_DIR)/$(1)_$(2)_$(3).tsv RECORD_THREADS=$(TIMING_THREADS) \
 	  RECORD_LEFS="$(record_lefs_$(1))" RECORD_LIBS="$(record_libs_$(1)_$(3))" \
-	  RECORD_DB=$(BUILD_DIR)/$(1)/8_final.odb RECORD_SPEF=$(BUILD_DIR)/signoff/$(1)/parasitics/$(signoff_corner_$(3)).spef \
+	  RECORD_DB=$(or $(record_db_$(1)),$(BUILD_DIR)/$(1)/8_final.odb) RECORD_SPEF=$(BUILD_DIR)/signoff/$(1)/parasitics/$(signoff_corner_$(3)).spef \
 	  RECORD_SDC=$(BUILD_DIR)/signoff/$(1)/timing/$(2)/$(signoff_corner_$(3))/effective.sdc \
 	  $(PNR) $(FLOW_DIR)/common/path_records.tcl > $(RECORD_DIR)/$(1)_$(2)_$(3).log 2>&1 || \
 	  { tail -5 $(RECORD_DIR)/$(1)_$(2)_$(3).log; echo "path records of $(1) $(2) $(3) failed" >&2; exit 1; }

@@ -1,4 +1,4 @@
-# Layer XOR of base and respin
+# Layer XOR of each level changed in metal against its base
 
 XOR_DIR := $(BUILD_DIR)/xor
 
@@ -6,18 +6,23 @@ layer_xor = $(PYTHON_EXE) scripts/layer_xor.py --tech $(LAYOUT_TECH) --lef $(TEC
 
 # Base and changed layout of each level. Another level joins with its
 # name in XOR_LEVELS and the three variables below.
-XOR_LEVELS := slice die
+XOR_LEVELS := slice die mend
 XOR_DESIGN_slice := csc_slice
 XOR_BASE_slice := $(BUILD_DIR)/csc_slice/8_final.gds
 XOR_CHANGED_slice := $(BUILD_DIR)/csc_slice_respin/8_final.gds
 XOR_DESIGN_die := csc_die
 XOR_BASE_die := $(BUILD_DIR)/csc_die/8_final.gds
 XOR_CHANGED_die := $(BUILD_DIR)/csc_die_respin/8_final.gds
+XOR_DESIGN_mend := csc_die
+XOR_BASE_mend := $(BUILD_DIR)/csc_die/8_final.gds
+XOR_CHANGED_mend := $(BUILD_DIR)/csc_die_mend/8_final.gds
+XOR_REPORT_mend := csc_die_mend
 
 # The layouts are taken as built, so that a missing one fails the check
-# instead of starting a rebuild. Both levels change their metal in the
-# respin, so a changed layout that is the base's file byte for byte is
-# stale and fails.
+# instead of starting a rebuild. Every level here changes its metal, so a
+# changed layout that is the base's file byte for byte is stale and fails.
+# The report is named after the design, or XOR_REPORT_LEVEL where two
+# levels share a design.
 #   $(call xor_level,LEVEL)
 define xor_level
 .PHONY: xor-$(1)
@@ -26,7 +31,7 @@ xor-$(1):
 	@echo "== layer XOR of $(XOR_DESIGN_$(1))"
 	@if cmp -s $(XOR_BASE_$(1)) $(XOR_CHANGED_$(1)); then \
 	  echo "layer XOR: FAIL: $(XOR_CHANGED_$(1)) is the base layout byte for byte, not the revision" >&2; exit 1; fi
-	$(layer_xor) --base $(XOR_BASE_$(1)) --changed $(XOR_CHANGED_$(1)) --report $(XOR_DIR)/$(XOR_DESIGN_$(1)).txt
+	$(layer_xor) --base $(XOR_BASE_$(1)) --changed $(XOR_CHANGED_$(1)) --report $(XOR_DIR)/$(or $(XOR_REPORT_$(1)),$(XOR_DESIGN_$(1))).txt
 endef
 
 $(foreach level,$(XOR_LEVELS),$(eval $(call xor_level,$(level))))

@@ -1,14 +1,18 @@
-# csc_die sign-off: eight hardened slices and the top logic
+# csc_die sign-off: eight hardened slices of release 1.0 and the routed
+# top of release 1.0 with its two changes in metal (view cut at a stop, APB
+# access across a core reset)
 include = "signoff/csc_die.limits.toml"
 design = "designs/csc_die.json"
 
 [vars]
 slice_views = "build/csc_slice/views"
 
+# The patches change the top's sequencer and core registers, so the
+# patched top is synthesized again for the comparison
 [files]
-synth = "build/csc_die/synth/csc_die.v"
-def = "build/csc_die/8_final.def"
-gds = "build/csc_die/8_final.gds"
+synth = "build/csc_die_mend/synth/csc_die.v"
+def = "build/csc_die_mend/8_final.def"
+gds = "build/csc_die_mend/8_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -86,3 +90,11 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "with test_mode at 1 the reset bypass drives each domain's flops from the pin, which the tester sets as a control input of the scan test; its paths keep the constraints' bound of one shift period"
+
+# Metal only. The top's spares are connected on the routed top of release
+# 1.0 and no cell is added, moved or removed, which base_layers holds for
+# the layers below M1. The changed nets are rerouted on every layer from M2
+# to M7, so no metal layer is listed.
+[frozen]
+start = "build/csc_die/8_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]

@@ -2,14 +2,14 @@
 
 SCAN_DIR := build/scan
 SCAN_SLICE_NETLIST ?= build/csc_slice/8_final.v
-SCAN_DIE_NETLIST ?= build/csc_die/8_final.v
+SCAN_DIE_NETLIST ?= build/csc_die_mend/8_final.v
 SCAN_SLICE_RECORD ?= build/csc_slice/logs/place.log
 SCAN_DIE_RECORD ?= build/csc_die/logs/place.log
 SCAN_SEED ?= 1
 SCAN_LIBS ?= $(SLOW_LIBS)
 SCAN_PYTHON ?= python3
 SCAN_MODELS := $(sort $(wildcard tb/models/*.v)) $(sort $(wildcard rtl/macros/*.v))
-SCAN_RTL := $(sort $(wildcard rtl/*.v))
+SCAN_RTL := $(addprefix build/csc_die_mend/,$(sort $(wildcard rtl/*.v)))
 SCAN_INPUTS = $(SCAN_SLICE_NETLIST) $(SCAN_DIE_NETLIST) $(SCAN_SLICE_RECORD) $(SCAN_DIE_RECORD)
 
 .PHONY: scan-shift four-state-check scan-selftest
