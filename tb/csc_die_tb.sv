@@ -1,7 +1,9 @@
 // Die testbench
 
-// STEPPING_B carries the respin, and RESPIN takes both changes, as in the model, so that the
-// order of the files does not matter
+// STEPPING_B carries the respin, and RESPIN takes both changes of the slice, as in the model, so
+// that the order of the files does not matter. TOP_MENDS is the top's two changes (view cut at a
+// stop, APB access across a core reset), which every die carries: the mended base and the respin
+// in metal, stepping B in its RTL.
 `ifdef STEPPING_B
 `ifndef RESPIN
 `define RESPIN
@@ -13,6 +15,9 @@
 `endif
 `ifndef RESPIN_STICKY
 `define RESPIN_STICKY
+`endif
+`ifndef TOP_MENDS
+`define TOP_MENDS
 `endif
 `endif
 
@@ -423,7 +428,7 @@ module csc_die_tb;
         test_name != "ties" && test_name != "saturation" && test_name != "period" && test_name != "resets" &&
         test_name != "registers" && test_name != "review" && test_name != "burst" && test_name != "soak" &&
         test_name != "view_cut" && test_name != "reset_access"
-`ifdef RESPIN
+`ifdef TOP_MENDS
         && test_name != "reset_slow_pclk"
 `endif
 `ifdef RESPIN_TIE
@@ -441,7 +446,7 @@ module csc_die_tb;
       else if (test_name == "respin_sticky")
         fail("run respin_sticky is not built in without the define RESPIN_STICKY or RESPIN");
       else if (test_name == "reset_slow_pclk")
-        fail("run reset_slow_pclk is not built in without the define RESPIN");
+        fail("run reset_slow_pclk is not built in without the define TOP_MENDS or RESPIN");
       else if (test_name.substr(0, 5) == "store_")
         fail($sformatf("run %s is not built in without the define STEPPING_B", test_name));
       else

@@ -3,16 +3,21 @@
 SIM_DIR := build/tb
 SIM_RUNS := workload band border window ties saturation period resets registers review burst
 
-# Runs of changes that the respin and stepping B make, which 1.0 fails. Their checks join the runs
-# period and resets of those builds, so that the sign-off bench keeps to its number of runs.
-SIM_RUNS_MENDED := view_cut reset_access
+# Runs of the top's two changes, which every die carries (the mended base and the respin in metal,
+# stepping B in its RTL). The checks of view_cut and reset_access also join the runs period and
+# resets, so that the sign-off bench keeps to its number of runs.
+SIM_RUNS_MENDED := view_cut reset_access reset_slow_pclk
 SIM_PERIOD_NS := 1.111
 SIM_SEED := 1
 SIM_JOBS ?= 4
 SIM_MODEL := model/csc_model.sv
 SIM_BENCH := tb/csc_die_tb.sv
 SIM_CELLS := $(sort $(wildcard tb/models/*.v))
-SIM_SOURCES = $(SIM_MODEL) $(SIM_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(SIM_BENCH)
+# The base bench runs on the mended base: release 1.0's RTL with the top's two changes, patched
+# as the die's metal-only revision patches it
+SIM_DEFINES_BASE := TOP_MENDS
+SIM_RTL_BASE := $(addprefix $(CURDIR)/build/csc_die_mend/,$(RTL_FILES))
+SIM_SOURCES = $(SIM_MODEL) $(SIM_CELLS) $(MACRO_MODELS) $(SIM_RTL_BASE) $(SIM_BENCH)
 SIM_DEPENDS = $(SIM_SOURCES) $(wildcard tb/*.svh)
 
 # The verdict is the last line the bench printed itself, before the simulator's own report
@@ -46,7 +51,7 @@ define sim_build
 endef
 
 $(SIM_DIR)/verilator/Vtb: $(SIM_DEPENDS)
-	$(call sim_build,$(SIM_DIR),,$(RTL_FILES))
+	$(call sim_build,$(SIM_DIR),$(SIM_DEFINES_BASE),$(SIM_RTL_BASE))
 
 sim-build: $(SIM_DIR)/verilator/Vtb
 
@@ -122,7 +127,7 @@ sim-b: $(SIM_DIR_B)/verilator/Vtb
 # The same runs in the four-state simulator, whose command and options come from the tools include
 $(SIM_DIR)/sources.f: $(SIM_DEPENDS)
 	@mkdir -p $(SIM_DIR)
-	@printf "%s\n" +incdir+tb $(SIM_SOURCES) > $@
+	@printf "%s\n" +incdir+tb $(addprefix +define+,$(SIM_DEFINES_BASE)) $(SIM_SOURCES) > $@
 
 sim-four-state: $(SIM_DIR)/sources.f
 	@passed=0; missed=0; failed=0; prefix=sim; \

@@ -1102,7 +1102,7 @@ task automatic test_soak();
     fail($sformatf("%0d count requests dropped: %s", drops, by_slice));
 endtask
 
-`ifdef RESPIN_TIE
+`ifdef TOP_MENDS
 // Hand counts of one run are checked at the drains of that run alone
 function automatic void forget_hand();
   stim.hand_view.delete();
@@ -1112,7 +1112,6 @@ function automatic void forget_hand();
   stim.hand_value.delete();
 endfunction
 
-`ifdef RESPIN
 // Start the next case of a joined run from a core reset, as after power-up
 task automatic next_case(string name);
   core_reset(40);
@@ -1121,8 +1120,9 @@ task automatic next_case(string name);
   forget_hand();
   trim_fill(32'h0000_1000);
 endtask
-
 `endif
+
+`ifdef RESPIN_TIE
 
 // Two hits of 1,500 side by side in one row, the given column first
 function automatic void tie_pair(int slice, int first_at, int second_at, int row, int first_col, int second_col, int stamp);
@@ -1804,7 +1804,7 @@ task automatic test_reset_access();
                    reads_wrong, read_wrong));
 endtask
 
-`ifdef RESPIN
+`ifdef TOP_MENDS
 // APB writes that wait for the core across a core reset, with pclk at 10 MHz (outside the
 // requirements' 100 MHz), so that the APB side sees the core's ready low only after the 64-cycle
 // hold-off has ended. The core must still hold ready low while the request is high, and so take no
@@ -1989,7 +1989,7 @@ initial begin
   wait (bench_ready);
   if (test_name == "period") begin
     test_period();
-`ifdef RESPIN
+`ifdef TOP_MENDS
     next_case("view_cut");
     test_view_cut();
 `endif
@@ -2005,7 +2005,7 @@ initial begin
     next_case("store_flush");
     test_store_flush();
 `endif
-`ifdef RESPIN
+`ifdef TOP_MENDS
     next_case("reset_access");
     test_reset_access();
 `endif
@@ -2062,7 +2062,7 @@ initial begin
   end
 end
 
-`ifdef RESPIN
+`ifdef TOP_MENDS
 initial begin
   wait (bench_ready);
   if (test_name == "reset_slow_pclk") begin
