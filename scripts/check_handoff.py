@@ -385,8 +385,8 @@ def check_spares(check, path, level):
         return
     if not re.search(r"\b" + re.escape(level) + r"\b", lines[0]):
         check.fault(f"{name} does not name {level} in its first line")
-    if not lines[-1].endswith("PASS"):
-        check.fault(f"{name} does not end in a pass: {lines[-1]}")
+    if not lines[-1].endswith("PASS") and not lines[-1].startswith("spare usage: MISS listed as "):
+        check.fault(f"{name} does not end in a pass or a miss listed in the pending list: {lines[-1]}")
     else:
         print(f"  {lines[0]}, {lines[-1]}", flush=True)
 

@@ -325,6 +325,43 @@ def reach(points, free, roles):
     return result
 
 
+REACH_FIGURE = re.compile(r"Figures:\s*reach_left_um=(\d+(?:\.\d+)?)\s*$")
+
+
+def listed_reach(path, key):
+    """Reach figure of the pending row under the key, or None where none is listed"""
+    rows = [line.rstrip("\r\n").split(None, 1) for line in read_text(path, "pending list").splitlines()]
+    reasons = [row[1] if len(row) > 1 else "" for row in rows if row and row[0] == key]
+    if not reasons:
+        return None
+    if len(reasons) > 1:
+        raise CannotRun(f"{path} lists {key} {len(reasons)} times")
+    figure = REACH_FIGURE.search(reasons[0])
+    if not figure:
+        raise CannotRun(f"the row {key} of {path} does not end in 'Figures: reach_left_um=VALUE'")
+    return float(figure.group(1))
+
+
+def judge_reach(left, limit, pending, key):
+    """Verdict on the reach left, held to the limit and to a listed miss:
+    (failure or None, note)"""
+    listed = listed_reach(pending, key)
+    shown = round(left, 1)
+    if shown <= limit:
+        if listed is not None:
+            return (f"reach left {distance_text(left)} um meets the {limit:g} um target, but {pending} still"
+                    f" lists {key}", None)
+        return None, f"reach left {distance_text(left)} um, within the {limit:g} um target"
+    if listed is None:
+        return (f"reach left {distance_text(left)} um misses the {limit:g} um target, and {pending} lists no"
+                f" row {key}", None)
+    if shown > listed:
+        return (f"reach left {distance_text(left)} um is worse than the {listed:g} um that {key} in {pending}"
+                f" lists", None)
+    return None, (f"MISS listed: reach left {distance_text(left)} um misses the {limit:g} um target;"
+                  f" {pending} lists it as {key} at {listed:g} um")
+
+
 def distance_text(value):
     return "none" if math.isinf(value) else f"{value:.1f}"
 
@@ -513,10 +550,26 @@ def level(options):
                      f" ({points[farthest][0]:.2f}, {points[farthest][1]:.2f})")
     lines.append("")
 
+    # The reach left, held to the requirements' target
+    reach_key = f"spare-{options.design}_{options.revision}"
+    reach_failure, reach_note = judge_reach(after["every role"][0], options.reach_limit, options.pending, reach_key)
+    lines.append(f"Reach target: a flop and a gate group within {options.reach_limit:g} um of every logic cell")
+    if reach_failure:
+        failures.append(reach_failure)
+    else:
+        lines.append(f"  {reach_note}")
+    listed_miss = bool(reach_note and reach_note.startswith("MISS"))
+    lines.append("")
+
     # Verdict
     for failure in failures:
         lines.append(f"FAIL {failure}")
-    lines.append(f"spare usage: {'FAIL' if failures else 'PASS'}")
+    if failures:
+        lines.append("spare usage: FAIL")
+    elif listed_miss:
+        lines.append(f"spare usage: MISS listed as {reach_key} in {options.pending}")
+    else:
+        lines.append("spare usage: PASS")
     os.makedirs(os.path.dirname(os.path.abspath(options.report)), exist_ok=True)
     with open(options.report, "w") as report:
         report.write("\n".join(lines) + "\n")
@@ -528,7 +581,9 @@ def level(options):
                 f"{100 * all_area / cell_area:.2f}%", f"{100 * free_area / cell_area:.2f}%",
                 distance_text(before["every role"][0]), distance_text(after["every role"][0]),
                 f"{len(flops) - len(changed_flops)}/{len(flops)}", "same" if not (added or removed or moved) else "CHANGED",
-                "FAIL" if failures else "PASS"]) + "\n")
+                "FAIL" if failures else "LISTED" if listed_miss else "PASS"]) + "\n")
+    if listed_miss:
+        print(reach_note)
     for line in lines[-len(failures) - 1:]:
         print(line)
     print(f"spare usage: wrote {options.report}")
@@ -540,6 +595,7 @@ def summary(options):
               "reach_base_um", "reach_left_um", "flops_kept", "placement", "result"]
     rows = []
     failed = False
+    listed = 0
     for path in options.lines:
         if not os.path.isfile(path):
             design, _, revision = os.path.basename(path).rsplit(".", 1)[0].rpartition("_")
@@ -551,7 +607,8 @@ def summary(options):
         if len(words) != len(header):
             raise CannotRun(f"{path} holds {len(words)} fields, not {len(header)}")
         rows.append(words)
-        failed = failed or words[-1] != "PASS"
+        failed = failed or words[-1] not in ("PASS", "LISTED")
+        listed += words[-1] == "LISTED"
     with open(options.out, "w") as out:
         out.write("\n".join(table(header, rows)) + "\n")
     print("\n".join(table(header, rows)))
@@ -559,7 +616,10 @@ def summary(options):
     if failed:
         print("spare usage: FAIL, a level failed or did not run")
         return 1
-    print("spare usage: PASS")
+    if listed:
+        print(f"spare usage: PASS, with {listed} reach misses listed in the pending list (result LISTED)")
+    else:
+        print("spare usage: PASS")
     return 0
 
 
@@ -578,6 +638,10 @@ def main():
                      help="CHANGE=RECORD, the spare record of a revision that made the change alone")
     one.add_argument("--report", required=True)
     one.add_argument("--line", help="file for the level's line of the summary")
+    one.add_argument("--reach-limit", type=float, required=True,
+                     help="um from every logic cell to a free spare of every role (requirements, Targets)")
+    one.add_argument("--pending", required=True,
+                     help="pending list, whose row spare-DESIGN_REVISION may list a reach miss with its figure")
     every = commands.add_parser("summary", help="one line per level and revision")
     every.add_argument("--out", required=True)
     every.add_argument("lines", nargs="+")
