@@ -24,7 +24,7 @@ Clocks and resets
      - Core clock, 900 MHz, at the middle of the west edge. The die's own
        tree balances it to every slice and top flop.
    * - ``pclk``
-     - APB clock, 100 MHz, with no phase relation to ``clk``
+     - APB clock, 45 to 100 MHz, with no phase relation to ``clk``
    * - ``rst_n``
      - Core reset, active low. It may be asserted and released at any time,
        because it is taken through a reset synchronizer on ``clk``.
@@ -143,13 +143,32 @@ grid and 1% inside each slice), so any drop in the package and the bumps
 comes on top of it. The macro power assumed for it is given in the
 specification, under Power.
 
+Base
+----
+
+The base is release 1.0's slice and its die, whose top takes two changes in
+metal from its spare cells:
+
+- A stop whose first untaken hit is in the first cycle of a view keeps the
+  view before it, which is drained on schedule.
+- After a core reset, APB accesses complete with PSLVERR for at least 64
+  core cycles, until the core side is ready. An access that meets a core
+  reset completes with PSLVERR and no effect, or with the core's answer
+  (interface, Where requests meet).
+
+The die adds and moves no cell, and keeps release 1.0's clock tree, scan
+chains, pins, outline and every layer below M1, which the layer XOR in
+``build/handoff/base/csc_die/`` shows. Its netlist, routing, SPEF and GDS
+are new.
+
 Respin
 ------
 
-The respin changes metal only, and only inside the slice. It adds and moves
-no cell, and leaves the clock tree, the scan chains, the pins and the outline
-as they were. Every layer below M1 matches the base GDS at both levels,
-which the layer XOR in the respin's hand-off folders shows.
+The respin changes metal only. Inside the slice it adds and moves no cell,
+and leaves the clock tree, the scan chains, the pins and the outline as they
+were; its die's top is the base's. Every layer below M1 matches release
+1.0's GDS at both levels, which the layer XOR in the respin's hand-off
+folders shows.
 
 What stays the same for the chip:
 
@@ -162,10 +181,8 @@ What stays the same for the chip:
    * - Pins and outline
      - The same LEF, byte for byte, at both levels
    * - Die top
-     - The same placement and layers below M1. Three spare cells of the top
-       are connected in metal for the view cut at a stop and the APB
-       crossing across a core reset, so the netlist, routing and SPEF are
-       new
+     - The base's, with the same two changes in the same spare cells (the
+       same DEF)
    * - Timing views
      - New Liberty files, to be swapped in. The die's port timing and the
        budgets are unchanged: the die's setup and hold slack through the
@@ -189,13 +206,6 @@ What changes for firmware:
   alternate. A sum of counts over both tied pixels is the
   same as in the base, and a reconstruction that assumed the lower pixel
   must not.
-- A stop whose first untaken hit is in the first cycle of a view no longer
-  loses the view before it. That view is drained on schedule.
-- After a core reset, APB accesses complete with PSLVERR for at least 64
-  core cycles, until the core side is ready. An access that meets a core
-  reset completes with PSLVERR and no effect, or with the core's answer
-  (interface, Where requests meet). Release 1.0's base can instead carry
-  out an access that it refused, or answer a read with 0.
 
 Either slice change can ship alone. ``make eco-tie`` and ``make eco-sticky``
 build the slice with one change, and each is signed off at slice level, as
@@ -244,4 +254,4 @@ What changes for firmware:
   traffic keeps it at or below 15, against a store of 16 entries.
 - ``STATUS`` bit 8 is the sticky saturation bit, ties alternate, the stop in
   a view's first cycle keeps the view before it, and APB accesses that meet
-  a core reset behave, as in the respin (above).
+  a core reset behave, as in the base and the respin (above).

@@ -39,7 +39,7 @@ Die ports
    * - ``pclk``
      - in
      - west
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 45 to 100 MHz, asynchronous to ``clk``
    * - ``presetn``
      - in
      - west
@@ -383,12 +383,14 @@ APB and the clock-domain crossing
 
 One access is served at a time. The completer holds ``apb_pready`` low while
 the access crosses to the core domain and back. At 900 MHz and 100 MHz the
-access phase lasts at most the ``pclk`` cycles below, counted from the
-cycle in which ``apb_penable`` rises to the one with ``apb_pready`` high.
-Each figure is the bench's (runs ``registers`` and ``workload``) with one
-cycle added for a synchronizer that resolves a cycle late. The first access
+access phase lasts at most the ``pclk`` cycles below, counted as the APB
+standard counts it: from the cycle in which ``apb_penable`` rises to the
+one with ``apb_pready`` high, both included. Each figure is the longest
+that the bench saw (runs ``registers`` and ``workload``) with one cycle
+added for a synchronizer that resolves a cycle late. The first access
 after ``presetn`` can take 3 cycles more, while the APB side waits for the
-acknowledge to fall.
+acknowledge to fall, and after a ``presetn`` that cut a ``TRIM_FILL``,
+until that fill has ended.
 
 .. list-table::
    :header-rows: 1
@@ -396,24 +398,25 @@ acknowledge to fall.
    * - Access
      - Longest access phase (``pclk`` cycles)
    * - Top register other than ``TRIM_FILL``
-     - 6
+     - 7
    * - Slice register or trim word
-     - 9
+     - 10
    * - ``TRIM_FILL``
-     - 236
+     - 237
 
 ``apb_prdata`` is valid, and ``apb_pslverr`` is meaningful, only in the
 cycle with ``apb_psel``, ``apb_penable`` and ``apb_pready`` all 1.
 
 The crossing is a four-phase handshake of levels, request and acknowledge,
 each through a two-flop synchronizer. The core side raises a ready level
-once it has seen the request low after its reset, and in the respin and
-stepping B not before 64 core cycles after the reset has ended. Ready then
-stays low for at least 67 core cycles, longer than the three ``pclk``
-cycles that the APB side needs to see it low at 100 MHz. While the APB side
-sees ready low (the core is in reset or has not yet seen the request low),
-every access completes with PSLVERR and no effect. The core's answer
-registers are not reset by ``rst_n`` in the respin and stepping B, so they
+once it has seen the request low after its reset, and not before 64 core
+cycles after the reset has ended. Ready then stays low for at least 67
+core cycles (74 ns). At a ``pclk`` of 45 MHz and above that covers the
+three ``pclk`` cycles that the APB side needs to see it low and the three
+core cycles in which a request that the APB side started meanwhile reaches
+the core. While the APB side sees ready low (the core is in reset or has
+not yet seen the request low), every access completes with PSLVERR and no
+effect. The core's answer registers are not reset by ``rst_n``, so they
 hold the answer whose acknowledge is crossing when a core reset begins.
 
 Reset of one domain alone
@@ -461,11 +464,7 @@ Where requests meet
        value. No access is replayed when the reset ends. A trim write or
        ``TRIM_FILL`` that meets a core reset may have taken effect, in whole
        or in part, because the trim memory keeps its contents; write it
-       again. Release 1.0's base does not hold ready low for 64 cycles and
-       resets its answer registers: an access set up in the few cycles
-       before a short core reset can complete with PSLVERR and still be
-       carried out after the reset, and a read answered before the reset can
-       complete without error and with data 0.
+       again.
    * - APB access and an APB reset
      - The access is abandoned on the APB side. A write may or may not have
        taken effect, and no later access is affected.
@@ -492,7 +491,6 @@ Where requests meet
        is made, and that view is lost and not drained. A stop whose first
        untaken hit is in the first cycle of the next view leaves the view
        before it whole, and that view is cut and drained on schedule.
-       Release 1.0's base loses that view as well.
    * - A border decision and a held entry
      - Every decision for a key is in the north slice when the key
        resolves, W + 8 cycles after its arrival in the window. Mine drops
