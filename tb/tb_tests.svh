@@ -1102,7 +1102,15 @@ task automatic test_soak();
     fail($sformatf("%0d count requests dropped: %s", drops, by_slice));
 endtask
 
+// The tie runs and the joined runs of the top's changes forget the hand counts of a case
 `ifdef TOP_MENDS
+`define TB_FORGET_HAND
+`endif
+`ifdef RESPIN_TIE
+`define TB_FORGET_HAND
+`endif
+
+`ifdef TB_FORGET_HAND
 // Hand counts of one run are checked at the drains of that run alone
 function automatic void forget_hand();
   stim.hand_view.delete();
@@ -1111,7 +1119,9 @@ function automatic void forget_hand();
   stim.hand_bin.delete();
   stim.hand_value.delete();
 endfunction
+`endif
 
+`ifdef TOP_MENDS
 // Start the next case of a joined run from a core reset, as after power-up
 task automatic next_case(string name);
   core_reset(40);
