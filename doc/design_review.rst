@@ -286,8 +286,7 @@ layout flow are recorded in ``runs/``.
        cycle. A stop seen in a view's last cycle still loses that view.
      - Bench: ``+test=view_cut`` (the stop's first untaken hit in the last
        cycle of a view and in the first and second of the next), in the
-       respin's and stepping B's ``period``; on 1.0 a listed miss
-       (``sim-view_cut``).
+       base die's, the respin's and stepping B's ``period``.
    * - 21
      - A core reset shorter than a ``pclk`` cycle left ready low too
        briefly for the APB side to see, so an access refused with PSLVERR
@@ -299,8 +298,8 @@ layout flow are recorded in ``runs/``.
        and the answer registers are out of the core reset (interface,
        Where requests meet).
      - Bench: ``+test=reset_access`` (a 3-cycle core reset swept over 40
-       writes and 48 reads), in the respin's and stepping B's ``resets``;
-       on 1.0 a listed miss (``sim-reset_access``).
+       writes and 48 reads), in the base die's, the respin's and stepping
+       B's ``resets``; ``+test=reset_slow_pclk`` (pclk at 10 MHz).
    * - B1
      - A store entry of the old view that the read-modify-write takes at
        X + 46 has its write refused at X + 48, the drain's first cycle. The

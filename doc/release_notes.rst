@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 mends the base die (configuration ``csc_die``) in metal only:
+release 1.0's routed top takes the respin die's two changes of the top,
+from the same three spare cells of group ``spare_0_10``, with release 1.0's
+slice in its eight places.
+
+- A stop whose first untaken hit is in the first cycle of a view keeps the
+  view before it, which is drained on schedule.
+- An APB access that meets a core reset completes with PSLVERR and no
+  effect or with the core's answer. Ready stays low for at least 64 core
+  cycles after a core reset.
+
+The base die adds and moves no cell; every layer below M1 equals release
+1.0's (layer XOR, 17 layers), and its DEF equals the respin die's. Its
+netlist, SPEF, GDS, Liberty and SDC in ``build/handoff/base/csc_die/`` are
+new, with the layer XOR and the spare usage beside them. The base slice,
+the respin and stepping B are unchanged.
+
+The interface now gives ``pclk`` as 45 to 100 MHz, the range in which the
+ready's hold-off covers an access started across a core reset, gives the
+longest access phases in the APB standard's count (7, 10 and 237 cycles),
+and says that the first access after a ``presetn`` that cut a
+``TRIM_FILL`` waits until that fill has ended. The spare usage holds the
+reach of the spares left against 20 um: the respin slice and the tie
+revision (25.4 um) and both dies' top (23.8 um) miss it, and each miss
+stands in ``signoff/pending`` with its figure.
+
+Its RTL patches and layout scripts are those of commit ``b148ffc``, and
+its bench that of ``44cb62c``. Sign-off run 42 (`run record
+<../runs/025-base-die-mend.rst>`__) ran the sign-off command with
+``--record`` on all eight configurations, on run 39's layouts and the base
+die's changed top: ``csc_slice``, ``csc_slice_tie`` (again at ``44cb62c``,
+after a bench fix for the tie revision alone), ``csc_slice_sticky``,
+``csc_slice_respin``, ``csc_die`` and ``csc_die_respin`` end in SIGNOFF
+PASS, both dies' ``[frozen]`` checks included (base die top +0.217 ns at
+SS, +0.006 ns at FF, 284.4 mW, mutants 30 of 30 and 16 of 20). Stepping
+B's two end in SIGNOFF OPEN on the outline goal alone. Every figure outside
+the base die equals run 39's. The own checks (run 43) passed on the same
+layouts, and the hand-off manifest was written again: only the base die's
+files and the spare reports changed.
+
 Release 1.2
 -----------
 
@@ -22,9 +65,7 @@ The respin slice takes 105 spare cells (1.0's respin took 45), and the
 respin die's top now takes 3 spare cells of its own. Stepping B's RTL takes
 the same mends at commit ``7c7358c`` and is laid out again, 0.432 um wider
 at both levels: slice 170.208 x 84.240 um (14,338 um2), die
-184.896 x 717.120 um (132,593 um2). On release 1.0's base the bench runs
-``view_cut`` and ``reset_access`` fail, and they stand in
-``signoff/pending`` with their figures, as ``burst`` does.
+184.896 x 717.120 um (132,593 um2).
 
 Its RTL, patches and layout scripts are those of commit ``d5eda1c``
 (``48297a9`` with a placement fix for stepping B's die on placed slice

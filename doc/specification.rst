@@ -556,7 +556,11 @@ close and are counted in the bank of their view, so the view before the stop,
 whose cut has already passed, is complete and is drained at its scheduled
 time. The view that the stop cuts short is lost, and its bank is cleared
 before it counts again. A stop that takes effect in the last cycle of a view
-comes before the cut, so that view is lost too and is not drained.
+comes before the cut, so that view is lost too and is not drained. A stop
+whose first untaken hit is in the first cycle of a view leaves the view
+before it complete, and that view is cut and drained on schedule
+(``eco/view_cut.patch``, which every die takes; ``rtl/``, release 1.0's
+RTL, cut only while running).
 ``STATUS.draining`` at the top is 1 from every cut until its drain has ended,
 and a start waits while it is 1, so a start never clears a bank that still
 waits for its drain. A core reset loses both views and any drain.
@@ -715,8 +719,15 @@ and the APB side starts no new request until it has seen the acknowledge
 low.
 
 Each side clears only its own level in its own reset. The core side raises a
-third level, ready, once it has seen the request low after its reset ended,
-and accepts a request only while ready is high. While the APB side sees ready
+third level, ready, once it has seen the request low after its reset ended
+and no earlier than 64 core cycles after that, and accepts a request only
+while ready is high. Ready then stays low for at least 67 core cycles, which
+covers an access that the APB side starts on a ready from before the reset
+at a ``pclk`` of 45 MHz and above (interface, APB and the clock-domain
+crossing). The core's read data and error registers are out of the core
+reset, so an answer whose acknowledge is crossing when the reset begins
+stays what the APB side takes. Release 1.0's RTL (``rtl/``) has neither;
+every die takes both as ``eco/apb_core_reset.patch`` (Respin). While the APB side sees ready
 low, it completes every access with PSLVERR and no effect, and after
 ``presetn`` it holds the first access (``apb_pready`` low) until it has seen
 the acknowledge fall. The acknowledge synchronizer on the APB side and the
@@ -1167,13 +1178,16 @@ Each change is a patch to the RTL under ``eco/``, which the build applies
 to a copy. The scripted ECO stage (``flow/csc_slice/eco.tcl``) connects
 spare cells on the final routed base slice and reroutes only the nets that
 it touches. Three slice revisions are built, so that either slice change
-can ship alone. The respin die (``flow/csc_die/eco.tcl``) is the base
-die's routed top with the respin slice in its eight places and two changes
-of the top's own in its spare cells: the view cut at a stop
-(``eco/view_cut.patch``) and the APB crossing across a core reset
-(``eco/apb_core_reset.patch``). Its stage holds the respin slice's abstract
-to the base's, which is the same file, times the top against the respin
-slice's models, then connects the spares and reroutes.
+can ship alone. Both dies are release 1.0's routed top with two changes of
+the top's own in its spare cells (``flow/csc_die/eco.tcl``): the view cut
+at a stop (``eco/view_cut.patch``) and the APB crossing across a core reset
+(``eco/apb_core_reset.patch``). The base die (``csc_die_mend``) keeps
+release 1.0's slice in its eight places, the respin die the respin slice.
+The stage holds the slice's abstract to the base's, which is the same
+file, times the top against the slice's models, then connects the spares
+and reroutes; both dies get the same top, DEF for DEF. The frozen
+``rtl/`` is release 1.0's RTL, from which the routed top was built; the
+base die's RTL is ``rtl/`` with the two patches.
 
 .. list-table::
    :header-rows: 1
@@ -1191,6 +1205,9 @@ slice's models, then connects the spares and reroutes.
    * - ``csc_slice_respin``
      - the tie toggle and the sticky bit
      - ``make eco-respin``
+   * - ``csc_die_mend`` (configuration ``csc_die``)
+     - ``eco/view_cut.patch`` and ``eco/apb_core_reset.patch`` in the top
+     - ``make die-mend``
    * - ``csc_die_respin``
      - all four: the slice's two in the slice, ``eco/view_cut.patch`` and
        ``eco/apb_core_reset.patch`` in the top
@@ -1219,23 +1236,27 @@ functional mode, have at least 48.2 ps of setup slack at SS (the own lane's
 quad 1 select into ``middle_quad1_other``) and 16.0 ps of hold slack at FF
 in the slice, and 264.1 ps and 31.6 ps at the top. Each revision is proved
 equivalent to its patched RTL (``make eco-equiv-REV``, ``make
-die-equiv-respin``), and signed off in a configuration of its own
-(``signoff/csc_slice_REV.toml``, ``signoff/csc_die_respin.toml``) with the
-same locked limits and ``[frozen]`` against the base DEF: ports, clock
+die-equiv-mend``, ``make die-equiv-respin``), and signed off in a
+configuration of its own (``signoff/csc_slice_REV.toml``,
+``signoff/csc_die.toml``, ``signoff/csc_die_respin.toml``) with the same
+locked limits and ``[frozen]`` against release 1.0's DEF: ports, clock
 tree, placement, base layers, pins, pin order and outline at both levels.
 The layer XOR (``make xor``) finds no difference on the 17 layers below M1
-at either level. The run records are in ``runs/``, and the README gives the
+at either level, for the respin and for the base die. The spare usage
+(``make spare-usage``) holds the reach left against 20 um: the respin
+slice and the tie revision (25.4 um) and both dies' top (23.8 um) miss it,
+and each miss stands in ``signoff/pending`` with its figure. The run records are in ``runs/``, and the README gives the
 figures.
 
 The reference model and the testbench take each change behind its own
 define, so that either change is verified alone: ``RESPIN_TIE`` adds the
 tie toggle and the run ``respin_ties``, ``RESPIN_STICKY`` the sticky bit and
-the run ``respin_sticky``, and ``RESPIN`` both and the top's two changes,
-which the runs ``view_cut`` and ``reset_access`` check. A respin run asked
-for without its define fails at once, and each fails on the base RTL and on
-the copy of the other change. On the base RTL ``view_cut`` and
-``reset_access`` fail, and they stand in ``signoff/pending`` with their
-figures as release 1.0's known faults.
+the run ``respin_sticky``, ``TOP_MENDS`` the top's two changes, which the
+runs ``view_cut``, ``reset_access`` and ``reset_slow_pclk`` check, and
+``RESPIN`` all of them. A run asked for without its define fails at once,
+and each slice change's run fails on the base RTL and on the copy of the
+other change. The base bench (``make sim``, and the sign-off bench of
+``csc_die``) runs on the base die's patched RTL with ``TOP_MENDS``.
 
 .. list-table::
    :header-rows: 1
@@ -1244,6 +1265,12 @@ figures as release 1.0's known faults.
      - Define
      - Command
      - Runs
+   * - base die
+     - ``TOP_MENDS``
+     - ``make sim``
+     - the eleven base runs, in which ``period`` and ``resets`` also run
+       ``view_cut`` and ``reset_access``, then ``view_cut``,
+       ``reset_access`` and ``reset_slow_pclk`` alone
    * - tie
      - ``RESPIN_TIE``
      - ``make sim-tie``
@@ -1269,8 +1296,8 @@ alternation over a view. ``respin_sticky`` covers a saturation, a view cut,
 both in one cycle, a core reset and the read over APB. ``view_cut`` places
 a stop's first untaken hit in the last cycle of a view, the first and the
 second of the next, and ``reset_access`` sweeps a short core reset over 40
-writes and 48 reads. ``reset_slow_pclk`` (respin and stepping B, outside
-the sign-off bench) runs ``pclk`` at 10 MHz and places a short core reset
+writes and 48 reads. ``reset_slow_pclk`` (base die, respin and stepping B,
+outside the sign-off bench) runs ``pclk`` at 10 MHz and places a short core reset
 in 20 writes while their request is high or about to rise, which at the
 required 100 MHz the hold-off alone covers: the core must hold ready low
 until the request falls. ``make respin-mutants`` plants 18 hand-written
@@ -1603,7 +1630,7 @@ entries whose last cycle is that cycle or earlier.
        the head register in one cycle. The probe must see that move by
        three places at least once
      - B2
-   * - ``reset_slow_pclk`` (``make sim-b`` and ``make sim-respin``)
+   * - ``reset_slow_pclk`` (``make sim``, ``make sim-b`` and ``make sim-respin``)
      - 20 writes to CTRL and THRESH0 with ``pclk`` at 10 MHz and a 3-cycle
        core reset 35 to 180 core cycles after the setup edge, while the
        request is high or about to rise: none may take effect, and one

@@ -492,3 +492,25 @@ every slack here is an estimate.
      - as run 39
      - see record
      - `024-tie-cut-reset.rst <024-tie-cut-reset.rst>`_
+   * - 42
+     - all eight configurations; the base die's top in metal
+     - ECO of the base die's top (``make die-mend``, the respin top's three spares, the same DEF), then ``signoff run --record`` at ``b148ffc``: csc_slice, csc_slice_sticky, csc_slice_respin, csc_die (``[frozen]`` against release 1.0's DEF), csc_die_respin SIGNOFF PASS; csc_slice_b, csc_die_b OPEN (outline); csc_slice_tie FAIL on a bench that did not build for it, then PASS at ``44cb62c``
+     - +0.0494 (slice), +0.0495 (respin), +0.0468 (B); tops +0.217 (base and respin), +0.213 (B)
+     - 0
+     - +0.0060 (slices), +0.0056 (B); tops +0.0062, +0.0062, +0.0050
+     - 0
+     - 0
+     - 5,799 after synthesis of the patched top
+     - see record
+     - `025-base-die-mend.rst <025-base-die-mend.rst>`_
+   * - 43
+     - own checks on run 42's layouts
+     - at ``44cb62c``: every own check passed; flat timing of the base die +42.8 / +6.2 ps; layer XOR of the base die 17 layers equal; spare reach judged against 20 um, four misses listed (25.4, 25.4, 23.8, 23.8 um); hand-off manifest written again
+     - +0.0428 (flat)
+     - 0
+     - +0.0062 (flat)
+     - 0
+     - 0
+     - as run 42
+     - see record
+     - `025-base-die-mend.rst <025-base-die-mend.rst>`_

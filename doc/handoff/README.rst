@@ -1,11 +1,13 @@
 Hand-off
 ========
 
-The hand-off holds two revisions of release 1.0 and stepping B, each at
-both levels. The base is the signed-off layout of the frozen 1.0 RTL. The
-respin is the metal-only revision, in which the tie toggle and the sticky
-saturation bit are made in spare cells on the base's routed slice, and the
-die takes the respin slice in its eight places. Stepping B is a new layout
+The hand-off holds the base, the respin and stepping B, each at both
+levels. The base is release 1.0's slice and its die, whose routed top
+takes the view cut at a stop and the APB access across a core reset in
+spare cells. The respin is the metal-only revision, in which the tie toggle
+and the sticky saturation bit are made in spare cells on release 1.0's
+routed slice, and its die is the base die's top with the respin slice in
+its eight places. Stepping B is a new layout
 of both levels from its own RTL, whose outline goals are still open
 (specification, Stepping B). Each has one folder per level under
 ``build/handoff/``:
@@ -55,11 +57,14 @@ Files of a level
        mean at every corner (``-reference_pin``), so time it with propagated
        clocks.
    * - ``LEVEL_xor.txt``
-     - Respin only. Layer XOR of the base and respin GDS below M1, with the
+     - Levels changed in metal only (both respin levels and the base die).
+       Layer XOR of release 1.0's GDS and the level's below M1, with the
        shape counts and the differences of each layer.
    * - ``LEVEL_spares.txt``
-     - Respin only. Spare cells taken by the metal-only change, the spares
-       left and their reach, ending in the report's verdict.
+     - The same levels. Spare cells taken by the metal-only change, the
+       spares left and their reach against 20 um, ending in the report's
+       verdict: a pass, or a miss that ``signoff/pending`` lists with its
+       figure.
    * - ``manifest.sha256``
      - SHA-256 of each file above, read by the hand-off check
 
@@ -68,10 +73,11 @@ corner's libraries loaded. With several corners loaded, the fast model takes
 the slow clock-to-output, which would hide hold violations at the next
 level.
 
-The respin die's top keeps the base's placement, layers below M1, pins and
+The base die's top keeps release 1.0's placement, layers below M1, pins and
 abstract. Three of its spare cells are connected in metal, so its database,
-netlist, parasitics and GDS are new, and its timing models differ because
-they contain the respin slice. Its constraints equal the base die's.
+netlist, parasitics and GDS are new. The respin die's top is the base
+die's, and its timing models differ because they contain the respin slice.
+Its constraints equal the base die's.
 
 Building and checking
 ---------------------
@@ -90,12 +96,12 @@ the database with the outline of the routed DEF, and reads each mode's
 constraints alone in the open timer, after the netlist and libraries and
 without the sign-off command's helper. The read must print nothing, and
 every port but the clocks and the inputs held by case analysis must have its
-delay. For the respin it
+delay. For a level changed in metal it
 also requires a layer XOR with no difference on any layer and a spare-usage
-report that names the level and ends in a pass. Both
-reports are taken as they were built, and a missing one stops the hand-off
-with the goal that writes it (``make xor-slice``, ``make xor-die`` or
-``make spare-usage``).
+report that names the level and ends in a pass or in a miss listed in
+``signoff/pending``. Both reports are taken as they were built, and a
+missing one stops the hand-off with the goal that writes it (``make
+xor-slice``, ``make xor-die``, ``make xor-mend`` or ``make spare-usage``).
 
 .. list-table::
    :header-rows: 1
@@ -177,18 +183,19 @@ Files that cannot repeat
    * - File
      - Reason
      - Compared
-   * - ``respin/LEVEL/LEVEL_xor.txt``, ``respin/LEVEL/LEVEL_spares.txt``
-     - The report names the base and respin layouts by their path, which
-       contains the folder of the checkout.
+   * - ``REVISION/LEVEL/LEVEL_xor.txt``, ``REVISION/LEVEL/LEVEL_spares.txt``
+     - The report names its two layouts by their path, which contains the
+       folder of the checkout.
      - With each path cut to its last folder and file name
-   * - ``respin/LEVEL/manifest.sha256``
+   * - ``respin/LEVEL/manifest.sha256``, ``base/csc_die/manifest.sha256``
      - It holds the hashes of the two reports.
      - In the lines of the other files
 
 Every other file repeats bit for bit. The GDS is written without time
 stamps, and the layout tool writes no date into the database, netlist,
-parasitics, abstract or timing models. The hand-off was built twice from the
-same routed results, and all 48 files were equal. The base levels were also
+parasitics, abstract or timing models. Before stepping B joined it, the
+hand-off of release 1.0 was built twice from the same routed results, and
+all 48 files were equal. The base levels were also
 rebuilt from RTL in a clean checkout in another folder, and their routed
 results and views were equal to those of the first build. A layer XOR report
 written in another checkout passes the comparison.
