@@ -67,7 +67,9 @@ commit `d5eda1c`, and the base die's top of `b148ffc`) and the own checks
 of run 43, unless a cell names another run. Run 42's figures of the slices
 and of the respin die equal run 39's, and those of release 1.0's slice
 equal release 1.0's (commit `691ea2a`, runs 13 to 25,
-[runs/014-release-1.0.rst](runs/014-release-1.0.rst)). CI_LINE
+[runs/014-release-1.0.rst](runs/014-release-1.0.rst)). CI
+(`.ci/run`) passed on a clean clone of commit `1aa8eca` with an empty
+build and home folder under `env -i`, in 694 s.
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
