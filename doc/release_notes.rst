@@ -42,7 +42,9 @@ SS, +0.006 ns at FF, 284.4 mW, mutants 30 of 30 and 16 of 20). Stepping
 B's two end in SIGNOFF OPEN on the outline goal alone. Every figure outside
 the base die equals run 39's. The own checks (run 43) passed on the same
 layouts, and the hand-off manifest was written again: only the base die's
-files and the spare reports changed.
+files and the spare reports changed. With the release bars (``signoff run
+--release``, run 44 at ``0f63bc4``), ``csc_die`` and ``csc_slice_tie`` end
+in SIGNOFF PASS.
 
 Release 1.2
 -----------

@@ -1,5 +1,5 @@
-Runs 42 and 43: the base die's two changes in metal, and the spares' reach judged
-==================================================================================
+Runs 42 to 44: the base die's two changes in metal, and the spares' reach judged
+=================================================================================
 
 The base die (configuration ``csc_die``) is handed over and signed off
 beside the respin, but its top kept two faults that release 1.2 mended in
@@ -244,6 +244,15 @@ self-test passed (``checks``, ``flat-timing``, ``scan``, ``handoff``,
 ``handoff-compare``, ``mutant-proofs``, ``xor``, ``die-equiv-respin``,
 ``spare-usage``, ``band``, ``sim-judge``).
 
+Release bars (run 44)
+---------------------
+
+At commit ``0f63bc4``, on the same layouts: ``signoff run --release`` on
+``csc_die`` and ``csc_slice_tie``, 7 threads each side by side, each in its
+own folder under ``build/signoff/release/``. Both end in SIGNOFF PASS (31
+checks at the die, 30 at the slice), with ``record`` equal to run 42's
+figures in ``runs/signoff.csv``.
+
 Not checked
 -----------
 
@@ -252,5 +261,5 @@ Not checked
 - The die's sign-off survivor ``'!request_sync' stuck at 1`` (106) is
   caught by ``reset_slow_pclk`` and ``make respin-mutants`` only, outside
   the sign-off bench, as in the respin die.
-- Release 1.0's ``csc_slice`` and the respin's revisions were not run with
-  ``--release`` again.
+- ``csc_slice``, ``csc_slice_sticky``, ``csc_slice_respin`` and
+  ``csc_die_respin`` were not run with ``--release`` again after run 41.

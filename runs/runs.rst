@@ -514,3 +514,14 @@ every slack here is an estimate.
      - as run 42
      - see record
      - `025-base-die-mend.rst <025-base-die-mend.rst>`_
+   * - 44
+     - csc_die and csc_slice_tie, release bars
+     - ``signoff run --release`` at ``0f63bc4`` on run 42's layouts: both SIGNOFF PASS, record equal to run 42's
+     - as run 42
+     - 0
+     - as run 42
+     - 0
+     - 0
+     - as run 42
+     - see record
+     - `025-base-die-mend.rst <025-base-die-mend.rst>`_

@@ -53,6 +53,9 @@ not build for the tie revision alone; with the bench mended (`44cb62c`)
 its run at that commit ends in SIGNOFF PASS. Every figure of run 42
 outside the base die equals run 39's. Every own check passed on the same
 layouts (run 43), and the hand-off manifest was written again from them.
+With the release bars (`signoff run --release`, run 44 at `0f63bc4` on
+the same layouts), `csc_die` and `csc_slice_tie` end in SIGNOFF PASS, their
+`record` checks equal to run 42's figures.
 
 Stepping B, the next full-layer stepping, removes the loss: a count request
 whose last cycle passes waits in an overflow store of registers and is
@@ -99,7 +102,7 @@ are estimates.
 | Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8%; slice 98.6%, 98.0% | slice 97.6%, 97.2%; die 97.6%, 97.2% | sign-off |
 | Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 16/20 (the patched top's draw); the top's changes 18 of 18 in the respin bench (`make respin-mutants`) | slice 27/30, 20/20; die 30/30, 17/20; the respin's logic 18 of 18 (run 40) | slice 26/30, 19/20; die 29/30, 15/20; the store's own logic and the ready mend 10 of 10 (run 40) | sign-off; `make respin-mutants`, `store-mutants` |
 | Equivalence to the RTL | sign-off equiv and rtl; EQUIVALENT for the changed top (`make die-equiv-mend`) | sign-off, and EQUIVALENT for tie, sticky, respin and the respin die | sign-off equiv and rtl | sign-off |
-| Sign-off | csc_slice, csc_die SIGNOFF PASS | csc_slice_respin, csc_die_respin, csc_slice_sticky SIGNOFF PASS, csc_slice_tie SIGNOFF PASS (at `44cb62c`); with `--release` (run 41, release 1.2's bench) all four PASS | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 42 |
+| Sign-off | csc_slice, csc_die SIGNOFF PASS; csc_die also with `--release` (run 44) | csc_slice_respin, csc_die_respin, csc_slice_sticky SIGNOFF PASS, csc_slice_tie SIGNOFF PASS (at `44cb62c`); with `--release` all four PASS (run 41, release 1.2's bench; csc_slice_tie again in run 44) | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 42 |
 
 The ten worst setup and hold paths of each level and mode, and the global
 route's congestion, are in [runs/paths.rst](runs/paths.rst) for the base
