@@ -1652,7 +1652,7 @@ views of 4,096 cycles at each window) took 1,047,708 hits at W = 16 and
 1,047,722 at W = 8 with no drop (0 per million hits) and never used the
 store. In ``urgent_pairs`` the urgent queue moves an entry three places
 to its head 5 times (store peaks 7, 5, 6 and 7 in slices 1, 3, 5 and 7).
-``make store-mutants`` plants ten hand-written faults of the count
+``make store-mutants`` plants eleven hand-written faults of the count
 unit and its registers (``tests/cases/store_mutants/``), and the bench
 catches each; the seventh is the sign-off survivor 15 below, the
 eighth (``sticky_stored_lost``) a stored write at 65,535 that sets no
@@ -1663,7 +1663,13 @@ the sign-off survivor 29, which ``urgent_pairs`` catches through the check
 of the late exits. The tenth (``apb_ready_ignores_request``) lets the
 core's ready rise after the hold-off of a core reset while the request
 from before it is still high, which ``reset_slow_pclk`` catches (the die's
-survivor 109 of run 39, below).
+survivor 109 of run 39, below). The eleventh (``write_mask_top_bit_lost``)
+declares the counting word's write mask one bit short, so bit 15 of bins 3
+and 7 is never written and their counts wrap at 32,768. ``saturation``
+catches it at the die's drain port: there every 16-bit field of a counting
+word is counted to 65,535 in one view (bins 0 and 1 in slices 2 and 4, bins 3
+and 6 in slices 6 and 7), and every drained count is compared with the
+model. The same run catches the same change to release 1.0's count unit.
 
 The sign-off mutant check draws its mutants from stepping B's RTL.
 In run 29 the slice's bench caught 25 of 30 mutants (83.3%, against the

@@ -243,12 +243,13 @@ STORE_MUTANTS := \
 	lane_last_cycle_late \
 	sticky_stored_lost \
 	urgent_due_after_shift \
-	apb_ready_ignores_request
+	apb_ready_ignores_request \
+	write_mask_top_bit_lost
 
 # Runs in the order tried. A mutant is caught by the first that fails, or by a run that is still
 # going after STORE_MUTANT_TIMEOUT seconds.
 STORE_MUTANT_RUNS := lane_cut urgent_pairs store_same_word store_flush burst store_cut store_last_write registers store_saturate \
-  reset_slow_pclk
+  reset_slow_pclk saturation
 STORE_MUTANT_PARALLEL := 4
 STORE_MUTANT_TIMEOUT := 300
 STORE_MUTANT_RTL ?= $(SIM_RTL_B)

@@ -358,7 +358,8 @@ task automatic test_ties();
   wait_drained(0);
 endtask
 
-// One pixel past 65,535 in one view, neighbours exact, and high counts in every macro of slice 0
+// One pixel past 65,535 in one view, neighbours exact, 65,535 in each 16-bit field of the
+// counting word, and high counts in every macro of slice 0
 task automatic test_saturation();
   int first;
   int row[16];
@@ -382,6 +383,8 @@ task automatic test_saturation();
   write_trim(0, 77, 32'h0000_3000);
   write_trim(0, 163, 32'h0000_1000);
   write_trim(0, 206, 32'h0000_3000);
+  write_trim(6, 100, 32'h0000_3000);
+  write_trim(7, 178, 32'h0000_3000);
   set_window(1);
   set_view_period(65900);
   start_run();
@@ -398,6 +401,12 @@ task automatic test_saturation();
       stim.put_hit(4, first + i, 21, 5, i & 4095, 3500);
     if (i < 65534)
       stim.put_hit(5, first + i, 7, 1, i & 4095, 1100);
+    // Slices 6 and 7, at a gain of 3: bins 3 and 6, the top two fields of a word of macros 0
+    // and 3, up to 65,535. With slices 2 and 4, every bit of each field is written as 1 and read.
+    if (i < 65535) begin
+      stim.put_hit(6, first + i, 12, 4, i & 4095, 1500);
+      stim.put_hit(7, first + i, 22, 2, i & 4095, 2500);
+    end
     field = (i % 20 < 3) ? 0 : (i % 20 < 6) ? 1 : i % 20 - 4;
     stim.put_hit(0, first + i, row[field], col[field], i & 4095, amplitude[field]);
   end
@@ -406,13 +415,15 @@ task automatic test_saturation();
   stim.expect_hand(0, 4, 20, 5, 1, 65535);
   stim.expect_hand(0, 4, 21, 5, 2, 165);
   stim.expect_hand(0, 5, 7, 1, 0, 65534);
+  stim.expect_hand(0, 6, 12, 4, 3, 65535);
+  stim.expect_hand(0, 7, 22, 2, 6, 65535);
   stim.expect_hand(0, 0, 6, 2, 0, 9855);
   stim.expect_hand(0, 0, 6, 2, 1, 9855);
   stim.expect_hand(0, 0, 9, 5, 7, 3285);
   stim.expect_hand(0, 0, 20, 3, 0, 3285);
   stim.expect_hand(0, 0, 25, 6, 4, 3285);
   finish_views(0);
-  check_counters(COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'b0011_0101, 8'b1111_1011);
+  check_counters(COUNTER_PHOTONS | COUNTER_COUNT_DROPS, 8'b1111_0101, 8'b1111_1011);
   wait_drained(0);
 endtask
 

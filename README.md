@@ -201,7 +201,7 @@ respin's bench, and stepping B's design and bench checks, in two streams
 | `make sim-b` | stepping B's bench (define `STEPPING_B`) on `rtl_b/` with the count unit's probes |
 | `make soak` | the random full-rate soak at W = 16 and W = 8, with its drop figures |
 | `make soak-b` | the same soak on stepping B, with the store's peak |
-| `make store-mutants` | ten faults of stepping B's count unit and registers, each of which its probed bench must catch |
+| `make store-mutants` | eleven faults of stepping B's count unit and registers, each of which its probed bench must catch |
 | `make sim-four-state` | the base runs in the four-state simulator |
 | `make model` | the two protocol models and their seeded-bug variants (outside CI) |
 | `make ci-place` | the slice from RTL through global placement, with the floorplan and scan check |
