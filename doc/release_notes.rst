@@ -46,6 +46,13 @@ files and the spare reports changed. With the release bars (``signoff run
 --release``, run 44 at ``0f63bc4``), ``csc_die`` and ``csc_slice_tie`` end
 in SIGNOFF PASS.
 
+The bench of commit ``8d1fb0e`` counts every 16-bit field of a counting
+word to 65,535 in the run ``saturation`` (`run record
+<../runs/026-write-mask.rst>`__); the design files are unchanged. Sign-off
+run 45 repeated the sign-off of all eight configurations with it: the same
+verdicts, every figure equal to run 42's, and the hand-off files equal to
+the manifest.
+
 Release 1.2
 -----------
 

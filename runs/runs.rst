@@ -525,3 +525,25 @@ every slack here is an estimate.
      - as run 42
      - see record
      - `025-base-die-mend.rst <025-base-die-mend.rst>`_
+   * - 45
+     - all eight configurations, bench with every field of a counting word at 65,535
+     - at ``8d1fb0e``, on layouts built again from an empty build folder: ``make -j 2 signoff-runs SIGNOFF_RUN_JOBS=7``, 120 min; csc_slice, csc_slice_tie, csc_slice_sticky, csc_slice_respin, csc_die, csc_die_respin SIGNOFF PASS (``[frozen]`` included where configured); csc_slice_b, csc_die_b OPEN (outline); every ``record`` check passed, every figure as run 42
+     - as run 42
+     - 0
+     - as run 42
+     - 0
+     - 0
+     - as run 42
+     - see record
+     - `026-write-mask.rst <026-write-mask.rst>`_
+   * - 46
+     - own checks on run 45's layouts
+     - ``make store-mutants``: 11 of 11 caught (``write_mask_top_bit_lost`` by ``saturation``), 3,114 s; ``make xor``, ``spare-usage`` (four misses listed), ``spare-usage-b``; ``make handoff-compare``: PASS, 72 files, 63 bit for bit
+     - as run 43
+     - 0
+     - as run 43
+     - 0
+     - 0
+     - as run 42
+     - see record
+     - `026-write-mask.rst <026-write-mask.rst>`_

@@ -57,6 +57,17 @@ With the release bars (`signoff run --release`, run 44 at `0f63bc4` on
 the same layouts), `csc_die` and `csc_slice_tie` end in SIGNOFF PASS, their
 `record` checks equal to run 42's figures.
 
+The bench run `saturation` now counts every 16-bit field of a counting
+word to 65,535 in one view, so that a write mask that loses a bit shows at
+the drain port; before, only bins 0 and 1 passed 32,767, and a mask
+declared one bit short passed every run
+([runs/026-write-mask.rst](runs/026-write-mask.rst)). Sign-off run 45
+ran the command again on all eight configurations at commit `8d1fb0e`
+with that bench, on layouts built again from an empty build folder:
+the same verdicts, every `record` check passed, and every figure read
+equals run 42's; `make store-mutants` caught the fault with the other ten
+(run 46), and the hand-off files compare equal to the manifest.
+
 Stepping B, the next full-layer stepping, removes the loss: a count request
 whose last cycle passes waits in an overflow store of registers and is
 written before its bank drains (specification, Stepping B). Its bench runs
@@ -67,7 +78,8 @@ written before its bank drains (specification, Stepping B). Its bench runs
 
 The table's figures come from run 42 at commit `b148ffc` (layouts of
 commit `d5eda1c`, and the base die's top of `b148ffc`) and the own checks
-of run 43, unless a cell names another run. Run 42's figures of the slices
+of run 43, unless a cell names another run; run 45 at commit `8d1fb0e`
+read the same figures with the current bench. Run 42's figures of the slices
 and of the respin die equal run 39's, and those of release 1.0's slice
 equal release 1.0's (commit `691ea2a`, runs 13 to 25,
 [runs/014-release-1.0.rst](runs/014-release-1.0.rst)). CI
@@ -100,7 +112,7 @@ are estimates.
 | Scan: every chain shifts | 8 slice chains, 69 die chains | the same, 56,138 scan flops | 8 slice chains (6,847 flops), 69 die chains (57,450 scan flops) | `make scan-shift`, `scan-shift-respin`, `scan-shift-b` |
 | No control output unknown after reset | none | none | none, on the RTL and the gate netlists | `make four-state-check`, `-respin`, `-b` |
 | Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8%; slice 98.6%, 98.0% | slice 97.6%, 97.2%; die 97.6%, 97.2% | sign-off |
-| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 16/20 (the patched top's draw); the top's changes 18 of 18 in the respin bench (`make respin-mutants`) | slice 27/30, 20/20; die 30/30, 17/20; the respin's logic 18 of 18 (run 40) | slice 26/30, 19/20; die 29/30, 15/20; the store's own logic and the ready mend 10 of 10 (run 40) | sign-off; `make respin-mutants`, `store-mutants` |
+| Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 16/20 (the patched top's draw); the top's changes 18 of 18 in the respin bench (`make respin-mutants`) | slice 27/30, 20/20; die 30/30, 17/20; the respin's logic 18 of 18 (run 40) | slice 26/30, 19/20; die 29/30, 15/20; the store's own logic, the ready mend and the counting word's write mask 11 of 11 (run 46) | sign-off; `make respin-mutants`, `store-mutants` |
 | Equivalence to the RTL | sign-off equiv and rtl; EQUIVALENT for the changed top (`make die-equiv-mend`) | sign-off, and EQUIVALENT for tie, sticky, respin and the respin die | sign-off equiv and rtl | sign-off |
 | Sign-off | csc_slice, csc_die SIGNOFF PASS; csc_die also with `--release` (run 44) | csc_slice_respin, csc_die_respin, csc_slice_sticky SIGNOFF PASS, csc_slice_tie SIGNOFF PASS (at `44cb62c`); with `--release` all four PASS (run 41, release 1.2's bench; csc_slice_tie again in run 44) | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 42 |
 
