@@ -51,7 +51,8 @@ word to 65,535 in the run ``saturation`` (`run record
 <../runs/026-write-mask.rst>`__); the design files are unchanged. Sign-off
 run 45 repeated the sign-off of all eight configurations with it: the same
 verdicts, every figure equal to run 42's, and the hand-off files equal to
-the manifest.
+the manifest. With the release bars at ``b716b2c`` (run 47), ``csc_die``
+and ``csc_slice_tie`` end in SIGNOFF PASS.
 
 Release 1.2
 -----------

@@ -1,5 +1,5 @@
-Runs 45 and 46: every field of a counting word at 65,535
-==========================================================
+Runs 45 to 47: every field of a counting word at 65,535
+=======================================================
 
 A count unit whose counting-word write mask is declared one bit short
 (``wire [63:1] write_mask`` at line 258 of ``rtl_b/csc_count.v``) passed
@@ -190,6 +190,17 @@ run 42. The other own checks were not run again: the layout checks, flat timing,
 clock reports and scan shift read the layouts, the four-state checks run
 their own bench (``tb/csc_die_xcheck.sv``), and ``make respin-mutants``
 runs none of ``saturation``.
+
+Release bars (run 47)
+---------------------
+
+At commit ``b716b2c`` (the bench of ``8d1fb0e``), on the same layouts:
+``signoff run --release`` on ``csc_die`` and ``csc_slice_tie``, 7 threads
+each side by side, each in its own folder under ``build/signoff/release/``
+(42 min). Both end in SIGNOFF PASS (31 checks at the die, 30 at the slice),
+with ``record`` equal to run 42's figures in ``runs/signoff.csv``.
+``csc_slice``, ``csc_slice_sticky``, ``csc_slice_respin`` and
+``csc_die_respin`` were not run with ``--release`` after run 41.
 
 What this run does not show
 ---------------------------

@@ -547,3 +547,14 @@ every slack here is an estimate.
      - as run 42
      - see record
      - `026-write-mask.rst <026-write-mask.rst>`_
+   * - 47
+     - csc_die and csc_slice_tie, release bars
+     - ``signoff run --release`` at ``b716b2c`` (the bench of ``8d1fb0e``) on run 45's layouts: both SIGNOFF PASS, record equal to run 42's
+     - as run 42
+     - 0
+     - as run 42
+     - 0
+     - 0
+     - as run 42
+     - see record
+     - `026-write-mask.rst <026-write-mask.rst>`_

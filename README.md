@@ -66,7 +66,9 @@ ran the command again on all eight configurations at commit `8d1fb0e`
 with that bench, on layouts built again from an empty build folder:
 the same verdicts, every `record` check passed, and every figure read
 equals run 42's; `make store-mutants` caught the fault with the other ten
-(run 46), and the hand-off files compare equal to the manifest.
+(run 46), and the hand-off files compare equal to the manifest. With the
+release bars at commit `b716b2c` (run 47), `csc_die` and `csc_slice_tie`
+end in SIGNOFF PASS again.
 
 Stepping B, the next full-layer stepping, removes the loss: a count request
 whose last cycle passes waits in an overflow store of registers and is
@@ -83,8 +85,9 @@ read the same figures with the current bench. Run 42's figures of the slices
 and of the respin die equal run 39's, and those of release 1.0's slice
 equal release 1.0's (commit `691ea2a`, runs 13 to 25,
 [runs/014-release-1.0.rst](runs/014-release-1.0.rst)). CI
-(`.ci/run`) passed on a clean clone of commit `1aa8eca` with an empty
-build and home folder under `env -i`, in 694 s.
+(`.ci/run`) passed on a clean clone of commit `b716b2c` with an empty
+build and home folder under `env -i`, in 791 s; later commits change
+documents only.
 
 SRAM timing, power and drop rest on the kit's typical-only SRAM views and
 are estimates.
@@ -114,7 +117,7 @@ are estimates.
 | Coverage at least 90% of lines and branches | die 98.3%, 97.8%; slice 98.6%, 97.9% | die 98.3%, 97.8%; slice 98.6%, 98.0% | slice 97.6%, 97.2%; die 97.6%, 97.2% | sign-off |
 | Mutants: 26 of 30 and 14 of 20 control | slice 27/30, 19/20; die 30/30, 16/20 (the patched top's draw); the top's changes 18 of 18 in the respin bench (`make respin-mutants`) | slice 27/30, 20/20; die 30/30, 17/20; the respin's logic 18 of 18 (run 40) | slice 26/30, 19/20; die 29/30, 15/20; the store's own logic, the ready mend and the counting word's write mask 11 of 11 (run 46) | sign-off; `make respin-mutants`, `store-mutants` |
 | Equivalence to the RTL | sign-off equiv and rtl; EQUIVALENT for the changed top (`make die-equiv-mend`) | sign-off, and EQUIVALENT for tie, sticky, respin and the respin die | sign-off equiv and rtl | sign-off |
-| Sign-off | csc_slice, csc_die SIGNOFF PASS; csc_die also with `--release` (run 44) | csc_slice_respin, csc_die_respin, csc_slice_sticky SIGNOFF PASS, csc_slice_tie SIGNOFF PASS (at `44cb62c`); with `--release` all four PASS (run 41, release 1.2's bench; csc_slice_tie again in run 44) | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 42 |
+| Sign-off | csc_slice, csc_die SIGNOFF PASS; csc_die also with `--release` (run 47) | csc_slice_respin, csc_die_respin, csc_slice_sticky SIGNOFF PASS, csc_slice_tie SIGNOFF PASS (at `44cb62c`); with `--release` all four PASS (run 41, release 1.2's bench; csc_slice_tie again in runs 44 and 47) | csc_slice_b SIGNOFF OPEN (outline pending); csc_die_b SIGNOFF OPEN (outline pending, levels open on the slice's OPEN); every other check of both passes | 42, 45 (current bench) |
 
 The ten worst setup and hold paths of each level and mode, and the global
 route's congestion, are in [runs/paths.rst](runs/paths.rst) for the base
@@ -131,7 +134,7 @@ stepping B's RTL (frozen again at `7c7358c`), the testbench with its
 reference model for 1.0, the respin and stepping B, constraints by mode,
 the flow of both levels of both steppings to GDS with a scripted ECO stage
 for 1.0, the base die's two changes of the top in metal, the base and the
-respin in sign-off (run 42; the tie revision at `44cb62c`), the layer XOR,
+respin in sign-off (run 42; the tie revision at `44cb62c`; again with the current bench in run 45), the layer XOR,
 the spare usage with its reach judged, the hand-off of the base, the
 respin and stepping B with its manifest, the project's own checks (each seen to
 fail on a bad input by `make selftest`), and the CI checks.
